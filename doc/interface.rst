@@ -173,18 +173,31 @@ Words 7 to 31 of a slot are plain storage.
 The port budgets below count from the mean clock arrival at the registers,
 except for the lane data, which count against the lane clock pin.
 
-.. table:: Port budgets
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 35 10 55
 
-   ======================================== ====== ==========================================
-   Ports                                    Mode   Budget
-   ======================================== ====== ==========================================
-   ``lane_dataK``                           func   input 3.5 ns min, 6.5 ns max from the opposite edge of lane_clkK, both edges
-   ``beamN_i``, ``beamN_q``, ``beamN_valid`` func  output delay 3.8 ns
-   ``beamN_ready``                          func   input delay 4.3 ns
-   ``epoch``                                func   input delay 3.4 ns
-   ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` func input delay 20 ns on reg_clk
-   ``reg_ack``, ``reg_rdata``               func   output delay 18 ns on reg_clk
-   ======================================== ====== ==========================================
+   * - Ports
+     - Mode
+     - Budget
+   * - ``lane_dataK``
+     - func
+     - input 3.5 ns min and 6.5 ns max from the opposite edge of ``lane_clkK``, on both edges, against the clock pin
+   * - ``beamN_i``, ``beamN_q``, ``beamN_valid``
+     - func
+     - output delay 3.8 ns
+   * - ``beamN_ready``
+     - func
+     - input delay 4.3 ns
+   * - ``epoch``
+     - func
+     - input delay 3.4 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - func
+     - input delay 20 ns on ``reg_clk``
+   * - ``reg_ack``, ``reg_rdata``
+     - func
+     - output delay 18 ns on ``reg_clk``
 
 5 Ordering and contention
 =========================

@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. design_review.rst -- review findings and their coverage
+.. ===========================================================================
+
+==========================================
+Cavansite-MSPA design review
+==========================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the testbench run
+(``+test=NAME`` of ``tb/mspa_tb.sv``) or check that covers it.
+
+.. list-table:: Findings R1 to R13
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Metal1, Metal5 and TopMetal2 are all horizontal, so a top grid of those layers has no via site and its rails and the SRAM supply pins float.
+     - Vertical TopMetal1 straps over the top's own regions, Metal5 stripes over the SRAMs joined to them, TopMetal2 over the whole die.
+     - grid and ir checks of the top
+   * - R2
+     - high
+     - Clocking the SRAMs 0.3 to 0.5 ns early leaves too little of the 0.8 ns skew for two levels and four engines up to 2.8 mm from the clock pin.
+     - SRAM clocks balanced with their registers (at most 0.1 ns early), delay cells for the SRAM input hold, skew split as 0.3 ns in the engine, 0.3 ns at the top and 0.2 ns between the levels.
+     - flat timing script (skew, insertion and SRAM read slack at both corners)
+   * - R3
+     - medium
+     - The engine outline held the cells but neither the model table nor the 15 to 20% that the tree and repairs add.
+     - Outline sized from the first synthesis plus the macro plus that growth.
+     - ``scripts/check_floorplan.py`` (aspect, utilization, channels)
+   * - R4
+     - high
+     - With antenna 0 at 160 µs and antenna 1 at 0, ``beamN_ready`` low for about 430 cycles beyond the FIFO uses up the slack. The engine then waits for a word that can never become safe, or reads an aliased word.
+     - Full-width counts, the delay clamped to KMAX, one guard word, and on overrun a sticky flag with the output discarded while the engine steps on (spec 5.7).
+     - ``overrun``
+   * - R5
+     - high
+     - A digitizer that stops for 1 ms stalls all four beams, and a short ``lane_rst_n`` pulse shifts the antennas against each other.
+     - Antenna valid state (lane reset, disable, timeout). Invalid antennas are neither waited for nor added and return only at an epoch.
+     - ``lane_stop``, ``lane_reset``
+   * - R6
+     - high
+     - A segment rewritten one word per access can be loaded half old and half new.
+     - Two slots an antenna, the arm bit set last, loads only of armed slots, writes into armed or active slots refused.
+     - ``segments``
+   * - R7
+     - high
+     - Clearing the packer counts at the epoch makes the write address jump, and an epoch in core time moves each engine's origin by its backlog.
+     - Free-running counts, the epoch latches them as origins, beam valid low until the first epoch.
+     - ``epochs``
+   * - R8
+     - medium
+     - A register-domain reset during a pending access lets a request right after the reset complete on a stale acknowledge.
+     - Busy level from the core side. After its reset the front end waits for busy and acknowledge both low.
+     - ``reg_reset``
+   * - R9
+     - high
+     - A two-entry skid with registered inputs and outputs loses or repeats a sample when ``beamN_ready`` falls.
+     - 8-entry output FIFO at the top with a registered space signal, and a count of words in flight in the engine.
+     - ``random_ready``
+   * - R10
+     - medium
+     - Identical engines cannot tell which antenna their slot serves.
+     - The top announces the antenna of each slot and tags every response with its antenna and word.
+     - ``workload`` (four engines on different delay models)
+   * - R11
+     - low
+     - The read latency was stated as five and as six cycles.
+     - Six cycles from request register to window register, within the budget of 7, with tagged responses.
+     - assertion in ``mspa_buffer_reader``, active in every run
+   * - R12
+     - low
+     - Two macros hold 8192 samples, but fewer are usable.
+     - KMAX = 8160 samples (163.2 µs) stated and clamped (spec 3.4).
+     - ``overrun`` (exact compare at KMAX first)
+   * - R13
+     - low
+     - The core-to-lane Gray pointer was bounded by the 20 ns lane period although it can change every 8.51 ns.
+     - Every crossing is bounded by the shorter period of its two clocks (8.51 ns).
+     - sdc, constrained and crossings checks
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan against the requirements gave the cases
+below. Each held for the plan and is fixed in the specification.
+
+.. list-table:: Findings R14 to R19
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - high
+     - A slot armed after its start sample has passed stays armed, so both slots of the antenna refuse writes for good, and an arm bit kept in SRAM can power up set.
+     - Arm bits are reset flops outside the SRAM. A late slot clears its arm bit and sets the late flag, and ARM_CLEAR disarms a slot that was not loaded (spec 5.2).
+     - ``segments``
+   * - R15
+     - high
+     - After an overrun the engine jumped forward while its polynomials stepped once a sample, so its phase was 0.9 ms old after a 1 ms stall.
+     - No jump. The engine steps through every sample and segment switch and discards the output while it is behind (spec 5.7).
+     - ``overrun``
+   * - R16
+     - high
+     - The epoch that readmits one antenna moved the origin of every antenna, so the armed segments of healthy antennas started seconds late.
+     - Valid antennas keep their origins. A returning antenna gets its origin from the elapsed count of a valid one (spec 5.1).
+     - ``lane_stop``, ``epochs``
+   * - R17
+     - high
+     - With every lane in reset the engines ran ahead of real time at 58.75 MS/s and then stalled on return.
+     - An engine with no valid antenna stops with beam valid low, and the next epoch is a start. Valid antennas pace the engine even when unloaded (spec 5.1, 5.7).
+     - ``epochs``
+   * - R18
+     - medium
+     - A returning antenna added up to 8000 samples from before its interruption, and an early epoch added words never written.
+     - Admission count. An antenna takes part only with samples at or after the count latched by the epoch that made it valid (spec 5.6).
+     - ``lane_stop``
+   * - R19
+     - medium
+     - Segment times had no defined meaning across the 32-bit count wrap.
+     - Modulo 2^32 comparisons, segments armed less than 2^31 samples ahead, modulo 2^29 word counts (spec 3.2, 5.2).
+     - ``wrap``
