@@ -193,7 +193,7 @@ class EngineModel:
         self.armed = set()
         self.next_segment = [None] * ANTENNAS
 
-        self.n = self.start_time
+        self.n = 0
         self.running = False
         self.started = False
         self.valid = [False] * ANTENNAS
@@ -237,6 +237,7 @@ class EngineModel:
         return self.loaded[antenna] and self.active_slot[antenna] == slot
 
     def write_slot(self, antenna, slot, words):
+        """Write slot words from word 0. Returns False when refused."""
         if self.slot_locked(antenna, slot):
             self.status_refused[antenna] = True
             return False
@@ -270,6 +271,7 @@ class EngineModel:
     # -----------------------------------------------------------------------
 
     def write_register(self, offset, value):
+        """Engine register write at a cfg_addr offset. Returns False when refused."""
         value &= COUNT_MASK
         if offset < MODEL_TABLE_SIZE:
             antenna, slot = offset >> 6, (offset >> 5) & 1
@@ -342,6 +344,7 @@ class EngineModel:
     # -----------------------------------------------------------------------
 
     def epoch(self, epoch_counts, valid):
+        """Epoch pulse with the latched counts and the new valid states (list or mask)."""
         counts = [count & COUNT_MASK for count in epoch_counts]
         if isinstance(valid, int):
             after = [bool(valid >> antenna & 1) for antenna in range(ANTENNAS)]
@@ -410,10 +413,11 @@ class EngineModel:
         return (self.origin[antenna] + self.n - k) & COUNT_MASK
 
     def newest_needed_word(self, antenna):
-        return (self.position(antenna) >> 3) & WORD_COUNT_MASK
+        """Word that must be complete before sample n can be issued."""
+        return self.position(antenna) >> 3
 
     def oldest_needed_word(self, antenna):
-        return (((self.position(antenna) - 3) & COUNT_MASK) >> 3) & WORD_COUNT_MASK
+        return ((self.position(antenna) - 3) & COUNT_MASK) >> 3
 
     def admitted(self, antenna, position):
         return (position - 3 - self.admit[antenna]) & COUNT_MASK < HALF_COUNT
@@ -452,6 +456,11 @@ class EngineModel:
         self.block = block
 
     def step(self, streams, discard=False, left_out=()):
+        """Evaluate sample n and advance to n + 1. Returns (beam_i, beam_q).
+
+        streams[a](count) gives the sample byte of antenna a at a count. An
+        antenna in left_out is kept out of this sample as on an overrun.
+        """
         if not self.running:
             raise RuntimeError("engine is stopped, no sample can be issued")
 
@@ -525,6 +534,7 @@ class EngineModel:
         return beam
 
     def trace(self):
+        """Values of the last step, one list entry for each antenna."""
         return self.last_trace
 
 

@@ -183,6 +183,7 @@ def test_delay_polynomial_stepping():
         model.step([noise(1)] * 4)
         x0 = (4 << 35) + t * (1 << 29) + 3 * t * (t - 1) // 2
         trace = model.trace()
+        assert model.polynomials[0].delay[0] == x0 + (1 << 29) + 3 * t
         assert trace["k"][0] == min(x0 >> 35, KMAX)
         assert trace["u"][0] == (x0 >> 29) & 63
 
