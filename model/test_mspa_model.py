@@ -107,7 +107,7 @@ def test_lane_byte_round_trip():
 # ---------------------------------------------------------------------------
 
 
-@pytest.mark.parametrize("delay", [0, 5, 37, 1000])
+@pytest.mark.parametrize("delay", [0, 5, 37, 1000, KMAX])
 def test_constant_delay_single_antenna(delay):
     count = 4000
     stream = noise(1)
