@@ -338,7 +338,8 @@ A stopped engine issues no samples and its beam valid is low. At an epoch:
   *returning* antenna) gets ``O_a = EPOCH_COUNT_a - E`` and ``G_a =
   EPOCH_COUNT_a``, where ``E = EPOCH_COUNT_v - O_v`` for the lowest-numbered
   antenna ``v`` that was valid before the epoch and stays valid. Its active
-  segment and trim are kept.
+  segment and trim are kept. An epoch after which no antenna that was valid
+  before stays valid is a start.
 
 The engine's own view of validity follows ``buf_antenna_valid``. An antenna
 that loses its valid state is dropped at once. The top raises a valid state
@@ -366,9 +367,14 @@ polynomial. The arm bits are flip-flops outside the SRAM (register
   clears, ``STATUS.late[a]`` is set, and the current segment continues.
   Start samples are compared modulo 2^32, so a segment must be armed less
   than 2^31 samples (42.9 s) ahead of its start.
+- Loading and lateness are judged for every antenna on every evaluated
+  sample, whether the antenna is valid or not.
 - While the engine is stopped, no slot is loaded or found late.
-- A configuration write into an armed slot or into the active slot is
-  refused: the SRAM is not written and ``STATUS.refused[a]`` is set.
+- A write to ``ARM`` that sets both slots of one antenna arms slot 0 and
+  refuses slot 1. Arming an armed slot has no effect. Arm bits are kept
+  through a start.
+- A configuration write into any of the 32 words of an armed slot or of
+  the active slot is refused: the SRAM is not written and ``STATUS.refused[a]`` is set.
 - Writing 1 to a bit of ``ARM_CLEAR`` disarms a slot that has not been
   loaded.
 - At a start (section 5.1) every antenna's active slot is dropped, so an
@@ -404,7 +410,7 @@ as ``x0[47:16]``, so ``phi = x0[47:32]`` (16 bits).
    ============ ============================== ==============================
    c0           2^-19 sample                   2^-32 turn
    c1           2^-35 sample per sample        2^-40 turn per sample
-   c2           2^-51 sample per sample^2      2^-48 turn per sample^2
+   c2           2^-51 sample per sample^2      2^-56 turn per sample^2
    ============ ============================== ==============================
 
 5.4 Fractional-delay filter (``mspa_fd_filter``)
@@ -497,10 +503,14 @@ trim used in block ``j + 1`` is
 
     ``T_a(j+1) = T_a(j) + step * sgn(A_a(j-1))``  (modulo 2^16)
 
-with ``A_a(-1) = 0``, ``step = ESTIMATOR.step`` and ``T_a(0) = 0``, when
-``ESTIMATOR.enable`` is 1; otherwise ``T_a(j+1) = T_a(j)``. Discarded samples
-are accumulated like the others. Each accumulator clears at the start of
-its block.
+with ``A_a(-1) = 0``, ``step = ESTIMATOR.step``, ``T_a(0) = 0`` and
+``sgn(0) = 0``, when ``ESTIMATOR.enable`` is 1 at the block boundary;
+otherwise ``T_a(j+1) = T_a(j)``. The update applies to every antenna,
+valid or not. Accumulation goes on while the estimator is disabled, and
+discarded samples are accumulated like the others. Each accumulator clears
+at the start of its block and is not cleared when its antenna is dropped.
+A start clears the trims and the accumulators and begins block 0 at
+``n = START_TIME``.
 
 6 Performance
 =============
