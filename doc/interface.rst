@@ -164,7 +164,7 @@ Words 7 to 31 of a slot are plain storage.
    3      DELAY_C2        signed, 2^-51 sample per sample^2
    4      PHASE_C0        2^-32 turn
    5      PHASE_C1        signed, 2^-40 turn per sample
-   6      PHASE_C2        signed, 2^-48 turn per sample^2
+   6      PHASE_C2        signed, 2^-56 turn per sample^2
    ====== =============== ================================================
 
 4 Port timing
