@@ -1,0 +1,314 @@
+// ===========================================================================
+// mspa_regport.sv -- register port, top registers, engine bus
+// ===========================================================================
+
+module mspa_regport
+  import mspa_pkg::*;
+(
+  // Register port
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [11:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  // Core domain
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // Top registers
+  output logic [3:0]   antenna_enable,
+  output logic [15:0]  timeout,
+  output logic         count_load,
+  output logic [28:0]  load_word,
+  input  logic [3:0]   antenna_valid,
+  input  logic [127:0] sample_count,
+  input  logic [127:0] epoch_count,
+  input  logic [3:0]   lane_overflow_toggle,
+  input  logic [3:0]   lane_ready,
+  input  logic [3:0]   beam_overflow,
+
+  // Engine configuration
+  output logic [3:0]   cfg_req,
+  output logic         cfg_we,
+  output logic [8:0]   cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic [3:0]   cfg_ack,
+  input  logic [127:0] cfg_rdata
+);
+
+  localparam logic [11:0] ADDR_ID             = 12'h000;
+  localparam logic [11:0] ADDR_ANTENNA_ENABLE = 12'h001;
+  localparam logic [11:0] ADDR_ANTENNA_VALID  = 12'h002;
+  localparam logic [11:0] ADDR_TIMEOUT        = 12'h003;
+  localparam logic [11:0] ADDR_STATUS         = 12'h004;
+  localparam logic [11:0] ADDR_COUNT_LOAD     = 12'h005;
+  localparam logic [9:0]  ADDR_SAMPLE_COUNT   = 10'h002;
+  localparam logic [9:0]  ADDR_EPOCH_COUNT    = 10'h003;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    ENGINE,
+    DONE
+  } access_state_t;
+
+  // Register clock side
+  logic        reg_clock;
+  logic        reg_reset_n;
+  logic        settled;
+  logic        request;
+  logic        request_we;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        busy_seen;
+  logic        acknowledge_seen;
+  logic        accept;
+
+  // Core side
+  logic          request_seen;
+  access_state_t state;
+  logic          busy;
+  logic          acknowledge;
+  logic          access_we;
+  logic [11:0]   access_addr;
+  logic [31:0]   access_wdata;
+  logic [31:0]   access_rdata;
+  logic          engine_access;
+  logic [1:0]    engine_index;
+  logic          top_write;
+  logic [31:0]   top_rdata;
+  logic [7:0]    status;
+  logic [7:0]    status_set;
+  logic [3:0]    overflow_seen;
+  logic [3:0]    overflow_last;
+
+  // -------------------------------------------------------------------------
+  // Register clock front end
+  // -------------------------------------------------------------------------
+
+  mspa_clock_mux u_clock_mux (
+    .clock      (reg_clk),
+    .test_clock (core_clk),
+    .test_mode  (test_mode),
+    .clock_out  (reg_clock)
+  );
+
+  mspa_reset_sync u_reset_sync (
+    .clk    (reg_clock),
+    .arst_n (reg_rst_n),
+    .rst_n  (reg_reset_n)
+  );
+
+  mspa_sync #(
+    .WIDTH (1)
+  ) u_busy_sync (
+    .clk (reg_clock),
+    .d   (busy),
+    .q   (busy_seen)
+  );
+
+  mspa_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk (reg_clock),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  // Samples of busy taken before the core side saw this end's reset can still
+  // sit in the synchronizer, so one cycle passes after reset before anything
+  // is accepted.
+  assign accept = reg_req && !request && !reg_ack && settled && !busy_seen && !acknowledge_seen;
+
+  always_ff @(posedge reg_clock) begin
+    if (!reg_reset_n) begin
+      settled <= 1'b0;
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+      if (accept) begin
+        request <= 1'b1;
+      end else if (request && acknowledge_seen) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+      end else if (reg_ack && !reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clock) begin
+    if (accept) begin
+      request_we    <= reg_we;
+      request_addr  <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge reg_clock) begin
+    if (request && acknowledge_seen) begin
+      reg_rdata <= access_rdata;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Core side handshake
+  // -------------------------------------------------------------------------
+
+  mspa_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (core_clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  assign engine_access = access_addr[11];
+  assign engine_index  = access_addr[10:9];
+  assign top_write     = (state == DECODE) && !engine_access && access_we;
+
+  // A core reset drops the access. If the request is still up afterwards it
+  // is taken again from the start.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      busy        <= 1'b0;
+      acknowledge <= 1'b0;
+      cfg_req     <= '0;
+    end else begin
+      cfg_req <= '0;
+      case (state)
+        IDLE: begin
+          if (request_seen) begin
+            state <= DECODE;
+            busy  <= 1'b1;
+          end
+        end
+        DECODE: begin
+          if (engine_access) begin
+            state   <= ENGINE;
+            cfg_req <= 4'b0001 << engine_index;
+          end else begin
+            state       <= DONE;
+            acknowledge <= 1'b1;
+          end
+        end
+        ENGINE: begin
+          if (cfg_ack[engine_index]) begin
+            state       <= DONE;
+            acknowledge <= 1'b1;
+          end
+        end
+        DONE: begin
+          if (!request_seen) begin
+            state       <= IDLE;
+            busy        <= 1'b0;
+            acknowledge <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Address and data are held by the front end while request is high
+  always_ff @(posedge core_clk) begin
+    if (state == IDLE && request_seen) begin
+      access_we    <= request_we;
+      access_addr  <= request_addr;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == DECODE && !engine_access) begin
+      access_rdata <= top_rdata;
+    end else if (state == ENGINE && cfg_ack[engine_index]) begin
+      access_rdata <= cfg_rdata[32*engine_index +: 32];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Engine bus
+  // -------------------------------------------------------------------------
+
+  assign cfg_we    = access_we;
+  assign cfg_addr  = access_addr[8:0];
+  assign cfg_wdata = access_wdata;
+
+  // -------------------------------------------------------------------------
+  // Top registers
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      antenna_enable <= 4'hF;
+      timeout        <= 16'h0400;
+      count_load     <= 1'b0;
+    end else begin
+      count_load <= top_write && (access_addr == ADDR_COUNT_LOAD);
+      if (top_write && access_addr == ADDR_ANTENNA_ENABLE) begin
+        antenna_enable <= access_wdata[3:0];
+      end
+      if (top_write && access_addr == ADDR_TIMEOUT) begin
+        timeout <= access_wdata[15:0];
+      end
+    end
+  end
+
+  assign load_word = access_wdata[31:3];
+
+  // Lane overflows arrive as toggles. A lane that is not ready may have
+  // toggled only because its side was reset, so it is not flagged.
+  mspa_sync #(
+    .WIDTH (4)
+  ) u_overflow_sync (
+    .clk (core_clk),
+    .d   (lane_overflow_toggle),
+    .q   (overflow_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    overflow_last <= overflow_seen;
+  end
+
+  assign status_set = {beam_overflow, (overflow_seen ^ overflow_last) & lane_ready};
+
+  // A new event wins over a clear in the same cycle
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (top_write && access_addr == ADDR_STATUS) begin
+      status <= (status & ~access_wdata[7:0]) | status_set;
+    end else begin
+      status <= status | status_set;
+    end
+  end
+
+  always_comb begin
+    top_rdata = '0;
+    case (access_addr)
+      ADDR_ID:             top_rdata = BLOCK_ID;
+      ADDR_ANTENNA_ENABLE: top_rdata[3:0] = antenna_enable;
+      ADDR_ANTENNA_VALID:  top_rdata[3:0] = antenna_valid;
+      ADDR_TIMEOUT:        top_rdata[15:0] = timeout;
+      ADDR_STATUS:         top_rdata[7:0] = status;
+      default: begin
+        if (access_addr[11:2] == ADDR_SAMPLE_COUNT) begin
+          top_rdata = sample_count[32*access_addr[1:0] +: 32];
+        end else if (access_addr[11:2] == ADDR_EPOCH_COUNT) begin
+          top_rdata = epoch_count[32*access_addr[1:0] +: 32];
+        end
+      end
+    endcase
+  end
+
+endmodule
