@@ -97,9 +97,10 @@ module mspa_lane_fifo (
   // Core side state
   // -------------------------------------------------------------------------
 
-  // The write pointer returns to 0 only on a lane clock edge, some time after
-  // the reset pins move. The core side therefore waits until it has seen the
-  // lane side itself in reset and out again before it trusts the pointer.
+  // The write pointer returns to 0 on a lane clock edge some time after a
+  // reset pin falls. The core side becomes ready only after it has seen the
+  // lane side in reset and out again, so it never pairs its read pointer with
+  // a write pointer from before the reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ready           <= 1'b0;
