@@ -1,0 +1,207 @@
+# =============================================================================
+# Makefile - Cavansite-MSPA flow, checks and sign-off
+# =============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON    ?= python3
+
+ENGINE_SDC ?= constraints/mspa_engine.func.sdc
+TOP_SDC    ?= constraints/mspa_top.func.sdc
+
+ENGINE_WORK    = $(CURDIR)/build/engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/mspa_engine/base
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/ihp-sg13g2/mspa_engine/base
+ENGINE_STAMPS  = build/engine/stamps
+
+TOP_WORK    = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mspa_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/mspa_top/base
+TOP_STAMPS  = build/top/stamps
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+ORFS        = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+              WORK_HOME=$(ENGINE_WORK) SDC_FILE=$(CURDIR)/$(ENGINE_SDC)
+ORFS_TOP    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+              WORK_HOME=$(TOP_WORK) SDC_FILE=$(CURDIR)/$(TOP_SDC)
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+# A stage reruns when the digest of its inputs changes, so a checkout or a
+# touch alone rebuilds nothing.
+RTL_FILES        = $(sort $(wildcard rtl/*.sv))
+FLOW_SETTINGS    = flow/common.mk
+FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+                   flow/scripts/cut_rows.tcl flow/scripts/scan_replace.tcl \
+                   flow/scripts/keepouts.tcl flow/scripts/outline.py
+
+ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk
+ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
+                          flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
+ENGINE_PLACE_INPUTS     = flow/scripts/timing_report.tcl flow/scripts/layout_image.tcl
+
+TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk
+TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
+                       flow/scripts/top_fences.tcl flow/scripts/top_pins.tcl \
+                       flow/scripts/top_pdn.tcl
+TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS)
+
+digest = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+         if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+$(ENGINE_STAMPS)/synth.sha: FORCE
+	@$(call digest,$@,$(ENGINE_SYNTH_INPUTS))
+$(ENGINE_STAMPS)/floorplan.sha: FORCE
+	@$(call digest,$@,$(ENGINE_FLOORPLAN_INPUTS))
+$(ENGINE_STAMPS)/place.sha: FORCE
+	@$(call digest,$@,$(ENGINE_PLACE_INPUTS))
+
+$(TOP_STAMPS)/synth.sha: FORCE
+	@$(call digest,$@,$(TOP_SYNTH_INPUTS))
+$(TOP_STAMPS)/floorplan.sha: FORCE
+	@$(call digest,$@,$(TOP_FLOORPLAN_INPUTS))
+$(TOP_STAMPS)/place.sha: FORCE
+	@$(call digest,$@,$(TOP_PLACE_INPUTS))
+
+# =============================================================================
+# Engine partition
+# =============================================================================
+
+.PHONY: synth-engine floorplan-engine globalplace-engine place-engine abstract-engine
+
+synth-engine: $(ENGINE_RESULTS)/1_synth.odb
+floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb
+globalplace-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
+place-engine: $(ENGINE_RESULTS)/3_place.odb
+abstract-engine: $(ENGINE_RESULTS)/mspa_engine.lef
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.sha
+	$(ORFS_ENGINE) do-yosys-canonicalize do-yosys do-1_synth
+
+# The outline follows the synthesis area report.
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_STAMPS)/floorplan.sha $(ENGINE_RESULTS)/1_synth.odb
+	$(PYTHON) flow/scripts/outline.py engine \
+	  --stat $(ENGINE_REPORTS)/synth_stat.txt --liberty $(SLOW_LIB) \
+	  --table-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --out-dir $(ENGINE_WORK)/floorplan
+	$(ORFS_ENGINE) do-floorplan
+
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb
+	$(ORFS_ENGINE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_STAMPS)/place.sha $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(ORFS_ENGINE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
+	convert $(ENGINE_REPORTS)/3_place_full.png -resize 800x -colors 32 $(ENGINE_REPORTS)/3_place.png
+
+# Each corner's timing view is written in a session of its own, because a
+# session with several corners gives every view the slow clock-to-output.
+$(ENGINE_RESULTS)/mspa_engine.lef: $(ENGINE_RESULTS)/3_place.odb
+	$(ORFS_ENGINE) CORNERS=slow do-generate_abstract
+	$(ORFS_ENGINE) CORNERS=typ do-generate_abstract
+	$(ORFS_ENGINE) CORNERS=fast do-generate_abstract
+
+# =============================================================================
+# Top level
+# =============================================================================
+
+.PHONY: synth-top floorplan-top globalplace-top place-top
+
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+globalplace-top: $(TOP_RESULTS)/3_3_place_gp.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# The engine is a black box here, so the netlist needs no engine view.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
+	$(ORFS_TOP) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/mspa_engine.lef
+	$(ORFS_TOP) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/1_synth.odb
+	$(PYTHON) flow/scripts/outline.py top \
+	  --engine-lef $(ENGINE_RESULTS)/mspa_engine.lef \
+	  --sram-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --stat $(TOP_REPORTS)/synth_stat.txt --liberty $(SLOW_LIB) \
+	  --out-dir $(TOP_WORK)/floorplan
+	$(ORFS_TOP) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/3_3_place_gp.odb
+	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
+	convert $(TOP_REPORTS)/3_place_full.png -resize 800x -colors 32 $(TOP_REPORTS)/3_place.png
+
+# =============================================================================
+# Engine size against ANTENNA_PATHS
+# =============================================================================
+
+# Each value is synthesized from a private copy of the package, and the
+# committed package is left as it is.
+ANTENNA_PATHS_VALUES = 1 2 4
+ANTENNA_PATHS_DIR    = build/engine/antenna_paths
+
+.PHONY: antenna-paths
+antenna-paths: $(foreach paths,$(ANTENNA_PATHS_VALUES),$(ANTENNA_PATHS_DIR)/$(paths)/outline.json)
+	@for paths in $(ANTENNA_PATHS_VALUES); do \
+	  printf 'ANTENNA_PATHS %s: ' $$paths; \
+	  $(PYTHON) -c 'import json,sys; v=json.load(open(sys.argv[1])); print(v["cells"], "cells,", v["abc_buffers"], "ABC buffers,", v["cell_area_um2"], "um2")' \
+	    $(ANTENNA_PATHS_DIR)/$$paths/outline.json; \
+	done
+
+$(ANTENNA_PATHS_DIR)/%/outline.json: $(ENGINE_STAMPS)/synth.sha
+	mkdir -p $(dir $@)
+	sed -E 's/(ANTENNA_PATHS *= *)[0-9]+/\1$*/' rtl/mspa_pkg.sv > $(dir $@)mspa_pkg.sv
+	$(ORFS_ENGINE) FLOW_VARIANT=paths$* PACKAGE_FILE=$(CURDIR)/$(dir $@)mspa_pkg.sv \
+	  do-yosys-canonicalize do-yosys
+	$(PYTHON) flow/scripts/outline.py engine \
+	  --stat $(ENGINE_WORK)/reports/ihp-sg13g2/mspa_engine/paths$*/synth_stat.txt \
+	  --liberty $(SLOW_LIB) \
+	  --table-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --out-dir $(dir $@)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+.PHONY: cases check-floorplan ci signoff
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-floorplan: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py --engine $(ENGINE_RESULTS)/3_3_place_gp.odb
+
+# Every step prints one CI PASS or CI FAIL line, and the target fails at the
+# end if any step failed.
+ci:
+	@status=0; \
+	step() { name=$$1; shift; \
+	  if "$$@"; then echo "CI PASS $$name"; else echo "CI FAIL $$name"; status=1; fi; }; \
+	step lock signoff lock; \
+	step model $(PYTHON) -m pytest -q model; \
+	step bench signoff run signoff/mspa_top.toml --only lock,design,bench; \
+	step engine-place $(MAKE) --no-print-directory globalplace-engine; \
+	step engine-early signoff run signoff/mspa_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb; \
+	step top-synth $(MAKE) --no-print-directory synth-top; \
+	step top-early signoff run signoff/mspa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
+	step floorplan $(PYTHON) scripts/check_floorplan.py --engine $(ENGINE_RESULTS)/3_3_place_gp.odb; \
+	exit $$status
+
+# Clock tree, routing and the sign-off runs follow placement here.
+signoff: place-engine abstract-engine place-top
+	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
+	  --top $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,57 @@
+# =============================================================================
+# config.mk - ORFS settings of the beam engine partition
+# =============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = mspa_engine
+export DESIGN_NICKNAME = mspa_engine
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/mspa_engine.func.sdc
+
+# =============================================================================
+# Model table
+# =============================================================================
+
+TABLE_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(TABLE_MACRO).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(TABLE_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+SYNTH_MACRO_LIBS            = $(ADDITIONAL_SLOW_LIBS)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# outline.mk holds DIE_AREA and CORE_AREA, written by outline.py from the
+# synthesis area report.
+OUTLINE_FILE ?= $(WORK_HOME)/floorplan/outline.mk
+-include $(OUTLINE_FILE)
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/engine_macros.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/scripts/engine_pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/engine_pdn.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
+
+export MACRO_PLACE_HALO = 10 10
+
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY   = 0.62
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# =============================================================================
+# Abstract
+# =============================================================================
+
+export ABSTRACT_SOURCE ?= 3_place

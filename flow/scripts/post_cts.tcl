@@ -1,0 +1,14 @@
+# =============================================================================
+# post_cts.tcl - timing repair once the clock tree is built
+# =============================================================================
+
+# The flow's own repair after the tree is skipped, because the port budgets
+# count from the propagated clock arrivals, which the SDC sets up only once
+# ::clock_tree_built is 1.
+set ::clock_tree_built 1
+read_sdc $::env(MSPA_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement

@@ -1,0 +1,60 @@
+# =============================================================================
+# config.mk - ORFS settings of the top level
+# =============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = mspa_top
+export DESIGN_NICKNAME = mspa_top
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/mspa_top.func.sdc
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+BUFFER_MACRO   = RM_IHPSG13_1P_512x64_c2_bm_bist
+ENGINE_RESULTS ?= $(PROJECT_DIR)/build/engine/results/ihp-sg13g2/mspa_engine/base
+
+# The engine is a black box in synthesis and an abstract from then on.
+export SYNTH_BLACKBOXES = mspa_engine
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef \
+                              $(ENGINE_RESULTS)/mspa_engine.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib \
+                              $(ENGINE_RESULTS)/mspa_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib \
+                              $(ENGINE_RESULTS)/mspa_engine_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib \
+                              $(ENGINE_RESULTS)/mspa_engine_typ.lib
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib
+SYNTH_MACRO_LIBS            = $(ADDITIONAL_LIBS)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# outline.mk and outline.tcl are written by outline.py from the engine
+# abstract and the SRAM size.
+OUTLINE_FILE ?= $(WORK_HOME)/floorplan/outline.mk
+-include $(OUTLINE_FILE)
+export MSPA_OUTLINE_TCL = $(WORK_HOME)/floorplan/outline.tcl
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_macros.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/scripts/top_pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+
+export MACRO_PLACE_HALO = 10 10
+
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY   = 0.50
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py - placed floorplan and scan against the plan
+# =============================================================================
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    # The database API exists only inside OpenROAD's Python.
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash",
+                           os.path.abspath(__file__), *sys.argv[1:]])
+
+PROJECT_DIR = Path(__file__).resolve().parent.parent
+
+# =============================================================================
+# Planned figures
+# =============================================================================
+
+ENGINE_ASPECT = (1.45, 1.55)
+ENGINE_UTILIZATION = (0.38, 0.52)
+ENGINE_LAYER = "Metal5"
+TOP_LAYER = "TopMetal1"
+TABLE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+ENGINE = "mspa_engine"
+MAX_CHANNEL_UM = 40.0
+PIN_EDGE_UM = 0.5
+
+
+class Checker:
+    def __init__(self, level):
+        self.level = level
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        verdict = "PASS" if passed else "FAIL"
+        print(f"{verdict} {self.level} {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def halo_um(settings):
+    return float(settings["MACRO_PLACE_HALO"].split()[0])
+
+
+def load_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def instances_of(block, master_name):
+    return [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
+
+
+def signal_pin_centre_y(inst):
+    # Mean height of the macro's signal pin shapes, in database units.
+    heights = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        heights.append((box.yMin() + box.yMax()) / 2)
+    return sum(heights) / len(heights)
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    edge = PIN_EDGE_UM * block.getDbUnitsPerMicron()
+    if box.xMin() - die.xMin() <= edge:
+        return "west"
+    if die.xMax() - box.xMax() <= edge:
+        return "east"
+    if box.yMin() - die.yMin() <= edge:
+        return "south"
+    if die.yMax() - box.yMax() <= edge:
+        return "north"
+    return "inside"
+
+
+def check_pins(checker, block, expected_side):
+    wrong = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side = pin_side(block, bterm)
+        if side != expected_side(bterm.getName()):
+            wrong.append(f"{bterm.getName()} on {side}")
+    checker.check("pin sides", not wrong,
+                  "all on their planned edges" if not wrong else ", ".join(wrong[:8]))
+
+
+def overlap(first, second):
+    return (min(first.xMax(), second.xMax()) > max(first.xMin(), second.xMin())
+            and min(first.yMax(), second.yMax()) > max(first.yMin(), second.yMin()))
+
+
+def covers(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
+            and outer.xMax() >= inner.xMax() and outer.yMax() >= inner.yMax())
+
+
+def check_keepout(checker, block, inst, halo_um, legalized):
+    box = inst.getBBox()
+    halo = round(halo_um * block.getDbUnitsPerMicron())
+    core = block.getCoreArea()
+    zone = odb.Rect(max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
+                    min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax()))
+
+    covered = any(not blockage.isSoft() and covers(blockage.getBBox(), zone)
+                  for blockage in block.getBlockages())
+    rows = [row.getName() for row in block.getRows() if overlap(row.getBBox(), zone)]
+
+    # Global placement may leave cells over a blockage until legalization, so
+    # stray cells count only in a legalized database.
+    intruders = []
+    if legalized:
+        for other in block.getInsts():
+            if other.getMaster().isBlock() or not other.isPlaced():
+                continue
+            if overlap(other.getBBox(), zone):
+                intruders.append(other.getName())
+    problems = []
+    if not covered:
+        problems.append("no blockage")
+    if rows:
+        problems.append(f"{len(rows)} rows inside")
+    if intruders:
+        problems.append(f"{len(intruders)} cells inside")
+    checker.check(f"keep-out {inst.getName()}", not problems,
+                  f"{halo_um} um" + (", " + ", ".join(problems) if problems else ""))
+
+
+def check_scan(checker, block):
+    plain = []
+    scan = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_sdf"):
+            scan += 1
+        elif master.startswith("sg13g2_df"):
+            plain.append(inst.getName())
+    checker.check("scan flops", scan > 0 and not plain,
+                  f"{scan} scan flops, {len(plain)} plain flops"
+                  + (f" ({', '.join(plain[:4])})" if plain else ""))
+
+
+def check_layers(checker, block, settings, planned):
+    configured = settings.get("MAX_ROUTING_LAYER", "unset")
+    stored = block.getMaxRoutingLayer()
+    stored_name = block.getTech().findRoutingLayer(stored).getName() if stored > 0 else "unset"
+    checker.check("routing layers", configured == planned and stored_name == planned,
+                  f"settings {configured}, database {stored_name}, planned {planned}")
+
+
+def utilization(block, exclude=()):
+    core = block.getCoreArea()
+    area = 0
+    for inst in block.getInsts():
+        if not inst.isPlaced() or inst.getMaster().getName() in exclude:
+            continue
+        area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    return area / (core.dx() * core.dy())
+
+
+# =============================================================================
+# Engine partition
+# =============================================================================
+
+def check_engine(path, settings, legalized):
+    checker = Checker("engine")
+    _, block = load_block(path)
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    aspect = die.dx() / die.dy()
+    checker.check("aspect", ENGINE_ASPECT[0] <= aspect <= ENGINE_ASPECT[1],
+                  f"{um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, {aspect:.3f}")
+
+    used = utilization(block)
+    checker.check("utilization", ENGINE_UTILIZATION[0] <= used <= ENGINE_UTILIZATION[1],
+                  f"{used:.1%} placed, band {ENGINE_UTILIZATION[0]:.0%} to "
+                  f"{ENGINE_UTILIZATION[1]:.0%}")
+
+    tables = instances_of(block, TABLE)
+    checker.check("model table count", len(tables) == 1, f"{len(tables)} found")
+    for table in tables:
+        box = table.getBBox()
+        inside = (box.xMin() >= core.xMin() and box.xMax() <= core.xMax()
+                  and box.yMin() >= core.yMin() and box.yMax() <= core.yMax())
+        checker.check("model table inside core", inside,
+                      f"({um(block, box.xMin()):.2f}, {um(block, box.yMin()):.2f}) to "
+                      f"({um(block, box.xMax()):.2f}, {um(block, box.yMax()):.2f})")
+        checker.check("model table flush south", box.yMin() == core.yMin(),
+                      f"{um(block, box.yMin() - core.yMin()):.2f} um above the core edge")
+        orient = table.getOrient()
+        pins_north = signal_pin_centre_y(table) > (box.yMin() + box.yMax()) / 2
+        checker.check("model table pins face north", orient == "MX" and pins_north,
+                      f"orientation {orient}, pins {'north' if pins_north else 'south'}")
+        check_keepout(checker, block, table, halo_um(settings), legalized)
+
+    check_pins(checker, block, lambda name: "east" if name.startswith("beam_") else "west")
+
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    supply_layers.add(box.getTechLayer().getName())
+    checker.check("supply pins", supply_layers == {"TopMetal1"},
+                  f"on {', '.join(sorted(supply_layers)) or 'no layer'}")
+
+    check_scan(checker, block)
+    check_layers(checker, block, settings, ENGINE_LAYER)
+    return checker.failures
+
+
+# =============================================================================
+# Top level
+# =============================================================================
+
+def check_top(path, settings, legalized):
+    checker = Checker("top")
+    _, block = load_block(path)
+    core = block.getCoreArea()
+
+    def inside_core(box):
+        return (box.xMin() >= core.xMin() and box.xMax() <= core.xMax()
+                and box.yMin() >= core.yMin() and box.yMax() <= core.yMax())
+
+    banks = instances_of(block, BUFFER)
+    checker.check("delay-buffer SRAM count", len(banks) == 8, f"{len(banks)} found")
+    for bank in banks:
+        box = bank.getBBox()
+        pins_up = signal_pin_centre_y(bank) > (box.yMin() + box.yMax()) / 2
+        index = int(re.findall(r"\d+", bank.getName())[-1])
+        expected_up = index == 0
+        checker.check(f"SRAM {bank.getName()}",
+                      inside_core(box) and pins_up == expected_up,
+                      f"orientation {bank.getOrient()}, pins {'up' if pins_up else 'down'}, "
+                      f"{'inside' if inside_core(box) else 'outside'} the core")
+        check_keepout(checker, block, bank, halo_um(settings), legalized)
+
+    engines = sorted(instances_of(block, ENGINE), key=lambda inst: -inst.getBBox().yMin())
+    checker.check("engine count", len(engines) == 4, f"{len(engines)} found")
+    for upper, lower in zip(engines, engines[1:]):
+        channel = um(block, upper.getBBox().yMin() - lower.getBBox().yMax())
+        checker.check(f"channel {upper.getName()} to {lower.getName()}",
+                      0 < channel <= MAX_CHANNEL_UM, f"{channel:.2f} um")
+    for engine in engines:
+        checker.check(f"engine {engine.getName()}", inside_core(engine.getBBox()),
+                      f"orientation {engine.getOrient()}")
+
+    def side(name):
+        if name.startswith("lane_"):
+            return "west"
+        if re.match(r"beam\d_", name):
+            return "east"
+        return "south"
+
+    check_pins(checker, block, side)
+    check_scan(checker, block)
+    check_layers(checker, block, settings, TOP_LAYER)
+    return checker.failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan.")
+    parser.add_argument("--engine", help="placed engine database")
+    parser.add_argument("--engine-settings", default=PROJECT_DIR / "flow/engine/config.mk")
+    parser.add_argument("--top", help="placed top database")
+    parser.add_argument("--top-settings", default=PROJECT_DIR / "flow/top/config.mk")
+    parser.add_argument("--legalized", action="store_true",
+                        help="the databases are detail placed")
+    args = parser.parse_args()
+
+    if not args.engine and not args.top:
+        parser.error("give --engine, --top or both")
+    failures = 0
+    for level, path, settings, check in (
+            ("engine", args.engine, args.engine_settings, check_engine),
+            ("top", args.top, args.top_settings, check_top)):
+        if not path:
+            continue
+        if not Path(path).is_file():
+            print(f"FAIL {level} database: {path} does not exist")
+            failures += 1
+            continue
+        failures += check(path, read_settings(settings), args.legalized)
+
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({failures} failed)")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
