@@ -42,8 +42,8 @@ module mspa_beam_out
   // Entries
   // -------------------------------------------------------------------------
 
-  // Entries move toward entry 0 on every transfer, so the port is driven
-  // straight from flops.
+  // Entries move toward entry 0 on every transfer. The port is driven
+  // straight from the flops of entry 0.
   assign shifted = {entries[ENTRY_BITS-1 -: 16], entries[ENTRY_BITS-1:16]};
 
   always_ff @(posedge core_clk) begin

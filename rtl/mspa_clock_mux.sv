@@ -9,7 +9,7 @@ module mspa_clock_mux (
   output logic clock_out
 );
 
-  // Kit cell, so that the constraints can find its pins by name
+  // Kit cell, for the constraints to find by name
   sg13g2_mux2_2 u_mux2 (
     .A0 (clock),
     .A1 (test_clock),

@@ -31,8 +31,8 @@ module mspa_delay_buffer (
   // SRAM pin registers
   // -------------------------------------------------------------------------
 
-  // One word of an antenna is accessed per cycle, so both banks share the
-  // address register and only the memory enable is per bank.
+  // At most one word of an antenna is accessed in a cycle. Both banks share
+  // the address register, and only the memory enable is per bank.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bank_enable  <= 2'b00;
@@ -81,8 +81,8 @@ module mspa_delay_buffer (
     .read_data    (bank1_dout)
   );
 
-  // Clock to output is about 6.5 ns at the slow corner, so each macro output
-  // goes straight into its register with no enable or mux in front.
+  // Each macro output goes straight into its register, with no enable or mux
+  // in front, because its clock to output is about 6.5 ns at the slow corner.
   always_ff @(posedge core_clk) begin
     bank0_data <= bank0_dout;
     bank1_data <= bank1_dout;

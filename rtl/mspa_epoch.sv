@@ -30,8 +30,8 @@ module mspa_epoch
   // Epoch edge
   // -------------------------------------------------------------------------
 
-  // Both stages load every cycle, also in reset, so an epoch held high across
-  // a reset is not taken for an edge.
+  // Both stages load every cycle, also in reset. An epoch held high across a
+  // reset is therefore not taken for an edge.
   always_ff @(posedge core_clk) begin
     epoch_sample <= epoch;
     epoch_last   <= epoch_sample;
@@ -55,8 +55,8 @@ module mspa_epoch
   // Word timeout
   // -------------------------------------------------------------------------
 
-  // One bit wider than TIMEOUT and saturating, so that an antenna that has
-  // never written a word is stale for every TIMEOUT value.
+  // The idle count is one bit wider than TIMEOUT and saturates. An antenna
+  // that has never written a word is then stale for every TIMEOUT value.
   always_ff @(posedge core_clk) begin
     for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
       if (!rst_n) begin

@@ -99,8 +99,8 @@ module mspa_lane_fifo (
 
   // The write pointer returns to 0 on a lane clock edge some time after a
   // reset pin falls. The core side becomes ready only after it has seen the
-  // lane side in reset and out again, so it never pairs its read pointer with
-  // a write pointer from before the reset.
+  // lane side in reset and out again, and never pairs its read pointer with a
+  // write pointer from before the reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ready           <= 1'b0;
@@ -124,7 +124,7 @@ module mspa_lane_fifo (
   assign read             = ready && lane_rst_sync_n && !empty;
   assign read_binary_next = read_binary + 4'd1;
 
-  // Not ready: follow the write pointer, so the FIFO stays empty
+  // Follow the write pointer while not ready
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       read_binary <= '0;

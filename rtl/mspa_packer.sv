@@ -38,8 +38,8 @@ module mspa_packer (
   // Sample count
   // -------------------------------------------------------------------------
 
-  // The count is split at bit 16. low_full is set one sample ahead of the
-  // lower half wrapping, so the upper half never waits on a 32-bit carry.
+  // The count is split at bit 16 to keep the carry chains short. low_full is
+  // set one sample before the lower half wraps and carries into the upper half.
   assign low_next  = count_low + 16'd1;
   assign high_next = count_high + {15'd0, low_full};
 
@@ -111,8 +111,8 @@ module mspa_packer (
     end
   end
 
-  // A word needs eight samples and the write slot recurs every five cycles,
-  // so a finished word never finds the previous one still pending.
+  // A word takes eight samples and the write slot recurs every five cycles.
+  // A finished word therefore never finds the previous one still pending.
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       assert (!(word_done && pending_valid));

@@ -120,9 +120,8 @@ module mspa_regport
     .q   (acknowledge_seen)
   );
 
-  // Samples of busy taken before the core side saw this end's reset can still
-  // sit in the synchronizer, so one cycle passes after reset before anything
-  // is accepted.
+  // Hold off for one cycle after reset. Until then the synchronizer can still
+  // hold busy samples taken before the core side saw the request drop.
   assign accept = reg_req && !request && !reg_ack && settled && !busy_seen && !acknowledge_seen;
 
   always_ff @(posedge reg_clock) begin
@@ -266,8 +265,8 @@ module mspa_regport
 
   assign load_word = access_wdata[31:3];
 
-  // Lane overflows arrive as toggles. A lane that is not ready may have
-  // toggled only because its side was reset, so it is not flagged.
+  // Lane overflows arrive as toggles. A toggle from a lane that is not ready
+  // can come from its reset and is not flagged.
   mspa_sync #(
     .WIDTH (4)
   ) u_overflow_sync (

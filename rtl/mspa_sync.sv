@@ -12,8 +12,8 @@ module mspa_sync #(
 
   logic [WIDTH-1:0] meta;
 
-  // The stages have no reset, so a level that was high before a reset of
-  // this domain is still seen until the source has dropped it.
+  // The stages are not reset. A level that was high before a reset of this
+  // domain is seen until its source drops it.
   always_ff @(posedge clk) begin
     meta <= d;
     q    <= meta;
