@@ -1,0 +1,379 @@
+// ===========================================================================
+// mspa_buffer_reader.sv -- delay-buffer reads, word windows and word checks
+// ===========================================================================
+// Reads the words of every antenna through the engine's crossbar slots
+// (spec 4.5) into a window of four words per antenna, and judges the words
+// that the head sample of the engine needs (spec 3.2, 3.3, 5.7).
+//
+// Window. For antenna a the window starts at word B = the oldest needed
+// word (m - 3) >> 3 of the head sample (h_wo_i) and holds words B .. B+3 in
+// entries w[1:0]. nreq counts the words B .. B+nreq-1 that have been
+// requested; vld marks those that have arrived. When the head moves on by
+// 0..3 words the older entries are released; a larger or a backward move
+// flushes the window, and the responses still in flight for that antenna are
+// discarded (they return in order, so a count is enough).
+//
+// Requests. In cycle c the top announces a slot; the announcement register
+// is loaded at the end of c; during c+1 the request for that antenna is a mux
+// of the registered want_q/nw_q ("next word to request") and the request
+// register xbar_req_* is loaded at the end of c+1. A word is requested only
+// when it is complete and safe: 1 <= wc - w <= 1022 (modulo 2^29). The top
+// answers on xbar_rsp_* during c+6; the response register is loaded at the
+// end of c+6 and the window register at the end of c+7.
+//
+// Checks, registered for the head sample (the entry in H in the next cycle):
+//   cmp  newest needed word complete      1 <= wc - wn <= 2^28
+//   sfo  oldest needed word safe          1 <= wc - wo <= 1022
+//   ovr  oldest needed word at overrun    wc - wo >= 1020
+//   rdy  the needed words are in the window
+
+module mspa_buffer_reader
+  import mspa_pkg::*;
+#(
+  localparam int APA = 4 / ANTENNA_PATHS,
+  localparam int PHW = (APA == 4) ? 2 : 1     // phase bits that are used
+) (
+  input  logic              clk_i,
+  input  logic              rst_i,
+  input  logic              test_en_i,
+  input  logic              flush_i,
+  // crossbar and word counts (engine ports, registered here)
+  input  logic              xbar_slot_open_i,
+  input  logic [1:0]        xbar_slot_antenna_i,
+  output logic              xbar_req_valid_o,
+  output logic [1:0]        xbar_req_antenna_o,
+  output logic [9:0]        xbar_req_word_o,
+  input  logic              xbar_rsp_valid_i,
+  input  logic [1:0]        xbar_rsp_antenna_i,
+  input  logic [9:0]        xbar_rsp_word_i,
+  input  logic [63:0]       xbar_rsp_data_i,
+  input  logic [115:0]      buf_word_count_i,
+  // head sample (H) and the sample behind it (D2)
+  input  logic [3:0][28:0]  h_wo_i,
+  input  logic [3:0]        h_sp_i,       // the head sample spans two words
+  input  logic [3:0][28:0]  d2_wo_i,
+  input  logic [3:0]        d2_sp_i,
+  input  logic              h_adv_i,      // H takes the D2 sample at the end of this cycle
+  input  logic [3:0]        fetch_en_i,   // antennas whose words are wanted
+  output logic [3:0]        cmp_o,
+  output logic [3:0]        sfo_o,
+  output logic [3:0]        ovr_o,
+  output logic [3:0]        rdy_o,
+  // window read ports, one per antenna path
+  input  logic [1:0]        rd_ph_i,                   // phase: path p reads antenna p*APA + ph
+  input  logic [1:0]        rd_io_i  [ANTENNA_PATHS],  // oldest word, w[1:0]
+  input  logic [2:0]        rd_off_i [ANTENNA_PATHS],  // (m - 3)[2:0]
+  output logic [31:0]       rd_x_o   [ANTENNA_PATHS]   // samples m-3 (byte 0) .. m (byte 3)
+);
+
+  // ---------------------------------------------------------------------
+  // input registers
+  // ---------------------------------------------------------------------
+  logic        slot_open_q;
+  logic [1:0]  slot_ant_q;
+  logic        rsp_v_q;
+  logic [1:0]  rsp_ant_q;
+  logic [9:0]  rsp_word_q;
+  logic [63:0] rsp_data_q;
+  logic [28:0] wc_q [4];
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      slot_open_q <= 1'b0;
+      rsp_v_q     <= 1'b0;
+    end else begin
+      slot_open_q <= xbar_slot_open_i;
+      rsp_v_q     <= xbar_rsp_valid_i;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    slot_ant_q <= xbar_slot_antenna_i;
+    rsp_ant_q  <= xbar_rsp_antenna_i;
+    rsp_word_q <= xbar_rsp_word_i;
+    rsp_data_q <= xbar_rsp_data_i;
+    for (int a = 0; a < 4; a++) begin
+      wc_q[a] <= buf_word_count_i[29*a +: 29];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // per-antenna state
+  // ---------------------------------------------------------------------
+  logic [2:0] nreq_q  [4];
+  logic [3:0] vld_q   [4];
+  logic [2:0] outst_q [4];
+  logic [2:0] disc_q  [4];
+  logic [3:0] want_q;
+  logic [3:0] chg_q;
+  logic [9:0] nw_q    [4];
+
+  logic [3:0] req_now;
+  logic [3:0] accept;
+  logic [3:0] cmp_d;
+  logic [3:0] sfo_d;
+  logic [3:0] ovr_d;
+  logic [3:0] rdy_d;
+
+  logic [2:0] nreq_d  [4];
+  logic [3:0] vld_d   [4];
+  logic [2:0] outst_d [4];
+  logic [2:0] disc_d  [4];
+  logic [3:0] want_d;
+  logic [3:0] chg_d;
+  logic [9:0] nw_d    [4];
+
+  // word-distance judgements on d = wc - w (modulo 2^29)
+  function automatic logic f_complete(input logic [28:0] d, input logic sp);
+    // newest word wo + sp complete: 1 <= d - sp <= 2^28
+    logic [28:0] dn;
+    dn = d - {28'd0, sp};
+    return (dn != 29'd0) && (!dn[28] || (dn[27:0] == 28'd0));
+  endfunction
+
+  function automatic logic f_safe(input logic [28:0] d);
+    return (d != 29'd0) && (d <= 29'(SAFE_WORDS));
+  endfunction
+
+  function automatic logic f_over(input logic [28:0] d);
+    return d >= 29'(OVERRUN_WORDS);
+  endfunction
+
+  for (genvar a = 0; a < 4; a++) begin : g_ant
+    logic [28:0] b;
+    logic [28:0] do_h;
+    logic [28:0] do_d;
+    logic [28:0] dd;
+    logic        near;          // the D2 sample starts 0..3 words after B
+    logic [1:0]  bi;
+    logic [1:0]  di;
+    logic        rsp_here;
+    logic        drop;
+    logic [9:0]  roff;
+    logic        flush_a;
+    logic [2:0]  n1;
+    logic [3:0]  vset;
+    logic [3:0]  keep;
+
+    assign b    = h_wo_i[a];
+    assign do_h = wc_q[a] - b;
+    assign do_d = wc_q[a] - d2_wo_i[a];
+    assign dd   = d2_wo_i[a] - b;
+    assign near = (dd[28:2] == 27'd0);
+    assign bi   = b[1:0];
+    assign di   = d2_wo_i[a][1:0];
+
+    // checks of the head sample (refresh) and of the incoming sample
+    always_comb begin
+      logic cmp_h, sfo_h, ovr_h, rdy_h;
+      logic cmp_i, sfo_i, ovr_i, rdy_i;
+      cmp_h = f_complete(do_h, h_sp_i[a]);
+      sfo_h = f_safe(do_h);
+      ovr_h = f_over(do_h);
+      rdy_h = vld_q[a][bi] & (~h_sp_i[a] | vld_q[a][bi + 2'd1]);
+      cmp_i = f_complete(do_d, d2_sp_i[a]);
+      sfo_i = f_safe(do_d);
+      ovr_i = f_over(do_d);
+      rdy_i = near & vld_q[a][di] & (~d2_sp_i[a] | ((dd[1:0] != 2'd3) & vld_q[a][di + 2'd1]));
+      cmp_d[a] = h_adv_i ? cmp_i : cmp_h;
+      sfo_d[a] = h_adv_i ? sfo_i : sfo_h;
+      ovr_d[a] = h_adv_i ? ovr_i : ovr_h;
+      rdy_d[a] = h_adv_i ? rdy_i : rdy_h;
+    end
+
+    // request made in this cycle (announcement registered in the last one)
+    assign req_now[a] = slot_open_q && (slot_ant_q == 2'(a)) && want_q[a] && !chg_q[a];
+
+    // response in the response register in this cycle
+    assign rsp_here  = rsp_v_q && (rsp_ant_q == 2'(a));
+    assign drop      = rsp_here && (disc_q[a] != 3'd0);
+    assign roff      = rsp_word_q - b[9:0];
+    assign accept[a] = rsp_here && !drop && (roff < {7'd0, nreq_q[a]});
+
+    assign flush_a = flush_i || (h_adv_i && !near);
+    assign n1      = nreq_q[a] + {2'd0, req_now[a]};
+
+    always_comb begin
+      vset = 4'd0;
+      if (accept[a]) begin
+        vset[rsp_word_q[1:0]] = 1'b1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        keep[i] = (2'(i - int'(bi)) >= dd[1:0]);
+      end
+
+      outst_d[a] = outst_q[a] + {2'd0, req_now[a]} - {2'd0, rsp_here};
+      if (flush_a) begin
+        nreq_d[a] = 3'd0;
+        vld_d[a]  = 4'd0;
+        disc_d[a] = outst_d[a];
+      end else begin
+        disc_d[a] = disc_q[a] - {2'd0, drop};
+        if (h_adv_i) begin
+          nreq_d[a] = (n1 > {1'b0, dd[1:0]}) ? n1 - {1'b0, dd[1:0]} : 3'd0;
+          vld_d[a]  = (vld_q[a] | vset) & keep;
+        end else begin
+          nreq_d[a] = n1;
+          vld_d[a]  = vld_q[a] | vset;
+        end
+      end
+
+      chg_d[a]  = req_now[a] || flush_a || (h_adv_i && (dd[1:0] != 2'd0));
+      want_d[a] = fetch_en_i[a] && (nreq_q[a] < 3'd4)
+                  && (do_h > {26'd0, nreq_q[a]})
+                  && (do_h <= 29'(SAFE_WORDS) + {26'd0, nreq_q[a]});
+      nw_d[a]   = b[9:0] + {7'd0, nreq_q[a]};
+    end
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        nreq_q[a]  <= 3'd0;
+        vld_q[a]   <= 4'd0;
+        outst_q[a] <= 3'd0;
+        disc_q[a]  <= 3'd0;
+        want_q[a]  <= 1'b0;
+        chg_q[a]   <= 1'b0;
+      end else begin
+        nreq_q[a]  <= nreq_d[a];
+        vld_q[a]   <= vld_d[a];
+        outst_q[a] <= outst_d[a];
+        disc_q[a]  <= disc_d[a];
+        want_q[a]  <= want_d[a];
+        chg_q[a]   <= chg_d[a];
+      end
+    end
+
+    always_ff @(posedge clk_i) begin
+      nw_q[a] <= nw_d[a];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // check registers for the head sample
+  // ---------------------------------------------------------------------
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      cmp_o <= 4'd0;
+      sfo_o <= 4'd0;
+      ovr_o <= 4'd0;
+      rdy_o <= 4'd0;
+    end else begin
+      cmp_o <= cmp_d;
+      sfo_o <= sfo_d;
+      ovr_o <= ovr_d;
+      rdy_o <= rdy_d;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // request register
+  // ---------------------------------------------------------------------
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      xbar_req_valid_o <= 1'b0;
+    end else begin
+      xbar_req_valid_o <= |req_now;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    xbar_req_antenna_o <= slot_ant_q;
+    xbar_req_word_o    <= nw_q[slot_ant_q];
+  end
+
+  // ---------------------------------------------------------------------
+  // window registers: 4 antennas x 4 words, one clock gate per word
+  // ---------------------------------------------------------------------
+  logic [63:0] win_q [4][4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_win_ant
+    for (genvar i = 0; i < 4; i++) begin : g_win_word
+      logic gclk;
+      mspa_clock_gate u_cg (
+        .clk_i     (clk_i),
+        .en_i      (accept[a] && (rsp_word_q[1:0] == 2'(i))),
+        .test_en_i (test_en_i),
+        .gclk_o    (gclk)
+      );
+      logic [63:0] q;
+      always_ff @(posedge gclk) begin
+        q <= rsp_data_q;
+      end
+      assign win_q[a][i] = q;
+    end
+  end
+
+  // read ports: 4 consecutive samples from the oldest needed word and the next
+  logic unused_ph;
+  assign unused_ph = ^rd_ph_i;
+
+  for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_rd
+    logic [63:0] words [APA][4];
+    logic [63:0] lo;
+    logic [63:0] hi;
+    logic [87:0] bytes;
+    for (genvar q = 0; q < APA; q++) begin : g_ph
+      assign words[q] = win_q[p*APA + q];
+    end
+    always_comb begin
+      lo = words[0][rd_io_i[p]];
+      hi = words[0][rd_io_i[p] + 2'd1];
+      for (int q = 1; q < APA; q++) begin
+        if (rd_ph_i[PHW-1:0] == PHW'(q)) begin
+          lo = words[q][rd_io_i[p]];
+          hi = words[q][rd_io_i[p] + 2'd1];
+        end
+      end
+    end
+    assign bytes = {hi[23:0], lo};
+    logic unused_hi;
+    assign unused_hi = ^hi[63:24];
+    assign rd_x_o[p] = bytes[8*rd_off_i[p] +: 32];
+  end
+
+  // ---------------------------------------------------------------------
+  // design review R11: every response reaches its window register within 7
+  // cycles of its request register. h_*[k] holds the request that was in the
+  // request register k cycles ago; the response of a request made at the end
+  // of cycle c+1 is in the response register in c+7 (k = 5) and in the window
+  // register at the end of that cycle (6 cycles), 7 at the most (k = 6).
+  // ---------------------------------------------------------------------
+  logic [6:1] r11_v_q;
+  logic [6:1] r11_done_q;
+  logic [1:0] r11_ant_q  [1:6];
+  logic [9:0] r11_word_q [1:6];
+  logic [6:1] r11_hit;
+
+  always_comb begin
+    r11_hit = 6'd0;
+    for (int k = 6; k >= 1; k--) begin
+      if (rsp_v_q && r11_v_q[k] && !r11_done_q[k] && (r11_hit == 6'd0)
+          && (r11_ant_q[k] == rsp_ant_q) && (r11_word_q[k] == rsp_word_q)) begin
+        r11_hit[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      r11_v_q    <= 6'd0;
+      r11_done_q <= 6'd0;
+    end else begin
+      r11_v_q    <= {r11_v_q[5:1], xbar_req_valid_o};
+      r11_done_q <= {r11_done_q[5:1] | r11_hit[5:1], 1'b0};
+    end
+    r11_ant_q[1]  <= xbar_req_antenna_o;
+    r11_word_q[1] <= xbar_req_word_o;
+    for (int k = 2; k < 7; k++) begin
+      r11_ant_q[k]  <= r11_ant_q[k-1];
+      r11_word_q[k] <= r11_word_q[k-1];
+    end
+    if (!rst_i) begin
+      a_r11_response_has_request: assert (!rsp_v_q || (r11_hit != 6'd0))
+        else $error("R11: response without a request in the last 7 cycles");
+      a_r11_request_answered: assert (!r11_v_q[6] || r11_done_q[6] || r11_hit[6])
+        else $error("R11: request not answered within 7 cycles");
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+// ===========================================================================
+// mspa_fd_filter.sv -- fractional-delay filter of one antenna path
+// ===========================================================================
+// Cubic Lagrange interpolator (spec 5.4) on the four samples x_j = x(m - j):
+//
+//     f = (sum_j h[u][j] * x_j + 8) >>> 4        separately for I and Q
+//
+// with h from mspa_tables_pkg::FILTER_COEF. The inputs come from the
+// engine's X stage register; f is registered (F stage).
+
+module mspa_fd_filter
+  import mspa_tables_pkg::*;
+(
+  input  logic              clk_i,
+  input  logic [31:0]       x_i,     // byte 0 = sample m-3 (x_3) .. byte 3 = sample m (x_0); {I, Q}
+  input  logic [5:0]        u_i,
+  output logic signed [8:0] fi_o,
+  output logic signed [8:0] fq_o
+);
+
+  logic signed [9:0]  h [4];
+  logic signed [3:0]  xi [4];
+  logic signed [3:0]  xq [4];
+  logic signed [15:0] acc_i;
+  logic signed [15:0] acc_q;
+  logic signed [15:0] sum_i;
+  logic signed [15:0] sum_q;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      h[j]  = FILTER_COEF[u_i][j];
+      xi[j] = x_i[8*(3-j)+4 +: 4];
+      xq[j] = x_i[8*(3-j)   +: 4];
+    end
+    acc_i = 16'sd0;
+    acc_q = 16'sd0;
+    for (int j = 0; j < 4; j++) begin
+      acc_i = acc_i + 16'(h[j] * xi[j]);
+      acc_q = acc_q + 16'(h[j] * xq[j]);
+    end
+    sum_i = acc_i + 16'sd8;
+    sum_q = acc_q + 16'sd8;
+  end
+
+  always_ff @(posedge clk_i) begin
+    fi_o <= 9'(sum_i >>> 4);
+    fq_o <= 9'(sum_q >>> 4);
+  end
+
+endmodule

@@ -1,0 +1,224 @@
+// ===========================================================================
+// mspa_segment_ctrl.sv -- arm bits, segment fetch and load decisions
+// ===========================================================================
+// Keeps the ARM flip-flops (spec 5.2), fetches an armed slot into the
+// antenna's next-segment registers (START and the six coefficients) and
+// decides, for every sample n that the engine evaluates, which fetched
+// slots are loaded (S == n) and which are late ((S - n) mod 2^32 >= 2^31).
+//
+// At most one slot of an antenna is armed, so one set of next-segment
+// registers per antenna is enough. A fetch that was overtaken by an ARM or
+// ARM_CLEAR of that antenna is not marked fetched and is repeated.
+//
+// The coefficients c0 and c1 are read by the polynomial evaluator up to two
+// evaluation stages after the load decision; busy_i holds back a new fetch
+// of that antenna until those stages have taken them.
+
+module mspa_segment_ctrl (
+  input  logic        clk_i,
+  input  logic        rst_i,
+  input  logic        test_en_i,
+  // configuration
+  input  logic        arm_wr_i,        // write of ARM (write 1 to arm)
+  input  logic        armclr_wr_i,     // write of ARM_CLEAR (write 1 to disarm)
+  input  logic [7:0]  wdata_i,
+  output logic [7:0]  arm_o,
+  output logic [3:0]  refused_o,       // arming refused (pulse per antenna)
+  output logic [3:0]  late_o,          // late slot found (pulse per antenna)
+  output logic [3:0]  loaded_o,        // antenna has an active segment
+  output logic [3:0]  act_slot_o,      // active slot of each antenna
+  // model table fetch
+  output logic        fetch_req_o,
+  output logic [1:0]  fetch_ant_o,
+  output logic        fetch_slot_o,
+  input  logic        fetch_start_i,
+  input  logic        ns_we_i,
+  input  logic [1:0]  ns_ant_i,
+  input  logic [2:0]  ns_word_i,
+  input  logic        ns_last_i,
+  input  logic [31:0] ns_data_i,
+  // evaluation
+  input  logic        start_i,         // start epoch: drop every active segment
+  input  logic        eval_i,          // sample n_i is evaluated in this cycle
+  input  logic [31:0] n_i,
+  input  logic [3:0]  busy_i,          // a load of the antenna is still in the evaluator
+  output logic [3:0]  ld_o,            // slot loaded for sample n_i (valid with eval_i)
+  // next-segment registers: [antenna][word], word 0 START, 1..3 delay c0..c2, 4..6 phase c0..c2
+  output logic [6:0][31:0] ns_o [4]
+);
+
+  logic [7:0] arm_q;
+  logic [3:0] fetched_q;    // next-segment registers hold the armed slot
+  logic [3:0] fetching_q;   // fetch in progress
+  logic [3:0] aborted_q;    // the fetch in progress was overtaken
+  logic [3:0] fslot_q;      // slot held (or being fetched) in the next-segment registers
+  logic [3:0] loaded_q;
+  logic [3:0] act_slot_q;
+
+  // ---------------------------------------------------------------------
+  // next-segment registers, one clock gate per word
+  // ---------------------------------------------------------------------
+  logic [6:0][31:0] ns_q [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_ns_ant
+    for (genvar w = 0; w < 7; w++) begin : g_ns_word
+      logic gclk;
+      mspa_clock_gate u_cg (
+        .clk_i     (clk_i),
+        .en_i      (ns_we_i && (ns_ant_i == 2'(a)) && (ns_word_i == 3'(w))),
+        .test_en_i (test_en_i),
+        .gclk_o    (gclk)
+      );
+      logic [31:0] q;
+      always_ff @(posedge gclk) begin
+        q <= ns_data_i;
+      end
+      assign ns_q[a][w] = q;
+    end
+  end
+
+  assign ns_o = ns_q;
+
+  // ---------------------------------------------------------------------
+  // load and late decisions for sample n_i
+  // ---------------------------------------------------------------------
+  logic [3:0] late_d;
+
+  for (genvar a = 0; a < 4; a++) begin : g_decide
+    logic [31:0] diff;
+    assign diff      = ns_q[a][0] - n_i;
+    assign ld_o[a]   = fetched_q[a] & (diff == 32'd0);
+    assign late_d[a] = fetched_q[a] & diff[31];
+  end
+
+  // ---------------------------------------------------------------------
+  // fetch request: lowest antenna that needs one
+  // ---------------------------------------------------------------------
+  logic [3:0] need;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      need[a] = (arm_q[2*a] | arm_q[2*a+1]) & ~fetched_q[a] & ~fetching_q[a] & ~busy_i[a];
+    end
+    fetch_req_o = |need;
+    fetch_ant_o = 2'd0;
+    for (int a = 3; a >= 0; a--) begin
+      if (need[a]) begin
+        fetch_ant_o = 2'(a);
+      end
+    end
+    fetch_slot_o = arm_q[2*fetch_ant_o+1];
+  end
+
+  // ---------------------------------------------------------------------
+  // state update
+  // ---------------------------------------------------------------------
+  logic [7:0] arm_d;
+  logic [3:0] fetched_d;
+  logic [3:0] fetching_d;
+  logic [3:0] aborted_d;
+  logic [3:0] fslot_d;
+  logic [3:0] loaded_d;
+  logic [3:0] act_slot_d;
+  logic [3:0] refused_d;
+  logic [3:0] late_ev;
+
+  always_comb begin
+    arm_d      = arm_q;
+    fetched_d  = fetched_q;
+    fetching_d = fetching_q;
+    aborted_d  = aborted_q;
+    fslot_d    = fslot_q;
+    loaded_d   = loaded_q;
+    act_slot_d = act_slot_q;
+    refused_d  = 4'd0;
+    late_ev    = 4'd0;
+
+    for (int a = 0; a < 4; a++) begin
+      // load or late decision of the sample evaluated now (wins over ARM_CLEAR)
+      if (eval_i && ld_o[a]) begin
+        loaded_d[a]              = 1'b1;
+        act_slot_d[a]            = fslot_q[a];
+        arm_d[2*a+fslot_q[a]]    = 1'b0;
+        fetched_d[a]             = 1'b0;
+      end else if (eval_i && late_d[a]) begin
+        late_ev[a]               = 1'b1;
+        arm_d[2*a+fslot_q[a]]    = 1'b0;
+        fetched_d[a]             = 1'b0;
+      end
+
+      // ARM_CLEAR: disarm a slot that is not loaded in this cycle
+      if (armclr_wr_i) begin
+        for (int s = 0; s < 2; s++) begin
+          if (wdata_i[2*a+s] && arm_q[2*a+s] && !(eval_i && ld_o[a] && fslot_q[a] == s[0])) begin
+            arm_d[2*a+s] = 1'b0;
+            if (fslot_q[a] == s[0]) begin
+              fetched_d[a] = 1'b0;
+            end
+            if (fetching_q[a]) begin
+              aborted_d[a] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // ARM (write 1 to set): refused while the other slot is armed, and
+      // when both slots of the antenna are armed by one write
+      if (arm_wr_i && (wdata_i[2*a+:2] != 2'b00)) begin
+        if (wdata_i[2*a+:2] == 2'b11) begin
+          refused_d[a] = 1'b1;
+        end else if (arm_q[2*a + (wdata_i[2*a] ? 1 : 0)]) begin
+          refused_d[a] = 1'b1;
+        end else if (!arm_q[2*a + (wdata_i[2*a] ? 0 : 1)]) begin
+          arm_d[2*a + (wdata_i[2*a] ? 0 : 1)] = 1'b1;
+          fetched_d[a] = 1'b0;
+          if (fetching_q[a]) begin
+            aborted_d[a] = 1'b1;
+          end
+        end
+      end
+
+      // fetch start and completion
+      if (fetch_start_i && fetch_ant_o == 2'(a)) begin
+        fetching_d[a] = 1'b1;
+        aborted_d[a]  = 1'b0;
+        fslot_d[a]    = fetch_slot_o;
+      end
+      if (ns_we_i && ns_last_i && ns_ant_i == 2'(a)) begin
+        fetching_d[a] = 1'b0;
+        fetched_d[a]  = ~aborted_d[a] & arm_d[2*a+fslot_q[a]];
+      end
+    end
+
+    if (start_i) begin
+      loaded_d = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      arm_q      <= 8'd0;
+      fetched_q  <= 4'd0;
+      fetching_q <= 4'd0;
+      aborted_q  <= 4'd0;
+      fslot_q    <= 4'd0;
+      loaded_q   <= 4'd0;
+      act_slot_q <= 4'd0;
+    end else begin
+      arm_q      <= arm_d;
+      fetched_q  <= fetched_d;
+      fetching_q <= fetching_d;
+      aborted_q  <= aborted_d;
+      fslot_q    <= fslot_d;
+      loaded_q   <= loaded_d;
+      act_slot_q <= act_slot_d;
+    end
+  end
+
+  assign arm_o      = arm_q;
+  assign refused_o  = refused_d;
+  assign late_o     = late_ev;
+  assign loaded_o   = loaded_q;
+  assign act_slot_o = act_slot_q;
+
+endmodule
