@@ -211,9 +211,6 @@ module mspa_regport
             acknowledge <= 1'b0;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
