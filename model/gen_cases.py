@@ -1016,6 +1016,23 @@ def reg_reset(trace=None):
     case.engine_read(3, address)
     case.read(EPOCH_COUNT + 2, case.models[0].admit[2])
 
+    # The pending read waits behind four segment fetches, so sweeping the
+    # reset across it meets the core side still busy or acknowledging.
+    case.phase("register reset against segment fetches")
+    far = (case.models[1].n + 0x10000000) & COUNT_MASK
+    for antenna in range(ANTENNAS):
+        case.load_slot(1, antenna, 1, segment(far, 1.0, 0.0, 0.0, 0.0, 0.0, 0.0))
+    for step, delay in enumerate(range(0, 320, 40)):
+        case.arm(1, range(ANTENNAS), 1)
+        address = slot_offset(step % ANTENNAS, 0) + 1
+        case.emit(OP_REQUEST, 0, engine_address(1, address), 0, note=f"engine 1 table read, left pending")
+        case.wait(delay)
+        case.reset(RESET_REG, 0)
+        case.wait(40)
+        case.reset(RESET_REG, 1)
+        case.engine_read(1, START_TIME, note="first access after the register reset")
+        case.engine_write(1, ARM_CLEAR, 0xAA)
+
     case.phase("register reset while idle")
     case.wait(500)
     case.reset(RESET_REG, 0)

@@ -458,22 +458,25 @@ module mspa_tb;
 
   logic reg_checks = 1'b0;
   logic ack_before = 1'b0;
+  logic req_before = 1'b0;
   int   reg_reset_edges = 0;
 
-  // reg_ack may rise only on a request, and is low while the front end is
-  // held in reset (from the second edge, as that reset is synchronous).
+  // reg_ack may rise only on a request that the port saw at its last edge,
+  // and is low while the front end is held in reset (from the second edge,
+  // as that reset is synchronous).
   always @(negedge reg_clk) begin
     if (!reg_rst_n)
       reg_reset_edges++;
     else
       reg_reset_edges = 0;
     if (reg_checks) begin
-      if (reg_ack === 1'b1 && !ack_before && !reg_req)
+      if (reg_ack === 1'b1 && !ack_before && !req_before)
         fail("reg_ack rose without a request");
       if (reg_reset_edges >= 2 && reg_ack !== 1'b0)
         fail("reg_ack high during a register reset");
     end
     ack_before = reg_ack === 1'b1;
+    req_before = reg_req;
   end
 
   function automatic string register_name(input logic [11:0] address);
