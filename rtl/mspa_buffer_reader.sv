@@ -37,6 +37,7 @@ module mspa_buffer_reader
   input  logic              rst_i,
   input  logic              test_en_i,
   input  logic              flush_i,
+  input  logic [3:0]        flush_ant_i,  // flush the window of these antennas
   // crossbar and word counts (engine ports, registered here)
   input  logic              xbar_slot_open_i,
   input  logic [1:0]        xbar_slot_antenna_i,
@@ -190,7 +191,7 @@ module mspa_buffer_reader
     assign roff      = rsp_word_q - b[9:0];
     assign accept[a] = rsp_here && !drop && (roff < {7'd0, nreq_q[a]});
 
-    assign flush_a = flush_i || (h_adv_i && !near);
+    assign flush_a = flush_i || flush_ant_i[a] || (h_adv_i && !near);
     assign n1      = nreq_q[a] + {2'd0, req_now[a]};
 
     always_comb begin

@@ -139,7 +139,7 @@ module mspa_engine
   logic        ret_ev;
   logic        flush;
   logic [31:0] org_q  [4];
-  logic [31:0] adm_q  [4];
+  logic [31:0] admit_q [4];
   logic [31:0] og_q   [4];      // O_a - G_a
   logic [31:0] n_eval_q;
   logic [31:0] n_issue_q;
@@ -204,7 +204,7 @@ module mspa_engine
       end
     end
     assign org_q[a] = o_q;
-    assign adm_q[a] = g_q;
+    assign admit_q[a] = g_q;
     assign og_q[a]  = og;
   end
 
@@ -343,6 +343,37 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
+  // returning antennas: D2 and H were computed with the old origin of an
+  // antenna that becomes valid at a non-start epoch. The epoch cycle and
+  // two more stall the D stages and the issue while the adders of D2
+  // recompute that antenna in H (rc 1) and in D2 (rc 2) from the stored
+  // nk3, so every sample issued after the epoch uses the new origin.
+  // ---------------------------------------------------------------------
+  logic [3:0] ret_mask;
+  logic       rc_ep;
+  logic [1:0] rc_q;
+  logic [3:0] rmask_q;
+  logic       stall;
+
+  assign ret_mask = ret_ev ? (av_q & ~vview_q) : 4'd0;
+  assign rc_ep    = (ret_mask != 4'd0);
+  assign stall    = rc_ep || (rc_q != 2'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (rst || flush) begin
+      rc_q    <= 2'd0;
+      rmask_q <= 4'd0;
+    end else if (rc_ep) begin
+      rc_q    <= 2'd1;
+      rmask_q <= ret_mask;
+    end else if (rc_q == 2'd1) begin
+      rc_q    <= 2'd2;
+    end else begin
+      rc_q    <= 2'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // D2: oldest needed sample, words, admission
   // ---------------------------------------------------------------------
   logic            d2v_q;
@@ -351,13 +382,28 @@ module mspa_engine
   logic [3:0]      d2_sp_q;
   logic [3:0]      d2_adm_q;
   logic [3:0]      d2_lded_q;
+  logic [31:0]     d2_nk3_q [4];
   logic [5:0]      d2_u_q   [4];
   logic [15:0]     d2_phi_q [4];
   logic [3:0]      d2_vs_q;
   logic            h_take;
   logic            d2_gclk;
 
-  assign d2_take = d1v_q && (!d2v_q || h_take);
+  // H fields (declared here for the recompute)
+  logic            hv_q;
+  logic [3:0][28:0] h_wo_q;
+  logic [2:0]      h_off_q [4];
+  logic [3:0]      h_sp_q;
+  logic [3:0]      h_adm_q;
+  logic [3:0]      h_lded_q;
+  logic [31:0]     h_nk3_q [4];
+  logic [5:0]      h_u_q   [4];
+  logic [15:0]     h_phi_q [4];
+  logic [3:0]      h_vs_q;
+  logic            h_gclk;
+  logic            issue;
+
+  assign d2_take = d1v_q && (!d2v_q || h_take) && !stall;
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -369,47 +415,60 @@ module mspa_engine
       end else if (h_take) begin
         d2v_q <= 1'b0;
       end
-      d2_vs_q <= (d2_take ? vview_q : d2_vs_q) & vview_d;
+      d2_vs_q <= ((d2_take ? vview_q : d2_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
     end
   end
 
   mspa_clock_gate u_cg_d2 (.clk_i(core_clk), .en_i(d2_take), .test_en_i(scan_en), .gclk_o(d2_gclk));
 
+  // per antenna: m - 3 = O + nk3 and m - 3 - G = (O - G) + nk3
+  logic [31:0] mo [4];
+  logic [31:0] ma [4];
+
   for (genvar a = 0; a < 4; a++) begin : g_d2
-    logic [31:0] mo;
-    logic [31:0] ma;
-    assign mo = org_q[a] + d1_nk3_q[a];
-    assign ma = og_q[a] + d1_nk3_q[a];   // m - 3 - G; only the sign is used
-    logic unused_ma;
-    assign unused_ma = ^ma[30:0];
+    logic [31:0] src;
+    logic        gclk_m;
+    assign src   = (rc_q == 2'd1) ? h_nk3_q[a] : ((rc_q == 2'd2) ? d2_nk3_q[a] : d1_nk3_q[a]);
+    assign mo[a] = org_q[a] + src;
+    assign ma[a] = og_q[a] + src;
+
+    mspa_clock_gate u_cg_m (
+      .clk_i     (core_clk),
+      .en_i      (d2_take || ((rc_q == 2'd2) && rmask_q[a])),
+      .test_en_i (scan_en),
+      .gclk_o    (gclk_m)
+    );
+
+    logic [28:0] wo_q;
+    logic [2:0]  off_q;
+    logic        sp_q;
+    logic        ad_q;
+    always_ff @(posedge gclk_m) begin
+      wo_q  <= mo[a][31:3];
+      off_q <= mo[a][2:0];
+      sp_q  <= (mo[a][2:0] >= 3'd5);
+      ad_q <= ~ma[a][31];
+    end
+    assign d2_wo_q[a]  = wo_q;
+    assign d2_off_q[a] = off_q;
+    assign d2_sp_q[a]  = sp_q;
+    assign d2_adm_q[a] = ad_q;
 
     always_ff @(posedge d2_gclk) begin
-      d2_wo_q[a]   <= mo[31:3];
-      d2_off_q[a]  <= mo[2:0];
-      d2_sp_q[a]   <= (mo[2:0] >= 3'd5);
-      d2_adm_q[a]  <= ~ma[31];
       d2_lded_q[a] <= d1_lded_q[a];
+      d2_nk3_q[a]  <= d1_nk3_q[a];
       d2_u_q[a]    <= d1_u_q[a];
       d2_phi_q[a]  <= d1_phi_q[a];
     end
   end
 
+  logic unused_ma;
+  assign unused_ma = ^{ma[0][30:0], ma[1][30:0], ma[2][30:0], ma[3][30:0]};
+
   // ---------------------------------------------------------------------
   // H: head sample and issue decision (spec 5.7)
   // ---------------------------------------------------------------------
-  logic            hv_q;
-  logic [3:0][28:0] h_wo_q;
-  logic [2:0]      h_off_q [4];
-  logic [3:0]      h_sp_q;
-  logic [3:0]      h_adm_q;
-  logic [3:0]      h_lded_q;
-  logic [5:0]      h_u_q   [4];
-  logic [15:0]     h_phi_q [4];
-  logic [3:0]      h_vs_q;
-  logic            h_gclk;
-  logic            issue;
-
-  assign h_take = d2v_q && (!hv_q || issue);
+  assign h_take = d2v_q && (!hv_q || issue) && !stall;
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -421,20 +480,52 @@ module mspa_engine
       end else if (issue) begin
         hv_q <= 1'b0;
       end
-      h_vs_q <= (h_take ? d2_vs_q : h_vs_q) & vview_d;
+      h_vs_q <= ((h_take ? d2_vs_q : h_vs_q) | ((rc_q == 2'd1) ? rmask_q : 4'd0)) & vview_d;
     end
   end
 
   mspa_clock_gate u_cg_h (.clk_i(core_clk), .en_i(h_take), .test_en_i(scan_en), .gclk_o(h_gclk));
 
-  always_ff @(posedge h_gclk) begin
-    h_wo_q   <= d2_wo_q;
-    h_off_q  <= d2_off_q;
-    h_sp_q   <= d2_sp_q;
-    h_adm_q  <= d2_adm_q;
-    h_lded_q <= d2_lded_q;
-    h_u_q    <= d2_u_q;
-    h_phi_q  <= d2_phi_q;
+  for (genvar a = 0; a < 4; a++) begin : g_h
+    logic gclk_m;
+    logic rc1;
+    assign rc1 = (rc_q == 2'd1) && rmask_q[a];
+
+    mspa_clock_gate u_cg_m (
+      .clk_i     (core_clk),
+      .en_i      (h_take || rc1),
+      .test_en_i (scan_en),
+      .gclk_o    (gclk_m)
+    );
+
+    logic [28:0] wo_q;
+    logic [2:0]  off_q;
+    logic        sp_q;
+    logic        ad_q;
+    always_ff @(posedge gclk_m) begin
+      if (rc1) begin
+        wo_q  <= mo[a][31:3];
+        off_q <= mo[a][2:0];
+        sp_q  <= (mo[a][2:0] >= 3'd5);
+        ad_q <= ~ma[a][31];
+      end else begin
+        wo_q  <= d2_wo_q[a];
+        off_q <= d2_off_q[a];
+        sp_q  <= d2_sp_q[a];
+        ad_q <= d2_adm_q[a];
+      end
+    end
+    assign h_wo_q[a]  = wo_q;
+    assign h_off_q[a] = off_q;
+    assign h_sp_q[a]  = sp_q;
+    assign h_adm_q[a] = ad_q;
+
+    always_ff @(posedge h_gclk) begin
+      h_lded_q[a] <= d2_lded_q[a];
+      h_nk3_q[a]  <= d2_nk3_q[a];
+      h_u_q[a]    <= d2_u_q[a];
+      h_phi_q[a]  <= d2_phi_q[a];
+    end
   end
 
   // word checks
@@ -460,7 +551,7 @@ module mspa_engine
   assign pace_ok  = &(~h_vs_q | chk_cmp);
   assign data_ok  = &(~(tp & chk_sfo) | chk_rdy);
   assign ovr_any  = |(tp & chk_ovr);
-  assign issue    = hv_q && running_q && !flush && (gap_q == 2'd0)
+  assign issue    = hv_q && running_q && !flush && !stall && (gap_q == 2'd0)
                     && pace_ok && data_ok && (room || ovr_any);
   assign tk_final = tp & chk_sfo;
   assign overrun_ev = issue && (!room || ((tp & ~chk_sfo) != 4'd0));
@@ -730,6 +821,7 @@ module mspa_engine
     .rst_i               (rst),
     .test_en_i           (scan_en),
     .flush_i             (flush),
+    .flush_ant_i         (ret_mask | ((rc_q == 2'd1) ? rmask_q : 4'd0)),
     .xbar_slot_open_i    (xbar_slot_open),
     .xbar_slot_antenna_i (xbar_slot_antenna),
     .xbar_req_valid_o    (xbar_req_valid),
@@ -865,7 +957,7 @@ module mspa_engine
     .sample_index_i (n_issue_q),
     .trim_i         (trim_cur),
     .origin_i       (org_q),
-    .admit_i        (adm_q)
+    .admit_i        (admit_q)
   );
 
 endmodule
