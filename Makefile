@@ -47,9 +47,8 @@ ENGINE_PLACE_INPUTS     = flow/scripts/timing_report.tcl flow/scripts/layout_ima
 
 TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
-                       flow/scripts/top_fences.tcl flow/scripts/top_pins.tcl \
-                       flow/scripts/top_pdn.tcl
-TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS)
+                       flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
+TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS) flow/scripts/top_fences.tcl
 
 digest = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
          if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
@@ -94,10 +93,10 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_STAMPS)/floorplan.sha $(ENGINE_RESUL
 	  --out-dir $(ENGINE_WORK)/floorplan
 	$(ORFS_ENGINE) do-floorplan
 
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_STAMPS)/place.sha $(ENGINE_RESULTS)/2_floorplan.odb
 	$(ORFS_ENGINE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_STAMPS)/place.sha $(ENGINE_RESULTS)/3_3_place_gp.odb
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(ORFS_ENGINE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
@@ -136,10 +135,10 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/1_syn
 	  --out-dir $(TOP_WORK)/floorplan
 	$(ORFS_TOP) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorplan.odb
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image

@@ -1,14 +1,12 @@
 # =============================================================================
-# top_fences.tcl - macro keep-outs and lane capture fences
+# top_fences.tcl - lane capture fences after global placement
 # =============================================================================
 
-source [file join [file dirname [info script]] keepouts.tcl]
+# The global placer mis-sizes a fence among these large fixed macros
+# (negative free area, then GPL-0304), so the fences are created after it and
+# its cells are pulled inside for the detailed placer to legalize.
 source $::env(MSPA_OUTLINE_TCL)
 
-# Lane capture fences
-# Each lane's receive logic is held in a strip at the west edge beside its
-# pins, so the capture flops sit next to the data pins and the lane tree
-# stays short.
 set block [ord::get_db_block]
 set fence_width 40.0
 set west $::floorplan(core_xmin)
@@ -16,19 +14,27 @@ foreach lane {0 1 2 3} {
   set low  $::floorplan(bank0_y_$lane)
   set high [expr {$::floorplan(bank1_y_$lane) + $::floorplan(sram_height)}]
 
+  set x_min [ord::microns_to_dbu $west]
+  set x_max [ord::microns_to_dbu [expr {$west + $fence_width}]]
+  set y_min [ord::microns_to_dbu $low]
+  set y_max [ord::microns_to_dbu $high]
+
   set region [odb::dbRegion_create $block lane_rx$lane]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [ord::microns_to_dbu $west] [ord::microns_to_dbu $low] \
-    [ord::microns_to_dbu [expr {$west + $fence_width}]] [ord::microns_to_dbu $high]
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
   set group [odb::dbGroup_create $region lane_rx$lane]
 
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match "u_lane_rx$lane.*" [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    if {![string match "u_lane_rx$lane.*" [$inst getName]]} {
+      continue
     }
+    $group addInst $inst
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], $x_min), $x_max - [$box getDX])}]
+    set y [expr {min(max([$box yMin], $y_min), $y_max - [$box getDY])}]
+    $inst setLocation $x $y
+    incr members
   }
   utl::info FLW 930 "Lane $lane fence holds $members cells."
 }

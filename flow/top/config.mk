@@ -29,7 +29,11 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.li
 export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib \
                               $(ENGINE_RESULTS)/mspa_engine_typ.lib
 export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib
-SYNTH_MACRO_LIBS            = $(ADDITIONAL_LIBS)
+
+# The model table view is read as well, because slang checks the unused
+# engine modules too and stops on an unknown cell.
+TABLE_MACRO                 = RM_IHPSG13_1P_256x32_c2_bm_bist
+SYNTH_MACRO_LIBS            = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib
 
 # =============================================================================
 # Floorplan
@@ -44,7 +48,7 @@ export MSPA_OUTLINE_TCL = $(WORK_HOME)/floorplan/outline.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_macros.tcl
 export IO_CONSTRAINTS       = $(FLOW_DIR)/scripts/top_pins.tcl
 export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
 
 export MACRO_PLACE_HALO = 10 10
 
@@ -58,3 +62,8 @@ export IO_PLACER_V       = Metal2
 
 export PLACE_DENSITY   = 0.50
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+
+# improve_placement moves fenced cells out of their regions (DPL-0008).
+export ENABLE_DPO = 0
