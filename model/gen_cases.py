@@ -350,10 +350,11 @@ class Case:
 
     # -- epochs and validity -----------------------------------------------
 
-    def epoch(self, reads=True):
+    def epoch(self, reads=True, cycles=1):
         counts = self.counts()
         after = [self.live[antenna] for antenna in range(ANTENNAS)]
-        self.emit(OP_EPOCH, note="epoch at counts " + ", ".join(f"0x{count:08X}" for count in counts), time=100)
+        self.emit(OP_EPOCH, cycles, note=f"epoch, {cycles} cycles high, at counts "
+                  + ", ".join(f"0x{count:08X}" for count in counts), time=100)
         starts = []
         for engine, model in enumerate(self.models):
             kept = [a for a in range(ANTENNAS) if model.valid[a] and after[a]]
@@ -385,7 +386,7 @@ class Case:
 
     # -- common steps ----------------------------------------------------------
 
-    def bring_up(self, warm=160):
+    def bring_up(self, warm=160, accepted=None):
         self.emit(OP_WATCHDOG, 0, note="watchdog, set from the run length")
         self.wait(60, note="every reset asserted")
         self.reset(RESET_CORE, 1)
@@ -396,8 +397,9 @@ class Case:
         self.ready_mode(0xF, READY_HIGH)
         self.run([warm] * ANTENNAS)
         self.hold()
+        low, high = accepted or (warm - 40, warm)
         for antenna in range(ANTENNAS):
-            self.rebase(antenna, warm - 40, warm)
+            self.rebase(antenna, low, high)
 
     def reset_values(self, engines=range(ENGINES), timeout=0x0400):
         self.read(ID, BLOCK_ID)
@@ -498,13 +500,13 @@ def slots_for(start, delays, rates=None, curves=None, phases=None, phase_rates=N
             for a in range(ANTENNAS)]
 
 
-def start_epoch(case, offsets, base=None, reads=True):
+def start_epoch(case, offsets, base=None, reads=True, cycles=1):
     """Run the lanes to counts a little apart and start every engine there."""
     base = max(case.high) + 140 if base is None else base
     case.run([(base + offset) & COUNT_MASK for offset in offsets])
     case.hold()
     case.phase("start epoch")
-    return case.epoch(reads)
+    return case.epoch(reads, cycles)
 
 
 # ---------------------------------------------------------------------------
@@ -549,7 +551,7 @@ def workload(trace=None):
         for antenna in range(ANTENNAS):
             case.load_slot(engine, antenna, 1, words[antenna])
 
-    start_epoch(case, [3, 8, 0, 5])
+    start_epoch(case, [3, 8, 0, 5], cycles=3)
     case.phase("steady traffic")
     case.run_by(500)
     case.settle()
@@ -736,7 +738,7 @@ def lane_reset(trace=None):
         case.configure(engine, 2, (1, 5, 0x30), 0x1000 * engine,
                        slots_for(0x1000 * engine + 16, delays, [1e-4] * 4, None, [0.6] * 4, phase_rates))
 
-    start_epoch(case, [4, 0, 2, 7])
+    start_epoch(case, [4, 0, 2, 7], cycles=40)
     case.phase("steady traffic")
     case.run_by(800)
     case.settle()
@@ -822,23 +824,24 @@ def segments(trace=None):
             words = segment(n + distance, 9.0 + 3 * antenna + engine, -1e-4, 0.0, 0.15 * antenna, 5e-4, 0.0)
             case.load_slot(engine, antenna, 1, words)
         case.arm(engine, antennas, 1)
-    engine = 0
-    case.engine_read(engine, ARM)
-    case.engine_write(engine, slot_offset(0, 1) + 1, 0x12345678, note="write into armed slot 1 of antenna 0")
-    case.engine_read(engine, STATUS)
-    case.engine_write(engine, STATUS, 0x00F, note="clear refused")
-    case.engine_read(engine, STATUS)
-    case.engine_write(engine, slot_offset(1, 0) + 2, 0x0BADCAFE, note="write into active slot 0 of antenna 1")
-    case.engine_write(engine, slot_offset(3, 0) + 20, 0x0BADF00D, note="write into a spare word of active slot 0")
-    case.engine_read(engine, STATUS)
-    case.engine_write(engine, STATUS, 0x00F, note="clear refused")
-    case.engine_write(engine, ARM, 0x01, note="arm slot 0 of antenna 0 while slot 1 is armed")
-    case.engine_read(engine, ARM)
-    case.engine_read(engine, STATUS)
-    case.engine_write(engine, STATUS, 0x00F, note="clear refused")
-    case.engine_read(engine, slot_offset(0, 1) + 1)
-    case.engine_read(engine, slot_offset(1, 0) + 2)
-    case.engine_read(engine, slot_offset(3, 0) + 20)
+    for engine in range(ENGINES):
+        case.engine_read(engine, ARM)
+        case.engine_write(engine, slot_offset(0, 1) + 1, 0x12345678, note="write into armed slot 1 of antenna 0")
+        case.engine_read(engine, STATUS)
+        case.engine_write(engine, STATUS, 0x00F, note="clear refused")
+        case.engine_read(engine, STATUS)
+        case.engine_write(engine, slot_offset(1, 0) + 2, 0x0BADCAFE, note="write into active slot 0 of antenna 1")
+        if engine == 0:
+            case.engine_write(engine, slot_offset(3, 0) + 20, 0x0BADF00D, note="write into a spare word of active slot 0")
+        case.engine_read(engine, STATUS)
+        case.engine_write(engine, STATUS, 0x00F, note="clear refused")
+        case.engine_write(engine, ARM, 0x01, note="arm slot 0 of antenna 0 while slot 1 is armed")
+        case.engine_read(engine, ARM)
+        case.engine_read(engine, STATUS)
+        case.engine_write(engine, STATUS, 0x00F, note="clear refused")
+        case.engine_read(engine, slot_offset(0, 1) + 1)
+        case.engine_read(engine, slot_offset(1, 0) + 2)
+    case.engine_read(0, slot_offset(3, 0) + 20)
 
     # Slot 1 of engine 0 is armed before its start and active after it, so
     # these writes are refused whichever side of the switch they land on.
@@ -908,7 +911,7 @@ def epochs(trace=None):
     case.ready_mode(0xF, READY_LOW)
     case.run([(case.high[a] + 700 + a) & COUNT_MASK for a in range(ANTENNAS)])
     case.hold()
-    case.epoch()
+    case.epoch(cycles=7)
     for engine in range(ENGINES):
         for antenna in range(ANTENNAS):
             case.engine_read(engine, ORIGIN_BASE + antenna)
@@ -931,7 +934,7 @@ def epochs(trace=None):
     case.top_write(ANTENNA_ENABLE, 0xF)
     case.live[1] = True
     case.read(ANTENNA_VALID, 0xD)
-    case.epoch()
+    case.epoch(cycles=2)
     for engine in range(ENGINES):
         case.engine_read(engine, ORIGIN_BASE + 1)
         case.engine_read(engine, ADMIT_BASE + 1)
@@ -1164,6 +1167,28 @@ def wrap(trace=None):
     return case
 
 
+def lane_overflow(trace=None):
+    # This run sets its own core_clk period of 40 ns, so the core side takes
+    # 25 MS/s from each lane and every lane FIFO overflows.
+    case = Case("lane_overflow", trace)
+    case.bring_up(warm=200, accepted=(60, 150))
+    case.phase("LANE_OVERFLOW set by the full lane FIFOs")
+    case.read(TOP_STATUS, 0x0F)
+    case.top_write(TOP_STATUS, 0x0F, note="clear LANE_OVERFLOW")
+    case.read(TOP_STATUS, 0x00)
+    case.run_by(100)
+    case.hold(exact=False)
+    case.read(TOP_STATUS, 0x0F)
+    case.top_write(TOP_STATUS, 0x05, note="clear LANE_OVERFLOW of lanes 0 and 2")
+    case.read(TOP_STATUS, 0x0A)
+    case.top_write(TOP_STATUS, 0x0A, note="clear LANE_OVERFLOW of lanes 1 and 3")
+    for antenna in range(ANTENNAS):
+        case.rebase(antenna, case.low[antenna] + 30, case.target[antenna] - 30)
+    case.read(ANTENNA_VALID, 0x0)
+    case.emit(OP_END, note="end")
+    return case
+
+
 TESTS = {
     "workload": workload,
     "random_ready": random_ready,
@@ -1175,6 +1200,7 @@ TESTS = {
     "reg_reset": reg_reset,
     "core_reset": core_reset,
     "wrap": wrap,
+    "lane_overflow": lane_overflow,
 }
 
 

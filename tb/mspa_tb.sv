@@ -56,7 +56,7 @@ module mspa_tb;
   localparam int SCRIPT_DEPTH   = 8192 * RECORD_WORDS;
   localparam int EXPECTED_DEPTH = 1 << 18;
   localparam int SEARCH_LENGTH  = 64;
-  localparam int ERROR_LIMIT    = 30;
+  localparam int ERROR_LIMIT    = 12;
   localparam int REPORT_LIMIT   = 4;
   localparam int ACCESS_LIMIT   = 400;
 
@@ -167,8 +167,7 @@ module mspa_tb;
   real core_period = 8.51;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 8.51;
+    void'($value$plusargs("period_ns=%f", core_period));
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
@@ -221,14 +220,6 @@ module mspa_tb;
     return {nibble(source[3:0], noise[1:0]), nibble(source[7:4], noise[3:2])};
   endfunction
 
-  initial begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      lane_index[antenna]  = '0;
-      lane_target[antenna] = '0;
-      lane_data[antenna]   = '0;
-    end
-  end
-
   // Data change at the middle of each half period, so every nibble is valid
   // exactly from 3.5 ns before to 3.5 ns after its edge and the bitwise
   // inverse is driven outside that window. A lane pauses with its clock high
@@ -236,6 +227,9 @@ module mspa_tb;
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     initial begin
       logic [7:0] sample;
+      lane_index[lane]  = '0;
+      lane_target[lane] = '0;
+      lane_data[lane]   = '0;
       #(LANE_PHASE[lane]);
       forever begin
         sample = lane_sample(lane, lane_index[lane]);
@@ -321,7 +315,6 @@ module mspa_tb;
   int          section_count    [4];
   logic [31:0] section_n0       [4];
   int          position         [4];
-  int          received         [4];
   int          mismatches       [4];
   int          gaps             [4];
   int          skipped          [4];
@@ -344,7 +337,6 @@ module mspa_tb;
       section_count[engine]  = 0;
       section_n0[engine]     = '0;
       position[engine]       = 0;
-      received[engine]       = 0;
       mismatches[engine]     = 0;
       gaps[engine]           = 0;
       skipped[engine]        = 0;
@@ -365,8 +357,8 @@ module mspa_tb;
       fail($sformatf("beam %0d sample %0d (n = 0x%08h) is %s, expected %s", engine, position[engine],
                      section_n0[engine] + position[engine], sample_text(sample),
                      sample_text(expected[section_offset[engine] + position[engine]])));
-    else
-      errors++;
+    else if (++errors >= ERROR_LIMIT)
+      fail("too many mismatches");
   endtask
 
   // Find the 64 samples just gathered in the rest of the section, for a run
@@ -396,7 +388,6 @@ module mspa_tb;
   endtask
 
   task automatic take_sample(input int engine, input logic [15:0] sample);
-    received[engine]++;
     case (monitor_mode[engine])
       MODE_EXACT, MODE_PREFIX: begin
         if (position[engine] >= section_count[engine])
@@ -582,11 +573,11 @@ module mspa_tb;
     #(delay);
   endtask
 
-  task automatic pulse_epoch();
+  task automatic pulse_epoch(input int cycles);
     @(posedge core_clk);
     #1.0;
     epoch = 1'b1;
-    repeat (4) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk);
     #1.0;
     epoch = 1'b0;
     repeat (4) @(posedge core_clk);
@@ -759,7 +750,7 @@ module mspa_tb;
       OP_REBASE:
         rebase_lane(int'(word[1]), word[2], word[3]);
       OP_EPOCH:
-        pulse_epoch();
+        pulse_epoch(word[1] == 0 ? 1 : int'(word[1]));
       OP_WAIT:
         wait_ns(real'(word[1]));
       OP_RESET:
