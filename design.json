@@ -108,7 +108,8 @@
   "model": "model/mspa_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "mspa_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
