@@ -60,6 +60,7 @@ module mspa_buffer_reader
   output logic [3:0]        sfo_o,
   output logic [3:0]        ovr_o,
   output logic [3:0]        rdy_o,
+  output logic              chk_ok_o,     // the check registers judge the head sample
   // window read ports, one per antenna path
   input  logic [1:0]        rd_ph_i,                   // phase: path p reads antenna p*APA + ph
   input  logic [1:0]        rd_io_i  [ANTENNA_PATHS],  // oldest word, w[1:0]
@@ -124,26 +125,43 @@ module mspa_buffer_reader
   logic [3:0] chg_d;
   logic [9:0] nw_d    [4];
 
-  // word-distance judgements on d = wc - w (modulo 2^29)
+  // word-distance judgements on d = wc - w (modulo 2^29), as bit tests
   function automatic logic f_complete(input logic [28:0] d, input logic sp);
     // newest word wo + sp complete: 1 <= d - sp <= 2^28
-    logic [28:0] dn;
-    dn = d - {28'd0, sp};
-    return (dn != 29'd0) && (!dn[28] || (dn[27:0] == 28'd0));
+    logic low;   // d in [1 + sp, 2^28 - 1]
+    logic top;   // d in [2^28, 2^28 + sp]
+    low = !d[28] && (d[27:1] != 27'd0 || (d[0] && !sp));
+    top = d[28] && (d[27:1] == 27'd0) && (!d[0] || sp);
+    return low || top;
   endfunction
 
   function automatic logic f_safe(input logic [28:0] d);
-    return (d != 29'd0) && (d <= 29'(SAFE_WORDS));
+    // 1 <= d <= 1022
+    return (d[28:10] == 19'd0) && (d[9:0] != 10'd0) && (d[9:0] != 10'h3FF);
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic f_over(input logic [28:0] d);
-    return d >= 29'(OVERRUN_WORDS);
+    // d >= 1020 (= 0x3FC)
+    return (d[28:10] != 19'd0) || (d[9:2] == 8'hFF);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ripple-carry a - b, written out so that synthesis keeps it small
+  function automatic logic [28:0] f_sub29(input logic [28:0] a, input logic [28:0] b);
+    logic [28:0] s;
+    logic        c;
+    c = 1'b1;
+    for (int i = 0; i < 29; i++) begin
+      s[i] = a[i] ^ ~b[i] ^ c;
+      c    = (a[i] & ~b[i]) | (c & (a[i] ^ ~b[i]));
+    end
+    return s;
   endfunction
 
   for (genvar a = 0; a < 4; a++) begin : g_ant
     logic [28:0] b;
     logic [28:0] do_h;
-    logic [28:0] do_d;
     logic [28:0] dd;
     logic        near;          // the D2 sample starts 0..3 words after B
     logic [1:0]  bi;
@@ -155,31 +173,43 @@ module mspa_buffer_reader
     logic [2:0]  n1;
     logic [3:0]  vset;
     logic [3:0]  keep;
+    logic [10:0] room_hi;
 
     assign b    = h_wo_i[a];
-    assign do_h = wc_q[a] - b;
-    assign do_d = wc_q[a] - d2_wo_i[a];
-    assign dd   = d2_wo_i[a] - b;
+    assign do_h = f_sub29(wc_q[a], b);
+    assign dd   = f_sub29(d2_wo_i[a], b);
     assign near = (dd[28:2] == 27'd0);
     assign bi   = b[1:0];
     assign di   = d2_wo_i[a][1:0];
 
-    // checks of the head sample (refresh) and of the incoming sample
-    always_comb begin
-      logic cmp_h, sfo_h, ovr_h, rdy_h;
+    // checks of the head sample; with more than one cycle per sample the
+    // head is judged in the cycle after it moved in (chk_ok_o low in that
+    // cycle), with one cycle per sample the incoming sample is judged too
+    logic cmp_h, sfo_h, ovr_h, rdy_h;
+    assign cmp_h = f_complete(do_h, h_sp_i[a]);
+    assign sfo_h = f_safe(do_h);
+    assign ovr_h = f_over(do_h);
+    assign rdy_h = vld_q[a][bi] & (~h_sp_i[a] | vld_q[a][bi + 2'd1]);
+
+    if (APA == 1) begin : g_incoming
+      logic [28:0] do_d;
       logic cmp_i, sfo_i, ovr_i, rdy_i;
-      cmp_h = f_complete(do_h, h_sp_i[a]);
-      sfo_h = f_safe(do_h);
-      ovr_h = f_over(do_h);
-      rdy_h = vld_q[a][bi] & (~h_sp_i[a] | vld_q[a][bi + 2'd1]);
-      cmp_i = f_complete(do_d, d2_sp_i[a]);
-      sfo_i = f_safe(do_d);
-      ovr_i = f_over(do_d);
-      rdy_i = near & vld_q[a][di] & (~d2_sp_i[a] | ((dd[1:0] != 2'd3) & vld_q[a][di + 2'd1]));
-      cmp_d[a] = h_adv_i ? cmp_i : cmp_h;
-      sfo_d[a] = h_adv_i ? sfo_i : sfo_h;
-      ovr_d[a] = h_adv_i ? ovr_i : ovr_h;
-      rdy_d[a] = h_adv_i ? rdy_i : rdy_h;
+      assign do_d  = f_sub29(wc_q[a], d2_wo_i[a]);
+      assign cmp_i = f_complete(do_d, d2_sp_i[a]);
+      assign sfo_i = f_safe(do_d);
+      assign ovr_i = f_over(do_d);
+      assign rdy_i = near & vld_q[a][di] & (~d2_sp_i[a] | ((dd[1:0] != 2'd3) & vld_q[a][di + 2'd1]));
+      assign cmp_d[a] = h_adv_i ? cmp_i : cmp_h;
+      assign sfo_d[a] = h_adv_i ? sfo_i : sfo_h;
+      assign ovr_d[a] = h_adv_i ? ovr_i : ovr_h;
+      assign rdy_d[a] = h_adv_i ? rdy_i : rdy_h;
+    end else begin : g_refresh
+      logic unused_d2;
+      assign unused_d2 = ^{d2_sp_i[a], di};
+      assign cmp_d[a] = cmp_h;
+      assign sfo_d[a] = sfo_h;
+      assign ovr_d[a] = ovr_h;
+      assign rdy_d[a] = rdy_h;
     end
 
     // request made in this cycle (announcement registered in the last one)
@@ -220,9 +250,11 @@ module mspa_buffer_reader
       end
 
       chg_d[a]  = req_now[a] || flush_a || (h_adv_i && (dd[1:0] != 2'd0));
+      // the next word B + nreq is safe: nreq + 1 <= wc - B <= nreq + 1022
+      room_hi   = 11'(SAFE_WORDS) + {8'd0, nreq_q[a]};
       want_d[a] = fetch_en_i[a] && (nreq_q[a] < 3'd4)
-                  && (do_h > {26'd0, nreq_q[a]})
-                  && (do_h <= 29'(SAFE_WORDS) + {26'd0, nreq_q[a]});
+                  && ((do_h[28:3] != 26'd0) || (do_h[2:0] > nreq_q[a]))
+                  && (do_h[28:11] == 18'd0) && (do_h[10:0] <= room_hi);
       nw_d[a]   = b[9:0] + {7'd0, nreq_q[a]};
     end
 
@@ -254,15 +286,17 @@ module mspa_buffer_reader
   // ---------------------------------------------------------------------
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
-      cmp_o <= 4'd0;
-      sfo_o <= 4'd0;
-      ovr_o <= 4'd0;
-      rdy_o <= 4'd0;
+      cmp_o    <= 4'd0;
+      sfo_o    <= 4'd0;
+      ovr_o    <= 4'd0;
+      rdy_o    <= 4'd0;
+      chk_ok_o <= 1'b0;
     end else begin
-      cmp_o <= cmp_d;
-      sfo_o <= sfo_d;
-      ovr_o <= ovr_d;
-      rdy_o <= rdy_d;
+      cmp_o    <= cmp_d;
+      sfo_o    <= sfo_d;
+      ovr_o    <= ovr_d;
+      rdy_o    <= rdy_d;
+      chk_ok_o <= (APA == 1) || !h_adv_i;
     end
   end
 

@@ -69,6 +69,19 @@ module mspa_engine
   localparam int AP  = ANTENNA_PATHS;
   localparam int APA = 4 / AP;
 
+  // ripple-carry a + b + ci, written out so that synthesis keeps it small
+  // (the stages that use it have a full cycle for 32 bits)
+  function automatic logic [31:0] f_add32(input logic [31:0] x, input logic [31:0] y, input logic ci);
+    logic [31:0] r;
+    logic        c;
+    c = ci;
+    for (int i = 0; i < 32; i++) begin
+      r[i] = x[i] ^ y[i] ^ c;
+      c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
+    end
+    return r;
+  endfunction
+
   if (!(AP == 1 || AP == 2 || AP == 4)) begin : g_bad_paths
     $error("mspa_engine: ANTENNA_PATHS must be 1, 2 or 4");
   end
@@ -145,6 +158,8 @@ module mspa_engine
   logic [31:0] n_issue_q;
   logic [1:0]  vref;
   logic [31:0] e_ref;
+  logic [31:0] o_sub;      // START_TIME at a start, E for a returning antenna
+  logic [31:0] og_new;     // O - G of an antenna that gets a new origin
 
   assign cont      = vview_q & av_q;
   assign start_ev  = ep_q && (!running_q || (cont == 4'd0));
@@ -160,7 +175,9 @@ module mspa_engine
         vref = 2'(a);
       end
     end
-    e_ref = ec_q[vref] - org_q[vref];
+    e_ref  = f_add32(ec_q[vref], ~org_q[vref], 1'b1);
+    o_sub  = start_ev ? cf_start : e_ref;
+    og_new = f_add32(32'd0, ~o_sub, 1'b1);
   end
 
   always_ff @(posedge core_clk) begin
@@ -193,14 +210,10 @@ module mspa_engine
         o_q <= 32'd0;
         g_q <= 32'd0;
         og  <= 32'd0;
-      end else if (start_ev) begin
-        o_q <= ec_q[a] - cf_start;
-        g_q <= ec_q[a];
-        og  <= -cf_start;
       end else begin
-        o_q <= ec_q[a] - e_ref;
+        o_q <= f_add32(ec_q[a], ~o_sub, 1'b1);
         g_q <= ec_q[a];
-        og  <= -e_ref;
+        og  <= og_new;
       end
     end
     assign org_q[a] = o_q;
@@ -308,11 +321,13 @@ module mspa_engine
   logic [5:0]  d1_u_q   [4];
   logic [15:0] d1_phi_q [4];
   logic        d2_take;
-  logic [31:0] n2;
+  logic [31:0] n2m3;       // n - 3 of the sample in E2
+  logic [18:0] n2m3_hi_m1; // n2m3[31:13] - 1
   logic        d1_gclk;
 
   assign d1_take = !d1v_q || d2_take;
-  assign n2      = n_eval_q - (v1_q ? 32'd2 : 32'd1);
+  assign n2m3       = f_add32(n_eval_q, v1_q ? 32'hFFFF_FFFB : 32'hFFFF_FFFC, 1'b0);
+  assign n2m3_hi_m1 = 19'(f_add32({13'd0, n2m3[31:13]}, 32'hFFFF_FFFF, 1'b0));
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -334,9 +349,15 @@ module mspa_engine
     assign k = (r > 13'(KMAX)) ? 13'(KMAX) : r;
     assign u = (r > 13'(KMAX)) ? 6'd0 : dly_hi[a][10:5];
 
+    // nk3 = n - 3 - k: a 13-bit subtraction whose borrow selects the upper bits
+    logic [12:0] kk;
+    logic [13:0] lo;
+    assign kk = lded2_q[a] ? k : 13'd0;
+    assign lo = {1'b0, n2m3[12:0]} - {1'b0, kk};
+
     always_ff @(posedge d1_gclk) begin
       d1_lded_q[a] <= lded2_q[a];
-      d1_nk3_q[a]  <= n2 - (lded2_q[a] ? {19'd0, k} : 32'd0) - 32'd3;
+      d1_nk3_q[a]  <= {lo[13] ? n2m3_hi_m1 : n2m3[31:13], lo[12:0]};
       d1_u_q[a]    <= u;
       d1_phi_q[a]  <= ph_hi[a][23:8];
     end
@@ -429,8 +450,8 @@ module mspa_engine
     logic [31:0] src;
     logic        gclk_m;
     assign src   = (rc_q == 2'd1) ? h_nk3_q[a] : ((rc_q == 2'd2) ? d2_nk3_q[a] : d1_nk3_q[a]);
-    assign mo[a] = org_q[a] + src;
-    assign ma[a] = og_q[a] + src;
+    assign mo[a] = f_add32(org_q[a], src, 1'b0);
+    assign ma[a] = f_add32(og_q[a], src, 1'b0);
 
     mspa_clock_gate u_cg_m (
       .clk_i     (core_clk),
@@ -533,6 +554,7 @@ module mspa_engine
   logic [3:0] chk_sfo;
   logic [3:0] chk_ovr;
   logic [3:0] chk_rdy;
+  logic       chk_ok;
 
   // issue rule
   logic [3:0] tp;           // taking part
@@ -551,7 +573,7 @@ module mspa_engine
   assign pace_ok  = &(~h_vs_q | chk_cmp);
   assign data_ok  = &(~(tp & chk_sfo) | chk_rdy);
   assign ovr_any  = |(tp & chk_ovr);
-  assign issue    = hv_q && running_q && !flush && !stall && (gap_q == 2'd0)
+  assign issue    = hv_q && running_q && !flush && !stall && chk_ok && (gap_q == 2'd0)
                     && pace_ok && data_ok && (room || ovr_any);
   assign tk_final = tp & chk_sfo;
   assign overrun_ev = issue && (!room || ((tp & ~chk_sfo) != 4'd0));
@@ -676,6 +698,7 @@ module mspa_engine
 
   logic signed [8:0] f_i [AP];
   logic signed [8:0] f_q [AP];
+  logic signed [9:0] f_s [AP];
   logic signed [8:0] y_i [AP];
   logic signed [8:0] y_q [AP];
 
@@ -725,7 +748,8 @@ module mspa_engine
       .x_i   (xs_q[p]),
       .u_i   (xu_q[p]),
       .fi_o  (f_i[p]),
-      .fq_o  (f_q[p])
+      .fq_o  (f_q[p]),
+      .fs_o  (f_s[p])
     );
 
     mspa_fringe_rotator u_rotator (
@@ -733,6 +757,7 @@ module mspa_engine
       .idx_i (th_q[a_f]),
       .fi_i  (f_i[p]),
       .fq_i  (f_q[p]),
+      .fs_i  (f_s[p]),
       .yi_o  (y_i[p]),
       .yq_o  (y_q[p])
     );
@@ -842,6 +867,7 @@ module mspa_engine
     .sfo_o               (chk_sfo),
     .ovr_o               (chk_ovr),
     .rdy_o               (chk_rdy),
+    .chk_ok_o            (chk_ok),
     .rd_ph_i             (sph_q),
     .rd_io_i             (rd_io),
     .rd_off_i            (rd_off),

@@ -6,7 +6,8 @@
 //     f = (sum_j h[u][j] * x_j + 8) >>> 4        separately for I and Q
 //
 // with h from mspa_tables_pkg::FILTER_COEF. The inputs come from the
-// engine's X stage register; f is registered (F stage).
+// engine's X stage register; f is registered (F stage) together with
+// fI + fQ for the rotator.
 
 module mspa_fd_filter
   import mspa_tables_pkg::*;
@@ -15,16 +16,17 @@ module mspa_fd_filter
   input  logic [31:0]       x_i,     // byte 0 = sample m-3 (x_3) .. byte 3 = sample m (x_0); {I, Q}
   input  logic [5:0]        u_i,
   output logic signed [8:0] fi_o,
-  output logic signed [8:0] fq_o
+  output logic signed [8:0] fq_o,
+  output logic signed [9:0] fs_o     // fI + fQ
 );
 
-  logic signed [9:0]  h [4];
+  logic signed [9:0]  h  [4];
   logic signed [3:0]  xi [4];
   logic signed [3:0]  xq [4];
   logic signed [15:0] acc_i;
   logic signed [15:0] acc_q;
-  logic signed [15:0] sum_i;
-  logic signed [15:0] sum_q;
+  logic signed [8:0]  f_i;
+  logic signed [8:0]  f_q;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -32,19 +34,20 @@ module mspa_fd_filter
       xi[j] = x_i[8*(3-j)+4 +: 4];
       xq[j] = x_i[8*(3-j)   +: 4];
     end
-    acc_i = 16'sd0;
-    acc_q = 16'sd0;
+    acc_i = 16'sd8;
+    acc_q = 16'sd8;
     for (int j = 0; j < 4; j++) begin
       acc_i = acc_i + 16'(h[j] * xi[j]);
       acc_q = acc_q + 16'(h[j] * xq[j]);
     end
-    sum_i = acc_i + 16'sd8;
-    sum_q = acc_q + 16'sd8;
+    f_i = 9'(acc_i >>> 4);
+    f_q = 9'(acc_q >>> 4);
   end
 
   always_ff @(posedge clk_i) begin
-    fi_o <= 9'(sum_i >>> 4);
-    fq_o <= 9'(sum_q >>> 4);
+    fi_o <= f_i;
+    fq_o <= f_q;
+    fs_o <= 10'(f_i) + 10'(f_q);
   end
 
 endmodule

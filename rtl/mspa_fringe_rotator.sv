@@ -7,8 +7,15 @@
 //     yI = (fI*c + fQ*s + 256) >>> 9
 //     yQ = (fQ*c - fI*s + 256) >>> 9
 //
-// Two register stages: the table look-up (registered in the same cycle as
-// the filter output, CS stage) and the products (Y stage).
+// The table gives A = Q[r] and B = Q[64-r] (r = i[5:0]); sin and cos are
+// +-A and +-B by the quadrant. The complex product uses three multipliers,
+// with the exact same integer result:
+//
+//     k1 = c * (fI + fQ),  k2 = fI * (-s - c),  k3 = fQ * (c - s)
+//     fI*c + fQ*s = k1 - k3,   fQ*c - fI*s = k1 + k2
+//
+// Two register stages: the table look-up (CS stage, registered in the same
+// cycle as the filter output) and the products (Y stage).
 
 module mspa_fringe_rotator
   import mspa_tables_pkg::*;
@@ -17,42 +24,50 @@ module mspa_fringe_rotator
   input  logic [7:0]        idx_i,   // theta[15:8], in the cycle the filter computes
   input  logic signed [8:0] fi_i,    // filter output register
   input  logic signed [8:0] fq_i,
+  input  logic signed [9:0] fs_i,    // fI + fQ
   output logic signed [8:0] yi_o,
   output logic signed [8:0] yq_o
 );
 
-  function automatic logic signed [9:0] f_sin(input logic [7:0] i);
-    logic [5:0] r;
-    logic [6:0] rr;
-    logic signed [9:0] v;
-    r  = i[5:0];
-    rr = 7'd64 - {1'b0, r};
-    v  = i[6] ? SINE_QUARTER[rr] : SINE_QUARTER[{1'b0, r}];
-    return i[7] ? -v : v;
-  endfunction
+  // table look-up
+  logic [5:0]         r;
+  logic [6:0]         rr;
+  logic signed [10:0] qa;
+  logic signed [10:0] qb;
+  logic signed [10:0] s;
+  logic signed [10:0] c;
 
-  logic signed [9:0] c_q;
-  logic signed [9:0] s_q;
+  assign r  = idx_i[5:0];
+  assign rr = 7'd64 - {1'b0, r};
+  assign qa = 11'(SINE_QUARTER[{1'b0, r}]);
+  assign qb = 11'(SINE_QUARTER[rr]);
+  // sin: q0 A, q1 B, q2 -A, q3 -B;  cos = sin(i + 64): q0 B, q1 -A, q2 -B, q3 A
+  assign s  = idx_i[6] ? (idx_i[7] ? -qb : qb) : (idx_i[7] ? -qa : qa);
+  assign c  = idx_i[6] ? ((idx_i[7] ^ idx_i[6]) ? -qa : qa) : ((idx_i[7] ^ idx_i[6]) ? -qb : qb);
+
+  logic signed [9:0]  c_q;     // cos, fits 10 bits
+  logic signed [10:0] nsc_q;   // -s - c
+  logic signed [10:0] cms_q;   // c - s
 
   always_ff @(posedge clk_i) begin
-    c_q <= f_sin(idx_i + 8'd64);
-    s_q <= f_sin(idx_i);
+    c_q   <= 10'(c);
+    nsc_q <= -s - c;
+    cms_q <= c - s;
   end
 
-  logic signed [19:0] pi_c;
-  logic signed [19:0] pq_s;
-  logic signed [19:0] pq_c;
-  logic signed [19:0] pi_s;
+  // products
+  logic signed [20:0] k1;
+  logic signed [20:0] k2;
+  logic signed [20:0] k3;
   logic signed [20:0] sum_i;
   logic signed [20:0] sum_q;
 
   always_comb begin
-    pi_c  = 20'(fi_i * c_q);
-    pq_s  = 20'(fq_i * s_q);
-    pq_c  = 20'(fq_i * c_q);
-    pi_s  = 20'(fi_i * s_q);
-    sum_i = 21'(pi_c) + 21'(pq_s) + 21'sd256;
-    sum_q = 21'(pq_c) - 21'(pi_s) + 21'sd256;
+    k1    = 21'(fs_i * c_q);
+    k2    = 21'(fi_i * nsc_q);
+    k3    = 21'(fq_i * cms_q);
+    sum_i = k1 - k3 + 21'sd256;
+    sum_q = k1 + k2 + 21'sd256;
   end
 
   always_ff @(posedge clk_i) begin

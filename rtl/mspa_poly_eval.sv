@@ -7,9 +7,10 @@
 //     x0 <= x0 + sext48(x1 >>> SH)      SH = 16 (delay), 8 (phase)
 //     x1 <= x1 + sext48(c2)
 //
-// The 48-bit additions are split into 24-bit halves with a registered carry,
-// and the halves are skewed over three evaluation stages so that one sample
-// can be stepped in every cycle:
+// The 48-bit additions are split into 24-bit halves with a registered carry
+// (ripple-carry, about 5 ns at the slow corner), and the halves are skewed
+// over three evaluation stages so that one sample can be stepped in every
+// cycle:
 //
 //     stage 0 (en0_i): x1[23:0]                       -> carry c1
 //     stage 1 (en1_i): x1[47:24] (+c1), x0[23:0]      -> carry c0
@@ -37,6 +38,20 @@ module mspa_poly_eval (
   output logic [23:0] dly_hi_o,
   output logic [23:0] ph_hi_o
 );
+
+
+  // ripple-carry addition, written out so that synthesis keeps it small
+  function automatic logic [24:0] f_add24(input logic [23:0] a, input logic [23:0] b, input logic ci);
+    logic [24:0] s;
+    logic        c;
+    c = ci;
+    for (int i = 0; i < 24; i++) begin
+      s[i] = a[i] ^ b[i] ^ c;
+      c    = (a[i] & b[i]) | (c & (a[i] ^ b[i]));
+    end
+    s[24] = c;
+    return s;
+  endfunction
 
   logic g0clk;
   logic gcclk;
@@ -78,7 +93,7 @@ module mspa_poly_eval (
     assign b1lo   = ld0_i ? {c1[7:0], 16'h0000} : x1_lo_q;
 
     always_ff @(posedge g0clk) begin
-      {cy1_q, x1_lo_q} <= {1'b0, b1lo} + {1'b0, c2_use};
+      {cy1_q, x1_lo_q} <= f_add24(b1lo, c2_use, 1'b0);
       x1lo_cp_q        <= b1lo[23:SH];
     end
 
@@ -97,9 +112,9 @@ module mspa_poly_eval (
     assign b0lo    = ld1_i ? {c0[7:0], 16'h0000} : x0_lo_q;
 
     always_ff @(posedge g1clk) begin
-      x1_hi_q          <= b1hi + c2_hi + {23'd0, cy1_q};
+      x1_hi_q          <= 24'(f_add24(b1hi, c2_hi, cy1_q));
       x1hi_cp_q        <= b1hi[23:24-CPW];
-      {cy0_q, x0_lo_q} <= {1'b0, b0lo} + {1'b0, add0_lo};
+      {cy0_q, x0_lo_q} <= f_add24(b0lo, add0_lo, 1'b0);
     end
 
     // stage 2
@@ -109,7 +124,7 @@ module mspa_poly_eval (
     assign add0_hi = {{SH{x1hi_cp_q[CPW-1]}}, x1hi_cp_q};
 
     always_ff @(posedge g2clk) begin
-      x0_hi_q <= b0hi + add0_hi + {23'd0, cy0_q};
+      x0_hi_q <= 24'(f_add24(b0hi, add0_hi, cy0_q));
     end
 
     assign out_hi[i] = b0hi;

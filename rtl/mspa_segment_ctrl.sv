@@ -84,11 +84,19 @@ module mspa_segment_ctrl (
   // ---------------------------------------------------------------------
   logic [3:0] late_d;
 
+  // sign of S - n by a ripple borrow chain (the decision has a full cycle)
+  function automatic logic f_neg_diff(input logic [31:0] x, input logic [31:0] y);
+    logic c;
+    c = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      c = (x[i] & ~y[i]) | (c & (x[i] ^ ~y[i]));
+    end
+    return x[31] ^ ~y[31] ^ c;
+  endfunction
+
   for (genvar a = 0; a < 4; a++) begin : g_decide
-    logic [31:0] diff;
-    assign diff      = ns_q[a][0] - n_i;
-    assign ld_o[a]   = fetched_q[a] & (diff == 32'd0);
-    assign late_d[a] = fetched_q[a] & diff[31];
+    assign ld_o[a]   = fetched_q[a] & (ns_q[a][0] == n_i);
+    assign late_d[a] = fetched_q[a] & f_neg_diff(ns_q[a][0], n_i);
   end
 
   // ---------------------------------------------------------------------
