@@ -43,12 +43,16 @@ FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
 ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk
 ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
-ENGINE_PLACE_INPUTS     = flow/scripts/timing_report.tcl flow/scripts/layout_image.tcl
+ENGINE_PLACE_INPUTS     = flow/engine/config.mk
 
-TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk
+TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk \
+                       flow/scripts/synth_blackboxes.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
                        flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS) flow/scripts/top_fences.tcl
+TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl
+
+REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \
+                flow/scripts/layout_image.tcl
 
 digest = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
          if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
@@ -62,6 +66,8 @@ $(ENGINE_STAMPS)/floorplan.sha: FORCE
 	@$(call digest,$@,$(ENGINE_FLOORPLAN_INPUTS))
 $(ENGINE_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(ENGINE_PLACE_INPUTS))
+$(ENGINE_STAMPS)/report.sha: FORCE
+	@$(call digest,$@,$(REPORT_INPUTS))
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	@$(call digest,$@,$(TOP_SYNTH_INPUTS))
@@ -69,6 +75,8 @@ $(TOP_STAMPS)/floorplan.sha: FORCE
 	@$(call digest,$@,$(TOP_FLOORPLAN_INPUTS))
 $(TOP_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(TOP_PLACE_INPUTS))
+$(TOP_STAMPS)/report.sha: FORCE
+	@$(call digest,$@,$(REPORT_INPUTS))
 
 # =============================================================================
 # Engine partition
@@ -79,7 +87,7 @@ $(TOP_STAMPS)/place.sha: FORCE
 synth-engine: $(ENGINE_RESULTS)/1_synth.odb
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb
 globalplace-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
-place-engine: $(ENGINE_RESULTS)/3_place.odb
+place-engine: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_REPORTS)/3_timing.rpt
 abstract-engine: $(ENGINE_RESULTS)/mspa_engine.lef
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.sha
@@ -98,7 +106,10 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_STAMPS)/place.sha $(ENGINE_RESULTS)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(ORFS_ENGINE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(ENGINE_REPORTS)/3_timing.rpt: $(ENGINE_STAMPS)/report.sha $(ENGINE_RESULTS)/3_place.odb
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_report.tcl RUN_LOG_NAME_STEM=3_power
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
 	convert $(ENGINE_REPORTS)/3_place_full.png -resize 800x -colors 32 $(ENGINE_REPORTS)/3_place.png
 
@@ -118,7 +129,7 @@ $(ENGINE_RESULTS)/mspa_engine.lef: $(ENGINE_RESULTS)/3_place.odb
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 globalplace-top: $(TOP_RESULTS)/3_3_place_gp.odb
-place-top: $(TOP_RESULTS)/3_place.odb
+place-top: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_timing.rpt
 
 # The engine is a black box here, so the netlist needs no engine view.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
@@ -140,7 +151,10 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_REPORTS)/3_timing.rpt: $(TOP_STAMPS)/report.sha $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_timing
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_report.tcl RUN_LOG_NAME_STEM=3_power
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
 	convert $(TOP_REPORTS)/3_place_full.png -resize 800x -colors 32 $(TOP_REPORTS)/3_place.png
 

@@ -17,6 +17,10 @@ report_worst_slack -min  >> $report
 report_checks -path_delay max -scenes slow -group_path_count 50 \
   -endpoint_path_count 1 -format summary >> $report
 
+# Every failing endpoint, for grouping by register
+report_checks -path_delay max -scenes slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0 -format end > $::env(REPORTS_DIR)/3_endpoints.rpt
+
 # Worst paths in full
 report_checks -path_delay max -scenes slow -group_path_count 5 \
   -fields {fanout capacitance slew input_pin} -digits 3 >> $report

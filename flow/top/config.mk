@@ -17,7 +17,8 @@ BUFFER_MACRO   = RM_IHPSG13_1P_512x64_c2_bm_bist
 ENGINE_RESULTS ?= $(PROJECT_DIR)/build/engine/results/ihp-sg13g2/mspa_engine/base
 
 # The engine is a black box in synthesis and an abstract from then on.
-export SYNTH_BLACKBOXES = mspa_engine
+export SYNTH_BLACKBOXES      = mspa_engine
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_blackboxes.tcl
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef \
                               $(ENGINE_RESULTS)/mspa_engine.lef
