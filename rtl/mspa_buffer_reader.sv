@@ -6,12 +6,16 @@
 // that the head sample of the engine needs (spec 3.2, 3.3, 5.7).
 //
 // Window. For antenna a the window starts at word B = the oldest needed
-// word (m - 3) >> 3 of the head sample (h_wo_i) and holds words B .. B+3 in
-// entries w[1:0]. nreq counts the words B .. B+nreq-1 that have been
-// requested; vld marks those that have arrived. When the head moves on by
-// 0..3 words the older entries are released; a larger or a backward move
-// flushes the window, and the responses still in flight for that antenna are
-// discarded (they return in order, so a count is enough).
+// word (m - 3) >> 3 of the head sample (h_wo_i) and holds words B .. B+NW-1
+// in NW slots, word B + k in slot (bslot + k) mod NW. NW is 3 (4 with one
+// cycle per sample, where the next word is needed sooner). nreq counts the
+// words B .. B+nreq-1 that have been requested; vld marks those that have
+// arrived. When the head moves on by 0 .. NW-1 words the older slots are
+// released; a larger or a backward move flushes the window, and the
+// responses still in flight for that antenna are discarded (they return in
+// order, so a count is enough). A word is requested about 12 cycles before
+// it is needed at full rate, and a word lasts 8 samples (16 cycles at two
+// cycles per sample), so three words keep the paths busy.
 //
 // Requests. In cycle c the top announces a slot; the announcement register
 // is loaded at the end of c; during c+1 the request for that antenna is a mux
@@ -31,7 +35,8 @@ module mspa_buffer_reader
   import mspa_pkg::*;
 #(
   localparam int APA = 4 / ANTENNA_PATHS,
-  localparam int PHW = (APA == 4) ? 2 : 1     // phase bits that are used
+  localparam int PHW = (APA == 4) ? 2 : 1,    // phase bits that are used
+  localparam int NW  = (APA == 1) ? 4 : 3     // window words per antenna
 ) (
   input  logic              clk_i,
   input  logic              rst_i,
@@ -61,9 +66,10 @@ module mspa_buffer_reader
   output logic [3:0]        ovr_o,
   output logic [3:0]        rdy_o,
   output logic              chk_ok_o,     // the check registers judge the head sample
+  output logic [1:0]        h_slot_o [4], // window slot of the head sample's oldest word
   // window read ports, one per antenna path
   input  logic [1:0]        rd_ph_i,                   // phase: path p reads antenna p*APA + ph
-  input  logic [1:0]        rd_io_i  [ANTENNA_PATHS],  // oldest word, w[1:0]
+  input  logic [1:0]        rd_sl_i  [ANTENNA_PATHS],  // window slot of the oldest word
   input  logic [2:0]        rd_off_i [ANTENNA_PATHS],  // (m - 3)[2:0]
   output logic [31:0]       rd_x_o   [ANTENNA_PATHS]   // samples m-3 (byte 0) .. m (byte 3)
 );
@@ -103,7 +109,10 @@ module mspa_buffer_reader
   // per-antenna state
   // ---------------------------------------------------------------------
   logic [2:0] nreq_q  [4];
-  logic [3:0] vld_q   [4];
+  logic [NW-1:0] vld_q [4];
+  logic [1:0] bslot_q [4];
+  logic [1:0] bslot_d [4];
+  logic [1:0] acc_slot [4];
   logic [2:0] outst_q [4];
   logic [2:0] disc_q  [4];
   logic [3:0] want_q;
@@ -118,7 +127,7 @@ module mspa_buffer_reader
   logic [3:0] rdy_d;
 
   logic [2:0] nreq_d  [4];
-  logic [3:0] vld_d   [4];
+  logic [NW-1:0] vld_d [4];
   logic [2:0] outst_d [4];
   logic [2:0] disc_d  [4];
   logic [3:0] want_d;
@@ -159,28 +168,35 @@ module mspa_buffer_reader
     return s;
   endfunction
 
+  // slot arithmetic modulo NW
+  function automatic logic [1:0] f_wrap(input logic [2:0] x);   // x < 2*NW
+    return (x >= 3'(NW)) ? 2'(x - 3'(NW)) : x[1:0];
+  endfunction
+
   for (genvar a = 0; a < 4; a++) begin : g_ant
-    logic [28:0] b;
-    logic [28:0] do_h;
-    logic [28:0] dd;
-    logic        near;          // the D2 sample starts 0..3 words after B
-    logic [1:0]  bi;
-    logic [1:0]  di;
-    logic        rsp_here;
-    logic        drop;
-    logic [9:0]  roff;
-    logic        flush_a;
-    logic [2:0]  n1;
-    logic [3:0]  vset;
-    logic [3:0]  keep;
-    logic [10:0] room_hi;
+    logic [28:0]   b;
+    logic [28:0]   do_h;
+    logic [28:0]   dd;
+    logic          near;        // the D2 sample starts 0 .. NW-1 words after B
+    logic [1:0]    bs;          // slot of word B
+    logic [1:0]    bs1;         // slot of word B+1
+    logic          rsp_here;
+    logic          drop;
+    logic [9:0]    roff;
+    logic [1:0]    rslot;
+    logic          flush_a;
+    logic [2:0]    n1;
+    logic [NW-1:0] vset;
+    logic [NW-1:0] keep;
+    logic [10:0]   room_hi;
 
     assign b    = h_wo_i[a];
     assign do_h = f_sub29(wc_q[a], b);
     assign dd   = f_sub29(d2_wo_i[a], b);
-    assign near = (dd[28:2] == 27'd0);
-    assign bi   = b[1:0];
-    assign di   = d2_wo_i[a][1:0];
+    assign near = (dd[28:2] == 27'd0) && ((NW == 4) || (dd[1:0] != 2'd3));
+    assign bs   = bslot_q[a];
+    assign bs1  = f_wrap({1'b0, bs} + 3'd1);
+    assign h_slot_o[a] = bs;
 
     // checks of the head sample; with more than one cycle per sample the
     // head is judged in the cycle after it moved in (chk_ok_o low in that
@@ -189,23 +205,27 @@ module mspa_buffer_reader
     assign cmp_h = f_complete(do_h, h_sp_i[a]);
     assign sfo_h = f_safe(do_h);
     assign ovr_h = f_over(do_h);
-    assign rdy_h = vld_q[a][bi] & (~h_sp_i[a] | vld_q[a][bi + 2'd1]);
+    assign rdy_h = vld_q[a][bs] & (~h_sp_i[a] | vld_q[a][bs1]);
 
     if (APA == 1) begin : g_incoming
       logic [28:0] do_d;
+      logic [1:0]  ds;
+      logic [1:0]  ds1;
       logic cmp_i, sfo_i, ovr_i, rdy_i;
+      assign ds    = f_wrap({1'b0, bs} + {1'b0, dd[1:0]});
+      assign ds1   = f_wrap({1'b0, ds} + 3'd1);
       assign do_d  = f_sub29(wc_q[a], d2_wo_i[a]);
       assign cmp_i = f_complete(do_d, d2_sp_i[a]);
       assign sfo_i = f_safe(do_d);
       assign ovr_i = f_over(do_d);
-      assign rdy_i = near & vld_q[a][di] & (~d2_sp_i[a] | ((dd[1:0] != 2'd3) & vld_q[a][di + 2'd1]));
+      assign rdy_i = near & vld_q[a][ds] & (~d2_sp_i[a] | ((dd[1:0] != 2'd3) & vld_q[a][ds1]));
       assign cmp_d[a] = h_adv_i ? cmp_i : cmp_h;
       assign sfo_d[a] = h_adv_i ? sfo_i : sfo_h;
       assign ovr_d[a] = h_adv_i ? ovr_i : ovr_h;
       assign rdy_d[a] = h_adv_i ? rdy_i : rdy_h;
     end else begin : g_refresh
       logic unused_d2;
-      assign unused_d2 = ^{d2_sp_i[a], di};
+      assign unused_d2 = d2_sp_i[a];
       assign cmp_d[a] = cmp_h;
       assign sfo_d[a] = sfo_h;
       assign ovr_d[a] = ovr_h;
@@ -215,34 +235,40 @@ module mspa_buffer_reader
     // request made in this cycle (announcement registered in the last one)
     assign req_now[a] = slot_open_q && (slot_ant_q == 2'(a)) && want_q[a] && !chg_q[a];
 
-    // response in the response register in this cycle
+    // response in the response register in this cycle: word B + roff
     assign rsp_here  = rsp_v_q && (rsp_ant_q == 2'(a));
     assign drop      = rsp_here && (disc_q[a] != 3'd0);
     assign roff      = rsp_word_q - b[9:0];
+    assign rslot     = f_wrap({1'b0, bs} + {1'b0, roff[1:0]});
     assign accept[a] = rsp_here && !drop && (roff < {7'd0, nreq_q[a]});
+    assign acc_slot[a] = rslot;
 
     assign flush_a = flush_i || flush_ant_i[a] || (h_adv_i && !near);
     assign n1      = nreq_q[a] + {2'd0, req_now[a]};
 
     always_comb begin
-      vset = 4'd0;
+      vset = '0;
       if (accept[a]) begin
-        vset[rsp_word_q[1:0]] = 1'b1;
+        vset[rslot] = 1'b1;
       end
-      for (int i = 0; i < 4; i++) begin
-        keep[i] = (2'(i - int'(bi)) >= dd[1:0]);
+      for (int i = 0; i < NW; i++) begin
+        // offset of slot i from B
+        keep[i] = (f_wrap(3'(i) + 3'(NW) - {1'b0, bs}) >= dd[1:0]);
       end
 
       outst_d[a] = outst_q[a] + {2'd0, req_now[a]} - {2'd0, rsp_here};
+      bslot_d[a] = bs;
       if (flush_a) begin
-        nreq_d[a] = 3'd0;
-        vld_d[a]  = 4'd0;
-        disc_d[a] = outst_d[a];
+        nreq_d[a]  = 3'd0;
+        vld_d[a]   = '0;
+        disc_d[a]  = outst_d[a];
+        bslot_d[a] = 2'd0;
       end else begin
         disc_d[a] = disc_q[a] - {2'd0, drop};
         if (h_adv_i) begin
-          nreq_d[a] = (n1 > {1'b0, dd[1:0]}) ? n1 - {1'b0, dd[1:0]} : 3'd0;
-          vld_d[a]  = (vld_q[a] | vset) & keep;
+          nreq_d[a]  = (n1 > {1'b0, dd[1:0]}) ? n1 - {1'b0, dd[1:0]} : 3'd0;
+          vld_d[a]   = (vld_q[a] | vset) & keep;
+          bslot_d[a] = f_wrap({1'b0, bs} + {1'b0, dd[1:0]});
         end else begin
           nreq_d[a] = n1;
           vld_d[a]  = vld_q[a] | vset;
@@ -252,7 +278,7 @@ module mspa_buffer_reader
       chg_d[a]  = req_now[a] || flush_a || (h_adv_i && (dd[1:0] != 2'd0));
       // the next word B + nreq is safe: nreq + 1 <= wc - B <= nreq + 1022
       room_hi   = 11'(SAFE_WORDS) + {8'd0, nreq_q[a]};
-      want_d[a] = fetch_en_i[a] && (nreq_q[a] < 3'd4)
+      want_d[a] = fetch_en_i[a] && (nreq_q[a] < 3'(NW))
                   && ((do_h[28:3] != 26'd0) || (do_h[2:0] > nreq_q[a]))
                   && (do_h[28:11] == 18'd0) && (do_h[10:0] <= room_hi);
       nw_d[a]   = b[9:0] + {7'd0, nreq_q[a]};
@@ -261,11 +287,12 @@ module mspa_buffer_reader
     always_ff @(posedge clk_i) begin
       if (rst_i) begin
         nreq_q[a]  <= 3'd0;
-        vld_q[a]   <= 4'd0;
+        vld_q[a]   <= '0;
         outst_q[a] <= 3'd0;
         disc_q[a]  <= 3'd0;
         want_q[a]  <= 1'b0;
         chg_q[a]   <= 1'b0;
+        bslot_q[a] <= 2'd0;
       end else begin
         nreq_q[a]  <= nreq_d[a];
         vld_q[a]   <= vld_d[a];
@@ -273,6 +300,7 @@ module mspa_buffer_reader
         disc_q[a]  <= disc_d[a];
         want_q[a]  <= want_d[a];
         chg_q[a]   <= chg_d[a];
+        bslot_q[a] <= bslot_d[a];
       end
     end
 
@@ -319,14 +347,14 @@ module mspa_buffer_reader
   // ---------------------------------------------------------------------
   // window registers: 4 antennas x 4 words, one clock gate per word
   // ---------------------------------------------------------------------
-  logic [63:0] win_q [4][4];
+  logic [63:0] win_q [4][NW];
 
   for (genvar a = 0; a < 4; a++) begin : g_win_ant
-    for (genvar i = 0; i < 4; i++) begin : g_win_word
+    for (genvar i = 0; i < NW; i++) begin : g_win_word
       logic gclk;
       mspa_clock_gate u_cg (
         .clk_i     (clk_i),
-        .en_i      (accept[a] && (rsp_word_q[1:0] == 2'(i))),
+        .en_i      (accept[a] && (acc_slot[a] == 2'(i))),
         .test_en_i (test_en_i),
         .gclk_o    (gclk)
       );
@@ -343,20 +371,22 @@ module mspa_buffer_reader
   assign unused_ph = ^rd_ph_i;
 
   for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_rd
-    logic [63:0] words [APA][4];
+    logic [63:0] words [APA][NW];
+    logic [1:0]  sl1;
     logic [63:0] lo;
     logic [63:0] hi;
     logic [87:0] bytes;
     for (genvar q = 0; q < APA; q++) begin : g_ph
       assign words[q] = win_q[p*APA + q];
     end
+    assign sl1 = f_wrap({1'b0, rd_sl_i[p]} + 3'd1);
     always_comb begin
-      lo = words[0][rd_io_i[p]];
-      hi = words[0][rd_io_i[p] + 2'd1];
+      lo = words[0][rd_sl_i[p]];
+      hi = words[0][sl1];
       for (int q = 1; q < APA; q++) begin
         if (rd_ph_i[PHW-1:0] == PHW'(q)) begin
-          lo = words[q][rd_io_i[p]];
-          hi = words[q][rd_io_i[p] + 2'd1];
+          lo = words[q][rd_sl_i[p]];
+          hi = words[q][sl1];
         end
       end
     end

@@ -611,7 +611,8 @@ module mspa_engine
   logic [3:0]  is_tk_q;
   logic [5:0]  is_u_q   [4];
   logic [15:0] is_phi_q [4];
-  logic [1:0]  is_io_q  [4];
+  logic [1:0]  is_sl_q  [4];
+  logic [1:0]  h_slot   [4];
   logic [2:0]  is_off_q [4];
   logic        is_gclk;
 
@@ -632,7 +633,7 @@ module mspa_engine
     for (int a = 0; a < 4; a++) begin
       is_u_q[a]   <= h_u_q[a];
       is_phi_q[a] <= h_phi_q[a];
-      is_io_q[a]  <= h_wo_q[a][1:0];
+      is_sl_q[a]  <= h_slot[a];
       is_off_q[a] <= h_off_q[a];
     end
   end
@@ -672,7 +673,7 @@ module mspa_engine
     end
   end
 
-  logic [1:0]  rd_io  [AP];
+  logic [1:0]  rd_sl  [AP];
   logic [2:0]  rd_off [AP];
   logic [31:0] rd_x   [AP];
 
@@ -734,7 +735,7 @@ module mspa_engine
     assign a_x = 2'(p * APA) + sph_q;
     assign a_f = 2'(p * APA) + xph_q;
 
-    assign rd_io[p]  = is_io_q[a_x];
+    assign rd_sl[p]  = is_sl_q[a_x];
     assign rd_off[p] = is_off_q[a_x];
 
     always_ff @(posedge core_clk) begin
@@ -868,8 +869,9 @@ module mspa_engine
     .ovr_o               (chk_ovr),
     .rdy_o               (chk_rdy),
     .chk_ok_o            (chk_ok),
+    .h_slot_o            (h_slot),
     .rd_ph_i             (sph_q),
-    .rd_io_i             (rd_io),
+    .rd_sl_i             (rd_sl),
     .rd_off_i            (rd_off),
     .rd_x_o              (rd_x)
   );
