@@ -18,9 +18,9 @@
 //                          admission (m - 3 - G) >= 0
 //   H (head)               word checks of mspa_buffer_reader (registered),
 //                          issue decision
-//   IS                     issued sample: antennas taking part, u, phi, words
-//   TH                     rotation angles theta = phi + T (trims stepped at
-//                          the first sample of an estimator block)
+//   IS                     issued sample: antennas taking part, u, window
+//                          slots and the rotation angle theta = phi + T (the
+//                          trims step at the first sample of a block)
 //   X  (phase ph)          4 samples of antenna p*APA+ph read from the window
 //   F / CS                 filter output, sine and cosine
 //   Y                      rotated sample
@@ -159,7 +159,9 @@ module mspa_engine
   logic [1:0]  vref;
   logic [31:0] e_ref;
   logic [31:0] o_sub;      // START_TIME at a start, E for a returning antenna
+  logic [31:0] o_sub_q;
   logic [31:0] og_new;     // O - G of an antenna that gets a new origin
+  logic [3:0]  oupd_q;     // antennas whose origin is written in this cycle
 
   assign cont      = vview_q & av_q;
   assign start_ev  = ep_q && (!running_q || (cont == 4'd0));
@@ -177,7 +179,20 @@ module mspa_engine
     end
     e_ref  = f_add32(ec_q[vref], ~org_q[vref], 1'b1);
     o_sub  = start_ev ? cf_start : e_ref;
-    og_new = f_add32(32'd0, ~o_sub, 1'b1);
+    og_new = f_add32(32'd0, ~o_sub_q, 1'b1);
+  end
+
+  // the origins are written in the cycle after the epoch: O = EC - o_sub,
+  // G = EC, O - G = -o_sub (the D stages and the issue stall meanwhile)
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      oupd_q <= 4'd0;
+    end else begin
+      oupd_q <= (start_ev ? 4'hF : (ret_ev ? ~vview_q : 4'd0)) & av_q;
+    end
+    if (ep_q) begin
+      o_sub_q <= o_sub;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -193,7 +208,7 @@ module mspa_engine
   for (genvar a = 0; a < 4; a++) begin : g_origin
     logic upd;
     logic gclk;
-    assign upd = (start_ev || (ret_ev && !vview_q[a])) && av_q[a];
+    assign upd = oupd_q[a];
 
     mspa_clock_gate u_cg (
       .clk_i     (core_clk),
@@ -211,7 +226,7 @@ module mspa_engine
         g_q <= 32'd0;
         og  <= 32'd0;
       end else begin
-        o_q <= f_add32(ec_q[a], ~o_sub, 1'b1);
+        o_q <= f_add32(ec_q[a], ~o_sub_q, 1'b1);
         g_q <= ec_q[a];
         og  <= og_new;
       end
@@ -269,7 +284,7 @@ module mspa_engine
     end else if (start_ev) begin
       n_eval_q <= cf_start;
     end else if (en0) begin
-      n_eval_q <= n_eval_q + 32'd1;
+      n_eval_q <= f_add32(n_eval_q, 32'd0, 1'b1);
     end
   end
 
@@ -366,9 +381,10 @@ module mspa_engine
   // ---------------------------------------------------------------------
   // returning antennas: D2 and H were computed with the old origin of an
   // antenna that becomes valid at a non-start epoch. The epoch cycle and
-  // two more stall the D stages and the issue while the adders of D2
-  // recompute that antenna in H (rc 1) and in D2 (rc 2) from the stored
-  // nk3, so every sample issued after the epoch uses the new origin.
+  // three more stall the D stages and the issue while the origins are
+  // written (rc 1) and the adders of D2 recompute that antenna in H (rc 2)
+  // and in D2 (rc 3) from the stored nk3, so every sample issued after the
+  // epoch uses the new origin.
   // ---------------------------------------------------------------------
   logic [3:0] ret_mask;
   logic       rc_ep;
@@ -386,11 +402,9 @@ module mspa_engine
       rmask_q <= 4'd0;
     end else if (rc_ep) begin
       rc_q    <= 2'd1;
-      rmask_q <= ret_mask;
-    end else if (rc_q == 2'd1) begin
-      rc_q    <= 2'd2;
-    end else begin
-      rc_q    <= 2'd0;
+      rmask_q <= ret_mask | ((rc_q != 2'd0) ? rmask_q : 4'd0);
+    end else if (rc_q != 2'd0) begin
+      rc_q    <= rc_q + 2'd1;
     end
   end
 
@@ -436,7 +450,7 @@ module mspa_engine
       end else if (h_take) begin
         d2v_q <= 1'b0;
       end
-      d2_vs_q <= ((d2_take ? vview_q : d2_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
+      d2_vs_q <= ((d2_take ? vview_q : d2_vs_q) | ((rc_q == 2'd3) ? rmask_q : 4'd0)) & vview_d;
     end
   end
 
@@ -449,13 +463,13 @@ module mspa_engine
   for (genvar a = 0; a < 4; a++) begin : g_d2
     logic [31:0] src;
     logic        gclk_m;
-    assign src   = (rc_q == 2'd1) ? h_nk3_q[a] : ((rc_q == 2'd2) ? d2_nk3_q[a] : d1_nk3_q[a]);
+    assign src   = (rc_q == 2'd2) ? h_nk3_q[a] : ((rc_q == 2'd3) ? d2_nk3_q[a] : d1_nk3_q[a]);
     assign mo[a] = f_add32(org_q[a], src, 1'b0);
     assign ma[a] = f_add32(og_q[a], src, 1'b0);
 
     mspa_clock_gate u_cg_m (
       .clk_i     (core_clk),
-      .en_i      (d2_take || ((rc_q == 2'd2) && rmask_q[a])),
+      .en_i      (d2_take || ((rc_q == 2'd3) && rmask_q[a])),
       .test_en_i (scan_en),
       .gclk_o    (gclk_m)
     );
@@ -501,7 +515,7 @@ module mspa_engine
       end else if (issue) begin
         hv_q <= 1'b0;
       end
-      h_vs_q <= ((h_take ? d2_vs_q : h_vs_q) | ((rc_q == 2'd1) ? rmask_q : 4'd0)) & vview_d;
+      h_vs_q <= ((h_take ? d2_vs_q : h_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
     end
   end
 
@@ -510,7 +524,7 @@ module mspa_engine
   for (genvar a = 0; a < 4; a++) begin : g_h
     logic gclk_m;
     logic rc1;
-    assign rc1 = (rc_q == 2'd1) && rmask_q[a];
+    assign rc1 = (rc_q == 2'd2) && rmask_q[a];
 
     mspa_clock_gate u_cg_m (
       .clk_i     (core_clk),
@@ -578,9 +592,17 @@ module mspa_engine
   assign tk_final = tp & chk_sfo;
   assign overrun_ev = issue && (!room || ((tp & ~chk_sfo) != 4'd0));
 
-  assign nrel        = n_issue_q[9:0] - cf_start[9:0];
+  // block start of the head sample, registered from the next sample index
+  logic [31:0] n_issue_d;
+  logic        bs_q;
+  assign n_issue_d   = start_ev ? cf_start : (issue ? f_add32(n_issue_q, 32'd0, 1'b1) : n_issue_q);
+  assign nrel        = n_issue_d[9:0] - cf_start[9:0];
   assign bmask       = 10'((11'd1 << cf_est_l) - 11'd1);
-  assign block_start = ((nrel & bmask) == 10'd0);
+  assign block_start = bs_q;
+
+  always_ff @(posedge core_clk) begin
+    bs_q <= ((nrel & bmask) == 10'd0);
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -595,34 +617,25 @@ module mspa_engine
   always_ff @(posedge core_clk) begin
     if (rst) begin
       n_issue_q <= 32'd0;
-    end else if (start_ev) begin
-      n_issue_q <= cf_start;
-    end else if (issue) begin
-      n_issue_q <= n_issue_q + 32'd1;
+    end else begin
+      n_issue_q <= n_issue_d;
     end
   end
 
   // ---------------------------------------------------------------------
   // IS: issued sample
   // ---------------------------------------------------------------------
-  logic        is_new_q;     // IS was loaded at the end of the last cycle
   logic        is_wr_q;
   logic        is_bs_q;
   logic [3:0]  is_tk_q;
   logic [5:0]  is_u_q   [4];
-  logic [15:0] is_phi_q [4];
+  logic [7:0]  is_th_q  [4];   // rotation angle index theta[15:8]
+  logic [15:0] trim_eff [4];
+  logic [15:0] trim_cur [4];
   logic [1:0]  is_sl_q  [4];
   logic [1:0]  h_slot   [4];
   logic [2:0]  is_off_q [4];
   logic        is_gclk;
-
-  always_ff @(posedge core_clk) begin
-    if (rst || flush) begin
-      is_new_q <= 1'b0;
-    end else begin
-      is_new_q <= issue;
-    end
-  end
 
   mspa_clock_gate u_cg_is (.clk_i(core_clk), .en_i(issue), .test_en_i(scan_en), .gclk_o(is_gclk));
 
@@ -632,24 +645,9 @@ module mspa_engine
     is_tk_q <= tk_final;
     for (int a = 0; a < 4; a++) begin
       is_u_q[a]   <= h_u_q[a];
-      is_phi_q[a] <= h_phi_q[a];
+      is_th_q[a]  <= 8'(f_add32({16'd0, h_phi_q[a]}, {16'd0, trim_eff[a]}, 1'b0) >> 8);
       is_sl_q[a]  <= h_slot[a];
       is_off_q[a] <= h_off_q[a];
-    end
-  end
-
-  // ---------------------------------------------------------------------
-  // TH: rotation angle index per antenna, theta = phi + T
-  // ---------------------------------------------------------------------
-  logic [15:0] trim_eff [4];
-  logic [15:0] trim_cur [4];
-  logic [7:0]  th_q     [4];
-
-  always_ff @(posedge core_clk) begin
-    if (is_new_q) begin
-      for (int a = 0; a < 4; a++) begin
-        th_q[a] <= 8'((is_phi_q[a] + trim_eff[a]) >> 8);
-      end
     end
   end
 
@@ -684,6 +682,7 @@ module mspa_engine
   logic [AP-1:0] xtk_q;
   logic [31:0]   xs_q [AP];
   logic [5:0]    xu_q [AP];
+  logic [7:0]    xth_q [AP];
 
   logic          fv_q;
   logic [1:0]    fph_q;
@@ -731,9 +730,7 @@ module mspa_engine
 
   for (genvar p = 0; p < AP; p++) begin : g_path
     logic [1:0] a_x;
-    logic [1:0] a_f;
     assign a_x = 2'(p * APA) + sph_q;
-    assign a_f = 2'(p * APA) + xph_q;
 
     assign rd_sl[p]  = is_sl_q[a_x];
     assign rd_off[p] = is_off_q[a_x];
@@ -741,6 +738,7 @@ module mspa_engine
     always_ff @(posedge core_clk) begin
       xs_q[p]  <= rd_x[p];
       xu_q[p]  <= is_u_q[a_x];
+      xth_q[p] <= is_th_q[a_x];
       xtk_q[p] <= is_tk_q[a_x];
     end
 
@@ -755,7 +753,7 @@ module mspa_engine
 
     mspa_fringe_rotator u_rotator (
       .clk_i (core_clk),
-      .idx_i (th_q[a_f]),
+      .idx_i (xth_q[p]),
       .fi_i  (f_i[p]),
       .fq_i  (f_q[p]),
       .fs_i  (f_s[p]),
@@ -809,8 +807,8 @@ module mspa_engine
     .flush_i  (flush),
     .enable_i (cf_est_en),
     .step_i   (cf_est_step),
-    .is_new_i (is_new_q),
-    .is_bs_i  (is_bs_q),
+    .is_new_i (issue),
+    .is_bs_i  (block_start),
     .trim_o   (trim_eff),
     .trim_q_o (trim_cur),
     .cv_i     (cv),
@@ -847,7 +845,7 @@ module mspa_engine
     .rst_i               (rst),
     .test_en_i           (scan_en),
     .flush_i             (flush),
-    .flush_ant_i         (ret_mask | ((rc_q == 2'd1) ? rmask_q : 4'd0)),
+    .flush_ant_i         (ret_mask | ((rc_q != 2'd0) ? rmask_q : 4'd0)),
     .xbar_slot_open_i    (xbar_slot_open),
     .xbar_slot_antenna_i (xbar_slot_antenna),
     .xbar_req_valid_o    (xbar_req_valid),

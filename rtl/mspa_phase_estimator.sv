@@ -14,10 +14,11 @@
 // end of exactly that cycle, and SI, SQ for APA cycles.
 //
 // Two points of the sample pipeline see a block start:
-// - the issue stage (is_new_i, is_bs_i): the trims step with the sign saved
-//   at the end of block j-1, and trim_o already gives the stepped value for
-//   the phase of that sample;
-// - the estimator phase of each antenna (cbs_i): the sign of A(j) is saved
+// - the issue (is_new_i, is_bs_i): the trims step with the sign saved at
+//   the end of block j-1, and trim_o already gives the stepped value for the
+//   phase of that sample;
+// - the accumulate stage of each antenna (a product stage in its phase,
+//   cbs_i, then the accumulation a cycle later): the sign of A(j) is saved
 //   and A restarts.
 // The estimator sees the last sample of block j long before the issue of
 // the first sample of block j+2 (2^L >= 16 samples), so the saved sign is
@@ -35,9 +36,9 @@ module mspa_phase_estimator
   input  logic              enable_i,
   input  logic [7:0]        step_i,
   // issue stage
-  input  logic              is_new_i,
-  input  logic              is_bs_i,
-  output logic [15:0]       trim_o [4],  // trim for the sample in the issue stage
+  input  logic              is_new_i,    // a sample is issued in this cycle
+  input  logic              is_bs_i,     // it is the first sample of a block
+  output logic [15:0]       trim_o [4],  // trim for the sample issued in this cycle
   output logic [15:0]       trim_q_o [4],
   // C stage
   input  logic              cv_i,
@@ -53,35 +54,59 @@ module mspa_phase_estimator
   logic [1:0]         sgn_q  [4];   // 01 positive, 11 negative, 00 zero
   logic signed [23:0] acc_q  [4];
 
+  // ripple-carry helpers, written out so that synthesis keeps them small
+  function automatic logic [23:0] f_add24(input logic [23:0] x, input logic [23:0] y);
+    logic [23:0] r;
+    logic        c;
+    c = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      r[i] = x[i] ^ y[i] ^ c;
+      c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
+    end
+    return r;
+  endfunction
+
+  function automatic logic [15:0] f_add16(input logic [15:0] x, input logic [15:0] y);
+    logic [15:0] r;
+    logic        c;
+    c = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      r[i] = x[i] ^ y[i] ^ c;
+      c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
+    end
+    return r;
+  endfunction
+
   // ---------------------------------------------------------------------
-  // trims
+  // trims: stepped when the first sample of a block is issued
   // ---------------------------------------------------------------------
   for (genvar a = 0; a < 4; a++) begin : g_trim
     logic [15:0] delta;
     always_comb begin
       delta = 16'd0;
-      if (enable_i && is_new_i && is_bs_i) begin
+      if (enable_i && is_bs_i) begin
         if (sgn_q[a] == 2'b01) begin
           delta = {8'd0, step_i};
         end else if (sgn_q[a] == 2'b11) begin
-          delta = -{8'd0, step_i};
+          delta = ~{8'd0, step_i} + 16'd1;
         end
       end
     end
-    assign trim_o[a]   = trim_q[a] + delta;
+    assign trim_o[a]   = f_add16(trim_q[a], delta);
     assign trim_q_o[a] = trim_q[a];
 
     always_ff @(posedge clk_i) begin
       if (rst_i || start_i) begin
         trim_q[a] <= 16'd0;
-      end else begin
+      end else if (is_new_i) begin
         trim_q[a] <= trim_o[a];
       end
     end
   end
 
   // ---------------------------------------------------------------------
-  // accumulation phases
+  // accumulation: product stage (the phase of the antenna) and accumulate
+  // stage (the cycle after)
   // ---------------------------------------------------------------------
   logic       eact;     // an estimator phase runs in this cycle
   logic [1:0] eph;      // its phase
@@ -101,41 +126,56 @@ module mspa_phase_estimator
     end
   end
 
-  logic signed [23:0] u_sum  [ANTENNA_PATHS];
+  logic                      pv_q;                    // product stage was valid
+  logic [1:0]                pph_q;
+  logic                      pbs_q;
+  logic [ANTENNA_PATHS-1:0]  ptk_q;
+  logic signed [14:0]        pc_q [ANTENNA_PATHS];    // (yQ*SI - yI*SQ) >>> 6
 
   for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_unit
     logic [1:0]         a;
     logic signed [20:0] p_q_si;
     logic signed [20:0] p_i_sq;
     logic signed [20:0] diff;
-    logic signed [23:0] contrib;
-    logic signed [23:0] base;
     assign a = 2'(p * APA) + eph;
     always_comb begin
-      p_q_si   = 21'(cyq_i[a] * si_i);
-      p_i_sq   = 21'(cyi_i[a] * sq_i);
-      diff     = p_q_si - p_i_sq;
-      contrib  = 24'(diff >>> 6);
-      base     = cbs_i ? 24'sd0 : acc_q[a];
-      u_sum[p] = ctk_i[a] ? base + contrib : base;
+      p_q_si = 21'(cyq_i[a] * si_i);
+      p_i_sq = 21'(cyi_i[a] * sq_i);
+      diff   = p_q_si - p_i_sq;
     end
+    always_ff @(posedge clk_i) begin
+      pc_q[p]  <= 15'(diff >>> 6);
+      ptk_q[p] <= ctk_i[a];
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i || flush_i) begin
+      pv_q <= 1'b0;
+    end else begin
+      pv_q <= eact;
+    end
+    pph_q <= eph;
+    pbs_q <= cbs_i;
   end
 
   for (genvar a = 0; a < 4; a++) begin : g_acc
     localparam int P  = a / APA;
     localparam int PH = a % APA;
-    logic mine;
-    assign mine = eact && (eph == 2'(PH));
+    logic               mine;
+    logic signed [23:0] base;
+    assign mine = pv_q && (pph_q == 2'(PH));
+    assign base = pbs_q ? 24'sd0 : acc_q[a];
 
     always_ff @(posedge clk_i) begin
       if (rst_i || start_i) begin
         sgn_q[a] <= 2'b00;
         acc_q[a] <= 24'sd0;
       end else if (mine) begin
-        if (cbs_i) begin
+        if (pbs_q) begin
           sgn_q[a] <= (acc_q[a] == 24'sd0) ? 2'b00 : (acc_q[a][23] ? 2'b11 : 2'b01);
         end
-        acc_q[a] <= u_sum[P];
+        acc_q[a] <= ptk_q[P] ? f_add24(base, 24'(pc_q[P])) : base;
       end
     end
   end
