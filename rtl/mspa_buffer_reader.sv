@@ -57,8 +57,10 @@ module mspa_buffer_reader
   // head sample (H) and the sample behind it (D2)
   input  logic [3:0][28:0]  h_wo_i,
   input  logic [3:0]        h_sp_i,       // the head sample spans two words
-  input  logic [3:0][28:0]  d2_wo_i,
+  input  logic [3:0][28:0]  d2_wo_i,      // one cycle per sample: the D2 sample
   input  logic [3:0]        d2_sp_i,
+  input  logic [3:0]        adv_near_i,   // more cycles per sample: the next head
+  input  logic [1:0]        adv_dd_i [4], // starts 0 .. NW-1 words after B
   input  logic              h_adv_i,      // H takes the D2 sample at the end of this cycle
   input  logic [3:0]        fetch_en_i,   // antennas whose words are wanted
   output logic [3:0]        cmp_o,
@@ -192,8 +194,17 @@ module mspa_buffer_reader
 
     assign b    = h_wo_i[a];
     assign do_h = f_sub29(wc_q[a], b);
-    assign dd   = f_sub29(d2_wo_i[a], b);
-    assign near = (dd[28:2] == 27'd0) && ((NW == 4) || (dd[1:0] != 2'd3));
+    if (APA == 1) begin : g_dd
+      assign dd   = f_sub29(d2_wo_i[a], b);
+      assign near = (dd[28:2] == 27'd0);
+      logic unused_adv;
+      assign unused_adv = ^{adv_near_i[a], adv_dd_i[a]};
+    end else begin : g_adv
+      assign dd   = {27'd0, adv_dd_i[a]};
+      assign near = adv_near_i[a];
+      logic unused_d2;
+      assign unused_d2 = ^{d2_wo_i[a], dd[28:2]};
+    end
     assign bs   = bslot_q[a];
     assign bs1  = f_wrap({1'b0, bs} + 3'd1);
     assign h_slot_o[a] = bs;
@@ -224,8 +235,8 @@ module mspa_buffer_reader
       assign ovr_d[a] = h_adv_i ? ovr_i : ovr_h;
       assign rdy_d[a] = h_adv_i ? rdy_i : rdy_h;
     end else begin : g_refresh
-      logic unused_d2;
-      assign unused_d2 = d2_sp_i[a];
+      logic unused_sp;
+      assign unused_sp = d2_sp_i[a];
       assign cmp_d[a] = cmp_h;
       assign sfo_d[a] = sfo_h;
       assign ovr_d[a] = ovr_h;

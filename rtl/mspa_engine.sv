@@ -335,12 +335,12 @@ module mspa_engine
   logic [31:0] d1_nk3_q [4];
   logic [5:0]  d1_u_q   [4];
   logic [15:0] d1_phi_q [4];
-  logic        d2_take;
+  logic        d1_out;     // the D1 sample moves on in this cycle
   logic [31:0] n2m3;       // n - 3 of the sample in E2
   logic [18:0] n2m3_hi_m1; // n2m3[31:13] - 1
   logic        d1_gclk;
 
-  assign d1_take = !d1v_q || d2_take;
+  assign d1_take = !d1v_q || d1_out;
   assign n2m3       = f_add32(n_eval_q, v1_q ? 32'hFFFF_FFFB : 32'hFFFF_FFFC, 1'b0);
   assign n2m3_hi_m1 = 19'(f_add32({13'd0, n2m3[31:13]}, 32'hFFFF_FFFF, 1'b0));
 
@@ -349,7 +349,7 @@ module mspa_engine
       d1v_q <= 1'b0;
     end else if (en2) begin
       d1v_q <= 1'b1;
-    end else if (d2_take) begin
+    end else if (d1_out) begin
       d1v_q <= 1'b0;
     end
   end
@@ -379,12 +379,12 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
-  // returning antennas: D2 and H were computed with the old origin of an
+  // returning antennas: H (and D2) were computed with the old origin of an
   // antenna that becomes valid at a non-start epoch. The epoch cycle and
   // three more stall the D stages and the issue while the origins are
-  // written (rc 1) and the adders of D2 recompute that antenna in H (rc 2)
-  // and in D2 (rc 3) from the stored nk3, so every sample issued after the
-  // epoch uses the new origin.
+  // written (rc 1) and the m adders recompute that antenna in H (rc 2) and,
+  // with one cycle per sample, in D2 (rc 3) from the stored nk3, so every
+  // sample issued after the epoch uses the new origin.
   // ---------------------------------------------------------------------
   logic [3:0] ret_mask;
   logic       rc_ep;
@@ -409,101 +409,186 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
-  // D2: oldest needed sample, words, admission
+  // m adders: oldest needed sample m - 3 = O + nk3 and admission
+  // m - 3 - G = (O - G) + nk3, for the sample entering D2 (one cycle per
+  // sample) or H (more cycles per sample), or for a recompute
   // ---------------------------------------------------------------------
-  logic            d2v_q;
-  logic [3:0][28:0] d2_wo_q;
-  logic [2:0]      d2_off_q [4];
-  logic [3:0]      d2_sp_q;
-  logic [3:0]      d2_adm_q;
-  logic [3:0]      d2_lded_q;
+  logic [31:0]     mo [4];
+  logic [31:0]     ma [4];
+  logic [31:0]     h_nk3_q  [4];
   logic [31:0]     d2_nk3_q [4];
-  logic [5:0]      d2_u_q   [4];
-  logic [15:0]     d2_phi_q [4];
-  logic [3:0]      d2_vs_q;
-  logic            h_take;
-  logic            d2_gclk;
 
-  // H fields (declared here for the recompute)
-  logic            hv_q;
-  logic [3:0][28:0] h_wo_q;
-  logic [2:0]      h_off_q [4];
-  logic [3:0]      h_sp_q;
-  logic [3:0]      h_adm_q;
-  logic [3:0]      h_lded_q;
-  logic [31:0]     h_nk3_q [4];
-  logic [5:0]      h_u_q   [4];
-  logic [15:0]     h_phi_q [4];
-  logic [3:0]      h_vs_q;
-  logic            h_gclk;
-  logic            issue;
-
-  assign d2_take = d1v_q && (!d2v_q || h_take) && !stall;
-
-  always_ff @(posedge core_clk) begin
-    if (rst || flush) begin
-      d2v_q   <= 1'b0;
-      d2_vs_q <= 4'd0;
-    end else begin
-      if (d2_take) begin
-        d2v_q <= 1'b1;
-      end else if (h_take) begin
-        d2v_q <= 1'b0;
-      end
-      d2_vs_q <= ((d2_take ? vview_q : d2_vs_q) | ((rc_q == 2'd3) ? rmask_q : 4'd0)) & vview_d;
-    end
-  end
-
-  mspa_clock_gate u_cg_d2 (.clk_i(core_clk), .en_i(d2_take), .test_en_i(scan_en), .gclk_o(d2_gclk));
-
-  // per antenna: m - 3 = O + nk3 and m - 3 - G = (O - G) + nk3
-  logic [31:0] mo [4];
-  logic [31:0] ma [4];
-
-  for (genvar a = 0; a < 4; a++) begin : g_d2
+  for (genvar a = 0; a < 4; a++) begin : g_m
     logic [31:0] src;
-    logic        gclk_m;
-    assign src   = (rc_q == 2'd2) ? h_nk3_q[a] : ((rc_q == 2'd3) ? d2_nk3_q[a] : d1_nk3_q[a]);
+    if (APA == 1) begin : g_src3
+      assign src = (rc_q == 2'd2) ? h_nk3_q[a] : ((rc_q == 2'd3) ? d2_nk3_q[a] : d1_nk3_q[a]);
+    end else begin : g_src2
+      assign src = (rc_q == 2'd2) ? h_nk3_q[a] : d1_nk3_q[a];
+    end
     assign mo[a] = f_add32(org_q[a], src, 1'b0);
     assign ma[a] = f_add32(og_q[a], src, 1'b0);
-
-    mspa_clock_gate u_cg_m (
-      .clk_i     (core_clk),
-      .en_i      (d2_take || ((rc_q == 2'd3) && rmask_q[a])),
-      .test_en_i (scan_en),
-      .gclk_o    (gclk_m)
-    );
-
-    logic [28:0] wo_q;
-    logic [2:0]  off_q;
-    logic        sp_q;
-    logic        ad_q;
-    always_ff @(posedge gclk_m) begin
-      wo_q  <= mo[a][31:3];
-      off_q <= mo[a][2:0];
-      sp_q  <= (mo[a][2:0] >= 3'd5);
-      ad_q <= ~ma[a][31];
-    end
-    assign d2_wo_q[a]  = wo_q;
-    assign d2_off_q[a] = off_q;
-    assign d2_sp_q[a]  = sp_q;
-    assign d2_adm_q[a] = ad_q;
-
-    always_ff @(posedge d2_gclk) begin
-      d2_lded_q[a] <= d1_lded_q[a];
-      d2_nk3_q[a]  <= d1_nk3_q[a];
-      d2_u_q[a]    <= d1_u_q[a];
-      d2_phi_q[a]  <= d1_phi_q[a];
-    end
   end
 
   logic unused_ma;
   assign unused_ma = ^{ma[0][30:0], ma[1][30:0], ma[2][30:0], ma[3][30:0]};
 
   // ---------------------------------------------------------------------
+  // the sample that H takes next (from D2, or from D1 and the adders)
+  // ---------------------------------------------------------------------
+  logic             nx_v;
+  logic [3:0][28:0] nx_wo;
+  logic [2:0]       nx_off [4];
+  logic [3:0]       nx_sp;
+  logic [3:0]       nx_adm;
+  logic [3:0]       nx_lded;
+  logic [31:0]      nx_nk3 [4];
+  logic [5:0]       nx_u   [4];
+  logic [15:0]      nx_phi [4];
+  logic [3:0]       nx_vs;
+
+  logic             hv_q;
+  logic [3:0][28:0] h_wo_q;
+  logic [2:0]       h_off_q [4];
+  logic [3:0]       h_sp_q;
+  logic [3:0]       h_adm_q;
+  logic [3:0]       h_lded_q;
+  logic [5:0]       h_u_q   [4];
+  logic [15:0]      h_phi_q [4];
+  logic [3:0]       h_vs_q;
+  logic             h_gclk;
+  logic             issue;
+  logic             h_take;
+
+  // window advance distance for the buffer reader when H takes a sample
+  logic [3:0][28:0] adv_wo;     // D2 (one cycle per sample)
+  logic [3:0]       adv_sp;
+  logic [3:0]       adv_near;   // D1 (more cycles per sample)
+  logic [1:0]       adv_dd [4];
+
+  if (APA == 1) begin : g_d2
+    // -------------------------------------------------------------------
+    // D2: a second stage, so that the incoming head sample can be judged
+    // in the cycle it moves in
+    // -------------------------------------------------------------------
+    logic             d2v_q;
+    logic [3:0][28:0] d2_wo_q;
+    logic [2:0]       d2_off_q [4];
+    logic [3:0]       d2_sp_q;
+    logic [3:0]       d2_adm_q;
+    logic [3:0]       d2_lded_q;
+    logic [5:0]       d2_u_q   [4];
+    logic [15:0]      d2_phi_q [4];
+    logic [3:0]       d2_vs_q;
+    logic             d2_gclk;
+
+    assign d1_out = d1v_q && (!d2v_q || h_take) && !stall;
+
+    always_ff @(posedge core_clk) begin
+      if (rst || flush) begin
+        d2v_q   <= 1'b0;
+        d2_vs_q <= 4'd0;
+      end else begin
+        if (d1_out) begin
+          d2v_q <= 1'b1;
+        end else if (h_take) begin
+          d2v_q <= 1'b0;
+        end
+        d2_vs_q <= ((d1_out ? vview_q : d2_vs_q) | ((rc_q == 2'd3) ? rmask_q : 4'd0)) & vview_d;
+      end
+    end
+
+    mspa_clock_gate u_cg_d2 (.clk_i(core_clk), .en_i(d1_out), .test_en_i(scan_en), .gclk_o(d2_gclk));
+
+    for (genvar a = 0; a < 4; a++) begin : g_ant
+      logic        gclk_m;
+      logic [28:0] wo_q;
+      logic [2:0]  off_q;
+      logic        sp_q;
+      logic        ad_q;
+
+      mspa_clock_gate u_cg_m (
+        .clk_i     (core_clk),
+        .en_i      (d1_out || ((rc_q == 2'd3) && rmask_q[a])),
+        .test_en_i (scan_en),
+        .gclk_o    (gclk_m)
+      );
+
+      always_ff @(posedge gclk_m) begin
+        wo_q  <= mo[a][31:3];
+        off_q <= mo[a][2:0];
+        sp_q  <= (mo[a][2:0] >= 3'd5);
+        ad_q  <= ~ma[a][31];
+      end
+      assign d2_wo_q[a]  = wo_q;
+      assign d2_off_q[a] = off_q;
+      assign d2_sp_q[a]  = sp_q;
+      assign d2_adm_q[a] = ad_q;
+
+      always_ff @(posedge d2_gclk) begin
+        d2_lded_q[a] <= d1_lded_q[a];
+        d2_nk3_q[a]  <= d1_nk3_q[a];
+        d2_u_q[a]    <= d1_u_q[a];
+        d2_phi_q[a]  <= d1_phi_q[a];
+      end
+
+      assign nx_off[a] = d2_off_q[a];
+      assign nx_nk3[a] = d2_nk3_q[a];
+      assign nx_u[a]   = d2_u_q[a];
+      assign nx_phi[a] = d2_phi_q[a];
+      assign adv_dd[a] = 2'd0;
+    end
+
+    assign nx_v     = d2v_q;
+    assign nx_wo    = d2_wo_q;
+    assign nx_sp    = d2_sp_q;
+    assign nx_adm   = d2_adm_q;
+    assign nx_lded  = d2_lded_q;
+    assign nx_vs    = d2_vs_q;
+    assign adv_wo   = d2_wo_q;
+    assign adv_sp   = d2_sp_q;
+    assign adv_near = 4'd0;
+  end else begin : g_d1h
+    // -------------------------------------------------------------------
+    // H takes the D1 sample through the m adders. The window moves by
+    // (mo_h[2:0] + nk3_d1 - nk3_h) >> 3 words (same origin for both).
+    // -------------------------------------------------------------------
+    assign d1_out = h_take;
+    assign nx_v   = d1v_q;
+    assign nx_vs  = vview_q & vview_d;
+
+    for (genvar a = 0; a < 4; a++) begin : g_ant
+      logic [31:0] delta;
+      logic [6:0]  t7;
+      logic        pos;
+      logic        neg;
+      assign delta = f_add32(d1_nk3_q[a], ~h_nk3_q[a], 1'b1);
+      assign t7    = {1'b0, delta[5:0]} + {4'd0, h_off_q[a]};
+      assign pos   = (delta[31:6] == 26'd0);
+      assign neg   = (delta[31:6] == {26{1'b1}});
+      // t = delta + off in [0, 8*NW): NW = 3 words
+      assign adv_near[a] = (pos && (t7 < 7'd24)) || (neg && t7[6] && (t7[5:0] < 6'd24));
+      assign adv_dd[a]   = t7[4:3];
+
+      assign nx_wo[a]   = mo[a][31:3];
+      assign nx_off[a]  = mo[a][2:0];
+      assign nx_sp[a]   = (mo[a][2:0] >= 3'd5);
+      assign nx_adm[a]  = ~ma[a][31];
+      assign nx_lded[a] = d1_lded_q[a];
+      assign nx_nk3[a]  = d1_nk3_q[a];
+      assign nx_u[a]    = d1_u_q[a];
+      assign nx_phi[a]  = d1_phi_q[a];
+      assign d2_nk3_q[a] = 32'd0;
+    end
+    assign adv_wo = '0;
+    assign adv_sp = 4'd0;
+    logic unused_d2nk3;
+    assign unused_d2nk3 = ^{d2_nk3_q[0], d2_nk3_q[1], d2_nk3_q[2], d2_nk3_q[3]};
+  end
+
+  // ---------------------------------------------------------------------
   // H: head sample and issue decision (spec 5.7)
   // ---------------------------------------------------------------------
-  assign h_take = d2v_q && (!hv_q || issue) && !stall;
+  assign h_take = nx_v && (!hv_q || issue) && !stall;
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -515,7 +600,7 @@ module mspa_engine
       end else if (issue) begin
         hv_q <= 1'b0;
       end
-      h_vs_q <= ((h_take ? d2_vs_q : h_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
+      h_vs_q <= ((h_take ? nx_vs : h_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
     end
   end
 
@@ -542,12 +627,12 @@ module mspa_engine
         wo_q  <= mo[a][31:3];
         off_q <= mo[a][2:0];
         sp_q  <= (mo[a][2:0] >= 3'd5);
-        ad_q <= ~ma[a][31];
+        ad_q  <= ~ma[a][31];
       end else begin
-        wo_q  <= d2_wo_q[a];
-        off_q <= d2_off_q[a];
-        sp_q  <= d2_sp_q[a];
-        ad_q <= d2_adm_q[a];
+        wo_q  <= nx_wo[a];
+        off_q <= nx_off[a];
+        sp_q  <= nx_sp[a];
+        ad_q  <= nx_adm[a];
       end
     end
     assign h_wo_q[a]  = wo_q;
@@ -556,10 +641,10 @@ module mspa_engine
     assign h_adm_q[a] = ad_q;
 
     always_ff @(posedge h_gclk) begin
-      h_lded_q[a] <= d2_lded_q[a];
-      h_nk3_q[a]  <= d2_nk3_q[a];
-      h_u_q[a]    <= d2_u_q[a];
-      h_phi_q[a]  <= d2_phi_q[a];
+      h_lded_q[a] <= nx_lded[a];
+      h_nk3_q[a]  <= nx_nk3[a];
+      h_u_q[a]    <= nx_u[a];
+      h_phi_q[a]  <= nx_phi[a];
     end
   end
 
@@ -858,8 +943,10 @@ module mspa_engine
     .buf_word_count_i    (buf_word_count),
     .h_wo_i              (h_wo_q),
     .h_sp_i              (h_sp_q),
-    .d2_wo_i             (d2_wo_q),
-    .d2_sp_i             (d2_sp_q),
+    .d2_wo_i             (adv_wo),
+    .d2_sp_i             (adv_sp),
+    .adv_near_i          (adv_near),
+    .adv_dd_i            (adv_dd),
     .h_adv_i             (h_take),
     .fetch_en_i          (vview_q & h_lded_q),
     .cmp_o               (chk_cmp),

@@ -66,10 +66,10 @@ module mspa_phase_estimator
     return r;
   endfunction
 
-  function automatic logic [15:0] f_add16(input logic [15:0] x, input logic [15:0] y);
+  function automatic logic [15:0] f_add16(input logic [15:0] x, input logic [15:0] y, input logic ci);
     logic [15:0] r;
     logic        c;
-    c = 1'b0;
+    c = ci;
     for (int i = 0; i < 16; i++) begin
       r[i] = x[i] ^ y[i] ^ c;
       c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
@@ -81,18 +81,11 @@ module mspa_phase_estimator
   // trims: stepped when the first sample of a block is issued
   // ---------------------------------------------------------------------
   for (genvar a = 0; a < 4; a++) begin : g_trim
-    logic [15:0] delta;
-    always_comb begin
-      delta = 16'd0;
-      if (enable_i && is_bs_i) begin
-        if (sgn_q[a] == 2'b01) begin
-          delta = {8'd0, step_i};
-        end else if (sgn_q[a] == 2'b11) begin
-          delta = ~{8'd0, step_i} + 16'd1;
-        end
-      end
-    end
-    assign trim_o[a]   = f_add16(trim_q[a], delta);
+    logic        stp;    // step in this sample
+    logic        neg;    // ... downwards
+    assign stp = enable_i && is_bs_i && sgn_q[a][0];
+    assign neg = sgn_q[a][1];
+    assign trim_o[a]   = stp ? f_add16(trim_q[a], neg ? ~{8'd0, step_i} : {8'd0, step_i}, neg) : trim_q[a];
     assign trim_q_o[a] = trim_q[a];
 
     always_ff @(posedge clk_i) begin
