@@ -6,13 +6,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# Power with a flat input activity
-# Without a workload every input toggles in 20% of the cycles, so the figures
-# are an estimate until the testbench activity is read.
-set_power_activity -input -activity 0.2
+# Power at a flat input activity
+# Every input toggles in 10% of the cycles until the testbench activity is
+# read. The activity that this propagates piles up in the adder trees, so a
+# few gates come out far too hot and the worst drop is an overestimate.
+set_power_activity -input -activity 0.1
 report_power -scene slow > $::env(REPORTS_DIR)/3_power.rpt
 
-# IR drop over the whole top supply layer
+# IR drop fed over the top straps
 # Buffers added by repair_design are joined to the supplies first.
 global_connect
 foreach net {VDD VSS} {

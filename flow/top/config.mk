@@ -64,6 +64,11 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY   = 0.50
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
+# The routability mode spreads each net's wiring over its bounding box, so
+# nets that span the engines land on tiles without capacity. It inflated the
+# cells by 55% and diverged (GPL-0305), so only wirelength is driven here.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
 
 # improve_placement moves fenced cells out of their regions (DPL-0008).
