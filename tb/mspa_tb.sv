@@ -28,7 +28,6 @@ module mspa_tb;
   localparam int OP_MEASURE  = 'h10;
   localparam int OP_FIGURE   = 'h11;
   localparam int OP_WATCHDOG = 'h12;
-  localparam int OP_POLL     = 'h13;
   localparam int OP_PHASE    = 'h14;
 
   localparam int MODE_OFF    = 0;
@@ -674,27 +673,6 @@ module mspa_tb;
                      section_n0[engine], skipped[engine]));
   endtask
 
-  task automatic poll_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
-                               input real limit);
-    logic [31:0] data;
-    bit          done;
-    realtime     start;
-    start = $realtime;
-    forever begin
-      reg_read(address, data, done);
-      if (!done)
-        return;
-      if ((data & mask) == (value & mask)) begin
-        pass($sformatf("%s = 0x%08h", register_name(address), data & mask));
-        return;
-      end
-      if ($realtime - start > limit) begin
-        fail($sformatf("%s stays 0x%08h, expected 0x%08h", register_name(address), data & mask, value & mask));
-        return;
-      end
-    end
-  endtask
-
   task automatic print_figure();
     real lowest;
     lowest = 1.0e9;
@@ -790,8 +768,6 @@ module mspa_tb;
         print_figure();
       OP_WATCHDOG:
         deadline = $realtime + real'(word[1]);
-      OP_POLL:
-        poll_register(word[1][11:0], word[2], word[3], real'(word[4]));
       OP_PHASE: begin
         $display("phase %0d at %.1f ns", word[1], $realtime);
         if (word[2] != 0)
