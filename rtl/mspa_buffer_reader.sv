@@ -69,9 +69,11 @@ module mspa_buffer_reader
   output logic [3:0]        rdy_o,
   output logic              chk_ok_o,     // the check registers judge the head sample
   output logic [1:0]        h_slot_o [4], // window slot of the head sample's oldest word
+  output logic [1:0]        h_slot1_o [4],// ... and of the word after it
   // window read ports, one per antenna path
   input  logic [1:0]        rd_ph_i,                   // phase: path p reads antenna p*APA + ph
   input  logic [1:0]        rd_sl_i  [ANTENNA_PATHS],  // window slot of the oldest word
+  input  logic [1:0]        rd_sl1_i [ANTENNA_PATHS],  // window slot of the word after it
   input  logic [2:0]        rd_off_i [ANTENNA_PATHS],  // (m - 3)[2:0]
   output logic [31:0]       rd_x_o   [ANTENNA_PATHS]   // samples m-3 (byte 0) .. m (byte 3)
 );
@@ -207,7 +209,8 @@ module mspa_buffer_reader
     end
     assign bs   = bslot_q[a];
     assign bs1  = f_wrap({1'b0, bs} + 3'd1);
-    assign h_slot_o[a] = bs;
+    assign h_slot_o[a]  = bs;
+    assign h_slot1_o[a] = bs1;
 
     // checks of the head sample; with more than one cycle per sample the
     // head is judged in the cycle after it moved in (chk_ok_o low in that
@@ -383,21 +386,19 @@ module mspa_buffer_reader
 
   for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_rd
     logic [63:0] words [APA][NW];
-    logic [1:0]  sl1;
     logic [63:0] lo;
     logic [63:0] hi;
     logic [87:0] bytes;
     for (genvar q = 0; q < APA; q++) begin : g_ph
       assign words[q] = win_q[p*APA + q];
     end
-    assign sl1 = f_wrap({1'b0, rd_sl_i[p]} + 3'd1);
     always_comb begin
       lo = words[0][rd_sl_i[p]];
-      hi = words[0][sl1];
+      hi = words[0][rd_sl1_i[p]];
       for (int q = 1; q < APA; q++) begin
         if (rd_ph_i[PHW-1:0] == PHW'(q)) begin
           lo = words[q][rd_sl_i[p]];
-          hi = words[q][sl1];
+          hi = words[q][rd_sl1_i[p]];
         end
       end
     end

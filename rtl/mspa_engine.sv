@@ -177,7 +177,7 @@ module mspa_engine
         vref = 2'(a);
       end
     end
-    e_ref  = f_add32(ec_q[vref], ~org_q[vref], 1'b1);
+    e_ref  = ec_q[vref] - org_q[vref];   // carry-lookahead: in the epoch cycle
     o_sub  = start_ev ? cf_start : e_ref;
     og_new = f_add32(32'd0, ~o_sub_q, 1'b1);
   end
@@ -718,7 +718,9 @@ module mspa_engine
   logic [15:0] trim_eff [4];
   logic [15:0] trim_cur [4];
   logic [1:0]  is_sl_q  [4];
+  logic [1:0]  is_sl1_q [4];
   logic [1:0]  h_slot   [4];
+  logic [1:0]  h_slot1  [4];
   logic [2:0]  is_off_q [4];
   logic        is_gclk;
 
@@ -732,6 +734,7 @@ module mspa_engine
       is_u_q[a]   <= h_u_q[a];
       is_th_q[a]  <= 8'(f_add32({16'd0, h_phi_q[a]}, {16'd0, trim_eff[a]}, 1'b0) >> 8);
       is_sl_q[a]  <= h_slot[a];
+      is_sl1_q[a] <= h_slot1[a];
       is_off_q[a] <= h_off_q[a];
     end
   end
@@ -757,6 +760,7 @@ module mspa_engine
   end
 
   logic [1:0]  rd_sl  [AP];
+  logic [1:0]  rd_sl1 [AP];
   logic [2:0]  rd_off [AP];
   logic [31:0] rd_x   [AP];
 
@@ -765,8 +769,6 @@ module mspa_engine
   logic          xwr_q;
   logic          xbs_q;
   logic [AP-1:0] xtk_q;
-  logic [31:0]   xs_q [AP];
-  logic [5:0]    xu_q [AP];
   logic [7:0]    xth_q [AP];
 
   logic          fv_q;
@@ -818,19 +820,18 @@ module mspa_engine
     assign a_x = 2'(p * APA) + sph_q;
 
     assign rd_sl[p]  = is_sl_q[a_x];
+    assign rd_sl1[p] = is_sl1_q[a_x];
     assign rd_off[p] = is_off_q[a_x];
 
     always_ff @(posedge core_clk) begin
-      xs_q[p]  <= rd_x[p];
-      xu_q[p]  <= is_u_q[a_x];
       xth_q[p] <= is_th_q[a_x];
       xtk_q[p] <= is_tk_q[a_x];
     end
 
     mspa_fd_filter u_filter (
       .clk_i (core_clk),
-      .x_i   (xs_q[p]),
-      .u_i   (xu_q[p]),
+      .x_i   (rd_x[p]),
+      .u_i   (is_u_q[a_x]),
       .fi_o  (f_i[p]),
       .fq_o  (f_q[p]),
       .fs_o  (f_s[p])
@@ -955,8 +956,10 @@ module mspa_engine
     .rdy_o               (chk_rdy),
     .chk_ok_o            (chk_ok),
     .h_slot_o            (h_slot),
+    .h_slot1_o           (h_slot1),
     .rd_ph_i             (sph_q),
     .rd_sl_i             (rd_sl),
+    .rd_sl1_i            (rd_sl1),
     .rd_off_i            (rd_off),
     .rd_x_o              (rd_x)
   );

@@ -5,9 +5,9 @@
 //
 //     f = (sum_j h[u][j] * x_j + 8) >>> 4        separately for I and Q
 //
-// with h from mspa_tables_pkg::FILTER_COEF. The inputs come from the
-// engine's X stage register; f is registered (F stage) together with
-// fI + fQ for the rotator.
+// with h from mspa_tables_pkg::FILTER_COEF. Two register stages: the X
+// stage holds the four samples read from the window and the coefficients
+// looked up for u; the F stage holds fI, fQ and fI + fQ (for the rotator).
 
 module mspa_fd_filter
   import mspa_tables_pkg::*;
@@ -20,7 +20,18 @@ module mspa_fd_filter
   output logic signed [9:0] fs_o     // fI + fQ
 );
 
-  logic signed [9:0]  h  [4];
+  // X stage
+  logic [31:0]       x_q;
+  logic signed [9:0] h_q [4];
+
+  always_ff @(posedge clk_i) begin
+    x_q <= x_i;
+    for (int j = 0; j < 4; j++) begin
+      h_q[j] <= FILTER_COEF[u_i][j];
+    end
+  end
+
+  // F stage
   logic signed [3:0]  xi [4];
   logic signed [3:0]  xq [4];
   logic signed [15:0] acc_i;
@@ -30,15 +41,14 @@ module mspa_fd_filter
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      h[j]  = FILTER_COEF[u_i][j];
-      xi[j] = x_i[8*(3-j)+4 +: 4];
-      xq[j] = x_i[8*(3-j)   +: 4];
+      xi[j] = x_q[8*(3-j)+4 +: 4];
+      xq[j] = x_q[8*(3-j)   +: 4];
     end
     acc_i = 16'sd8;
     acc_q = 16'sd8;
     for (int j = 0; j < 4; j++) begin
-      acc_i = acc_i + 16'(h[j] * xi[j]);
-      acc_q = acc_q + 16'(h[j] * xq[j]);
+      acc_i = acc_i + 16'(h_q[j] * xi[j]);
+      acc_q = acc_q + 16'(h_q[j] * xq[j]);
     end
     f_i = 9'(acc_i >>> 4);
     f_q = 9'(acc_q >>> 4);
