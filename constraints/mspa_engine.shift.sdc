@@ -29,8 +29,8 @@ set_timing_derate -late  -net_delay  1.05
 # Test controls
 # =============================================================================
 
-# Shift mode: every scan flop takes its scan input and every clock gate is
-# held open by its test enable.
+# Every scan flop takes its scan input, and every clock gate is held open by
+# its test enable.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -124,10 +124,10 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 # Clock-domain crossings
 # =============================================================================
 
-# Lane FIFO pointers, lane ready and overflow levels and the FIFO words, read
-# only after the write pointer has passed its synchronizer. Every path between
-# a lane clock and core_clk is bounded by the core period, the shorter of the
-# two, and its hold check is cut.
+# Lane FIFO pointers, the ready, lane reset and overflow levels, and the FIFO
+# words, which are read only after the write pointer has passed its
+# synchronizer. Every path between a lane clock and core_clk is bounded by the
+# core period, the shorter of the two, and its hold check is cut.
 foreach lane $lanes {
     set clock [get_clocks lane_clk$lane]
     set_max_delay 8.51 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
@@ -149,8 +149,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # =============================================================================
 
 # The reset pins are asynchronous and reach only the clear pins of the reset
-# synchronizers. Release is bounded by the core period so that every
-# synchronizer of one pin sees it in the same core cycle, and removal is cut.
+# synchronizers. Release is bounded by the core period, the shortest of the
+# clocks that they meet, and removal is cut.
 set reset_pins [get_ports {core_rst_n lane_rst_n reg_rst_n}]
 set_max_delay 8.51 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

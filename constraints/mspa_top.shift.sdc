@@ -62,8 +62,8 @@ set_output_delay {*}$core_arrival -min 0.0  $data_outputs
 # =============================================================================
 
 # The reset pins are asynchronous and reach only the clear pins of the reset
-# synchronizers. Release is bounded by the functional core period, as in the
-# functional mode, and removal is cut.
+# synchronizers. Release keeps the bound of the functional mode, and removal
+# is cut.
 set reset_pins [get_ports {core_rst_n lane_rst_n reg_rst_n}]
 set_max_delay 8.51 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -63,7 +63,8 @@
       "+test=epochs",
       "+test=reg_reset",
       "+test=core_reset",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=lane_overflow +period_ns=40"
     ],
     "instance": "dut.u_engine0"
   },
