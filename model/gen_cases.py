@@ -1172,7 +1172,7 @@ def wrap(trace=None):
         case.rebase(antenna, load & ~7, load & ~7)
 
     case.phase("engines started near the index wrap")
-    starts = [0xFFFFFB00, 0xFFFFFFF0, 0x7FFFFF80, 0xFFFFFE00]
+    starts = [0xFFFFFB00, 0xFFFFFFF0, 0x7FFFF900, 0xFFFFF800]
     for engine in range(ENGINES):
         delays = [6.5, 1.0 + engine, 20.0, 12.25]
         case.configure(engine, 2, (1, 5, 0x20), starts[engine],
@@ -1189,6 +1189,14 @@ def wrap(trace=None):
     case.engine_read(0, slot_offset(0, 0))
     if not 0 < (0x200 - n) & COUNT_MASK < 2000:
         raise ScenarioError(f"wrap: segment start not just after the index wrap (n = 0x{n:08X})")
+
+    # With most bits of n set, a start one behind n and one just past half
+    # the range ahead are late, and one just short of half is not.
+    for engine in range(ENGINES):
+        n = case.models[engine].n
+        for antenna, start in ((1, n - 1), (2, n + HALF_COUNT - 1), (3, n + HALF_COUNT + 64)):
+            case.load_slot(engine, antenna, 0, segment(start, 3.0, 0.0, 0.0, 0.0, 0.0, 0.0))
+        case.arm(engine, (1, 2, 3), 0)
     case.run_by(1199)
     case.settle()
     for antenna in range(ANTENNAS):
