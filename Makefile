@@ -43,13 +43,14 @@ FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
 ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk
 ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
-ENGINE_PLACE_INPUTS     = flow/engine/config.mk
+ENGINE_PLACE_INPUTS     = flow/engine/config.mk flow/scripts/place_repair.tcl
 
 TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk \
                        flow/scripts/synth_blackboxes.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
                        flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl
+TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
+                       flow/scripts/place_repair.tcl
 
 REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \
                 flow/scripts/layout_image.tcl

@@ -62,6 +62,8 @@ export MIN_ROUTING_LAYER = Metal2
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
 # =============================================================================
 # Clock tree and repair
 # =============================================================================
