@@ -28,6 +28,7 @@ module mspa_tb;
   localparam int OP_MEASURE  = 'h10;
   localparam int OP_FIGURE   = 'h11;
   localparam int OP_WATCHDOG = 'h12;
+  localparam int OP_AGREE    = 'h13;
   localparam int OP_PHASE    = 'h14;
 
   localparam int MODE_OFF    = 0;
@@ -616,6 +617,33 @@ module mspa_tb;
     lane_index[antenna]  = count;
   endtask
 
+  // The lanes run at one rate through identical FIFOs, so their counts can
+  // differ only by the few samples of their clock phases.
+  task automatic check_agree(input logic [31:0] spread);
+    logic [31:0] count [4];
+    logic [31:0] lowest;
+    logic [31:0] highest;
+    bit          done;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      reg_read(12'h008 + 12'(antenna), count[antenna], done);
+      if (!done)
+        return;
+    end
+    lowest  = count[0];
+    highest = count[0];
+    for (int antenna = 1; antenna < 4; antenna++) begin
+      if (count[antenna] - count[0] < 32'h8000_0000 && count[antenna] - count[0] > highest - count[0])
+        highest = count[antenna];
+      if (count[0] - count[antenna] < 32'h8000_0000 && count[0] - count[antenna] > count[0] - lowest)
+        lowest = count[antenna];
+    end
+    if (highest - lowest > spread)
+      fail($sformatf("SAMPLE_COUNT_0 to _3 (0x%08h 0x%08h 0x%08h 0x%08h) differ by more than %0d", count[0], count[1],
+                     count[2], count[3], spread));
+    else
+      pass($sformatf("SAMPLE_COUNT_0 to _3 agree within %0d", spread));
+  endtask
+
   task automatic set_reset(input int which, input logic level);
     case (which)
       RESET_CORE:
@@ -768,6 +796,8 @@ module mspa_tb;
         print_figure();
       OP_WATCHDOG:
         deadline = $realtime + real'(word[1]);
+      OP_AGREE:
+        check_agree(word[1]);
       OP_PHASE: begin
         $display("phase %0d at %.1f ns", word[1], $realtime);
         if (word[2] != 0)

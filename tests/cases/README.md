@@ -40,6 +40,7 @@ comment says what it does. The codes are listed below.
 | 10   | MEASURE    | beam mask, samples skipped, samples timed              |
 | 11   | FIGURE     | none                                                   |
 | 12   | WATCHDOG   | time limit of the run (ns)                             |
+| 13   | AGREE      | largest spread of SAMPLE_COUNT_0 to _3                 |
 | 14   | PHASE      | phase number, register port checks on                  |
 
 The monitor modes are 0 off, 1 forbid (beam valid must stay low), 2 exact,
