@@ -63,6 +63,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PLACE_REPAIR_TNS      = 10
 
 # =============================================================================
 # Clock tree and repair

@@ -280,6 +280,18 @@ def check_top(path, settings, legalized):
         return "south"
 
     check_pins(checker, block, side)
+
+    for lane in range(4):
+        region = block.findRegion(f"lane_rx{lane}")
+        if region is None:
+            checker.check(f"lane {lane} fence", False, "no region")
+            continue
+        box = region.getBoundaries()[0]
+        members = [inst for group in region.getGroups() for inst in group.getInsts()]
+        outside = [inst.getName() for inst in members if not covers(box, inst.getBBox())]
+        checker.check(f"lane {lane} fence", members and not (legalized and outside),
+                      f"{len(members)} cells, {len(outside)} outside")
+
     check_scan(checker, block)
     check_layers(checker, block, settings, TOP_LAYER)
     return checker.failures

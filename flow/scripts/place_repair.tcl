@@ -5,11 +5,38 @@
 # The flow sizes and buffers for timing only after the clock tree. Without a
 # pass here the synchronous resets reach their registers through chains of
 # the smallest buffers that repair_design leaves (over 3 ns at the top).
-# Only a tenth of the failing endpoints are worked on beyond the worst, which
+# PLACE_REPAIR_TNS limits the endpoints worked on beyond the worst, which
 # keeps the pass to minutes while the RTL still misses by nanoseconds.
 # Hold waits for the tree, since ideal clocks give no true hold figures.
+set tns_percent $::env(PLACE_REPAIR_TNS)
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 10 -match_cell_footprint -verbose
+repair_timing -setup -skip_last_gasp -repair_tns $tns_percent -match_cell_footprint
+
+# Rebuffer chains
+# The first pass leaves rebuffer cells strung in series on side paths, which
+# later become the worst paths (2.0 ns against 0.9 ns). The chained ones are
+# removed and a second pass only sizes and swaps. remove_buffers with an
+# empty list would strip every buffer, so the list is checked first.
+set chained {}
+foreach buffer [get_cells -quiet rebuffer*] {
+  set input  [get_pins -of_objects $buffer -filter "direction == input"]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set after  [expr {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]}]
+  set before [expr {[llength $driver] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $driver]]]}]
+  if {$after || $before} {
+    lappend chained [get_name $buffer]
+  }
+}
+utl::info FLW 940 "Removing [llength $chained] chained rebuffer cells."
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns $tns_percent -match_cell_footprint \
+  -sequence "unbuffer,sizeup,swap"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -73,3 +73,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
 
 # improve_placement moves fenced cells out of their regions (DPL-0008).
 export ENABLE_DPO = 0
+
+# Every failing endpoint is repaired at the top, because the register port's
+# max-delay paths miss by 13 ns and would take up all of a 10% pass, leaving
+# the reset paths of the core as they were (-3.30 ns).
+export PLACE_REPAIR_TNS = 100
