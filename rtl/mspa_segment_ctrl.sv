@@ -1,18 +1,6 @@
 // ===========================================================================
 // mspa_segment_ctrl.sv -- arm bits, segment fetch and load decisions
 // ===========================================================================
-// Keeps the ARM flip-flops (spec 5.2), fetches an armed slot into the
-// antenna's next-segment registers (START and the six coefficients) and
-// decides, for every sample n that the engine evaluates, which fetched
-// slots are loaded (S == n) and which are late ((S - n) mod 2^32 >= 2^31).
-//
-// At most one slot of an antenna is armed, so one set of next-segment
-// registers per antenna is enough. A fetch that was overtaken by an ARM or
-// ARM_CLEAR of that antenna is not marked fetched and is repeated.
-//
-// The coefficients c0 and c1 are read by the polynomial evaluator up to two
-// evaluation stages after the load decision; busy_i holds back a new fetch
-// of that antenna until those stages have taken them.
 
 module mspa_segment_ctrl (
   input  logic        clk_i,
@@ -170,12 +158,12 @@ module mspa_segment_ctrl (
         end
       end
 
-      // ARM (write 1 to set): refused while the other slot is armed, and
-      // when both slots of the antenna are armed by one write
+      // ARM: a write of both slots is taken as slot 0, and slot 1 is refused
+      if (arm_wr_i && (wdata_i[2*a+:2] == 2'b11)) begin
+        refused_d[a] = 1'b1;
+      end
       if (arm_wr_i && (wdata_i[2*a+:2] != 2'b00)) begin
-        if (wdata_i[2*a+:2] == 2'b11) begin
-          refused_d[a] = 1'b1;
-        end else if (arm_q[2*a + (wdata_i[2*a] ? 1 : 0)]) begin
+        if (arm_q[2*a + (wdata_i[2*a] ? 1 : 0)]) begin
           refused_d[a] = 1'b1;
         end else if (!arm_q[2*a + (wdata_i[2*a] ? 0 : 1)]) begin
           arm_d[2*a + (wdata_i[2*a] ? 0 : 1)] = 1'b1;
