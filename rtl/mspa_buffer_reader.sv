@@ -1,35 +1,6 @@
 // ===========================================================================
 // mspa_buffer_reader.sv -- delay-buffer reads, word windows and word checks
 // ===========================================================================
-// Reads the words of every antenna through the engine's crossbar slots
-// (spec 4.5) into a window of four words per antenna, and judges the words
-// that the head sample of the engine needs (spec 3.2, 3.3, 5.7).
-//
-// Window. For antenna a the window starts at word B = the oldest needed
-// word (m - 3) >> 3 of the head sample (h_wo_i) and holds words B .. B+NW-1
-// in NW slots, word B + k in slot (bslot + k) mod NW. NW is 3 (4 with one
-// cycle per sample, where the next word is needed sooner). nreq counts the
-// words B .. B+nreq-1 that have been requested; vld marks those that have
-// arrived. When the head moves on by 0 .. NW-1 words the older slots are
-// released; a larger or a backward move flushes the window, and the
-// responses still in flight for that antenna are discarded (they return in
-// order, so a count is enough). A word is requested about 12 cycles before
-// it is needed at full rate, and a word lasts 8 samples (16 cycles at two
-// cycles per sample), so three words keep the paths busy.
-//
-// Requests. In cycle c the top announces a slot; the announcement register
-// is loaded at the end of c; during c+1 the request for that antenna is a mux
-// of the registered want_q/nw_q ("next word to request") and the request
-// register xbar_req_* is loaded at the end of c+1. A word is requested only
-// when it is complete and safe: 1 <= wc - w <= 1022 (modulo 2^29). The top
-// answers on xbar_rsp_* during c+6; the response register is loaded at the
-// end of c+6 and the window register at the end of c+7.
-//
-// Checks, registered for the head sample (the entry in H in the next cycle):
-//   cmp  newest needed word complete      1 <= wc - wn <= 2^28
-//   sfo  oldest needed word safe          1 <= wc - wo <= 1022
-//   ovr  oldest needed word at overrun    wc - wo >= 1020
-//   rdy  the needed words are in the window
 
 module mspa_buffer_reader
   import mspa_pkg::*;
@@ -409,12 +380,13 @@ module mspa_buffer_reader
   end
 
   // ---------------------------------------------------------------------
-  // design review R11: every response reaches its window register within 7
-  // cycles of its request register. h_*[k] holds the request that was in the
-  // request register k cycles ago; the response of a request made at the end
-  // of cycle c+1 is in the response register in c+7 (k = 5) and in the window
-  // register at the end of that cycle (6 cycles), 7 at the most (k = 6).
+  // Read latency checks
   // ---------------------------------------------------------------------
+  // Every response must reach its window register within 7 cycles of its
+  // request register. Stage k of the history holds the request that was in
+  // the request register k cycles ago. The response of a request made at the
+  // end of cycle c+1 is in the response register in c+7 (k = 5), and k = 6
+  // is the last cycle allowed.
   logic [6:1] r11_v_q;
   logic [6:1] r11_done_q;
   logic [1:0] r11_ant_q  [1:6];
@@ -431,6 +403,22 @@ module mspa_buffer_reader
     end
   end
 
+  // The checks wait for a key that only reset loads, because gate-level runs
+  // start from random and all-ones states. A one-bit flag would read as set
+  // in half of the random starts.
+  localparam logic [15:0] CHECK_KEY = 16'hC35A;
+
+  logic [15:0] check_key_q;
+  logic        checking;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      check_key_q <= CHECK_KEY;
+    end
+  end
+
+  assign checking = !rst_i && (check_key_q == CHECK_KEY);
+
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
       r11_v_q    <= 6'd0;
@@ -445,7 +433,7 @@ module mspa_buffer_reader
       r11_ant_q[k]  <= r11_ant_q[k-1];
       r11_word_q[k] <= r11_word_q[k-1];
     end
-    if (!rst_i) begin
+    if (checking) begin
       a_r11_response_has_request: assert (!rsp_v_q || (r11_hit != 6'd0))
         else $error("R11: response without a request in the last 7 cycles");
       a_r11_request_answered: assert (!r11_v_q[6] || r11_done_q[6] || r11_hit[6])

@@ -111,10 +111,27 @@ module mspa_packer (
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Checks
+  // -------------------------------------------------------------------------
+
+  // The check waits for a key that only reset loads, because gate-level runs
+  // start from random and all-ones states. A one-bit flag would read as set
+  // in half of the random starts.
+  localparam logic [15:0] CHECK_KEY = 16'hC35A;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
   // A word takes eight samples and the write slot recurs every five cycles.
   // A finished word therefore never finds the previous one still pending.
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && (check_key == CHECK_KEY)) begin
       assert (!(word_done && pending_valid));
     end
   end
