@@ -160,7 +160,7 @@ class Case:
         self.traced = None
         self.epoch_counts = [0] * ANTENNAS
 
-    # -- script records -----------------------------------------------------
+    # -- script records --------------------------------------------------
 
     def emit(self, op, *args, note="", time=0.0):
         words = [value & FULL for value in args] + [0] * (5 - len(args))
@@ -208,7 +208,7 @@ class Case:
         self.emit(OP_READY, mask, mode, percent, note=f"beam ready {('low', 'high', 'random', 'bursts')[mode]}"
                   f" on {mask:04b}" + (f", {percent}%" if mode >= READY_RANDOM else ""))
 
-    # -- lanes ----------------------------------------------------------------
+    # -- lanes -----------------------------------------------------------
 
     def run(self, targets, mask=0xF):
         words = []
@@ -245,7 +245,7 @@ class Case:
             raise ScenarioError("lane counts are not exact here")
         return list(self.high)
 
-    # -- beams ---------------------------------------------------------------
+    # -- beams -----------------------------------------------------------
 
     def begin_section(self, engine):
         model = self.models[engine]
@@ -339,7 +339,7 @@ class Case:
                 if self.models[engine].running:
                     self.engine_read(engine, SAMPLE_INDEX)
 
-    # -- epochs and validity -----------------------------------------------
+    # -- epochs and validity ---------------------------------------------
 
     def epoch(self, reads=True, cycles=1):
         counts = self.counts()
@@ -375,7 +375,7 @@ class Case:
             for model in self.models:
                 model.drop(antenna)
 
-    # -- common steps ----------------------------------------------------------
+    # -- common steps ----------------------------------------------------
 
     def bring_up(self, warm=160, accepted=None):
         self.emit(OP_WATCHDOG, 0, note="watchdog, set from the run length")
@@ -444,7 +444,7 @@ class Case:
         self.read(TOP_STATUS, 0x00)
         self.emit(OP_END, note="end")
 
-    # -- output -----------------------------------------------------------------
+    # -- output ----------------------------------------------------------
 
     def write_files(self, folder):
         offset = 0

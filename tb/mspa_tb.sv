@@ -210,8 +210,8 @@ module mspa_tb;
     return value[3:0];
   endfunction
 
-  // Sample of antenna a at count c: a source common to all antennas, seen
-  // with a per-antenna offset, plus noise of the antenna's own.
+  // Each lane carries one source common to all antennas, offset by a few
+  // samples per antenna, plus noise of its own.
   function automatic logic [7:0] lane_sample(input int antenna, input logic [31:0] count);
     logic [31:0] source;
     logic [31:0] noise;
