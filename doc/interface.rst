@@ -135,7 +135,7 @@ Offsets are within the engine's 512 words.
    ========= ============== ====== ======= =================================================
    0x000     MODEL_TABLE    RW     --      256 words in the SRAM, layout in section 3.4
    0x100     CONTROL        RW     0x2     [1:0] SHIFT of the combiner output
-   0x101     ESTIMATOR      RW     0x1060  [0] enable, [7:4] L (4 to 10, other values act as the nearest), [15:8] step
+   0x101     ESTIMATOR      RW     0x1060  [0] enable, [7:4] L (4 to 10, other values act as the nearest and read back as written), [15:8] step
    0x102     ARM            RW1S   0x00    [2a+s] arm bit of antenna a, slot s
    0x103     ARM_CLEAR      W1C    --      writing 1 disarms that slot; reads 0
    0x104     STATUS         RW1C   0x000   [3:0] refused, [7:4] late, [8] overrun

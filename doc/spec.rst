@@ -169,7 +169,10 @@ must lie in a safe word. This allows a delay difference of 8172 samples.
 The engine trails the newest sample by a few samples while it requests and
 receives words, so the integer delay is clamped to **KMAX = 8160 samples
 (163.2 µs)**. The 12 samples between 8160 and 8172 are the margin for that
-trail.
+trail. The margin that remains depends on how the words of the two antennas
+line up. With the least favourable alignment only about 5 samples are
+left, so an antenna at the full KMAX difference can be left out of a sample
+while the engine trails (section 5.7).
 
 3.5 Antenna valid state
 -----------------------
@@ -368,7 +371,11 @@ polynomial. The arm bits are flip-flops outside the SRAM (register
   Start samples are compared modulo 2^32, so a segment must be armed less
   than 2^31 samples (42.9 s) ahead of its start.
 - Loading and lateness are judged for every antenna on every evaluated
-  sample, whether the antenna is valid or not.
+  sample, whether the antenna is valid or not. The evaluation runs up to
+  a few samples ahead of the issue, and further while the engine waits for
+  data, so a slot must be fetched at least 64 samples before its start
+  sample, and armed less than 2^31 - 64 samples ahead of it, for its
+  outcome not to depend on timing.
 - While the engine is stopped, no slot is loaded or found late.
 - A write to ``ARM`` that sets both slots of one antenna arms slot 0 and
   refuses slot 1. Arming an armed slot has no effect. Arm bits are kept
