@@ -1,0 +1,314 @@
+.. ===========================================================================
+.. physical.rst -- floorplan, power grid and clock plan
+.. ===========================================================================
+
+==========================================
+Cavansite-MSPA physical design
+==========================================
+
+1 Levels
+========
+
+Cavansite-MSPA is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
+8.51 ns in two levels. ``mspa_engine`` is hardened once and placed four
+times as ``u_engine0`` to ``u_engine3``. ``mspa_top`` holds the lane logic,
+the eight delay-buffer SRAMs, the crossbar, the register port and the four
+engines. Every size below is derived from a run, which is named in
+brackets and described in the run table (*Cavansite-MSPA runs*).
+
+The two levels differ as follows.
+
+.. table:: Levels
+
+   ==================== ================================ ==================================
+   Item                 ``mspa_engine``                  ``mspa_top``
+   ==================== ================================ ==================================
+   Macros               1 x RM_IHPSG13_1P_256x32         8 x RM_IHPSG13_1P_512x64,
+                                                         4 x ``mspa_engine`` abstract
+   Signal layers        Metal2 to Metal5                 Metal2 to TopMetal1
+   Supply pins          TopMetal1                        TopMetal2
+   Outline              from synthesis (section 2)       from the engine outline (section 3)
+   Flow settings        ``flow/engine/config.mk``        ``flow/top/config.mk``
+   ==================== ================================ ==================================
+
+2 Engine partition
+==================
+
+2.1 Outline
+-----------
+
+The engine is a 1.5:1 landscape rectangle sized for 52% utilization once
+routed. The area of the synthesized cells is taken without the ABC buffers,
+which the floorplan removes. Scan replacement adds the difference between
+each flop and its scan twin (sg13g2_dfrbpq_1 48.99 µm², sg13g2_sdfrbpq_1
+63.50 µm²), and the clock tree and timing repair are allowed 20%, the upper
+end of the 15 to 20% seen on this kit. The model table is then added, and
+the core is the sum over 0.52. ``flow/scripts/outline.py`` computes these
+figures from the synthesis report at every run.
+
+The derivation for the current RTL is given below [E3].
+
+.. table:: Engine outline
+
+   ================================= ================
+   Quantity                          Value
+   ================================= ================
+   Cells without ABC buffers         36,164
+   Flops                             5,793
+   Cell area                         582,732 µm²
+   Scan growth                       84,087 µm²
+   Routed cell area (x 1.20)         800,182 µm²
+   Model table (416.64 x 118.78 µm)  49,489 µm²
+   Core area at 52%                  1,640,450 µm²
+   Core                              1566.72 x 1047.06 µm
+   Margins (x, y)                    4.80, 3.78 µm
+   Die                               1576.32 x 1054.62 µm
+   Aspect                            1.495
+   ================================= ================
+
+The core width is a whole number of 0.48 µm sites and its height a whole
+number of 3.78 µm rows, with the die origin on the track grid. The plan's
+estimate of 1170 x 786 µm assumed 18,000 cells. The engine has twice that,
+so the outline and the top die are both larger than planned
+(*ANTENNA_PATHS at the first synthesis*).
+
+2.2 Placement
+-------------
+
+The model table is placed flush with the south edge of the core in
+orientation MX, which turns its pin edge (the bottom edge of the LEF, all
+pins on Metal2) to the north, into the core. Its west edge lies a quarter
+of the core width from the west edge, so the window
+registers at the west edge and the combiner, estimator and output FIFO at
+the east keep their space (x = 396.48 µm in run E3). A hard placement
+blockage of 10 µm surrounds it, and the rows under it and its keep-out are
+cut.
+
+Pins are placed by the pin placer on Metal3 with at least two tracks
+between them, on the sides listed below.
+
+.. table:: Engine pin sides
+
+   ======= ===========================================================================
+   Edge    Pins
+   ======= ===========================================================================
+   west    ``core_clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``xbar_*``, ``buf_*``,
+           ``epoch*``, ``cfg_*``
+   east    ``beam_*``
+   ======= ===========================================================================
+
+3 Top floorplan
+===============
+
+3.1 Die
+-------
+
+The floorplan follows the data flow from west to east. The widths of the
+strips and the band are the plan's, and the macro column and the engine
+column take the macro sizes. The height is set by the four engines and
+their three channels. The x coordinates below are the west edges of each
+region [T3].
+
+.. table:: Top regions, west to east
+
+   ================= ============ ============ ===================================================
+   Region            x (µm)       Width (µm)   Contents
+   ================= ============ ============ ===================================================
+   margin            0            10.08
+   west strip        10.08        100.00       lane pins, capture fences, lane trees
+   macro column      110.08       824.48       four SRAM pairs, 20 µm clear of the SRAMs each side
+   crossbar band     934.56       260.16       crossbar, register port, epoch, ``core_clk`` trunk
+   engine column     1194.72      1576.32      four engines
+   east strip        2771.04      60.00        beam FIFOs beside their pins
+   margin            2831.04      10.08
+   ================= ============ ============ ===================================================
+
+The die is 2841.12 x 4331.88 µm. Its core height is four engines and three
+channels of 30.24 µm (4 x 1054.62 + 3 x 30.24 = 4309.20 µm, a whole number
+of rows), with 11.34 µm margins. The plan's 2.5 x 3.3 mm assumed the
+smaller engine.
+
+3.2 Macros
+----------
+
+Each antenna's two banks form a pair 480 µm high: bank 0 at the bottom in
+orientation MX with its pins up, a 97.32 µm channel for the packer, the
+address and write-data registers and the read-data registers, and bank 1
+above in R0 with its pins down. The four pairs are centred in the four
+quarters of the core height, antenna 0 at the north, and the engines are
+stacked in the same order, engine 0 at the north. The placed y coordinates
+of the lower edges are listed below [T3].
+
+.. table:: Macro rows
+
+   ======== ============== ============== ==============
+   Index    Bank 0 y (µm)  Bank 1 y (µm)  Engine y (µm)
+   ======== ============== ============== ==============
+   0        3541.86        3830.82        3265.92
+   1        2464.56        2753.52        2181.06
+   2        1387.26        1676.22        1096.20
+   3        309.96         598.92         11.34
+   ======== ============== ============== ==============
+
+Every macro gets a 10 µm hard placement blockage and cut rows around it.
+The blockages are added after ORFS's macro placer has found all macros
+fixed, because the placer counts them against the free area
+(*Top floorplan and placement bring-up*, section 2).
+
+3.3 Pins and fences
+-------------------
+
+Lane K's clock and data pins lie on the west edge within the height of
+antenna K's pair, and ``lane_rst_n`` anywhere on the west edge. Beam N's
+pins lie on the east edge within the height of engine N. The clock, reset,
+epoch, register port and test pins lie on the south edge under the crossbar
+band (x = 934.56 to 1194.72 µm).
+
+Each lane's receive logic (``u_lane_rxK``, 26 cells, its capture flops
+among them) is held in an inclusive fence 40 µm wide at the west edge over
+the height of antenna K's pair. The fences are created after global
+placement and legalized by the detailed placer, whose optimizer is left
+off at the top because it moves fenced cells out again.
+
+4 Power grid
+============
+
+4.1 Engine grid
+---------------
+
+Metal1, Metal5 and TopMetal2 run horizontally in the kit's LEF and
+TopMetal1 vertically, so the vertical TopMetal1 straps join the rails to
+every horizontal layer above them. The engine grid is listed below.
+
+.. table:: Engine grid
+
+   ============ ============ =========== ============ ==================================================
+   Layer        Direction    Width (µm)  Pitch (µm)   Use
+   ============ ============ =========== ============ ==================================================
+   Metal1       horizontal   0.44        3.78         rails on the rows, via stacks to TopMetal1
+   Metal5       horizontal   2.00        12.0         over the model table only, across its Metal4
+                                                      VDD!, VDDARRAY! and VSS! pins, joined to TopMetal1
+   TopMetal1    vertical     2.20        75.6         straps over the whole partition, the supply pins
+   ============ ============ =========== ============ ==================================================
+
+Metal5 straps over the core were tried and left rails beside them
+unconnected (*Engine grid with Metal5 core straps*), so Metal5 is used only
+over the table.
+
+4.2 Top grid
+------------
+
+The top grid is listed below. The SRAM obstructions end at Metal4, so the
+TopMetal1 straps pass over the SRAMs. The engine abstracts block TopMetal1,
+so over each engine only the TopMetal2 straps run, with vias down onto the
+engine's TopMetal1 pins.
+
+.. table:: Top grid
+
+   ============ ============ =========== ============ ==================================================
+   Layer        Direction    Width (µm)  Pitch (µm)   Use
+   ============ ============ =========== ============ ==================================================
+   Metal1       horizontal   0.44        3.78         rails on the rows
+   Metal5       horizontal   2.00        12.0         over each delay-buffer SRAM, across its Metal4
+                                                      supply pins, joined to TopMetal1
+   TopMetal1    vertical     2.20        75.6         the top's own regions, stopping at the engines
+   TopMetal2    horizontal   4.00        60.0         the whole die, supply pins at the die edge
+   ============ ============ =========== ============ ==================================================
+
+4.3 IR drop
+-----------
+
+The specification allows a static drop of 3% on each rail. The drops of the
+two levels add, so the limit is shared as 1.5% inside the engine and 1.5%
+at the top, which is 18 mV at the typical 1.2 V supply.
+
+At placement the drop is only estimated, with every input toggling in 10%
+of the cycles and the supplies fed over all top straps. The figures are
+listed below.
+
+.. table:: Placement IR estimates at the slow corner
+
+   ========= ========== ================= ================= ==========
+   Level     Power      VDD average drop  VDD worst drop    Run
+   ========= ========== ================= ================= ==========
+   engine    193 mW     0.91 mV           77.5 mV (7.2%)    E3
+   top       39.4 mW    0.20 mV           5.9 mV (0.55%)    T3
+   ========= ========== ================= ================= ==========
+
+The engine's worst figure comes from a few gates to which the propagated
+activity gives an unrealistic power (0.37 mW for one nand2 in a trial at
+20% input activity), and the top's figure leaves out the engines, whose
+abstracts carry no power. Both
+are to be judged by sign-off's ``ir`` check with the testbench workload.
+
+5 Clock plan
+============
+
+``core_clk`` enters at the south edge under the crossbar band. The trunk
+runs north through the band, with branches west into each SRAM channel and
+east to each engine's clock pin on its west edge. The budgets are listed
+below.
+
+.. table:: core_clk budgets
+
+   ======================================== ================
+   Item                                     Budget
+   ======================================== ================
+   insertion, pin to every flop and SRAM    at most 5.1 ns
+   insertion inside an engine               about 1.2 ns
+   insertion to the top's flops             about 3.0 ns
+   skew over all sinks                      at most 0.8 ns
+   skew inside an engine                    0.3 ns
+   skew over the top's own sinks            0.3 ns
+   skew between the levels                  0.2 ns
+   SRAM clock pins against their registers  at most 0.1 ns early
+   ======================================== ================
+
+Each engine's clock pin is therefore reached about 1.2 ns before the top's
+flops, so that the engine's flops are clocked with them. On the die of
+run T3 the trunk is about 4.3 mm long from the pin to the north pair and
+engine, the SRAM branches reach up to 824 µm west of the band, and the
+engine pins lie on the band's east edge.
+
+Each lane has its own small tree inside its fence, from the pin through the
+test clock mux to the capture flops and the FIFO write side. Its insertion
+must stay at most 1.5 ns and within 0.6 ns of each data pin's delay to its
+capture flop at both corners.
+
+The Liberty fanout limit of 8 applies to clock buffers too, so the tree is
+built with ``CTS_CLUSTER_SIZE = 8`` and ``CTS_BUF_DISTANCE = 100``. The flow's
+own repair after the tree is skipped, and ``post_cts.tcl`` sets
+``::clock_tree_built``, reads the SDC again and repairs with the propagated
+clocks. The tree has not been built yet, so no insertion or skew has been
+measured.
+
+6 Flow settings
+===============
+
+The settings that differ from the ORFS defaults of the platform are listed
+below by stage.
+
+.. table:: Flow settings
+
+   ============== ============================================ ==========================================================
+   Stage          Setting                                      Reason
+   ============== ============================================ ==========================================================
+   synthesis      ``ABC_AREA = 1``                             the stock delay script gives slower logic on this kit
+   synthesis      slow-corner Liberty                          setup is judged there
+   synthesis      ``SYNTH_BLACKBOXES = mspa_engine`` (top)     the engine enters the top as its abstract
+   floorplan      ``REMOVE_ABC_BUFFERS = 1``                   ABC's buffers are left to the resizer
+   floorplan      ``scan_replace`` in ``POST_FLOORPLAN_TCL``   it crashes once the grid exists
+   floorplan      tracks 0.48 x 0.42 µm on Metal1 to Metal5    the platform's tracks miss the cells' pin grid
+   floorplan      layer adjustment 0.65, 0.50, 0.15            Metal2, Metal3, and the layers above
+   floorplan      ``MACRO_PLACE_HALO = 10 10``                 keep-out and cut rows around every macro
+   placement      ``GPL_TIMING_DRIVEN = 0``                    timing-driven placement fails with scan flops here
+   placement      ``GPL_ROUTABILITY_DRIVEN = 0`` (top)         the estimate over the engines diverged
+   placement      ``ENABLE_DPO = 0`` (top)                     the optimizer moves fenced cells out
+   placement      ``place_repair.tcl`` after detailed place    setup repair, 10% of endpoints (engine), all (top)
+   placement      ``PLACE_DENSITY`` 0.62 engine, 0.50 top
+   clock tree     ``CTS_CLUSTER_SIZE = 8``, distance 100 µm    Liberty fanout limit
+   clock tree     ``SKIP_CTS_REPAIR_TIMING = 1``               port budgets follow the propagated clocks
+   all            ``CORNERS = slow fast``                      repair sees both corners
+   all            ``HOLD_SLACK_MARGIN = 0.05``
+   finishing      ``FILL_CELLS`` without decaps
+   ============== ============================================ ==========================================================
