@@ -215,7 +215,7 @@ ci:
 	step floorplan $(PYTHON) scripts/check_floorplan.py --engine $(ENGINE_RESULTS)/3_3_place_gp.odb; \
 	exit $$status
 
-# Clock tree, routing and the sign-off runs follow placement here.
+# The chain stops after placement of both levels and the floorplan check.
 signoff: place-engine abstract-engine place-top
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb

@@ -10,7 +10,8 @@ Cavansite-MSPA runs
 ===========
 
 Each run below was made from a clean snapshot of the named commit, except
-S1, which ran in the checkout at that commit. Timing is at the slow corner
+S1, which ran in the checkout at that commit. CI1 ran ``make ci`` in a
+snapshot with an empty build folder, on 8 threads. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV, 0.26 ns setup uncertainty, ideal clocks and
 wires estimated from placement. For the top, WNS is given for the
 ``core_clk`` group, and the register port's max-delay group follows in
@@ -34,6 +35,8 @@ E2    engine   e714a22  detailed placement       -2.03             -142.04    -0
 T2    top      e714a22  detailed placement       -3.30 (-13.14)    -1494.48   -4.42    n/r       n/r    --          *Setup repair at placement*
 E3    engine   b574d57  detailed placement       -0.86             -84.65     -0.53    n/r       n/r    784,182     *Setup repair at placement*
 T3    top      b574d57  detailed placement       -0.46 (-13.14)    -947.01    -4.42    n/r       n/r    8,221,281   *Setup repair at placement*
+CI1   both     71345ec  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
+                        passed in 2 min 42 s
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The hold figures come from ideal clocks before any hold repair, so they

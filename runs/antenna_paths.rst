@@ -31,7 +31,8 @@ ANTENNA_PATHS  Cells    ABC buffers Flops   Cell area (µm²)   Beam rate
 ============== ======== =========== ======= ================= ===========
 
 Only 2 and 4 reach the 50 MS/s of the antennas, and 2 is the nearer to the
-planned 18,000 cells, so ``ANTENNA_PATHS`` stays at 2. It is still 2.4 times
+planned 18,000 cells, so ``ANTENNA_PATHS`` stays at 2. Later engine commits
+brought the count at 2 down to 36,164 cells (run E3, ``b574d57``). It is still 2.4 times
 the planned size, which is why the engine outline and the top die were
 recomputed from this synthesis (*Cavansite-MSPA physical design*,
 section 2).
