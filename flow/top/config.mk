@@ -13,11 +13,11 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/mspa_top.func.sdc
 # Macros
 # =============================================================================
 
-BUFFER_MACRO   = RM_IHPSG13_1P_512x64_c2_bm_bist
+BUFFER_MACRO    = RM_IHPSG13_1P_512x64_c2_bm_bist
 ENGINE_RESULTS ?= $(PROJECT_DIR)/build/engine/results/ihp-sg13g2/mspa_engine/base
 
 # The engine is a black box in synthesis and an abstract from then on.
-export SYNTH_BLACKBOXES      = mspa_engine
+export SYNTH_BLACKBOXES       = mspa_engine
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_blackboxes.tcl
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef \
@@ -64,9 +64,10 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY   = 0.50
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-# The routability mode spreads each net's wiring over its bounding box, so
-# nets that span the engines land on tiles without capacity. It inflated the
-# cells by 55% and diverged (GPL-0305), so only wirelength is driven here.
+# The routability mode found over half the tiles overflowed from its first
+# pass, most likely nets counted over the engines, which leave no capacity.
+# It inflated the cells by 55% and diverged (GPL-0305), so only wirelength
+# is driven here.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
