@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. integration.rst -- notes for chip integration
+.. ===========================================================================
+
+==========================================
+Cavansite-MSPA integration notes
+==========================================
+
+1 Hand-off views
+================
+
+The block is delivered as one hardened macro, ``mspa_top``, with the views
+below. ``make handoff`` builds them from a clean checkout into
+``build/handoff``.
+
+.. table:: Hand-off views
+
+   ============================== ==================================================
+   View                           Contents
+   ============================== ==================================================
+   ``mspa_top.gds``               layout, engines and SRAMs merged
+   ``mspa_top.lef``               abstract with pins and obstructions
+   ``mspa_top_<corner>.lib``      timing views at the slow, typical and fast corners
+   ``mspa_top.v``                 final netlist
+   ``mspa_top_<corner>.spef``     extracted parasitics
+   ``mspa_top.func.sdc``          constraints of the functional mode
+   ``mspa_top.shift.sdc``         constraints of the scan shift mode
+   ============================== ==================================================
+
+2 Clocks and resets
+===================
+
+``core_clk`` must be balanced with the clocks of the front end and the
+demodulator, which exchange synchronous data with the block. Its insertion
+from the pin to every register and SRAM of the block is at most 5.1 ns.
+The lane clocks are forwarded by the digitizers and are never generated on
+chip. ``reg_clk`` comes from the control processor.
+
+The three reset pins may be asserted in any order and at any time. A
+typical start-up holds all three low until every clock runs, then releases
+``core_rst_n`` first, ``reg_rst_n`` next and ``lane_rst_n`` last. The block
+accepts no register access while its core or register side is in reset and
+answers no request with a stale acknowledge.
+
+3 Start-up sequence
+===================
+
+Software brings the beams up as follows:
+
+1. Release the resets and wait for ``ANTENNA_VALID`` to be readable.
+2. Set ``TIMEOUT`` and ``ANTENNA_ENABLE``.
+3. For each engine, write slot 0 of every antenna (start sample
+   ``START_TIME``, delay and phase coefficients), set ``CONTROL`` and
+   ``ESTIMATOR``, then arm the slots through ``ARM``.
+4. Assert ``epoch``. Every engine starts at ``START_TIME`` with the counts
+   latched by that epoch as its origins.
+5. While the beams run, write the next segment into the free slot of each
+   antenna and arm it at least a few hundred samples before its start.
+
+After a lane has stopped or been reset, the next epoch readmits it without
+disturbing the others. After every antenna has been invalid, the next epoch
+is a start again, and segments must be armed anew.
+
+4 Scan
+======
+
+In shift mode (``test_mode`` and ``scan_en`` at 1) the lane and register
+clock trees are driven from ``core_clk`` through their clock muxes, and
+every flop of the block shifts on ``core_clk`` at up to 25 MHz. The chains
+run from ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 7.
