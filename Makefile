@@ -43,7 +43,8 @@ FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
 ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk
 ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
-ENGINE_PLACE_INPUTS     = flow/engine/config.mk flow/scripts/place_repair.tcl
+ENGINE_PLACE_INPUTS     = flow/engine/config.mk flow/scripts/place_repair.tcl \
+                          flow/scripts/scan_stitch.tcl
 
 TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk \
                        flow/scripts/synth_blackboxes.tcl
@@ -52,6 +53,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
 TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
                        flow/scripts/place_repair.tcl
 
+CTS_INPUTS    = flow/scripts/post_cts.tcl
 REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \
                 flow/scripts/layout_image.tcl
 
@@ -67,6 +69,8 @@ $(ENGINE_STAMPS)/floorplan.sha: FORCE
 	@$(call digest,$@,$(ENGINE_FLOORPLAN_INPUTS))
 $(ENGINE_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(ENGINE_PLACE_INPUTS))
+$(ENGINE_STAMPS)/cts.sha: FORCE
+	@$(call digest,$@,$(CTS_INPUTS))
 $(ENGINE_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
@@ -76,6 +80,8 @@ $(TOP_STAMPS)/floorplan.sha: FORCE
 	@$(call digest,$@,$(TOP_FLOORPLAN_INPUTS))
 $(TOP_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(TOP_PLACE_INPUTS))
+$(TOP_STAMPS)/cts.sha: FORCE
+	@$(call digest,$@,$(CTS_INPUTS) $(TOP_CTS_INPUTS))
 $(TOP_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
@@ -83,12 +89,17 @@ $(TOP_STAMPS)/report.sha: FORCE
 # Engine partition
 # =============================================================================
 
-.PHONY: synth-engine floorplan-engine globalplace-engine place-engine abstract-engine
+.PHONY: synth-engine floorplan-engine globalplace-engine place-engine cts-engine \
+        route-engine final-engine gds-engine abstract-engine
 
 synth-engine: $(ENGINE_RESULTS)/1_synth.odb
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb
 globalplace-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
 place-engine: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_REPORTS)/3_timing.rpt
+cts-engine: $(ENGINE_RESULTS)/4_cts.odb
+route-engine: $(ENGINE_RESULTS)/5_route.odb
+final-engine: $(ENGINE_RESULTS)/6_final.odb
+gds-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_REPORTS)/6_final.png
 abstract-engine: $(ENGINE_RESULTS)/mspa_engine.lef
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.sha
@@ -114,23 +125,47 @@ $(ENGINE_REPORTS)/3_timing.rpt: $(ENGINE_STAMPS)/report.sha $(ENGINE_RESULTS)/3_
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
 	convert $(ENGINE_REPORTS)/3_place_full.png -resize 800x -colors 32 $(ENGINE_REPORTS)/3_place.png
 
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_STAMPS)/cts.sha $(ENGINE_RESULTS)/3_place.odb
+	$(ORFS_ENGINE) do-cts
+
+# Global route, antenna repair, detailed route and fill cells
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ORFS_ENGINE) do-route
+
+# 6_final.odb, .def, .v and .spef
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
+	$(ORFS_ENGINE) do-finish
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
+	$(ORFS_ENGINE) do-gds
+
+$(ENGINE_REPORTS)/6_final.png: $(ENGINE_RESULTS)/6_final.odb
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=6_image \
+	  MSPA_IMAGE_STAGE=6_final
+	convert $(ENGINE_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
+
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners gives every view the slow clock-to-output.
-$(ENGINE_RESULTS)/mspa_engine.lef: $(ENGINE_RESULTS)/3_place.odb
-	$(ORFS_ENGINE) CORNERS=slow do-generate_abstract
-	$(ORFS_ENGINE) CORNERS=typ do-generate_abstract
-	$(ORFS_ENGINE) CORNERS=fast do-generate_abstract
+$(ENGINE_RESULTS)/mspa_engine.lef: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_views.tcl
+	for corner in slow typ fast; do \
+	  $(ORFS_ENGINE) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
 
 # =============================================================================
 # Top level
 # =============================================================================
 
-.PHONY: synth-top floorplan-top globalplace-top place-top
+.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top final-top gds-top
 
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 globalplace-top: $(TOP_RESULTS)/3_3_place_gp.odb
 place-top: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_timing.rpt
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.odb
+gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final.png
 
 # The engine is a black box here, so the netlist needs no engine view.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
@@ -158,6 +193,24 @@ $(TOP_REPORTS)/3_timing.rpt: $(TOP_STAMPS)/report.sha $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_report.tcl RUN_LOG_NAME_STEM=3_power
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_image
 	convert $(TOP_REPORTS)/3_place_full.png -resize 800x -colors 32 $(TOP_REPORTS)/3_place.png
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) do-route
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP) do-finish
+
+# The engine GDS is merged into the top's.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds
+	$(ORFS_TOP) do-gds
+
+$(TOP_REPORTS)/6_final.png: $(TOP_RESULTS)/6_final.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=6_image \
+	  MSPA_IMAGE_STAGE=6_final
+	convert $(TOP_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
 
 # =============================================================================
 # Engine size against ANTENNA_PATHS

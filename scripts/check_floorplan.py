@@ -166,6 +166,155 @@ def check_scan(checker, block):
                   + (f" ({', '.join(plain[:4])})" if plain else ""))
 
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_antennanp")
+LOCKUP = "sg13g2_dllrq_1"
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("sg13g2_sdf")
+
+
+def output_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm else None
+
+
+def scan_successors(net, chain):
+    # Everything that takes scan data from this net, through buffers and
+    # delay cells, which repair may have put on the path.
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getName() == f"scan_out[{chain}]":
+                found.append(("port", bterm))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith(PASS_CELLS) and pin == "A":
+                pending.append(output_net(inst, "X"))
+            elif is_scan_flop(inst) and pin == "SCD":
+                found.append(("flop", inst))
+            elif master == LOCKUP and pin == "D":
+                found.append(("lockup", inst))
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                found.append(("block", iterm))
+    return found
+
+
+def driving_port(net, cache):
+    # The input port that a net is buffered from, if any.
+    start = net
+    path = []
+    while net is not None:
+        if net.getName() in cache:
+            port = cache[net.getName()]
+            break
+        path.append(net.getName())
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            port = ports[0]
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(PASS_CELLS):
+            port = None
+            break
+        net = output_net(drivers[0].getInst(), "A")
+    else:
+        port = None
+    for name in path:
+        cache[name] = port
+    return port
+
+
+def trace_chain(block, chain):
+    head = block.findBTerm(f"scan_in[{chain}]")
+    if head is None:
+        return None, f"no port scan_in[{chain}]"
+    elements = []
+    visited = set()
+    net = head.getNet()
+    while True:
+        successors = scan_successors(net, chain)
+        if len(successors) != 1:
+            names = [item.getName() if kind != "block" else item.getInst().getName()
+                     for kind, item in successors]
+            where = elements[-1][1].getName() if elements else f"scan_in[{chain}]"
+            return elements, (f"after {where}: {len(successors)} scan loads"
+                              + (f" ({', '.join(names[:3])})" if names else ""))
+        kind, item = successors[0]
+        if kind == "port":
+            return elements, None
+        if kind == "block":
+            inst = item.getInst()
+            index = item.getMTerm().getName()[len("scan_in"):]
+            elements.append(("block", inst))
+            net = output_net(inst, f"scan_out{index}")
+        elif kind == "lockup":
+            elements.append(("lockup", item))
+            net = output_net(item, "Q")
+        else:
+            if item.getName() in visited:
+                return elements, f"loop at {item.getName()}"
+            visited.add(item.getName())
+            elements.append(("flop", item))
+            net = output_net(item, "Q")
+        if net is None:
+            return elements, f"{elements[-1][1].getName()} has no output net"
+
+
+def check_chains(checker, block):
+    chains = sorted(int(bterm.getName()[len("scan_in["):-1]) for bterm in block.getBTerms()
+                    if bterm.getName().startswith("scan_in["))
+    checker.check("scan chain count", len(chains) > 0, f"{len(chains)} scan inputs")
+    stitched = set()
+    for chain in chains:
+        elements, problem = trace_chain(block, chain)
+        if elements is None:
+            checker.check(f"scan chain {chain}", False, problem)
+            continue
+        flops = [item for kind, item in elements if kind == "flop"]
+        blocks = [item.getName() for kind, item in elements if kind == "block"]
+        lockups = [item for kind, item in elements if kind == "lockup"]
+        stitched.update(flop.getName() for flop in flops)
+        ends = [item for kind, item in elements if kind != "lockup"]
+        # A synchronizer's first stage must not drive the scan output.
+        last = ends[-1].getName() if ends else "nothing"
+        if problem is None and last.split(".")[-1].startswith("meta"):
+            problem = f"ends on the synchronizer stage {last}"
+        detail = (f"{len(flops)} flops, {len(lockups)} lockup latches"
+                  + (f", through {', '.join(blocks)}" if blocks else "")
+                  + (f", {problem}" if problem else ""))
+        checker.check(f"scan chain {chain}", problem is None and (flops or blocks), detail)
+
+    scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    left = [inst.getName() for inst in scan_flops if inst.getName() not in stitched]
+    checker.check("scan flops on a chain", not left,
+                  f"{len(scan_flops) - len(left)} of {len(scan_flops)}"
+                  + (f" (not: {', '.join(left[:4])})" if left else ""))
+
+    cache = {}
+    enables = [inst for inst in block.getInsts() if is_scan_flop(inst)
+               or inst.getMaster().getName() == "sg13g2_slgcp_1"]
+    loose = [inst.getName() for inst in enables
+             if driving_port(inst.findITerm("SCE").getNet(), cache) != "scan_en"]
+    checker.check("scan enable", not loose,
+                  f"{len(enables) - len(loose)} of {len(enables)} SCE pins on scan_en"
+                  + (f" (not: {', '.join(loose[:4])})" if loose else ""))
+
+
 def check_layers(checker, block, settings, planned):
     configured = settings.get("MAX_ROUTING_LAYER", "unset")
     stored = block.getMaxRoutingLayer()
@@ -232,6 +381,7 @@ def check_engine(path, settings, legalized):
                   f"on {', '.join(sorted(supply_layers)) or 'no layer'}")
 
     check_scan(checker, block)
+    check_chains(checker, block)
     check_layers(checker, block, settings, ENGINE_LAYER)
     return checker.failures
 

@@ -50,8 +50,4 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY   = 0.62
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-# =============================================================================
-# Abstract
-# =============================================================================
-
-export ABSTRACT_SOURCE ?= 3_place
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
