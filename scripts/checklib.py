@@ -103,6 +103,7 @@ class LibertyCell:
         self.scan_enable = set()
         self.async_pins = set()
         self.functions = {}
+        self.clock_gate = False
 
     @property
     def sequential(self):
@@ -162,6 +163,8 @@ def read_liberty(paths):
                 cell.kind = "memory"
             elif group == "statetable" and cell.kind == "logic":
                 cell.kind = "latch"
+            if group == "cell" and attribute == "clock_gating_integrated_cell":
+                cell.clock_gate = True
             if group in ("ff", "latch") and attribute in ("clear", "preset"):
                 cell.async_pins.update(re.findall(r"[A-Za-z_]\w*", value))
             if group in ("pin", "bus"):
@@ -177,7 +180,9 @@ def read_liberty(paths):
                 elif attribute == "function":
                     cell.functions[pin] = value
     for cell in cells.values():
-        if cell.clock_pins and cell.kind == "logic":
+        if cell.clock_gate:
+            cell.kind = "clock_gate"
+        elif cell.clock_pins and cell.kind == "logic":
             cell.kind = "latch"
     return cells
 
@@ -191,6 +196,7 @@ class Module:
         self.name = name
         self.ports = {port: (value["direction"], value["bits"])
                       for port, value in data["ports"].items()}
+        self.offsets = {port: value.get("offset", 0) for port, value in data["ports"].items()}
         self.cells = {}
         self.loads = {}
         self.drivers = {}
