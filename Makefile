@@ -51,7 +51,9 @@ TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.
 TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
                        flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
-                       flow/scripts/place_repair.tcl
+                       flow/scripts/place_repair.tcl flow/scripts/top_scan.tcl \
+                       flow/scripts/top_global_place.tcl
+TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl
 
 CTS_INPUTS    = flow/scripts/post_cts.tcl
 REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \

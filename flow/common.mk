@@ -79,6 +79,11 @@ export MSPA_SDC_FILE          = $(SDC_FILE)
 
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT    = 100
+
+# Rebuffering strings long chains of small buffers on side paths, so the
+# repair at global route only removes buffers, sizes and swaps pins.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap
 
 # =============================================================================
 # Finishing

@@ -239,6 +239,29 @@ def driving_port(net, cache):
     return port
 
 
+CLOCK_CELLS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_slgcp_1")
+
+
+def clock_port(inst):
+    # The clock port that reaches a flop through buffers, inverters and clock
+    # gates, but not through a clock mux.
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(100):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        cell = drivers[0].getInst()
+        if not cell.getMaster().getName().startswith(CLOCK_CELLS):
+            return cell.getName()
+        net = output_net(cell, "CLK" if cell.getMaster().getName() == "sg13g2_slgcp_1" else "A")
+    return None
+
+
 def trace_chain(block, chain):
     head = block.findBTerm(f"scan_in[{chain}]")
     if head is None:
@@ -289,11 +312,18 @@ def check_chains(checker, block):
         blocks = [item.getName() for kind, item in elements if kind == "block"]
         lockups = [item for kind, item in elements if kind == "lockup"]
         stitched.update(flop.getName() for flop in flops)
-        ends = [item for kind, item in elements if kind != "lockup"]
-        # A synchronizer's first stage must not drive the scan output.
-        last = ends[-1].getName() if ends else "nothing"
-        if problem is None and last.split(".")[-1].startswith("meta"):
-            problem = f"ends on the synchronizer stage {last}"
+        ends = [(kind, item) for kind, item in elements if kind != "lockup"]
+        # A chain starts and ends on core_clk, and a synchronizer's first stage
+        # must not drive the scan output.
+        if problem is None and ends:
+            first_kind, first = ends[0]
+            last_kind, last = ends[-1]
+            if first_kind == "flop" and clock_port(first) != "core_clk":
+                problem = f"starts on {first.getName()}, clocked from {clock_port(first)}"
+            elif last_kind == "flop" and clock_port(last) != "core_clk":
+                problem = f"ends on {last.getName()}, clocked from {clock_port(last)}"
+            elif last_kind == "flop" and ".meta" in last.getName():
+                problem = f"ends on the synchronizer stage {last.getName()}"
         detail = (f"{len(flops)} flops, {len(lockups)} lockup latches"
                   + (f", through {', '.join(blocks)}" if blocks else "")
                   + (f", {problem}" if problem else ""))
@@ -443,6 +473,7 @@ def check_top(path, settings, legalized):
                       f"{len(members)} cells, {len(outside)} outside")
 
     check_scan(checker, block)
+    check_chains(checker, block)
     check_layers(checker, block, settings, TOP_LAYER)
     return checker.failures
 

@@ -15,24 +15,8 @@ repair_timing -setup -skip_last_gasp -repair_tns $tns_percent -match_cell_footpr
 # Rebuffer chains
 # The first pass leaves rebuffer cells strung in series on side paths, which
 # later become the worst paths (2.0 ns against 0.9 ns). The chained ones are
-# removed and a second pass only sizes and swaps. remove_buffers with an
-# empty list would strip every buffer, so the list is checked first.
-set chained {}
-foreach buffer [get_cells -quiet rebuffer*] {
-  set input  [get_pins -of_objects $buffer -filter "direction == input"]
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  set after  [expr {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]}]
-  set before [expr {[llength $driver] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $driver]]]}]
-  if {$after || $before} {
-    lappend chained [get_name $buffer]
-  }
-}
-utl::info FLW 940 "Removing [llength $chained] chained rebuffer cells."
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
+# removed and a second pass only sizes and swaps.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns $tns_percent -match_cell_footprint \
   -sequence "unbuffer,sizeup,swap"

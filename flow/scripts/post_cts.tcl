@@ -6,6 +6,82 @@
 # count from the propagated clock arrivals, which the SDC sets up only once
 # ::clock_tree_built is 1.
 set ::clock_tree_built 1
+
+# SRAM clock pins
+# Each pin that sram_clocks.tcl took off goes onto the nearest leaf net of the
+# register tree that has room under the fanout limit of 8, so that the SRAM
+# is clocked with the registers beside it.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[info exists ::detached_clock_pins]} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set registers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "CLK"
+            && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+    }
+    if {$registers > 0 && $loads < 8} {
+      lappend leaves [list $net $loads]
+    }
+  }
+  foreach entry $::detached_clock_pins {
+    lassign $entry name root
+    set iterm [[$block findInst $name] findITerm A_CLK]
+    set box [$iterm getBBox]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net loads
+      if {$loads >= 8 || [clock_root $net] ne $root} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          continue
+        }
+        set driver_box [[$load getInst] getBBox]
+        set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 971 "No leaf of $root has room for $name."
+    }
+    $iterm connect $best
+    set leaves [lmap leaf $leaves {
+      expr {[lindex $leaf 0] eq $best ? [list $best [expr {[lindex $leaf 1] + 1}]] : $leaf}
+    }]
+    utl::info FLW 972 "$name/A_CLK on [$best getName],      [ord::dbu_to_microns $best_distance] um from its driver."
+  }
+}
+
 read_sdc $::env(MSPA_SDC_FILE)
 estimate_parasitics -placement
 
@@ -13,7 +89,17 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-repair_timing_helper
+# Setup, then hold
+# The setup pass strings rebuffer cells here as it does after placement, so
+# the chains are removed and a second pass only sizes and swaps.
+set tns_percent $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+  -match_cell_footprint -skip_last_gasp
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+  -match_cell_footprint -skip_last_gasp -sequence "unbuffer,sizeup,swap"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
 detailed_placement
 check_placement

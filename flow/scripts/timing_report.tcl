@@ -1,12 +1,18 @@
 # =============================================================================
-# timing_report.tcl - placed timing, worst paths at the slow corner
+# timing_report.tcl - worst paths of a stage at the slow corner
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(MSPA_REPORT_STAGE)] ? $::env(MSPA_REPORT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(REPORTS_DIR)/3_timing.rpt
+set prefix [lindex [split $stage _] 0]
+set report $::env(REPORTS_DIR)/${prefix}_timing.rpt
 
 # Summary
 report_wns -max          >  $report
@@ -19,7 +25,7 @@ report_checks -path_delay max -scenes slow -group_path_count 50 \
 
 # Every failing endpoint, for grouping by register
 report_checks -path_delay max -scenes slow -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max 0 -format end > $::env(REPORTS_DIR)/3_endpoints.rpt
+  -endpoint_path_count 1 -slack_max 0 -format end > $::env(REPORTS_DIR)/${prefix}_endpoints.rpt
 
 # Worst paths in full
 report_checks -path_delay max -scenes slow -group_path_count 5 \

@@ -22,7 +22,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_blackboxes.tcl
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef \
                               $(ENGINE_RESULTS)/mspa_engine.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds \
+                              $(ENGINE_RESULTS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib \
                               $(ENGINE_RESULTS)/mspa_engine_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib \
@@ -70,7 +71,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # is driven here.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_place.tcl
 
 # improve_placement moves fenced cells out of their regions (DPL-0008).
 export ENABLE_DPO = 0
@@ -79,3 +80,15 @@ export ENABLE_DPO = 0
 # max-delay paths miss by 13 ns and would take up all of a 10% pass, leaving
 # the reset paths of the core as they were (-3.30 ns).
 export PLACE_REPAIR_TNS = 100
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/sram_clocks.tcl
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/block_antennas.tcl
