@@ -144,6 +144,16 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
+# The flow leaves test_mode free, so the lane capture and register front-end
+# flops are also clocked by core_clk through their muxes. A port reaches them
+# on core_clk only in shift, which mspa_top.shift.sdc times, so these port
+# paths are cut in the flow. Sign-off holds test_mode low and does not read
+# the cut.
+if {![info exists ::SIGNOFF_MODE]} {
+    set_false_path -from [get_ports {lane_data* reg_req reg_we reg_addr* reg_wdata*}] -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -to [get_ports {reg_ack reg_rdata*}]
+}
+
 # =============================================================================
 # Reset pins
 # =============================================================================

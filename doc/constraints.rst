@@ -81,6 +81,15 @@ covers the shift paths. In ``shift`` both are held at 1, which selects
 ``core_clk`` at every clock mux, puts every scan flop on its scan input and
 holds every clock gate open.
 
+With both left free, the lane capture flops and the register port's front
+end are also clocked by ``core_clk``. The lane data and register port
+inputs, whose delays are on their own clocks, would then be timed into those
+flops on ``core_clk`` under the 8.51 ns crossing bounds, and ``reg_ack`` and
+``reg_rdata`` against their output delays in the same way. A 20 ns input
+delay can never meet that bound. These pairings exist only in ``shift``,
+where the shift file times every port on ``core_clk``, so the flow cuts them
+(exception 9). Sign-off holds ``test_mode`` low and does not read the cut.
+
 4 Port budgets
 ==============
 
@@ -146,7 +155,9 @@ top's registers, and the engine's own insertion is about 1.2 ns, so the
 top's registers and the engine's registers are clocked together within the
 0.2 ns allowed between the levels. Every engine input and output is
 registered inside the engine, and the top drives and samples the engine pins
-from registers in the crossbar band and the east strip.
+from registers in the crossbar band and the east strip. The ``cfg_`` port and
+``rst_n`` of each engine are driven and sampled by the ``g_engine_port``
+registers, which are placed at the engine's west pins.
 
 The period after the setup uncertainty, 8.51 - 0.26 = 8.25 ns, is split
 about evenly. Every engine input and output has 4.0 ns max and 0 ns min
@@ -183,6 +194,10 @@ comment above it in the file. No multicycle path and no clock group is used.
         ``lane_rst_n`` and ``reg_rst_n``                   synchronizers, release bounded by the core
                                                            period
    8    false path for hold from the reset pins top, both  removal of an asynchronous reset pin
+   9    false path from ``lane_data*`` and the  top func,  port paths that reach the muxed trees on
+        register port inputs to ``core_clk``,   flow only  ``core_clk``, which exist only in ``shift``
+        and from ``core_clk`` to ``reg_ack``               (section 3)
+        and ``reg_rdata``
    ==== ======================================= ========== ==============================================
 
 The crossings themselves are listed with their schemes in
