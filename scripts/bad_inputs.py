@@ -27,7 +27,6 @@ text = Path(args.netlist).read_text()
 
 
 def find_instance(name):
-    """Start and end of the instance statement called name."""
     pattern = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
     match = pattern.search(text)
     if match is None:

@@ -49,7 +49,6 @@ class Checker:
 
 
 def missing_inputs(checker, paths):
-    """Fail one item for every input file that does not exist."""
     missing = [Path(path) for path in paths if not Path(path).is_file()]
     for path in missing:
         checker.fail("inputs", f"missing {path}")
@@ -64,7 +63,6 @@ def missing_tools(checker, tools):
 
 
 def run(checker, item, command, log, timeout, cwd=None):
-    """Run a tool, keep its output in log, and fail item if it does not end cleanly."""
     log = Path(log)
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
@@ -116,7 +114,7 @@ class LibertyCell:
         return [pin for pin, direction in self.directions.items() if direction == "output"]
 
     def follower(self):
-        """The single input of a buffer or inverter, with 1 for an inversion, else None."""
+        # (input pin, 1 if inverting) for a buffer or an inverter, else None
         inputs = self.inputs()
         outputs = self.outputs()
         if self.sequential or len(inputs) != 1 or len(outputs) != 1:
@@ -130,7 +128,6 @@ class LibertyCell:
 
 
 def read_liberty(paths):
-    """Cells of the given Liberty files by name, with what the own checks need."""
     cells = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
@@ -226,7 +223,6 @@ class Module:
 
 
 def read_netlists(checker, netlists, liberty_paths, work, top, timeout=600):
-    """Read Verilog netlists through Yosys and return their modules by name."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     script = work / "netlists.ys"

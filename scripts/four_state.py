@@ -9,7 +9,6 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 
 from checklib import BUILD_DIR, PROJECT_DIR, Checker, missing_inputs, missing_tools, run
 

@@ -43,12 +43,9 @@ def traversable_pin(cell, port):
 
 
 def stages(module, sources, stop_type=None):
-    """Fewest register stages from the source bits to every bit, before and after an SRAM.
-
-    The state is (bit, through_sram). Crossing a flop or an SRAM costs one stage
-    and a combinational cell none. Loads on a cell of stop_type are collected
-    instead of followed. Returns the stage counts, the predecessors and the stops.
-    """
+    # The state is (bit, through_sram). Crossing a flop or an SRAM costs one
+    # stage and a combinational cell none. Loads on a cell of stop_type are
+    # collected instead of followed.
     distance = {}
     previous = {}
     stops = {}

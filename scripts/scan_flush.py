@@ -51,7 +51,7 @@ def data_inputs(cell):
 
 
 def chain_loads(module, bits, blocks):
-    """Chain elements fed from bits, through buffers and inverters, with their inversion."""
+    # Chain elements fed from bits through buffers and inverters
     found = []
     pending = [(bit, 0) for bit in bits]
     seen = set()
@@ -86,7 +86,6 @@ def chain_loads(module, bits, blocks):
 
 
 def cell_outputs(module, cell_name):
-    """Output bits of a flop or latch, each with its inversion."""
     cell = cells[module.cell_type(cell_name)]
     outputs = []
     for pin in cell.outputs():
@@ -96,7 +95,6 @@ def cell_outputs(module, cell_name):
 
 
 def trace_chains(module, blocks):
-    """Each scan input bit with the scan output it reaches, its length and inversion, or a fault."""
     chains = {}
     on_chain = set()
     inputs = sorted((port, index) for port, (direction, bits) in module.ports.items()

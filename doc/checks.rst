@@ -1,0 +1,248 @@
+.. ===========================================================================
+.. checks.rst -- the project's own checks beside sign-off
+.. ===========================================================================
+
+==========================================
+Cavansite-MSPA own checks
+==========================================
+
+1 Checks
+========
+
+The sign-off command judges both levels one at a time and does not trace
+scan chains. A few targets of Cavansite-MSPA therefore need short scripts of
+the project's own. They measure the block across its two levels, the lane
+clock trees and the read path through the crossbar.
+
+``scripts/own_checks.sh`` runs the six checks with their default inputs,
+prints one line for each and a count, and exits with 1 if any check fails.
+Each script prints a ``PASS`` or ``FAIL`` line for every item it judges and
+exits with 1 on any failure. A missing input file, a missing tool, a tool
+that stops or a report line that cannot be found fails the item concerned.
+A check that judged nothing fails as well.
+
+The checks are listed below with their scripts and limits.
+
+.. table:: Own checks
+
+   ================ =============================== ============================================== ================================
+   Check            Script                          Measures                                       Limit
+   ================ =============================== ============================================== ================================
+   ``four_state``   ``scripts/four_state.py``       control outputs of the RTL after reset         no X or Z in 3000 core cycles
+   ``scan_flush``   ``scripts/scan_flush.py``       every chain of both levels, traced and shifted pattern after exactly the length
+   ``flat_timing``  ``scripts/flat_timing.py``      both levels as one netlist, slow and fast      section 4
+   ``lane_timing``  ``scripts/lane_timing.py``      lane clock insertion and its match to the data 1.5 ns and 0.6 ns
+   ``partitions``   ``scripts/check_partitions.py`` routed engine outline and channels at the top  section 6
+   ``read_latency`` ``scripts/read_latency.py``     register stages of the delay-buffer read       7 core cycles
+   ================ =============================== ============================================== ================================
+
+The default inputs are the final results of both levels. Netlists and
+databases are taken from ``build/engine/results/ihp-sg13g2/mspa_engine/base``
+and ``build/top/results/ihp-sg13g2/mspa_top/base`` (``6_final.v`` and
+``6_final.odb``). Parasitics are the SPEF files that sign-off extracts for
+each corner under ``build/signoff/NAME/parasitics``, so sign-off must have
+run on the routed levels first. Every script takes other inputs as options
+(``--help``), which is how the figures of section 8 were made from the placed
+databases.
+
+The checks are run as follows::
+
+    scripts/own_checks.sh                  # every check, logs in build/own/logs
+    python3 scripts/flat_timing.py --corners slow --max-skew 0.5
+
+2 Four-state simulation
+=======================
+
+The RTL is elaborated by Yosys (``read_slang``, ``proc``) and written back as
+plain Verilog, because Icarus cannot read the parameter arrays of the table
+package. Registers stay registers and start at X. The testbench
+``tests/own/mspa_four_state_tb.sv`` runs it with the kit's cell and SRAM
+models. All clocks run, and the three resets are held low for 40 core cycles
+and released together. The lanes then carry data, an epoch follows after 600
+core cycles, and three register accesses are made.
+
+The outputs below are sampled at every falling edge of ``core_clk`` and
+``reg_clk`` for 3000 core cycles after the release. Each must be 0 or 1 in
+every sample.
+
+.. table:: Outputs of the four-state run
+
+   ======================== ==================================================
+   Output                   Note
+   ======================== ==================================================
+   ``reg_ack``              the three accesses must also complete
+   ``beam0_valid`` to ``3`` valid after the epoch, so the engines run
+   ``scan_out``             tied low in the RTL
+   ======================== ==================================================
+
+The run covers the release of all resets at once. Each reset alone is tested
+by the top-level testbench. The processes written by Yosys select with
+``?:``, which merges an X select more pessimistically than the RTL's
+``if``. An unknown found here can therefore be a gate-level X that the RTL
+simulation hides.
+
+The check was seen to fail on a copy of the RTL in which ``space`` of
+``mspa_beam_out`` has no reset (``tests/cases/own_checks``). Every
+``beamN_valid`` was unknown in 3634 of 3638 samples::
+
+    python3 scripts/four_state.py --patch tests/cases/own_checks/beam_out_space_no_reset.patch
+
+3 Scan shift
+============
+
+Each chain is first traced in the netlist from its ``scan_in`` bit through
+buffers, inverters and lockup latches to a ``scan_out`` bit, and its scan
+flops are counted. At the top, each engine copy counts with the length of
+its own chain. Every scan flop must lie on exactly one chain. The chains are
+then shifted in Icarus with the kit's models in shift mode (``test_mode`` and
+``scan_en`` at 1, ``core_clk`` at 25 MHz, the resets released). Zeros are
+shifted in for the longest chain plus 16 cycles, then a 16-bit pattern
+(``1101001110001011``) followed by zeros.
+
+A chain passes when its output is known throughout, and the first bit of the
+pattern appears after exactly as many cycles as the chain has flops, followed
+by the rest of the pattern. The copy of the cell models gives every flop and
+latch output 0.1 ns, because zero-delay models can lose a bit where a clock
+buffer puts one flop a delta behind its neighbour. The simulation checks
+shift only. Capture, the scan enable at speed and the timing of the shift
+paths are left to sign-off's ``shift`` mode.
+
+The check was seen to fail twice. On a copy of a trial engine netlist in
+which one ``SCD`` pin is tied low (``scripts/bad_inputs.py break-chain``),
+the trace ended after 344 flops, 2552 scan flops were on no chain, and the
+pattern reached no output. On a trial stitching of the top by OpenROAD's
+``execute_dft_plan``, which mixes clocks without lockup latches, the chain
+that held the 16 falling-edge lane capture flops delivered its pattern after
+813 cycles for 824 traced flops.
+
+4 Flat timing
+=============
+
+OpenSTA reads the engine netlist and the top netlist, links ``mspa_top`` with
+the engine netlist in place of each copy, and reads the top's SPEF and the
+engine's SPEF for each of ``u_engine0`` to ``u_engine3`` (``read_spef
+-path``). The functional SDC of the top is read in sign-off's manner
+(``SIGNOFF_MODE`` set, so ``test_mode`` and ``scan_en`` are held at 0) with
+propagated clocks. The parasitics are read again after the SDC, because the
+output loads are timed wrongly until then. Each corner has a session of its
+own.
+
+The items judged at each corner are listed below.
+
+.. table:: Flat timing items
+
+   ====================== ==============================================================
+   Item                   Limit
+   ====================== ==============================================================
+   parasitics             every driver annotated
+   setup                  worst slack at least 0
+   hold                   worst slack at least 0
+   insertion              at most 5.1 ns from the ``core_clk`` pin to every flop and SRAM
+   skew                   at most 0.8 ns over the same sinks
+   buffer read            slack of the paths from the 8 delay-buffer SRAMs at least 0
+   table read             slack of the paths from the 4 model tables at least 0
+   ====================== ==============================================================
+
+The insertion of a sink is taken midway between its early and late arrival,
+so that the 5% derates do not count as skew. Clock gates and lockup latches
+are part of the tree and are not sinks. Only the functional mode is timed.
+The same engine SPEF is used for all four copies, as they share one layout.
+
+The check was seen to fail on the placed netlists with placement estimates
+written as SPEF, when the top's SPEF was given for the engines: 115,472
+drivers were left without parasitics. Without any SPEF, the run always fails
+its ``parasitics`` item.
+
+5 Lane clocks
+=============
+
+OpenROAD reads the routed top, the SDC in sign-off's manner and the top's
+SPEF for the corner. The capture flops of lane K are found as the endpoints
+of its four data pins, two for each pin (the rising-edge I and the
+falling-edge Q register). For each capture flop, the insertion from
+``lane_clkK`` is compared with the delay from its data pin. Both are taken
+midway between the early and late arrival. The limits hold at the slow and
+the fast corner.
+
+.. table:: Lane clock items
+
+   ====================== ==============================================================
+   Item                   Limit
+   ====================== ==============================================================
+   capture flops          8 for each lane, every one clocked by its lane clock
+   insertion              at most 1.5 ns to every capture flop
+   matching               insertion within 0.6 ns of the data pin's delay, for every flop
+   ====================== ==============================================================
+
+The check was seen to fail on the placed top of run T3 with wires estimated
+from placement (``--estimate``), where the lane trees are not yet built. At
+the slow corner the insertion reached 3.95 ns (lane 2) and the mismatch
+3.80 ns. An estimated run always fails its ``parasitics`` item.
+
+6 Partitions
+============
+
+The engine database and the top database are read with OpenROAD. Both must
+be routed, which means that every signal net with two or more pins has wires.
+
+.. table:: Partition items
+
+   ====================== ==============================================================
+   Item                   Limit
+   ====================== ==============================================================
+   engine aspect          die width over height 1.47 to 1.53
+   engine utilization     cells and model table over the core area, 48% to 56%
+   engine count           4 copies of ``mspa_engine`` at the top
+   engine abstract        the top's engine outline equals the routed engine's die
+   channels               0 to 40 µm between neighbouring engines, side by side
+   ====================== ==============================================================
+
+Filler cells do not count toward utilization. The band of 48% to 56% is the
+target of 52% with 4 points either side. The outline is fixed before
+routing from a growth of 20% for the clock tree and repair, and the band
+admits a growth of about 11% to 30% on the cell area of run E3.
+
+The check was seen to fail on the placed databases of runs E3 and T3, which
+have no wires and an engine utilization of 47.8% before the clock tree.
+
+7 Buffer read latency
+=====================
+
+The read path is counted in the final netlists rather than measured in a
+simulation. The count covers every bit of every engine copy, does not depend
+on traffic, and takes seconds. The testbench asserts the same budget on the
+RTL (R11 in ``mspa_buffer_reader``).
+
+The engine's ``xbar_req_*`` outputs must leave the engine straight from
+flops (edge 0). From those pins the top netlist is searched for the fewest
+register stages through an SRAM to the engine's own ``xbar_rsp_data`` pins,
+and the engine netlist from there to each of its 768 window flops. The
+largest count over the window flops of each copy must be at most 7 core
+cycles, the budget of the specification (*Cavansite-MSPA block
+specification*, section 4.5), which plans 6.
+
+The check was seen to fail on a copy of the synthesized top netlist with two
+extra flops in front of one response bit (``scripts/bad_inputs.py
+extra-stage``). ``u_engine0`` counted 8 cycles.
+
+8 Results
+=========
+
+No level is routed yet, so every check except ``four_state`` fails with its
+default inputs, each on a missing final file. The figures below come from
+earlier inputs at commit ``ec3c628``. The placed databases are those of runs
+E3 and T3, and their netlists were written from them with ``write_verilog``.
+
+.. table:: Results on the current inputs
+
+   ================ ======================================== ========================================================
+   Check            Inputs                                   Result
+   ================ ======================================== ========================================================
+   ``four_state``   RTL                                      pass, 7 of 7 items, ``beamN_valid`` set in 1218 samples
+   ``scan_flush``   placed netlists                          fail, the chains are not stitched yet
+   ``scan_flush``   trial stitching of the placed engine     pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
+   ``flat_timing``  placed netlists, placement estimates     fail, no clock tree (slow insertion 35.6 to 293.8 ns)
+   ``lane_timing``  placed top, placement estimates          fail, no lane trees (slow insertion 0.94 to 3.95 ns)
+   ``partitions``   placed databases                         fail, not routed, utilization 47.8%, channels 30.24 µm
+   ``read_latency`` synthesized and placed netlists          pass, 6 core cycles for each engine copy
+   ================ ======================================== ========================================================
