@@ -76,10 +76,11 @@ every sample.
    ======================== ==================================================
 
 The run covers the release of all resets at once. Each reset alone is tested
-by the top-level testbench. The processes written by Yosys select with
-``?:``, which merges an X select more pessimistically than the RTL's
-``if``. An unknown found here can therefore be a gate-level X that the RTL
-simulation hides.
+by the top-level testbench. Most selections written by Yosys are ``?:``,
+which merges both inputs under an unknown select where the RTL's ``if``
+takes the else branch. An unknown found here can therefore be one that a
+plain RTL simulation hides. A few wide case statements become ``casez``
+functions and keep the RTL's optimism.
 
 The check was seen to fail on a copy of the RTL in which ``space`` of
 ``mspa_beam_out`` has no reset (``tests/cases/own_checks``). Every
@@ -230,19 +231,29 @@ extra-stage``). ``u_engine0`` counted 8 cycles.
 
 No level is routed yet, so every check except ``four_state`` fails with its
 default inputs, each on a missing final file. The figures below come from
-earlier inputs at commit ``ec3c628``. The placed databases are those of runs
-E3 and T3, and their netlists were written from them with ``write_verilog``.
+earlier inputs. Runs E3 and T3 are the placed levels of commit ``b574d57``,
+and the stitched levels come from snapshots of the flow at commit
+``a9aa22f`` (the engine after clock tree synthesis, the top after
+placement). Netlists were written from these databases with
+``write_verilog``.
 
 .. table:: Results on the current inputs
 
-   ================ ======================================== ========================================================
-   Check            Inputs                                   Result
-   ================ ======================================== ========================================================
-   ``four_state``   RTL                                      pass, 7 of 7 items, ``beamN_valid`` set in 1218 samples
-   ``scan_flush``   placed netlists                          fail, the chains are not stitched yet
-   ``scan_flush``   trial stitching of the placed engine     pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
-   ``flat_timing``  placed netlists, placement estimates     fail, no clock tree (slow insertion 35.6 to 293.8 ns)
-   ``lane_timing``  placed top, placement estimates          fail, no lane trees (slow insertion 0.94 to 3.95 ns)
-   ``partitions``   placed databases                         fail, not routed, utilization 47.8%, channels 30.24 µm
-   ``read_latency`` synthesized and placed netlists          pass, 6 core cycles for each engine copy
-   ================ ======================================== ========================================================
+   ================ ============================================ =========================================================
+   Check            Inputs                                       Result
+   ================ ============================================ =========================================================
+   ``four_state``   RTL                                          pass, 7 of 7 items, ``beamN_valid`` set in 1230 samples
+   ``scan_flush``   runs E3 and T3                               fail, no chain is stitched
+   ``scan_flush``   stitched engine                              pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
+   ``scan_flush``   stitched top with the stitched engine        pass, 8 chains of 3307 to 3309 flops through the engines
+   ``flat_timing``  runs E3 and T3, placement estimates          fail, no clock tree (slow insertion 35.6 to 293.8 ns)
+   ``lane_timing``  run T3, placement estimates                  fail, no lane trees (slow insertion 0.94 to 3.95 ns)
+   ``partitions``   runs E3 and T3                               fail, not routed, utilization 47.8%, channels 30.24 µm
+   ``read_latency`` runs E3 and T3, and the stitched levels      pass, 6 core cycles for each engine copy
+   ================ ============================================ =========================================================
+
+In run T3, before the lane trees are built, each lane's falling-edge capture
+flops are clocked through one ``sg13g2_inv_1``, which puts them about 2.4 ns
+behind the rising-edge flops at the slow corner. One data pin of lane 0
+reaches its flops in 0.23 ns without an input buffer, and the other three in
+about 1.0 ns through one.
