@@ -18,46 +18,59 @@ module mspa_beam_out
   input  logic       beam_ready
 );
 
-  localparam int ENTRY_BITS = 16 * BEAM_OUT_DEPTH;
+  logic [15:0] entry [BEAM_OUT_DEPTH];
+  logic [15:0] head;
+  logic [7:0]  read_select;
+  logic [2:0]  write_pointer;
+  logic [3:0]  space_next;
+  logic        full;
+  logic        take;
+  logic        put;
 
-  logic [ENTRY_BITS-1:0] entries;
-  logic [ENTRY_BITS-1:0] shifted;
-  logic [3:0]            occupancy;
-  logic [3:0]            write_position;
-  logic [3:0]            space_next;
-  logic                  full;
-  logic                  take;
-  logic                  put;
-
-  assign occupancy  = 4'(BEAM_OUT_DEPTH) - space;
   assign full       = (space == 4'd0);
   assign take       = beam_valid && beam_ready;
   assign put        = write_valid && !full;
   assign overflow   = write_valid && full;
   assign space_next = space + {3'd0, take} - {3'd0, put};
 
-  assign write_position = take ? occupancy - 4'd1 : occupancy;
-
   // -------------------------------------------------------------------------
   // Entries
   // -------------------------------------------------------------------------
 
-  // Entries move toward entry 0 on every transfer. The port is driven
-  // straight from the flops of entry 0.
-  assign shifted = {entries[ENTRY_BITS-1 -: 16], entries[ENTRY_BITS-1:16]};
+  // The entries stay in place and the port reads the head through an AND-OR
+  // on the one-hot read_select. beam_ready arrives 4.3 ns into the cycle, so
+  // it only rotates the select and steps the space count, and never reaches
+  // the entries. The select and write_pointer wrap at the eight entries of
+  // BEAM_OUT_DEPTH.
+  always_ff @(posedge core_clk) begin
+    if (put) begin
+      entry[write_pointer] <= {write_i, write_q};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < BEAM_OUT_DEPTH; i++) begin
-      if (put && write_position == 4'(i)) begin
-        entries[16*i +: 16] <= {write_i, write_q};
-      end else if (take) begin
-        entries[16*i +: 16] <= shifted[16*i +: 16];
+    if (!rst_n) begin
+      read_select   <= 8'b0000_0001;
+      write_pointer <= '0;
+    end else begin
+      if (take) begin
+        read_select <= {read_select[6:0], read_select[7]};
+      end
+      if (put) begin
+        write_pointer <= write_pointer + 3'd1;
       end
     end
   end
 
-  assign beam_i = entries[15:8];
-  assign beam_q = entries[7:0];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < BEAM_OUT_DEPTH; i++) begin
+      head |= {16{read_select[i]}} & entry[i];
+    end
+  end
+
+  assign beam_i = head[15:8];
+  assign beam_q = head[7:0];
 
   // -------------------------------------------------------------------------
   // Space and valid

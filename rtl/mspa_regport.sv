@@ -38,7 +38,7 @@ module mspa_regport
   output logic [8:0]   cfg_addr,
   output logic [31:0]  cfg_wdata,
   input  logic [3:0]   cfg_ack,
-  input  logic [127:0] cfg_rdata
+  input  logic [31:0]  cfg_rdata
 );
 
   localparam logic [11:0] ADDR_ID             = 12'h000;
@@ -50,9 +50,10 @@ module mspa_regport
   localparam logic [9:0]  ADDR_SAMPLE_COUNT   = 10'h002;
   localparam logic [9:0]  ADDR_EPOCH_COUNT    = 10'h003;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    TOP,
     ENGINE,
     DONE
   } access_state_t;
@@ -82,6 +83,14 @@ module mspa_regport
   logic [1:0]    engine_index;
   logic          top_write;
   logic [31:0]   top_rdata;
+  logic          read_id;
+  logic          read_antenna_enable;
+  logic          read_antenna_valid;
+  logic          read_timeout;
+  logic          read_status;
+  logic          read_sample_count;
+  logic          read_epoch_count;
+  logic [1:0]    read_index;
   logic [7:0]    status;
   logic [7:0]    status_set;
   logic [3:0]    overflow_seen;
@@ -194,9 +203,12 @@ module mspa_regport
             state   <= ENGINE;
             cfg_req <= 4'b0001 << engine_index;
           end else begin
-            state       <= DONE;
-            acknowledge <= 1'b1;
+            state <= TOP;
           end
+        end
+        TOP: begin
+          state       <= DONE;
+          acknowledge <= 1'b1;
         end
         ENGINE: begin
           if (cfg_ack[engine_index]) begin
@@ -225,10 +237,10 @@ module mspa_regport
   end
 
   always_ff @(posedge core_clk) begin
-    if (state == DECODE && !engine_access) begin
+    if (state == TOP) begin
       access_rdata <= top_rdata;
     end else if (state == ENGINE && cfg_ack[engine_index]) begin
-      access_rdata <= cfg_rdata[32*engine_index +: 32];
+      access_rdata <= cfg_rdata;
     end
   end
 
@@ -289,22 +301,27 @@ module mspa_regport
     end
   end
 
-  always_comb begin
-    top_rdata = '0;
-    case (access_addr)
-      ADDR_ID:             top_rdata = BLOCK_ID;
-      ADDR_ANTENNA_ENABLE: top_rdata[3:0] = antenna_enable;
-      ADDR_ANTENNA_VALID:  top_rdata[3:0] = antenna_valid;
-      ADDR_TIMEOUT:        top_rdata[15:0] = timeout;
-      ADDR_STATUS:         top_rdata[7:0] = status;
-      default: begin
-        if (access_addr[11:2] == ADDR_SAMPLE_COUNT) begin
-          top_rdata = sample_count[32*access_addr[1:0] +: 32];
-        end else if (access_addr[11:2] == ADDR_EPOCH_COUNT) begin
-          top_rdata = epoch_count[32*access_addr[1:0] +: 32];
-        end
-      end
-    endcase
+  // The register is selected in DECODE and read in TOP. The counts come from
+  // units spread over the die, so the address decode gets a cycle of its own.
+  always_ff @(posedge core_clk) begin
+    if (state == DECODE) begin
+      read_id             <= (access_addr == ADDR_ID);
+      read_antenna_enable <= (access_addr == ADDR_ANTENNA_ENABLE);
+      read_antenna_valid  <= (access_addr == ADDR_ANTENNA_VALID);
+      read_timeout        <= (access_addr == ADDR_TIMEOUT);
+      read_status         <= (access_addr == ADDR_STATUS);
+      read_sample_count   <= (access_addr[11:2] == ADDR_SAMPLE_COUNT);
+      read_epoch_count    <= (access_addr[11:2] == ADDR_EPOCH_COUNT);
+      read_index          <= access_addr[1:0];
+    end
   end
+
+  assign top_rdata = ({32{read_id}}             & BLOCK_ID)
+                   | ({32{read_antenna_enable}} & {28'd0, antenna_enable})
+                   | ({32{read_antenna_valid}}  & {28'd0, antenna_valid})
+                   | ({32{read_timeout}}        & {16'd0, timeout})
+                   | ({32{read_status}}         & {24'd0, status})
+                   | ({32{read_sample_count}}   & sample_count[32*read_index +: 32])
+                   | ({32{read_epoch_count}}    & epoch_count[32*read_index +: 32]);
 
 endmodule

@@ -2,7 +2,9 @@
 // mspa_top.sv -- Cavansite-MSPA top level
 // ===========================================================================
 
-module mspa_top (
+module mspa_top
+  import mspa_pkg::*;
+(
   // Lanes
   input  logic        lane_clk0,
   input  logic        lane_clk1,
@@ -55,8 +57,15 @@ module mspa_top (
 );
 
   // Resets
-  logic         rst_n;
+  logic         core_reset_n;
   logic         lane_rst_sync_n;
+  logic         regport_rst_n;
+  logic         epoch_rst_n;
+  logic         xbar_rst_n;
+  logic [3:0]   lane_fifo_rst_n;
+  logic [3:0]   packer_rst_n;
+  logic [3:0]   buffer_rst_n;
+  logic [3:0]   beam_rst_n;
 
   // Lanes, by antenna
   logic [3:0]   lane_clock;
@@ -103,13 +112,18 @@ module mspa_top (
   logic         count_load;
   logic [28:0]  load_word;
 
-  // Engine configuration
+  // Engine configuration, register port side
   logic [3:0]   cfg_req;
   logic         cfg_we;
   logic [8:0]   cfg_addr;
   logic [31:0]  cfg_wdata;
   logic [3:0]   cfg_ack;
-  logic [127:0] cfg_rdata;
+  logic [31:0]  cfg_rdata;
+  logic [127:0] cfg_reply;
+
+  // Engine configuration, engine side
+  logic [3:0]   engine_cfg_ack;
+  logic [127:0] engine_cfg_rdata;
 
   // Beams, by engine
   logic [3:0]   beam_write;
@@ -125,8 +139,50 @@ module mspa_top (
   mspa_reset_sync u_core_reset_sync (
     .clk    (core_clk),
     .arst_n (core_rst_n),
-    .rst_n  (rst_n)
+    .rst_n  (core_reset_n)
   );
+
+  // Each unit takes the synchronized reset through a register of its own,
+  // placed beside it, so that no single net carries the reset across the die.
+  // Every unit is one stage behind the synchronizer and leaves reset in the
+  // same cycle. The copies are marked keep because synthesis would otherwise
+  // merge them back into one flop.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    regport_rst_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    epoch_rst_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    xbar_rst_n <= core_reset_n;
+  end
+
+  for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_fifo_rst_n[antenna] <= core_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      packer_rst_n[antenna] <= core_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      buffer_rst_n[antenna] <= core_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      beam_rst_n[antenna] <= core_reset_n;
+    end
+  end
 
   // Lane reset as seen by the core side of every lane FIFO
   mspa_reset_sync u_lane_reset_sync (
@@ -162,7 +218,7 @@ module mspa_top (
     .write_data      (lane_write_data[7:0]),
     .full            (fifo_full[0]),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_fifo_rst_n[0]),
     .lane_rst_sync_n (lane_rst_sync_n),
     .ready           (lane_ready[0]),
     .read_valid      (sample_valid[0]),
@@ -192,7 +248,7 @@ module mspa_top (
     .write_data      (lane_write_data[15:8]),
     .full            (fifo_full[1]),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_fifo_rst_n[1]),
     .lane_rst_sync_n (lane_rst_sync_n),
     .ready           (lane_ready[1]),
     .read_valid      (sample_valid[1]),
@@ -222,7 +278,7 @@ module mspa_top (
     .write_data      (lane_write_data[23:16]),
     .full            (fifo_full[2]),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_fifo_rst_n[2]),
     .lane_rst_sync_n (lane_rst_sync_n),
     .ready           (lane_ready[2]),
     .read_valid      (sample_valid[2]),
@@ -252,7 +308,7 @@ module mspa_top (
     .write_data      (lane_write_data[31:24]),
     .full            (fifo_full[3]),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_fifo_rst_n[3]),
     .lane_rst_sync_n (lane_rst_sync_n),
     .ready           (lane_ready[3]),
     .read_valid      (sample_valid[3]),
@@ -265,7 +321,7 @@ module mspa_top (
 
   mspa_packer u_packer0 (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (packer_rst_n[0]),
     .sample_valid  (sample_valid[0]),
     .sample        (sample[7:0]),
     .count_load    (count_load),
@@ -281,7 +337,7 @@ module mspa_top (
 
   mspa_delay_buffer u_delay_buffer0 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (buffer_rst_n[0]),
     .access_read (access_read[0]),
     .access_word (access_word[9:0]),
     .write_slot  (write_slot),
@@ -295,7 +351,7 @@ module mspa_top (
 
   mspa_packer u_packer1 (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (packer_rst_n[1]),
     .sample_valid  (sample_valid[1]),
     .sample        (sample[15:8]),
     .count_load    (count_load),
@@ -311,7 +367,7 @@ module mspa_top (
 
   mspa_delay_buffer u_delay_buffer1 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (buffer_rst_n[1]),
     .access_read (access_read[1]),
     .access_word (access_word[19:10]),
     .write_slot  (write_slot),
@@ -325,7 +381,7 @@ module mspa_top (
 
   mspa_packer u_packer2 (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (packer_rst_n[2]),
     .sample_valid  (sample_valid[2]),
     .sample        (sample[23:16]),
     .count_load    (count_load),
@@ -341,7 +397,7 @@ module mspa_top (
 
   mspa_delay_buffer u_delay_buffer2 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (buffer_rst_n[2]),
     .access_read (access_read[2]),
     .access_word (access_word[29:20]),
     .write_slot  (write_slot),
@@ -355,7 +411,7 @@ module mspa_top (
 
   mspa_packer u_packer3 (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (packer_rst_n[3]),
     .sample_valid  (sample_valid[3]),
     .sample        (sample[31:24]),
     .count_load    (count_load),
@@ -371,7 +427,7 @@ module mspa_top (
 
   mspa_delay_buffer u_delay_buffer3 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (buffer_rst_n[3]),
     .access_read (access_read[3]),
     .access_word (access_word[39:30]),
     .write_slot  (write_slot),
@@ -389,7 +445,7 @@ module mspa_top (
 
   mspa_xbar u_xbar (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (xbar_rst_n),
     .slot_open    (slot_open),
     .slot_antenna (slot_antenna),
     .req_valid    (req_valid),
@@ -413,7 +469,7 @@ module mspa_top (
 
   mspa_epoch u_epoch (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (epoch_rst_n),
     .epoch           (epoch),
     .sample_count    (sample_count),
     .lane_ready      (lane_ready),
@@ -437,7 +493,7 @@ module mspa_top (
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
     .core_clk             (core_clk),
-    .rst_n                (rst_n),
+    .rst_n                (regport_rst_n),
     .test_mode            (test_mode),
     .antenna_enable       (antenna_enable),
     .timeout              (timeout),
@@ -458,12 +514,65 @@ module mspa_top (
   );
 
   // ===========================================================================
+  // Engine ports
+  // ===========================================================================
+
+  // The configuration bus and the engine reset pass through one register
+  // beside each engine, because engine 0 lies 4.3 mm from the register port
+  // and the engine's inputs leave little of the cycle. The floorplan keeps the
+  // g_engine_port registers at the engine's west pins. The outgoing word is
+  // the same for every engine, so it is marked keep to stop synthesis from
+  // sharing one copy. A reply word is zero without its acknowledge, and only
+  // one request is ever outstanding, so the four replies are merged by an OR
+  // at the register port instead of a mux on the engine index.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine_port
+    logic        reset_n;
+    logic        request;
+    logic        write;
+    logic [8:0]  address;
+    logic [31:0] write_data;
+    logic        acknowledge;
+    logic [31:0] read_result;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      reset_n <= core_reset_n;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        request     <= 1'b0;
+        acknowledge <= 1'b0;
+      end else begin
+        request     <= cfg_req[engine];
+        acknowledge <= engine_cfg_ack[engine];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      write      <= cfg_we;
+      address    <= cfg_addr;
+      write_data <= cfg_wdata;
+    end
+
+    always_ff @(posedge core_clk) begin
+      read_result <= engine_cfg_ack[engine] ? engine_cfg_rdata[32*engine +: 32] : '0;
+    end
+
+    assign cfg_ack[engine]            = acknowledge;
+    assign cfg_reply[32*engine +: 32] = read_result;
+  end
+
+  assign cfg_rdata = cfg_reply[31:0] | cfg_reply[63:32] | cfg_reply[95:64] | cfg_reply[127:96];
+
+  // ===========================================================================
   // Engines
   // ===========================================================================
 
   mspa_engine u_engine0 (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (g_engine_port[0].reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1:0]),
@@ -481,12 +590,12 @@ module mspa_top (
     .buf_antenna_valid (antenna_valid),
     .epoch             (epoch_pulse),
     .epoch_count       (epoch_count),
-    .cfg_req           (cfg_req[0]),
-    .cfg_we            (cfg_we),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack[0]),
-    .cfg_rdata         (cfg_rdata[31:0]),
+    .cfg_req           (g_engine_port[0].request),
+    .cfg_we            (g_engine_port[0].write),
+    .cfg_addr          (g_engine_port[0].address),
+    .cfg_wdata         (g_engine_port[0].write_data),
+    .cfg_ack           (engine_cfg_ack[0]),
+    .cfg_rdata         (engine_cfg_rdata[31:0]),
     .beam_i            (beam_write_i[7:0]),
     .beam_q            (beam_write_q[7:0]),
     .beam_valid        (beam_write[0]),
@@ -495,7 +604,7 @@ module mspa_top (
 
   mspa_engine u_engine1 (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (g_engine_port[1].reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:2]),
@@ -513,12 +622,12 @@ module mspa_top (
     .buf_antenna_valid (antenna_valid),
     .epoch             (epoch_pulse),
     .epoch_count       (epoch_count),
-    .cfg_req           (cfg_req[1]),
-    .cfg_we            (cfg_we),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack[1]),
-    .cfg_rdata         (cfg_rdata[63:32]),
+    .cfg_req           (g_engine_port[1].request),
+    .cfg_we            (g_engine_port[1].write),
+    .cfg_addr          (g_engine_port[1].address),
+    .cfg_wdata         (g_engine_port[1].write_data),
+    .cfg_ack           (engine_cfg_ack[1]),
+    .cfg_rdata         (engine_cfg_rdata[63:32]),
     .beam_i            (beam_write_i[15:8]),
     .beam_q            (beam_write_q[15:8]),
     .beam_valid        (beam_write[1]),
@@ -527,7 +636,7 @@ module mspa_top (
 
   mspa_engine u_engine2 (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (g_engine_port[2].reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:4]),
@@ -545,12 +654,12 @@ module mspa_top (
     .buf_antenna_valid (antenna_valid),
     .epoch             (epoch_pulse),
     .epoch_count       (epoch_count),
-    .cfg_req           (cfg_req[2]),
-    .cfg_we            (cfg_we),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack[2]),
-    .cfg_rdata         (cfg_rdata[95:64]),
+    .cfg_req           (g_engine_port[2].request),
+    .cfg_we            (g_engine_port[2].write),
+    .cfg_addr          (g_engine_port[2].address),
+    .cfg_wdata         (g_engine_port[2].write_data),
+    .cfg_ack           (engine_cfg_ack[2]),
+    .cfg_rdata         (engine_cfg_rdata[95:64]),
     .beam_i            (beam_write_i[23:16]),
     .beam_q            (beam_write_q[23:16]),
     .beam_valid        (beam_write[2]),
@@ -559,7 +668,7 @@ module mspa_top (
 
   mspa_engine u_engine3 (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (g_engine_port[3].reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:6]),
@@ -577,12 +686,12 @@ module mspa_top (
     .buf_antenna_valid (antenna_valid),
     .epoch             (epoch_pulse),
     .epoch_count       (epoch_count),
-    .cfg_req           (cfg_req[3]),
-    .cfg_we            (cfg_we),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack[3]),
-    .cfg_rdata         (cfg_rdata[127:96]),
+    .cfg_req           (g_engine_port[3].request),
+    .cfg_we            (g_engine_port[3].write),
+    .cfg_addr          (g_engine_port[3].address),
+    .cfg_wdata         (g_engine_port[3].write_data),
+    .cfg_ack           (engine_cfg_ack[3]),
+    .cfg_rdata         (engine_cfg_rdata[127:96]),
     .beam_i            (beam_write_i[31:24]),
     .beam_q            (beam_write_q[31:24]),
     .beam_valid        (beam_write[3]),
@@ -595,7 +704,7 @@ module mspa_top (
 
   mspa_beam_out u_beam_out0 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (beam_rst_n[0]),
     .write_valid (beam_write[0]),
     .write_i     (beam_write_i[7:0]),
     .write_q     (beam_write_q[7:0]),
@@ -609,7 +718,7 @@ module mspa_top (
 
   mspa_beam_out u_beam_out1 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (beam_rst_n[1]),
     .write_valid (beam_write[1]),
     .write_i     (beam_write_i[15:8]),
     .write_q     (beam_write_q[15:8]),
@@ -623,7 +732,7 @@ module mspa_top (
 
   mspa_beam_out u_beam_out2 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (beam_rst_n[2]),
     .write_valid (beam_write[2]),
     .write_i     (beam_write_i[23:16]),
     .write_q     (beam_write_q[23:16]),
@@ -637,7 +746,7 @@ module mspa_top (
 
   mspa_beam_out u_beam_out3 (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (beam_rst_n[3]),
     .write_valid (beam_write[3]),
     .write_i     (beam_write_i[31:24]),
     .write_q     (beam_write_q[31:24]),
