@@ -107,8 +107,10 @@ On the first ``reg_clk`` cycle after ``reg_rst_n`` is released, a request on
 ``reg_req`` is held off until the synchronized busy and acknowledge are both
 low (at most 3 ``reg_clk`` cycles when the core side is idle), then served.
 On the first ``core_clk`` cycle after ``core_rst_n`` is released, the
-register port core side is ready once its synchronized reset has released
-(2 ``core_clk`` cycles); a request present at that time is served. On the
+register port core side is ready once its synchronized reset has reached
+it (3 ``core_clk`` cycles: the two-flop synchronizer and one distribution
+register for each unit, so every unit of the core domain leaves reset in
+the same cycle). A request present at that time is served. On the
 first ``lane_clkK`` cycle after the lane reset is released, samples are
 accepted only once the lane side has seen the core side ready through its
 synchronizer; samples before that are dropped and are not counted.
