@@ -270,7 +270,26 @@ ci:
 	step floorplan $(PYTHON) scripts/check_floorplan.py --engine $(ENGINE_RESULTS)/3_3_place_gp.odb; \
 	exit $$status
 
-# The chain stops after placement of both levels and the floorplan check.
-signoff: place-engine abstract-engine place-top
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+.PHONY: own-checks
+
+own-checks:
+	@if [ ! -f scripts/own_checks.sh ]; then \
+	  echo "own-checks: scripts/own_checks.sh does not exist"; exit 1; \
+	fi
+	bash scripts/own_checks.sh
+
+# Both levels are built to GDS from this checkout, the engine first, since
+# the top reads its views. Every verdict is printed, and the target fails at
+# the end if any check failed.
+signoff: gds-engine abstract-engine gds-top
+	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
-	  --top $(TOP_RESULTS)/3_place.odb
+	  --top $(TOP_RESULTS)/3_place.odb || status=1; \
+	signoff run signoff/mspa_engine.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mspa_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

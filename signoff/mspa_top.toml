@@ -107,3 +107,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "scan lockup latches, open while their clock is low, where a chain leaves the core tree for a lane or register branch and ahead of each lane's falling-edge capture flops"

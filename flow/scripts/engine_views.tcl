@@ -5,6 +5,7 @@
 # The make target runs this once for each corner with CORNERS set to that
 # corner alone, because with several corners loaded every view gets the slow
 # clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef

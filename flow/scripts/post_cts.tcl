@@ -33,19 +33,26 @@ proc clock_root {net} {
 if {[info exists ::detached_clock_pins]} {
   set block [ord::get_db_block]
   set leaves {}
+  # A leaf drives registers and no further clock buffer.
   foreach net [$block getNets] {
     set registers 0
     set loads 0
+    set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        if {[[$iterm getMTerm] getName] eq "CLK"
-            && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-          incr registers
-        }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr registers
+      }
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr buffers
       }
     }
-    if {$registers > 0 && $loads < 8} {
+    if {$registers > 0 && $buffers == 0 && $loads < 8} {
       lappend leaves [list $net $loads]
     }
   }
