@@ -33,6 +33,8 @@ module mspa_buffer_reader
   input  logic [3:0]        adv_near_i,   // more cycles per sample: the next head
   input  logic [1:0]        adv_dd_i [4], // starts 0 .. NW-1 words after B
   input  logic              h_adv_i,      // H takes the D2 sample at the end of this cycle
+  input  logic [3:0]        h_load_i,     // the head word of the antenna is written now
+  input  logic [3:0][12:0]  h_wo_next_i,  // ... with these low bits
   input  logic [3:0]        fetch_en_i,   // antennas whose words are wanted
   output logic [3:0]        cmp_o,
   output logic [3:0]        sfo_o,
@@ -41,12 +43,12 @@ module mspa_buffer_reader
   output logic              chk_ok_o,     // the check registers judge the head sample
   output logic [1:0]        h_slot_o [4], // window slot of the head sample's oldest word
   output logic [1:0]        h_slot1_o [4],// ... and of the word after it
-  // window read ports, one per antenna path
+  // window read ports, one per antenna path, selected a cycle ahead
   input  logic [1:0]        rd_ph_i,                   // phase: path p reads antenna p*APA + ph
   input  logic [1:0]        rd_sl_i  [ANTENNA_PATHS],  // window slot of the oldest word
   input  logic [1:0]        rd_sl1_i [ANTENNA_PATHS],  // window slot of the word after it
   input  logic [2:0]        rd_off_i [ANTENNA_PATHS],  // (m - 3)[2:0]
-  output logic [31:0]       rd_x_o   [ANTENNA_PATHS]   // samples m-3 (byte 0) .. m (byte 3)
+  output logic [31:0]       rd_x_o   [ANTENNA_PATHS]   // samples m-3 (byte 0) .. m (byte 3), a cycle later
 );
 
   // ---------------------------------------------------------------------
@@ -81,8 +83,25 @@ module mspa_buffer_reader
   end
 
   // ---------------------------------------------------------------------
-  // per-antenna state
+  // Per-antenna state
   // ---------------------------------------------------------------------
+  // The window is flushed a cycle after the engine asks for it, which keeps
+  // the engine's flush off these paths. The flush undoes whatever the window
+  // did in between, and a request made then is among the responses that it
+  // discards.
+  logic       flush_q;
+  logic [3:0] flush_ant_q;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      flush_q     <= 1'b0;
+      flush_ant_q <= 4'd0;
+    end else begin
+      flush_q     <= flush_i;
+      flush_ant_q <= flush_ant_i;
+    end
+  end
+
   logic [2:0] nreq_q  [4];
   logic [NW-1:0] vld_q [4];
   logic [1:0] bslot_q [4];
@@ -131,7 +150,7 @@ module mspa_buffer_reader
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ripple-carry a - b, written out so that synthesis keeps it small
+  // ripple-carry a - b
   function automatic logic [28:0] f_sub29(input logic [28:0] a, input logic [28:0] b);
     logic [28:0] s;
     logic        c;
@@ -165,8 +184,59 @@ module mspa_buffer_reader
     logic [NW-1:0] keep;
     logic [10:0]   room_hi;
 
-    assign b    = h_wo_i[a];
-    assign do_h = f_sub29(wc_q[a], b);
+    assign b = h_wo_i[a];
+
+    // With two or more cycles per sample, wc - B is formed in two halves:
+    // the low half in the cycle the head word is written (from its new low
+    // bits) and the high half in the next, from a copy of the same word
+    // count. The checks therefore see the word count one cycle later.
+    if (APA == 1) begin : g_direct
+      assign do_h = f_sub29(wc_q[a], b);
+      logic unused_load;
+      assign unused_load = ^{h_load_i[a], h_wo_next_i[a]};
+    end else begin : g_split
+      logic [13:0] low_cur;
+      logic [13:0] low_next;
+      logic [12:0] low_q;
+      logic        borrow_q;
+      logic [15:0] wc_high_q;
+      logic [15:0] high;
+
+      // both low differences are formed, and the write of the head word only
+      // selects between them
+      function automatic logic [13:0] f_low(input logic [12:0] x, input logic [12:0] y);
+        logic [13:0] r;
+        logic        c;
+        c = 1'b0;
+        for (int i = 0; i < 13; i++) begin
+          r[i] = x[i] ^ y[i] ^ c;
+          c    = (~x[i] & y[i]) | (c & ~(x[i] ^ y[i]));
+        end
+        r[13] = c;
+        return r;
+      endfunction
+
+      assign low_cur  = f_low(wc_q[a][12:0], b[12:0]);
+      assign low_next = f_low(wc_q[a][12:0], h_wo_next_i[a]);
+
+      always_ff @(posedge clk_i) begin
+        low_q     <= h_load_i[a] ? low_next[12:0] : low_cur[12:0];
+        borrow_q  <= h_load_i[a] ? low_next[13] : low_cur[13];
+        wc_high_q <= wc_q[a][28:13];
+      end
+
+      always_comb begin
+        logic c;
+        c = borrow_q;
+        for (int i = 0; i < 16; i++) begin
+          high[i] = wc_high_q[i] ^ b[13+i] ^ c;
+          c       = (~wc_high_q[i] & b[13+i]) | (c & ~(wc_high_q[i] ^ b[13+i]));
+        end
+      end
+
+      assign do_h = {high, low_q};
+    end
+
     if (APA == 1) begin : g_dd
       assign dd   = f_sub29(d2_wo_i[a], b);
       assign near = (dd[28:2] == 27'd0);
@@ -228,7 +298,7 @@ module mspa_buffer_reader
     assign accept[a] = rsp_here && !drop && (roff < {7'd0, nreq_q[a]});
     assign acc_slot[a] = rslot;
 
-    assign flush_a = flush_i || flush_ant_i[a] || (h_adv_i && !near);
+    assign flush_a = flush_q || flush_ant_q[a] || (h_adv_i && !near);
     assign n1      = nreq_q[a] + {2'd0, req_now[a]};
 
     always_comb begin
@@ -351,33 +421,46 @@ module mspa_buffer_reader
     end
   end
 
-  // read ports: 4 consecutive samples from the oldest needed word and the next
-  logic unused_ph;
-  assign unused_ph = ^rd_ph_i;
-
+  // Read ports: 4 consecutive samples from the oldest needed word and the
+  // next. The word selects are registered as one-hot vectors over the words
+  // of the antennas of the path.
   for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_rd
-    logic [63:0] words [APA][NW];
-    logic [63:0] lo;
-    logic [63:0] hi;
-    logic [87:0] bytes;
-    for (genvar q = 0; q < APA; q++) begin : g_ph
-      assign words[q] = win_q[p*APA + q];
+    logic [APA*NW-1:0] sel_lo_q;
+    logic [APA*NW-1:0] sel_hi_q;
+    logic [2:0]        off_q;
+    logic [63:0]       lo;
+    logic [63:0]       hi;
+    logic [87:0]       bytes;
+
+    always_ff @(posedge clk_i) begin
+      for (int q = 0; q < APA; q++) begin
+        for (int i = 0; i < NW; i++) begin
+          sel_lo_q[q*NW + i] <= (rd_ph_i[PHW-1:0] == PHW'(q)) && (rd_sl_i[p] == 2'(i));
+          sel_hi_q[q*NW + i] <= (rd_ph_i[PHW-1:0] == PHW'(q)) && (rd_sl1_i[p] == 2'(i));
+        end
+      end
+      off_q <= rd_off_i[p];
     end
+
     always_comb begin
-      lo = words[0][rd_sl_i[p]];
-      hi = words[0][rd_sl1_i[p]];
-      for (int q = 1; q < APA; q++) begin
-        if (rd_ph_i[PHW-1:0] == PHW'(q)) begin
-          lo = words[q][rd_sl_i[p]];
-          hi = words[q][rd_sl1_i[p]];
+      lo = 64'd0;
+      hi = 64'd0;
+      for (int q = 0; q < APA; q++) begin
+        for (int i = 0; i < NW; i++) begin
+          lo = lo | ({64{sel_lo_q[q*NW + i]}} & win_q[p*APA + q][i]);
+          hi = hi | ({64{sel_hi_q[q*NW + i]}} & win_q[p*APA + q][i]);
         end
       end
     end
+
     assign bytes = {hi[23:0], lo};
     logic unused_hi;
     assign unused_hi = ^hi[63:24];
-    assign rd_x_o[p] = bytes[8*rd_off_i[p] +: 32];
+    assign rd_x_o[p] = bytes[8*off_q +: 32];
   end
+
+  logic unused_ph;
+  assign unused_ph = ^rd_ph_i;
 
   // ---------------------------------------------------------------------
   // Read latency checks

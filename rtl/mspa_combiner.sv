@@ -1,15 +1,6 @@
 // ===========================================================================
 // mspa_combiner.sv -- beam sum and output scaling
 // ===========================================================================
-// Collects the rotated samples of the four antennas (spec 5.6). The antenna
-// paths deliver antenna p*APA + ph in phase ph (APA = 4 / ANTENNA_PATHS);
-// the sum of the earlier phases is kept in acc and the last phase completes
-// SI, SQ (C stage, together with a copy of every antenna's yI, yQ for the
-// phase estimator). In the cycle after, the beam word
-//
-//     beam = sat8((S + R) >>> SHIFT)
-//
-// is written into the beam FIFO when the sample was not discarded.
 
 module mspa_combiner
   import mspa_pkg::*;
@@ -120,8 +111,16 @@ module mspa_combiner
     sh_q  = rnd_q >>> shift_i;
   end
 
-  assign bwr_o = cv_o && cwr_q;
-  assign bi_o  = f_sat8(sh_i);
-  assign bq_o  = f_sat8(sh_q);
+  // The beam word is registered once more before the beam FIFO, whose
+  // sixteen entries load it.
+  always_ff @(posedge clk_i) begin
+    if (rst_i || flush_i) begin
+      bwr_o <= 1'b0;
+    end else begin
+      bwr_o <= cv_o && cwr_q;
+    end
+    bi_o <= f_sat8(sh_i);
+    bq_o <= f_sat8(sh_q);
+  end
 
 endmodule

@@ -1,36 +1,6 @@
 // ===========================================================================
-// mspa_engine.sv -- beam engine (spec 5, interface 2)
+// mspa_engine.sv -- beam engine of one spacecraft
 // ===========================================================================
-// One beam: delays, interpolates and rotates the four antennas to one
-// spacecraft, adds them, trims their phases and sends the beam out. Hardened
-// once and placed four times; it learns everything from its ports.
-//
-// Sample pipeline (one sample per APA = 4 / ANTENNA_PATHS cycles at most):
-//
-//   evaluation  E0 .. E2   mspa_segment_ctrl decides loads and late slots
-//                          for sample n_eval (E0); mspa_poly_eval steps the
-//                          polynomials in three skewed half-steps; in E2 the
-//                          delay k, fraction u and phase phi of the sample
-//                          are known.
-//   D1                     nk3 = n - k - 3 (k = 0 for an unloaded antenna)
-//   D2                     oldest needed sample m - 3 = O + nk3, its word wo,
-//                          byte offset and whether m lies in the next word;
-//                          admission (m - 3 - G) >= 0
-//   H (head)               word checks of mspa_buffer_reader (registered),
-//                          issue decision
-//   IS                     issued sample: antennas taking part, u, window
-//                          slots and the rotation angle theta = phi + T (the
-//                          trims step at the first sample of a block)
-//   X  (phase ph)          4 samples of antenna p*APA+ph read from the window
-//   F / CS                 filter output, sine and cosine
-//   Y                      rotated sample
-//   C                      beam sum, copy of every antenna's y
-//   beam FIFO / estimator  beam word written (unless discarded); A_a updated
-//
-// The evaluation runs at most five samples ahead of the issue (E1, E2, D1,
-// D2, H). The origin O_a is added in D2; an antenna that becomes valid at an
-// epoch takes part only in samples that reach D2 after the epoch, and an
-// antenna that loses its valid state is dropped from every sample at once.
 
 module mspa_engine
   import mspa_pkg::*;
@@ -69,16 +39,25 @@ module mspa_engine
   localparam int AP  = ANTENNA_PATHS;
   localparam int APA = 4 / AP;
 
-  // ripple-carry a + b + ci, written out so that synthesis keeps it small
-  // (the stages that use it have a full cycle for 32 bits)
-  function automatic logic [31:0] f_add32(input logic [31:0] x, input logic [31:0] y, input logic ci);
-    logic [31:0] r;
+  // Steps of the sequence that follows an epoch with a returning antenna:
+  // the origins are written at the end of step 1 and O - G at the end of
+  // step 2, the head sample is recomputed with them in steps 3 and 4, and
+  // with one cycle per sample the sample behind it in step 4.
+  localparam logic [2:0] RC_ORIGIN = 3'd1;
+  localparam logic [2:0] RC_HEAD   = 3'd3;
+  localparam logic [2:0] RC_LAST   = 3'd4;
+
+  // ripple-carry a + b + ci, kept small on purpose: no chain is longer
+  // than 16 bits
+  function automatic logic [16:0] f_add16(input logic [15:0] x, input logic [15:0] y, input logic ci);
+    logic [16:0] r;
     logic        c;
     c = ci;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 16; i++) begin
       r[i] = x[i] ^ y[i] ^ c;
       c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
     end
+    r[16] = c;
     return r;
   endfunction
 
@@ -86,16 +65,15 @@ module mspa_engine
     $error("mspa_engine: ANTENNA_PATHS must be 1, 2 or 4");
   end
 
-  // scan chains are stitched by the flow; test_mode is not needed inside the
-  // engine (no clock muxes, no generated clocks or resets; the clock gates
-  // take scan_en).
+  // The flow stitches the scan chains. test_mode has no use inside the
+  // engine, which has no clock muxes and no generated clocks or resets.
   assign scan_out = 2'b00;
 
   logic unused_test;
   assign unused_test = ^{test_mode, scan_in};
 
   // ---------------------------------------------------------------------
-  // reset and epoch inputs
+  // Reset and epoch inputs
   // ---------------------------------------------------------------------
   logic rst;
 
@@ -132,7 +110,7 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
-  // configuration
+  // Configuration
   // ---------------------------------------------------------------------
   logic [1:0]  cf_shift;
   logic        cf_est_en;
@@ -141,7 +119,7 @@ module mspa_engine
   logic [31:0] cf_start;
 
   // ---------------------------------------------------------------------
-  // run state, origins and admission counts (spec 5.1)
+  // Run state
   // ---------------------------------------------------------------------
   logic        running_q;
   logic [3:0]  vview_q;
@@ -151,17 +129,6 @@ module mspa_engine
   logic        start_ev;
   logic        ret_ev;
   logic        flush;
-  logic [31:0] org_q  [4];
-  logic [31:0] admit_q [4];
-  logic [31:0] og_q   [4];      // O_a - G_a
-  logic [31:0] n_eval_q;
-  logic [31:0] n_issue_q;
-  logic [1:0]  vref;
-  logic [31:0] e_ref;
-  logic [31:0] o_sub;      // START_TIME at a start, E for a returning antenna
-  logic [31:0] o_sub_q;
-  logic [31:0] og_new;     // O - G of an antenna that gets a new origin
-  logic [3:0]  oupd_q;     // antennas whose origin is written in this cycle
 
   assign cont      = vview_q & av_q;
   assign start_ev  = ep_q && (!running_q || (cont == 4'd0));
@@ -169,31 +136,6 @@ module mspa_engine
   assign vview_d   = ep_q ? av_q : (vview_q & av_q);
   assign running_d = start_ev ? (av_q != 4'd0) : (running_q && (vview_d != 4'd0));
   assign flush     = start_ev || (running_q && !running_d);
-
-  always_comb begin
-    vref = 2'd0;
-    for (int a = 3; a >= 0; a--) begin
-      if (cont[a]) begin
-        vref = 2'(a);
-      end
-    end
-    e_ref  = ec_q[vref] - org_q[vref];   // carry-lookahead: in the epoch cycle
-    o_sub  = start_ev ? cf_start : e_ref;
-    og_new = f_add32(32'd0, ~o_sub_q, 1'b1);
-  end
-
-  // the origins are written in the cycle after the epoch: O = EC - o_sub,
-  // G = EC, O - G = -o_sub (the D stages and the issue stall meanwhile)
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      oupd_q <= 4'd0;
-    end else begin
-      oupd_q <= (start_ev ? 4'hF : (ret_ev ? ~vview_q : 4'd0)) & av_q;
-    end
-    if (ep_q) begin
-      o_sub_q <= o_sub;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -205,16 +147,121 @@ module mspa_engine
     end
   end
 
+  // ---------------------------------------------------------------------
+  // Origins and admission counts
+  // ---------------------------------------------------------------------
+  // An antenna that gets a new origin takes O = EC + Y, G = EC and
+  // O - G = Y, with Y = -START_TIME at a start and Y = O_v - EC_v for a
+  // returning antenna. Y is kept as two operands, so that each half of O is
+  // one three-input add: the low halves in the epoch cycle, the high halves
+  // and the writes of O and G in the cycle after. O - G follows a cycle
+  // later, from the kept operands, because nothing needs it sooner.
+  logic [31:0] org_q   [4];
+  logic [31:0] admit_q [4];
+  logic [31:0] og_q    [4];
+  logic [1:0]  vref;
+  logic [3:0]  oupd_q;       // O and G written at the end of this cycle
+  logic [3:0]  ogupd_q;      // O - G written at the end of this cycle
+  logic        og_step_q;
+  logic [31:0] y_first;
+  logic [31:0] y_second;
+  logic [31:0] y_first_q;
+  logic [31:0] y_second_q;
+  logic [15:0] og_lo_q;
+  logic        og_cy_q;
+  logic [16:0] og_lo;
+  logic [16:0] og_hi;
+  logic        y_gclk;
+
+  always_comb begin
+    vref = 2'd0;
+    for (int a = 3; a >= 0; a--) begin
+      if (cont[a]) begin
+        vref = 2'(a);
+      end
+    end
+  end
+
+  // operands of Y: ~START_TIME + 0 + 1, or ~EC_v + O_v + 1
+  assign y_first  = start_ev ? ~cf_start : ~ec_q[vref];
+  assign y_second = start_ev ? 32'd0 : org_q[vref];
+
+  mspa_clock_gate u_cg_y (.clk_i(core_clk), .en_i(ep_q), .test_en_i(scan_en), .gclk_o(y_gclk));
+
+  always_ff @(posedge y_gclk) begin
+    y_first_q  <= y_first;
+    y_second_q <= y_second;
+  end
+
+  assign og_lo = f_add16(y_first_q[15:0], y_second_q[15:0], 1'b1);
+  assign og_hi = f_add16(y_first_q[31:16], y_second_q[31:16], og_cy_q);
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      oupd_q    <= 4'd0;
+      ogupd_q   <= 4'd0;
+      og_step_q <= 1'b0;
+    end else begin
+      oupd_q    <= (start_ev ? 4'hF : (ret_ev ? ~vview_q : 4'd0)) & av_q;
+      ogupd_q   <= oupd_q;
+      og_step_q <= ep_q;
+    end
+    if (og_step_q) begin
+      og_lo_q <= og_lo[15:0];
+      og_cy_q <= og_lo[16];
+    end
+  end
+
   for (genvar a = 0; a < 4; a++) begin : g_origin
-    logic upd;
-    logic gclk;
-    assign upd = oupd_q[a];
+    logic        gclk;
+    logic        og_gclk;
+    logic        lo_gclk;
+    logic [15:0] lo_s;
+    logic [15:0] lo_c;
+    logic [16:0] lo_sum;
+    logic [15:0] lo_q;
+    logic [1:0]  cy_q;
+    logic [15:0] hi_s;
+    logic [15:0] hi_c;
+    logic [16:0] hi_sum;
+
+    // low half: EC + P + Q + 1, with both carries out of bit 15 kept
+    assign lo_s   = ec_q[a][15:0] ^ y_first[15:0] ^ y_second[15:0];
+    assign lo_c   = {(ec_q[a][14:0] & y_first[14:0]) | (ec_q[a][14:0] & y_second[14:0])
+                     | (y_first[14:0] & y_second[14:0]), 1'b1};
+    assign lo_sum = f_add16(lo_s, lo_c, 1'b0);
+
+    mspa_clock_gate u_cg_lo (
+      .clk_i     (core_clk),
+      .en_i      (ep_q),
+      .test_en_i (scan_en),
+      .gclk_o    (lo_gclk)
+    );
+
+    always_ff @(posedge lo_gclk) begin
+      lo_q <= lo_sum[15:0];
+      cy_q <= {(ec_q[a][15] & y_first[15]) | (ec_q[a][15] & y_second[15]) | (y_first[15] & y_second[15]),
+               lo_sum[16]};
+    end
+
+    // high half: EC + P + Q + the two carries of the low half
+    assign hi_s   = ec_q[a][31:16] ^ y_first_q[31:16] ^ y_second_q[31:16];
+    assign hi_c   = {(ec_q[a][30:16] & y_first_q[30:16]) | (ec_q[a][30:16] & y_second_q[30:16])
+                     | (y_first_q[30:16] & y_second_q[30:16]), cy_q[0]};
+    assign hi_sum = f_add16(hi_s, hi_c, cy_q[1]);
 
     mspa_clock_gate u_cg (
       .clk_i     (core_clk),
-      .en_i      (upd || rst),
+      .en_i      (oupd_q[a] || rst),
       .test_en_i (scan_en),
       .gclk_o    (gclk)
+    );
+
+    mspa_clock_gate u_cg_og (
+      .clk_i     (core_clk),
+      .en_i      (ogupd_q[a] || rst),
+      .test_en_i (scan_en),
+      .gclk_o    (og_gclk)
     );
 
     logic [31:0] o_q;
@@ -224,46 +271,85 @@ module mspa_engine
       if (rst) begin
         o_q <= 32'd0;
         g_q <= 32'd0;
-        og  <= 32'd0;
       end else begin
-        o_q <= f_add32(ec_q[a], ~o_sub_q, 1'b1);
+        o_q <= {hi_sum[15:0], lo_q};
         g_q <= ec_q[a];
-        og  <= og_new;
       end
     end
-    assign org_q[a] = o_q;
+
+    always_ff @(posedge og_gclk) begin
+      if (rst) begin
+        og <= 32'd0;
+      end else begin
+        og <= {og_hi[15:0], og_lo_q};
+      end
+    end
+
+    assign org_q[a]   = o_q;
     assign admit_q[a] = g_q;
-    assign og_q[a]  = og;
+    assign og_q[a]    = og;
+
+    logic unused_sum;
+    assign unused_sum = hi_sum[16];
   end
 
+  logic unused_og;
+  assign unused_og = og_hi[16];
+
   // ---------------------------------------------------------------------
-  // evaluation stages E0 .. E2
+  // Evaluation E0 .. E3
   // ---------------------------------------------------------------------
   logic        en0;
   logic        en1;
   logic        en2;
+  logic        en3;
   logic        v1_q;
   logic        v2_q;
+  logic        v3_q;
   logic [3:0]  ld0;
   logic [3:0]  ld1_q;
   logic [3:0]  ld2_q;
+  logic [3:0]  ld3_q;
   logic [3:0]  lded1_q;
   logic [3:0]  lded2_q;
+  logic [3:0]  lded3_q;
   logic [3:0]  loaded;
   logic [3:0]  act_slot;
   logic [3:0]  seg_busy;
   logic        d1_take;
+  logic        dec_ok;
+  logic [31:0] n_eval_q;
+  logic        n_eval_wrap_q;
 
-  assign en2 = v2_q && d1_take;
+  // With two or more cycles per sample the load and late decisions are
+  // registered, so a sample is evaluated at most every other cycle and
+  // never in the cycle after a start.
+  if (APA == 1) begin : g_dec_now
+    assign dec_ok = 1'b1;
+  end else begin : g_dec_registered
+    logic dec_ok_q;
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        dec_ok_q <= 1'b0;
+      end else begin
+        dec_ok_q <= !en0 && !start_ev;
+      end
+    end
+    assign dec_ok = dec_ok_q;
+  end
+
+  assign en3 = v3_q && d1_take;
+  assign en2 = v2_q && (!v3_q || en3);
   assign en1 = v1_q && (!v2_q || en2);
-  assign en0 = running_q && !flush && (!v1_q || en1);
+  assign en0 = running_q && !flush && (!v1_q || en1) && dec_ok;
 
-  assign seg_busy = ({4{v1_q}} & ld1_q) | ({4{v2_q}} & ld2_q);
+  assign seg_busy = ({4{v1_q}} & ld1_q) | ({4{v2_q}} & ld2_q) | ({4{v3_q}} & ld3_q);
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
       v1_q <= 1'b0;
       v2_q <= 1'b0;
+      v3_q <= 1'b0;
     end else begin
       if (en0) begin
         v1_q <= 1'b1;
@@ -275,16 +361,38 @@ module mspa_engine
       end else if (en2) begin
         v2_q <= 1'b0;
       end
+      if (en2) begin
+        v3_q <= 1'b1;
+      end else if (en3) begin
+        v3_q <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The index counts in halves. The high half steps on a flag that the low
+  // half sets one count before it wraps.
+  logic n_eval_gclk;
+
+  mspa_clock_gate u_cg_ne (
+    .clk_i     (core_clk),
+    .en_i      (rst || start_ev || en0),
+    .test_en_i (scan_en),
+    .gclk_o    (n_eval_gclk)
+  );
+
+  always_ff @(posedge n_eval_gclk) begin
     if (rst) begin
-      n_eval_q <= 32'd0;
+      n_eval_q      <= 32'd0;
+      n_eval_wrap_q <= 1'b0;
     end else if (start_ev) begin
-      n_eval_q <= cf_start;
-    end else if (en0) begin
-      n_eval_q <= f_add32(n_eval_q, 32'd0, 1'b1);
+      n_eval_q      <= cf_start;
+      n_eval_wrap_q <= (cf_start[15:0] == 16'hFFFF);
+    end else begin
+      n_eval_q[15:0] <= n_eval_q[15:0] + 16'd1;
+      if (n_eval_wrap_q) begin
+        n_eval_q[31:16] <= n_eval_q[31:16] + 16'd1;
+      end
+      n_eval_wrap_q <= (n_eval_q[15:0] == 16'hFFFE);
     end
   end
 
@@ -297,11 +405,16 @@ module mspa_engine
       ld2_q   <= ld1_q;
       lded2_q <= lded1_q;
     end
+    if (en2) begin
+      ld3_q   <= ld2_q;
+      lded3_q <= lded2_q;
+    end
   end
 
   logic [6:0][31:0] ns [4];
-  logic [23:0] dly_hi [4];
-  logic [23:0] ph_hi  [4];
+  logic [23:0] dly_hi    [4];
+  logic [23:0] ph_hi     [4];
+  logic [15:0] dly_state [4];
 
   for (genvar a = 0; a < 4; a++) begin : g_poly
     logic [31:0] coef [6];
@@ -318,140 +431,188 @@ module mspa_engine
       .en0_i     (en0 && (loaded[a] || ld0[a])),
       .en1_i     (en1 && lded1_q[a]),
       .en2_i     (en2 && lded2_q[a]),
+      .en3_i     (en3 && lded3_q[a]),
       .ld0_i     (ld0[a]),
       .ld1_i     (ld1_q[a]),
       .ld2_i     (ld2_q[a]),
+      .ld3_i     (ld3_q[a]),
       .coef_i    (coef),
-      .dly_hi_o  (dly_hi[a]),
-      .ph_hi_o   (ph_hi[a])
+      .dly_hi_o    (dly_hi[a]),
+      .ph_hi_o     (ph_hi[a]),
+      .dly_state_o (dly_state[a])
     );
   end
 
   // ---------------------------------------------------------------------
-  // D1: nk3 = n - k - 3
+  // D1: k, u, phi and nk3 = n - 3 - k
   // ---------------------------------------------------------------------
   logic        d1v_q;
   logic [3:0]  d1_lded_q;
   logic [31:0] d1_nk3_q [4];
+  logic [12:0] d1_kk_q  [4];   // k, 0 for an unloaded antenna
   logic [5:0]  d1_u_q   [4];
   logic [15:0] d1_phi_q [4];
-  logic        d1_out;     // the D1 sample moves on in this cycle
-  logic [31:0] n2m3;       // n - 3 of the sample in E2
-  logic [18:0] n2m3_hi_m1; // n2m3[31:13] - 1
+  logic        d1_out;         // the D1 sample moves on in this cycle
   logic        d1_gclk;
+  logic [31:0] n_d1_q;         // n of the sample in E3
+  logic        n_d1_wrap_q;
 
   assign d1_take = !d1v_q || d1_out;
-  assign n2m3       = f_add32(n_eval_q, v1_q ? 32'hFFFF_FFFB : 32'hFFFF_FFFC, 1'b0);
-  assign n2m3_hi_m1 = 19'(f_add32({13'd0, n2m3[31:13]}, 32'hFFFF_FFFF, 1'b0));
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
       d1v_q <= 1'b0;
-    end else if (en2) begin
+    end else if (en3) begin
       d1v_q <= 1'b1;
     end else if (d1_out) begin
       d1v_q <= 1'b0;
     end
   end
 
-  mspa_clock_gate u_cg_d1 (.clk_i(core_clk), .en_i(en2), .test_en_i(scan_en), .gclk_o(d1_gclk));
+  logic n_d1_gclk;
+
+  mspa_clock_gate u_cg_nd (
+    .clk_i     (core_clk),
+    .en_i      (rst || start_ev || en3),
+    .test_en_i (scan_en),
+    .gclk_o    (n_d1_gclk)
+  );
+
+  always_ff @(posedge n_d1_gclk) begin
+    if (rst) begin
+      n_d1_q      <= 32'd0;
+      n_d1_wrap_q <= 1'b0;
+    end else if (start_ev) begin
+      n_d1_q      <= cf_start;
+      n_d1_wrap_q <= (cf_start[15:0] == 16'hFFFF);
+    end else begin
+      n_d1_q[15:0] <= n_d1_q[15:0] + 16'd1;
+      if (n_d1_wrap_q) begin
+        n_d1_q[31:16] <= n_d1_q[31:16] + 16'd1;
+      end
+      n_d1_wrap_q <= (n_d1_q[15:0] == 16'hFFFE);
+    end
+  end
+
+  // n - 3 - k borrows at most once from bit 13, because 3 + k < 2^13
+  logic [16:0] n_low_3;      // n[12:0] - 3
+  logic [16:0] n_low_max;    // n[12:0] - 3 - KMAX
+  logic [16:0] n_high_m1;    // n[31:13] - 1, in two halves
+  logic [16:0] n_high_m1_hi;
+  logic [18:0] n_high;
+  logic [18:0] n_high_dec;
+
+  assign n_low_3      = f_add16({3'd0, n_d1_q[12:0]}, 16'hFFFD, 1'b0);
+  assign n_low_max    = f_add16({3'd0, n_d1_q[12:0]}, 16'(-(KMAX + 3)), 1'b0);
+  assign n_high       = n_d1_q[31:13];
+  assign n_high_m1    = f_add16({13'd0, n_high[2:0]}, 16'h0007, 1'b0);
+  assign n_high_m1_hi = f_add16(n_high[18:3], 16'hFFFF, n_high[2:0] != 3'd0);
+  assign n_high_dec   = {n_high_m1_hi[15:0], n_high_m1[2:0]};
+
+  logic unused_n_low;
+  assign unused_n_low = ^{n_low_3[16:14], n_low_max[16:14], n_high_m1[16:3], n_high_m1_hi[16]};
+
+  mspa_clock_gate u_cg_d1 (.clk_i(core_clk), .en_i(en3), .test_en_i(scan_en), .gclk_o(d1_gclk));
+
+  // The subtraction is formed for both values that the delay can take, the
+  // stepped state and the coefficient of a segment being loaded, so that
+  // the load flag only selects at the end.
+  function automatic logic [13:0] f_low(input logic [12:0] n_low, input logic [12:0] r);
+    logic [13:0] a;
+    logic [13:0] b;
+    logic [13:0] s;
+    logic [13:0] c;
+    logic [13:0] sum;
+    logic        carry;
+    a     = {1'b0, n_low};
+    b     = {1'b1, ~r};
+    s     = a ^ b ^ 14'h3FFE;
+    c     = {(a[12:0] & b[12:0]) | ((a[12:0] | b[12:0]) & 13'h1FFE), 1'b0};
+    carry = 1'b0;
+    for (int i = 0; i < 14; i++) begin
+      sum[i] = s[i] ^ c[i] ^ carry;
+      carry  = (s[i] & c[i]) | (carry & (s[i] ^ c[i]));
+    end
+    return sum;
+  endfunction
 
   for (genvar a = 0; a < 4; a++) begin : g_d1
-    logic [12:0] r;
-    logic [12:0] k;
-    logic [5:0]  u;
-    assign r = dly_hi[a][23:11];
-    assign k = (r > 13'(KMAX)) ? 13'(KMAX) : r;
-    assign u = (r > 13'(KMAX)) ? 6'd0 : dly_hi[a][10:5];
-
-    // nk3 = n - 3 - k: a 13-bit subtraction whose borrow selects the upper bits
+    logic [12:0] r_state;
+    logic [12:0] r_load;
+    logic        clamp_state;
+    logic        clamp_load;
+    logic        clamp;
+    logic [13:0] lo_state;
+    logic [13:0] lo_load;
     logic [12:0] kk;
+    logic [5:0]  u;
     logic [13:0] lo;
-    assign kk = lded2_q[a] ? k : 13'd0;
-    assign lo = {1'b0, n2m3[12:0]} - {1'b0, kk};
+
+    assign r_state     = dly_state[a][15:3];
+    assign r_load      = ns[a][1][31:19];
+    assign clamp_state = (r_state[12:5] == 8'hFF) && (r_state[4:0] != 5'd0);    // r > KMAX
+    assign clamp_load  = (r_load[12:5] == 8'hFF) && (r_load[4:0] != 5'd0);
+    assign clamp       = ld3_q[a] ? clamp_load : clamp_state;
+    assign lo_state    = clamp_state ? n_low_max[13:0] : f_low(n_d1_q[12:0], r_state);
+    assign lo_load     = clamp_load ? n_low_max[13:0] : f_low(n_d1_q[12:0], r_load);
+    assign lo          = !lded3_q[a] ? n_low_3[13:0] : (ld3_q[a] ? lo_load : lo_state);
+    assign kk          = !lded3_q[a] ? 13'd0 : (clamp ? 13'(KMAX) : dly_hi[a][23:11]);
+    assign u           = clamp ? 6'd0 : dly_hi[a][10:5];
 
     always_ff @(posedge d1_gclk) begin
-      d1_lded_q[a] <= lded2_q[a];
-      d1_nk3_q[a]  <= {lo[13] ? n2m3_hi_m1 : n2m3[31:13], lo[12:0]};
+      d1_lded_q[a] <= lded3_q[a];
+      d1_nk3_q[a]  <= {lo[13] ? n_high_dec : n_high, lo[12:0]};
+      d1_kk_q[a]   <= kk;
       d1_u_q[a]    <= u;
       d1_phi_q[a]  <= ph_hi[a][23:8];
     end
   end
 
   // ---------------------------------------------------------------------
-  // returning antennas: H (and D2) were computed with the old origin of an
-  // antenna that becomes valid at a non-start epoch. The epoch cycle and
-  // three more stall the D stages and the issue while the origins are
-  // written (rc 1) and the m adders recompute that antenna in H (rc 2) and,
-  // with one cycle per sample, in D2 (rc 3) from the stored nk3, so every
-  // sample issued after the epoch uses the new origin.
+  // Returning antennas
   // ---------------------------------------------------------------------
+  // The head sample (and with one cycle per sample the one behind it) was
+  // formed with the old origin of an antenna that becomes valid at a
+  // non-start epoch. The D stages and the issue stall while the origins
+  // are written and that antenna is recomputed from the stored nk3, so that
+  // every sample issued after the epoch uses the new origin.
   logic [3:0] ret_mask;
   logic       rc_ep;
-  logic [1:0] rc_q;
+  logic [2:0] rc_q;
   logic [3:0] rmask_q;
   logic       stall;
 
   assign ret_mask = ret_ev ? (av_q & ~vview_q) : 4'd0;
   assign rc_ep    = (ret_mask != 4'd0);
-  assign stall    = rc_ep || (rc_q != 2'd0);
+  assign stall    = rc_ep || (rc_q != 3'd0);
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
-      rc_q    <= 2'd0;
+      rc_q    <= 3'd0;
       rmask_q <= 4'd0;
     end else if (rc_ep) begin
-      rc_q    <= 2'd1;
-      rmask_q <= ret_mask | ((rc_q != 2'd0) ? rmask_q : 4'd0);
-    end else if (rc_q != 2'd0) begin
-      rc_q    <= rc_q + 2'd1;
+      rc_q    <= RC_ORIGIN;
+      rmask_q <= ret_mask | ((rc_q != 3'd0) ? rmask_q : 4'd0);
+    end else if (rc_q == RC_LAST) begin
+      rc_q    <= 3'd0;
+    end else if (rc_q != 3'd0) begin
+      rc_q    <= rc_q + 3'd1;
     end
   end
 
   // ---------------------------------------------------------------------
-  // m adders: oldest needed sample m - 3 = O + nk3 and admission
-  // m - 3 - G = (O - G) + nk3, for the sample entering D2 (one cycle per
-  // sample) or H (more cycles per sample), or for a recompute
+  // Head stage H
   // ---------------------------------------------------------------------
-  logic [31:0]     mo [4];
-  logic [31:0]     ma [4];
-  logic [31:0]     h_nk3_q  [4];
-  logic [31:0]     d2_nk3_q [4];
-
-  for (genvar a = 0; a < 4; a++) begin : g_m
-    logic [31:0] src;
-    if (APA == 1) begin : g_src3
-      assign src = (rc_q == 2'd2) ? h_nk3_q[a] : ((rc_q == 2'd3) ? d2_nk3_q[a] : d1_nk3_q[a]);
-    end else begin : g_src2
-      assign src = (rc_q == 2'd2) ? h_nk3_q[a] : d1_nk3_q[a];
-    end
-    assign mo[a] = f_add32(org_q[a], src, 1'b0);
-    assign ma[a] = f_add32(og_q[a], src, 1'b0);
-  end
-
-  logic unused_ma;
-  assign unused_ma = ^{ma[0][30:0], ma[1][30:0], ma[2][30:0], ma[3][30:0]};
-
-  // ---------------------------------------------------------------------
-  // the sample that H takes next (from D2, or from D1 and the adders)
-  // ---------------------------------------------------------------------
-  logic             nx_v;
-  logic [3:0][28:0] nx_wo;
-  logic [2:0]       nx_off [4];
-  logic [3:0]       nx_sp;
-  logic [3:0]       nx_adm;
-  logic [3:0]       nx_lded;
-  logic [31:0]      nx_nk3 [4];
-  logic [5:0]       nx_u   [4];
-  logic [15:0]      nx_phi [4];
-  logic [3:0]       nx_vs;
-
+  // The oldest needed sample m - 3 = O + nk3 gives the word wo = (m-3) >> 3,
+  // the byte offset and whether m lies in the next word. Admission is the
+  // sign of m - 3 - G = (O - G) + nk3.
   logic             hv_q;
   logic [3:0][28:0] h_wo_q;
   logic [2:0]       h_off_q [4];
   logic [3:0]       h_sp_q;
   logic [3:0]       h_adm_q;
   logic [3:0]       h_lded_q;
+  logic [31:0]      h_nk3_q [4];
   logic [5:0]       h_u_q   [4];
   logic [15:0]      h_phi_q [4];
   logic [3:0]       h_vs_q;
@@ -459,16 +620,30 @@ module mspa_engine
   logic             issue;
   logic             h_take;
 
-  // window advance distance for the buffer reader when H takes a sample
-  logic [3:0][28:0] adv_wo;     // D2 (one cycle per sample)
+  // inputs of H, from the branch below
+  logic [3:0]       nx_vs;
+  logic [3:0]       nx_lded;
+  logic [31:0]      nx_nk3 [4];
+  logic [5:0]       nx_u   [4];
+  logic [15:0]      nx_phi [4];
+  logic [3:0]       hw;          // head word of the antenna written
+  logic [3:0][28:0] hw_wo;
+  logic [2:0]       hw_off [4];
+  logic [3:0]       hw_sp;
+  logic [3:0]       hw_adm;
+  logic [3:0]       hw_rc;       // the write is a recompute
+
+  // buffer reader side
+  logic [3:0][28:0] adv_wo;
   logic [3:0]       adv_sp;
-  logic [3:0]       adv_near;   // D1 (more cycles per sample)
+  logic [3:0]       adv_near;
   logic [1:0]       adv_dd [4];
+  logic [3:0][12:0] hw_wo_lo;
 
   if (APA == 1) begin : g_d2
     // -------------------------------------------------------------------
-    // D2: a second stage, so that the incoming head sample can be judged
-    // in the cycle it moves in
+    // One cycle per sample: a D2 stage adds the origins, so that the
+    // incoming head sample can be judged in the cycle it moves in
     // -------------------------------------------------------------------
     logic             d2v_q;
     logic [3:0][28:0] d2_wo_q;
@@ -476,10 +651,23 @@ module mspa_engine
     logic [3:0]       d2_sp_q;
     logic [3:0]       d2_adm_q;
     logic [3:0]       d2_lded_q;
+    logic [31:0]      d2_nk3_q [4];
     logic [5:0]       d2_u_q   [4];
     logic [15:0]      d2_phi_q [4];
     logic [3:0]       d2_vs_q;
     logic             d2_gclk;
+    logic [31:0]      mo [4];
+    logic [31:0]      ma [4];
+
+    for (genvar a = 0; a < 4; a++) begin : g_m
+      logic [31:0] src;
+      assign src   = (rc_q == RC_HEAD) ? h_nk3_q[a] : ((rc_q == RC_LAST) ? d2_nk3_q[a] : d1_nk3_q[a]);
+      assign mo[a] = org_q[a] + src;
+      assign ma[a] = og_q[a] + src;
+    end
+
+    logic unused_ma;
+    assign unused_ma = ^{ma[0][30:0], ma[1][30:0], ma[2][30:0], ma[3][30:0]};
 
     assign d1_out = d1v_q && (!d2v_q || h_take) && !stall;
 
@@ -493,7 +681,7 @@ module mspa_engine
         end else if (h_take) begin
           d2v_q <= 1'b0;
         end
-        d2_vs_q <= ((d1_out ? vview_q : d2_vs_q) | ((rc_q == 2'd3) ? rmask_q : 4'd0)) & vview_d;
+        d2_vs_q <= ((d1_out ? vview_q : d2_vs_q) | ((rc_q == RC_LAST) ? rmask_q : 4'd0)) & vview_d;
       end
     end
 
@@ -508,7 +696,7 @@ module mspa_engine
 
       mspa_clock_gate u_cg_m (
         .clk_i     (core_clk),
-        .en_i      (d1_out || ((rc_q == 2'd3) && rmask_q[a])),
+        .en_i      (d1_out || ((rc_q == RC_LAST) && rmask_q[a])),
         .test_en_i (scan_en),
         .gclk_o    (gclk_m)
       );
@@ -531,64 +719,156 @@ module mspa_engine
         d2_phi_q[a]  <= d1_phi_q[a];
       end
 
-      assign nx_off[a] = d2_off_q[a];
       assign nx_nk3[a] = d2_nk3_q[a];
       assign nx_u[a]   = d2_u_q[a];
       assign nx_phi[a] = d2_phi_q[a];
+      assign hw_rc[a]  = (rc_q == RC_HEAD) && rmask_q[a];
+      assign hw[a]     = h_take || hw_rc[a];
+      assign hw_wo[a]  = hw_rc[a] ? mo[a][31:3] : d2_wo_q[a];
+      assign hw_off[a] = hw_rc[a] ? mo[a][2:0] : d2_off_q[a];
+      assign hw_sp[a]  = hw_rc[a] ? (mo[a][2:0] >= 3'd5) : d2_sp_q[a];
+      assign hw_adm[a] = hw_rc[a] ? ~ma[a][31] : d2_adm_q[a];
+      assign hw_wo_lo[a] = hw_wo[a][12:0];
       assign adv_dd[a] = 2'd0;
     end
 
-    assign nx_v     = d2v_q;
-    assign nx_wo    = d2_wo_q;
-    assign nx_sp    = d2_sp_q;
-    assign nx_adm   = d2_adm_q;
+    assign h_take   = d2v_q && (!hv_q || issue) && !stall;
     assign nx_lded  = d2_lded_q;
     assign nx_vs    = d2_vs_q;
     assign adv_wo   = d2_wo_q;
     assign adv_sp   = d2_sp_q;
     assign adv_near = 4'd0;
-  end else begin : g_d1h
+  end else begin : g_m
     // -------------------------------------------------------------------
-    // H takes the D1 sample through the m adders. The window moves by
-    // (mo_h[2:0] + nk3_d1 - nk3_h) >> 3 words (same origin for both).
+    // Two or more cycles per sample: the low halves of the origin adds are
+    // formed a cycle ahead, from the D1 sample, and H takes the high halves
+    // when it takes that sample. The window advance of the buffer reader
+    // is prepared the same way from the k of both samples, which are
+    // consecutive, so that the advance needs no origin and no n.
     // -------------------------------------------------------------------
+    logic        m_ok_q;     // the low halves belong to the D1 sample
+    logic        h_pred_q;   // the head sample precedes the D1 sample
+    logic [12:0] h_kk_q [4];
+    logic [12:0] h_hk_q [4]; // k + byte offset + 1 of the head sample
+
+    // The recompute steps of each returning antenna come from flops of
+    // their own, because they select 16-bit operands.
+    logic [3:0] src_h_q;
+    logic [3:0] rc_last_q;
+    logic [3:0] rmask_d;
+
+    assign rmask_d = rc_ep ? (ret_mask | ((rc_q != 3'd0) ? rmask_q : 4'd0)) : rmask_q;
+
+    always_ff @(posedge core_clk) begin
+      if (rst || flush) begin
+        src_h_q   <= 4'd0;
+        rc_last_q <= 4'd0;
+      end else begin
+        src_h_q   <= (!rc_ep && (rc_q == RC_HEAD - 3'd1)) ? rmask_d : 4'd0;
+        rc_last_q <= (!rc_ep && (rc_q == RC_LAST - 3'd1)) ? rmask_d : 4'd0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst || flush) begin
+        m_ok_q   <= 1'b0;
+        h_pred_q <= 1'b0;
+      end else begin
+        m_ok_q <= d1v_q && !en3 && !stall;
+        if (h_take) begin
+          h_pred_q <= 1'b1;
+        end
+      end
+    end
+
+    assign h_take = d1v_q && m_ok_q && (!hv_q || issue) && !stall;
     assign d1_out = h_take;
-    assign nx_v   = d1v_q;
-    assign nx_vs  = vview_q & vview_d;
 
     for (genvar a = 0; a < 4; a++) begin : g_ant
-      logic [31:0] delta;
-      logic [6:0]  t7;
-      logic        pos;
-      logic        neg;
-      assign delta = f_add32(d1_nk3_q[a], ~h_nk3_q[a], 1'b1);
-      assign t7    = {1'b0, delta[5:0]} + {4'd0, h_off_q[a]};
-      assign pos   = (delta[31:6] == 26'd0);
-      assign neg   = (delta[31:6] == {26{1'b1}});
-      // t = delta + off in [0, 8*NW): NW = 3 words
-      assign adv_near[a] = (pos && (t7 < 7'd24)) || (neg && t7[6] && (t7[5:0] < 6'd24));
-      assign adv_dd[a]   = t7[4:3];
+      logic [15:0] src_lo;
+      logic [15:0] src_hi;
+      logic [16:0] mo_lo;
+      logic [16:0] ma_lo;
+      logic [15:0] mo_lo_q;
+      logic        mo_cy_q;
+      logic        ma_cy_q;
+      logic [16:0] mo_hi;
+      logic [16:0] ma_hi;
+      logic [12:0] kk;
+      logic [16:0] hk;
+      logic [16:0] t;
+      logic        near_q;
+      logic [1:0]  dd_q;
 
-      assign nx_wo[a]   = mo[a][31:3];
-      assign nx_off[a]  = mo[a][2:0];
-      assign nx_sp[a]   = (mo[a][2:0] >= 3'd5);
-      assign nx_adm[a]  = ~ma[a][31];
-      assign nx_lded[a] = d1_lded_q[a];
-      assign nx_nk3[a]  = d1_nk3_q[a];
-      assign nx_u[a]    = d1_u_q[a];
-      assign nx_phi[a]  = d1_phi_q[a];
-      assign d2_nk3_q[a] = 32'd0;
+      assign src_lo = src_h_q[a] ? h_nk3_q[a][15:0] : d1_nk3_q[a][15:0];
+      assign mo_lo  = f_add16(org_q[a][15:0], src_lo, 1'b0);
+      assign ma_lo  = f_add16(og_q[a][15:0], src_lo, 1'b0);
+
+      always_ff @(posedge core_clk) begin
+        mo_lo_q <= mo_lo[15:0];
+        mo_cy_q <= mo_lo[16];
+        ma_cy_q <= ma_lo[16];
+      end
+
+      // The D1 sample starts t = (k + offset + 1 of H) - (k of D1) samples
+      // after the first byte of the head word.
+      assign t = f_add16({3'd0, h_hk_q[a]}, {3'b011, ~d1_kk_q[a]}, 1'b1);
+
+      always_ff @(posedge core_clk) begin
+        near_q <= h_pred_q && !t[14] && (t[13:5] == 9'd0) && (t[4:3] != 2'b11);
+        dd_q   <= t[4:3];
+      end
+
+      logic unused_t;
+      assign unused_t = ^{ma_lo[15:0], t[16:15], t[2:0]};
+
+      // high halves when H takes the sample or recomputes its own
+      assign src_hi = hw_rc[a] ? h_nk3_q[a][31:16] : d1_nk3_q[a][31:16];
+      assign mo_hi  = f_add16(org_q[a][31:16], src_hi, mo_cy_q);
+      assign ma_hi  = f_add16(og_q[a][31:16], src_hi, ma_cy_q);
+      assign kk     = hw_rc[a] ? h_kk_q[a] : d1_kk_q[a];
+      assign hk     = f_add16({3'd0, kk}, {13'd0, mo_lo_q[2:0]}, 1'b1);
+
+      logic unused_hi;
+      assign unused_hi = ^{mo_hi[16], ma_hi[16], ma_hi[14:0], hk[16:13]};
+
+      assign hw_rc[a]    = rc_last_q[a];
+      assign hw[a]       = h_take || hw_rc[a];
+      assign hw_wo[a]    = {mo_hi[15:0], mo_lo_q[15:3]};
+      assign hw_off[a]   = mo_lo_q[2:0];
+      assign hw_sp[a]    = (mo_lo_q[2:0] >= 3'd5);
+      assign hw_adm[a]   = ~ma_hi[15];
+      assign hw_wo_lo[a] = mo_lo_q[15:3];
+
+      logic        hk_gclk;
+      logic [12:0] hk_q;
+      logic [12:0] kk_q;
+
+      mspa_clock_gate u_cg_hk (.clk_i(core_clk), .en_i(hw[a]), .test_en_i(scan_en), .gclk_o(hk_gclk));
+
+      always_ff @(posedge hk_gclk) begin
+        hk_q <= hk[12:0];
+      end
+
+      always_ff @(posedge h_gclk) begin
+        kk_q <= d1_kk_q[a];
+      end
+
+      assign h_hk_q[a] = hk_q;
+      assign h_kk_q[a] = kk_q;
+
+      assign adv_near[a] = near_q;
+      assign adv_dd[a]   = dd_q;
+      assign nx_nk3[a]   = d1_nk3_q[a];
+      assign nx_u[a]     = d1_u_q[a];
+      assign nx_phi[a]   = d1_phi_q[a];
     end
-    assign adv_wo = '0;
-    assign adv_sp = 4'd0;
-    logic unused_d2nk3;
-    assign unused_d2nk3 = ^{d2_nk3_q[0], d2_nk3_q[1], d2_nk3_q[2], d2_nk3_q[3]};
-  end
 
-  // ---------------------------------------------------------------------
-  // H: head sample and issue decision (spec 5.7)
-  // ---------------------------------------------------------------------
-  assign h_take = nx_v && (!hv_q || issue) && !stall;
+    assign nx_lded = d1_lded_q;
+    assign nx_vs   = vview_q & vview_d;
+    assign adv_wo  = '0;
+    assign adv_sp  = 4'd0;
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -600,40 +880,31 @@ module mspa_engine
       end else if (issue) begin
         hv_q <= 1'b0;
       end
-      h_vs_q <= ((h_take ? nx_vs : h_vs_q) | ((rc_q == 2'd2) ? rmask_q : 4'd0)) & vview_d;
+      h_vs_q <= ((h_take ? nx_vs : h_vs_q) | hw_rc) & vview_d;
     end
   end
 
   mspa_clock_gate u_cg_h (.clk_i(core_clk), .en_i(h_take), .test_en_i(scan_en), .gclk_o(h_gclk));
 
   for (genvar a = 0; a < 4; a++) begin : g_h
-    logic gclk_m;
-    logic rc1;
-    assign rc1 = (rc_q == 2'd2) && rmask_q[a];
-
-    mspa_clock_gate u_cg_m (
-      .clk_i     (core_clk),
-      .en_i      (h_take || rc1),
-      .test_en_i (scan_en),
-      .gclk_o    (gclk_m)
-    );
-
+    logic        gclk_m;
     logic [28:0] wo_q;
     logic [2:0]  off_q;
     logic        sp_q;
     logic        ad_q;
+
+    mspa_clock_gate u_cg_m (
+      .clk_i     (core_clk),
+      .en_i      (hw[a]),
+      .test_en_i (scan_en),
+      .gclk_o    (gclk_m)
+    );
+
     always_ff @(posedge gclk_m) begin
-      if (rc1) begin
-        wo_q  <= mo[a][31:3];
-        off_q <= mo[a][2:0];
-        sp_q  <= (mo[a][2:0] >= 3'd5);
-        ad_q  <= ~ma[a][31];
-      end else begin
-        wo_q  <= nx_wo[a];
-        off_q <= nx_off[a];
-        sp_q  <= nx_sp[a];
-        ad_q  <= nx_adm[a];
-      end
+      wo_q  <= hw_wo[a];
+      off_q <= hw_off[a];
+      sp_q  <= hw_sp[a];
+      ad_q  <= hw_adm[a];
     end
     assign h_wo_q[a]  = wo_q;
     assign h_off_q[a] = off_q;
@@ -648,14 +919,15 @@ module mspa_engine
     end
   end
 
-  // word checks
+  // ---------------------------------------------------------------------
+  // Issue decision
+  // ---------------------------------------------------------------------
   logic [3:0] chk_cmp;
   logic [3:0] chk_sfo;
   logic [3:0] chk_ovr;
   logic [3:0] chk_rdy;
   logic       chk_ok;
 
-  // issue rule
   logic [3:0] tp;           // taking part
   logic       pace_ok;
   logic       data_ok;
@@ -664,30 +936,15 @@ module mspa_engine
   logic [1:0] gap_q;
   logic [3:0] tk_final;
   logic       overrun_ev;
-  logic       block_start;
-  logic [9:0] nrel;
-  logic [9:0] bmask;
 
-  assign tp       = h_vs_q & h_lded_q & h_adm_q;
-  assign pace_ok  = &(~h_vs_q | chk_cmp);
-  assign data_ok  = &(~(tp & chk_sfo) | chk_rdy);
-  assign ovr_any  = |(tp & chk_ovr);
-  assign issue    = hv_q && running_q && !flush && !stall && chk_ok && (gap_q == 2'd0)
-                    && pace_ok && data_ok && (room || ovr_any);
-  assign tk_final = tp & chk_sfo;
+  assign tp         = h_vs_q & h_lded_q & h_adm_q;
+  assign pace_ok    = &(~h_vs_q | chk_cmp);
+  assign data_ok    = &(~(tp & chk_sfo) | chk_rdy);
+  assign ovr_any    = |(tp & chk_ovr);
+  assign issue      = hv_q && running_q && !flush && !stall && chk_ok && (gap_q == 2'd0)
+                      && pace_ok && data_ok && (room || ovr_any);
+  assign tk_final   = tp & chk_sfo;
   assign overrun_ev = issue && (!room || ((tp & ~chk_sfo) != 4'd0));
-
-  // block start of the head sample, registered from the next sample index
-  logic [31:0] n_issue_d;
-  logic        bs_q;
-  assign n_issue_d   = start_ev ? cf_start : (issue ? f_add32(n_issue_q, 32'd0, 1'b1) : n_issue_q);
-  assign nrel        = n_issue_d[9:0] - cf_start[9:0];
-  assign bmask       = 10'((11'd1 << cf_est_l) - 11'd1);
-  assign block_start = bs_q;
-
-  always_ff @(posedge core_clk) begin
-    bs_q <= ((nrel & bmask) == 10'd0);
-  end
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
@@ -699,11 +956,54 @@ module mspa_engine
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // index of the next sample to issue, counted in halves like n_eval_q
+  logic [31:0] n_issue_q;
+  logic        n_issue_wrap_q;
+
+  logic n_issue_gclk;
+
+  mspa_clock_gate u_cg_ni (
+    .clk_i     (core_clk),
+    .en_i      (rst || start_ev || issue),
+    .test_en_i (scan_en),
+    .gclk_o    (n_issue_gclk)
+  );
+
+  always_ff @(posedge n_issue_gclk) begin
     if (rst) begin
-      n_issue_q <= 32'd0;
+      n_issue_q      <= 32'd0;
+      n_issue_wrap_q <= 1'b0;
+    end else if (start_ev) begin
+      n_issue_q      <= cf_start;
+      n_issue_wrap_q <= (cf_start[15:0] == 16'hFFFF);
     end else begin
-      n_issue_q <= n_issue_d;
+      n_issue_q[15:0] <= n_issue_q[15:0] + 16'd1;
+      if (n_issue_wrap_q) begin
+        n_issue_q[31:16] <= n_issue_q[31:16] + 16'd1;
+      end
+      n_issue_wrap_q <= (n_issue_q[15:0] == 16'hFFFE);
+    end
+  end
+
+  // Block start of the head sample. The sample after n starts a block when
+  // the masked bits of n - START_TIME are all ones, so the late issue
+  // signal only selects between two ready results.
+  logic [9:0] nrel;
+  logic [9:0] bmask;
+  logic       bs_q;
+  logic       block_start;
+
+  assign nrel        = n_issue_q[9:0] - cf_start[9:0];
+  assign bmask       = 10'((11'd1 << cf_est_l) - 11'd1);
+  assign block_start = bs_q;
+
+  always_ff @(posedge core_clk) begin
+    if (start_ev) begin
+      bs_q <= 1'b1;
+    end else if (issue) begin
+      bs_q <= ((nrel & bmask) == bmask);
+    end else begin
+      bs_q <= ((nrel & bmask) == 10'd0);
     end
   end
 
@@ -715,8 +1015,9 @@ module mspa_engine
   logic [3:0]  is_tk_q;
   logic [5:0]  is_u_q   [4];
   logic [7:0]  is_th_q  [4];   // rotation angle index theta[15:8]
-  logic [15:0] trim_eff [4];
   logic [15:0] trim_cur [4];
+  logic [15:0] trim_add [4];
+  logic        trim_inc [4];
   logic [1:0]  is_sl_q  [4];
   logic [1:0]  is_sl1_q [4];
   logic [1:0]  h_slot   [4];
@@ -726,13 +1027,30 @@ module mspa_engine
 
   mspa_clock_gate u_cg_is (.clk_i(core_clk), .en_i(issue), .test_en_i(scan_en), .gclk_o(is_gclk));
 
+  // theta = phi + T, with a stepped trim added in carry-save form
+  logic [15:0] th_sum [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_theta
+    logic [15:0] th_s;
+    logic [15:0] th_c;
+    logic [16:0] sum;
+    assign th_s      = h_phi_q[a] ^ trim_cur[a] ^ trim_add[a];
+    assign th_c      = {(h_phi_q[a][14:0] & trim_cur[a][14:0]) | (h_phi_q[a][14:0] & trim_add[a][14:0])
+                        | (trim_cur[a][14:0] & trim_add[a][14:0]), trim_inc[a]};
+    assign sum       = f_add16(th_s, th_c, 1'b0);
+    assign th_sum[a] = sum[15:0];
+
+    logic unused_sum;
+    assign unused_sum = ^{sum[16], sum[7:0]};
+  end
+
   always_ff @(posedge is_gclk) begin
     is_wr_q <= room;
     is_bs_q <= block_start;
     is_tk_q <= tk_final;
     for (int a = 0; a < 4; a++) begin
       is_u_q[a]   <= h_u_q[a];
-      is_th_q[a]  <= 8'(f_add32({16'd0, h_phi_q[a]}, {16'd0, trim_eff[a]}, 1'b0) >> 8);
+      is_th_q[a]  <= th_sum[a][15:8];
       is_sl_q[a]  <= h_slot[a];
       is_sl1_q[a] <= h_slot1[a];
       is_off_q[a] <= h_off_q[a];
@@ -740,7 +1058,7 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
-  // antenna paths: X, F/CS, Y
+  // Antenna paths: X, F1, F2 and the sine table, Y1, Y2
   // ---------------------------------------------------------------------
   logic       sact_q;
   logic [1:0] sph_q;
@@ -771,17 +1089,30 @@ module mspa_engine
   logic [AP-1:0] xtk_q;
   logic [7:0]    xth_q [AP];
 
-  logic          fv_q;
-  logic [1:0]    fph_q;
-  logic          fwr_q;
-  logic          fbs_q;
-  logic [AP-1:0] ftk_q;
+  logic          f1v_q;
+  logic [1:0]    f1ph_q;
+  logic          f1wr_q;
+  logic          f1bs_q;
+  logic [AP-1:0] f1tk_q;
+  logic [7:0]    f1th_q [AP];
 
-  logic          yv_q;
-  logic [1:0]    yph_q;
-  logic          ywr_q;
-  logic          ybs_q;
-  logic [AP-1:0] ytk_q;
+  logic          f2v_q;
+  logic [1:0]    f2ph_q;
+  logic          f2wr_q;
+  logic          f2bs_q;
+  logic [AP-1:0] f2tk_q;
+
+  logic          y1v_q;
+  logic [1:0]    y1ph_q;
+  logic          y1wr_q;
+  logic          y1bs_q;
+  logic [AP-1:0] y1tk_q;
+
+  logic          y2v_q;
+  logic [1:0]    y2ph_q;
+  logic          y2wr_q;
+  logic          y2bs_q;
+  logic [AP-1:0] y2tk_q;
 
   logic signed [8:0] f_i [AP];
   logic signed [8:0] f_q [AP];
@@ -791,39 +1122,64 @@ module mspa_engine
 
   always_ff @(posedge core_clk) begin
     if (rst || flush) begin
-      xv_q <= 1'b0;
-      fv_q <= 1'b0;
-      yv_q <= 1'b0;
+      xv_q  <= 1'b0;
+      f1v_q <= 1'b0;
+      f2v_q <= 1'b0;
+      y1v_q <= 1'b0;
+      y2v_q <= 1'b0;
     end else begin
-      xv_q <= sact_q;
-      fv_q <= xv_q;
-      yv_q <= fv_q;
+      xv_q  <= sact_q;
+      f1v_q <= xv_q;
+      f2v_q <= f1v_q;
+      y1v_q <= f2v_q;
+      y2v_q <= y1v_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    xph_q <= sph_q;
-    xwr_q <= is_wr_q;
-    xbs_q <= is_bs_q;
-    fph_q <= xph_q;
-    fwr_q <= xwr_q;
-    fbs_q <= xbs_q;
-    ftk_q <= xtk_q;
-    yph_q <= fph_q;
-    ywr_q <= fwr_q;
-    ybs_q <= fbs_q;
-    ytk_q <= ftk_q;
+    xph_q  <= sph_q;
+    xwr_q  <= is_wr_q;
+    xbs_q  <= is_bs_q;
+    f1ph_q <= xph_q;
+    f1wr_q <= xwr_q;
+    f1bs_q <= xbs_q;
+    f1tk_q <= xtk_q;
+    f1th_q <= xth_q;
+    f2ph_q <= f1ph_q;
+    f2wr_q <= f1wr_q;
+    f2bs_q <= f1bs_q;
+    f2tk_q <= f1tk_q;
+    y1ph_q <= f2ph_q;
+    y1wr_q <= f2wr_q;
+    y1bs_q <= f2bs_q;
+    y1tk_q <= f2tk_q;
+    y2ph_q <= y1ph_q;
+    y2wr_q <= y1wr_q;
+    y2bs_q <= y1bs_q;
+    y2tk_q <= y1tk_q;
   end
+
+  // The window selects and u of the next cycle go to registers, so that
+  // the X stage starts from flops: the values of the head sample when it
+  // is issued, else those of the antenna of the next phase.
+  logic [1:0] rd_ph;
+
+  assign rd_ph = issue ? 2'd0 : (sph_q + 2'd1);
 
   for (genvar p = 0; p < AP; p++) begin : g_path
     logic [1:0] a_x;
-    assign a_x = 2'(p * APA) + sph_q;
+    logic [1:0] a_next;
+    logic [5:0] u_q;
 
-    assign rd_sl[p]  = is_sl_q[a_x];
-    assign rd_sl1[p] = is_sl1_q[a_x];
-    assign rd_off[p] = is_off_q[a_x];
+    assign a_x    = 2'(p * APA) + sph_q;
+    assign a_next = 2'(p * APA) + sph_q + 2'd1;
+
+    assign rd_sl[p]  = issue ? h_slot[p*APA]  : is_sl_q[a_next];
+    assign rd_sl1[p] = issue ? h_slot1[p*APA] : is_sl1_q[a_next];
+    assign rd_off[p] = issue ? h_off_q[p*APA] : is_off_q[a_next];
 
     always_ff @(posedge core_clk) begin
+      u_q      <= issue ? h_u_q[p*APA] : is_u_q[a_next];
       xth_q[p] <= is_th_q[a_x];
       xtk_q[p] <= is_tk_q[a_x];
     end
@@ -831,7 +1187,7 @@ module mspa_engine
     mspa_fd_filter u_filter (
       .clk_i (core_clk),
       .x_i   (rd_x[p]),
-      .u_i   (is_u_q[a_x]),
+      .u_i   (u_q),
       .fi_o  (f_i[p]),
       .fq_o  (f_q[p]),
       .fs_o  (f_s[p])
@@ -839,7 +1195,7 @@ module mspa_engine
 
     mspa_fringe_rotator u_rotator (
       .clk_i (core_clk),
-      .idx_i (xth_q[p]),
+      .idx_i (f1th_q[p]),
       .fi_i  (f_i[p]),
       .fq_i  (f_q[p]),
       .fs_i  (f_s[p]),
@@ -849,7 +1205,7 @@ module mspa_engine
   end
 
   // ---------------------------------------------------------------------
-  // combiner, estimator, beam FIFO
+  // Combiner, estimator, beam FIFO
   // ---------------------------------------------------------------------
   logic               cv;
   logic               cbs;
@@ -867,11 +1223,11 @@ module mspa_engine
     .rst_i   (rst),
     .flush_i (flush),
     .shift_i (cf_shift),
-    .yv_i    (yv_q),
-    .yph_i   (yph_q),
-    .ytk_i   (ytk_q),
-    .ywr_i   (ywr_q),
-    .ybs_i   (ybs_q),
+    .yv_i    (y2v_q),
+    .yph_i   (y2ph_q),
+    .ytk_i   (y2tk_q),
+    .ywr_i   (y2wr_q),
+    .ybs_i   (y2bs_q),
     .yi_i    (y_i),
     .yq_i    (y_q),
     .cv_o    (cv),
@@ -889,14 +1245,16 @@ module mspa_engine
   mspa_phase_estimator u_estimator (
     .clk_i    (core_clk),
     .rst_i    (rst),
+    .test_en_i (scan_en),
     .start_i  (start_ev),
     .flush_i  (flush),
     .enable_i (cf_est_en),
     .step_i   (cf_est_step),
     .is_new_i (issue),
     .is_bs_i  (block_start),
-    .trim_o   (trim_eff),
-    .trim_q_o (trim_cur),
+    .trim_q_o   (trim_cur),
+    .trim_add_o (trim_add),
+    .trim_inc_o (trim_inc),
     .cv_i     (cv),
     .cbs_i    (cbs),
     .ctk_i    (ctk),
@@ -924,14 +1282,14 @@ module mspa_engine
   );
 
   // ---------------------------------------------------------------------
-  // buffer reader
+  // Buffer reader
   // ---------------------------------------------------------------------
   mspa_buffer_reader u_reader (
     .clk_i               (core_clk),
     .rst_i               (rst),
     .test_en_i           (scan_en),
     .flush_i             (flush),
-    .flush_ant_i         (ret_mask | ((rc_q != 2'd0) ? rmask_q : 4'd0)),
+    .flush_ant_i         (ret_mask | ((rc_q != 3'd0) ? rmask_q : 4'd0)),
     .xbar_slot_open_i    (xbar_slot_open),
     .xbar_slot_antenna_i (xbar_slot_antenna),
     .xbar_req_valid_o    (xbar_req_valid),
@@ -949,6 +1307,8 @@ module mspa_engine
     .adv_near_i          (adv_near),
     .adv_dd_i            (adv_dd),
     .h_adv_i             (h_take),
+    .h_load_i            (hw),
+    .h_wo_next_i         (hw_wo_lo),
     .fetch_en_i          (vview_q & h_lded_q),
     .cmp_o               (chk_cmp),
     .sfo_o               (chk_sfo),
@@ -957,7 +1317,7 @@ module mspa_engine
     .chk_ok_o            (chk_ok),
     .h_slot_o            (h_slot),
     .h_slot1_o           (h_slot1),
-    .rd_ph_i             (sph_q),
+    .rd_ph_i             (rd_ph),
     .rd_sl_i             (rd_sl),
     .rd_sl1_i            (rd_sl1),
     .rd_off_i            (rd_off),
@@ -965,7 +1325,7 @@ module mspa_engine
   );
 
   // ---------------------------------------------------------------------
-  // segments and model table
+  // Segments, model table and registers
   // ---------------------------------------------------------------------
   logic        arm_wr;
   logic        armclr_wr;

@@ -1,13 +1,6 @@
 // ===========================================================================
 // mspa_fd_filter.sv -- fractional-delay filter of one antenna path
 // ===========================================================================
-// Cubic Lagrange interpolator (spec 5.4) on the four samples x_j = x(m - j):
-//
-//     f = (sum_j h[u][j] * x_j + 8) >>> 4        separately for I and Q
-//
-// with h from mspa_tables_pkg::FILTER_COEF. Two register stages: the X
-// stage holds the four samples read from the window and the coefficients
-// looked up for u; the F stage holds fI, fQ and fI + fQ (for the rotator).
 
 module mspa_fd_filter
   import mspa_tables_pkg::*;
@@ -31,13 +24,11 @@ module mspa_fd_filter
     end
   end
 
-  // F stage
+  // F1 stage
   logic signed [3:0]  xi [4];
   logic signed [3:0]  xq [4];
   logic signed [15:0] acc_i;
   logic signed [15:0] acc_q;
-  logic signed [8:0]  f_i;
-  logic signed [8:0]  f_q;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -50,14 +41,24 @@ module mspa_fd_filter
       acc_i = acc_i + 16'(h_q[j] * xi[j]);
       acc_q = acc_q + 16'(h_q[j] * xq[j]);
     end
-    f_i = 9'(acc_i >>> 4);
-    f_q = 9'(acc_q >>> 4);
   end
 
+  logic signed [8:0] fi_q;
+  logic signed [8:0] fq_q;
+  logic              unused_acc;
+
+  assign unused_acc = ^{acc_i[15:13], acc_i[3:0], acc_q[15:13], acc_q[3:0]};
+
   always_ff @(posedge clk_i) begin
-    fi_o <= f_i;
-    fq_o <= f_q;
-    fs_o <= 10'(f_i) + 10'(f_q);
+    fi_q <= acc_i[12:4];
+    fq_q <= acc_q[12:4];
+  end
+
+  // F2 stage
+  always_ff @(posedge clk_i) begin
+    fi_o <= fi_q;
+    fq_o <= fq_q;
+    fs_o <= 10'(fi_q) + 10'(fq_q);
   end
 
 endmodule

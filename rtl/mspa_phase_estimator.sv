@@ -1,28 +1,6 @@
 // ===========================================================================
 // mspa_phase_estimator.sv -- residual phase estimator and antenna trims
 // ===========================================================================
-// For each antenna taking part in a sample (spec 5.8):
-//
-//     A_a += (yQ_a * SI - yI_a * SQ) >>> 6        24-bit signed
-//
-// Blocks of 2^L samples by n; A_a clears at the start of each block. The trim
-// used in block j+1 is T_a(j) + step * sgn(A_a(j-1)) when enabled.
-//
-// The accumulation is shared like the antenna paths: ANTENNA_PATHS units,
-// unit p serves antenna p*APA + ph in the ph-th cycle after the C stage was
-// loaded (cv_i). The combiner keeps yI, yQ of antenna p*APA + ph until the
-// end of exactly that cycle, and SI, SQ for APA cycles.
-//
-// Two points of the sample pipeline see a block start:
-// - the issue (is_new_i, is_bs_i): the trims step with the sign saved at
-//   the end of block j-1, and trim_o already gives the stepped value for the
-//   phase of that sample;
-// - the accumulate stage of each antenna (a product stage in its phase,
-//   cbs_i, then the accumulation a cycle later): the sign of A(j) is saved
-//   and A restarts.
-// The estimator sees the last sample of block j long before the issue of
-// the first sample of block j+2 (2^L >= 16 samples), so the saved sign is
-// always that of block j-1 when the trims step into block j+1.
 
 module mspa_phase_estimator
   import mspa_pkg::*;
@@ -31,6 +9,7 @@ module mspa_phase_estimator
 ) (
   input  logic              clk_i,
   input  logic              rst_i,
+  input  logic              test_en_i,
   input  logic              start_i,     // start epoch: clear trims, signs, accumulators
   input  logic              flush_i,
   input  logic              enable_i,
@@ -38,8 +17,9 @@ module mspa_phase_estimator
   // issue stage
   input  logic              is_new_i,    // a sample is issued in this cycle
   input  logic              is_bs_i,     // it is the first sample of a block
-  output logic [15:0]       trim_o [4],  // trim for the sample issued in this cycle
   output logic [15:0]       trim_q_o [4],
+  output logic [15:0]       trim_add_o [4],  // trim_q_o + trim_add_o + trim_inc_o is the
+  output logic              trim_inc_o [4],  // trim of the sample issued now
   // C stage
   input  logic              cv_i,
   input  logic              cbs_i,
@@ -50,59 +30,110 @@ module mspa_phase_estimator
   input  logic signed [8:0] cyq_i [4]
 );
 
-  logic [15:0]        trim_q [4];
-  logic [1:0]         sgn_q  [4];   // 01 positive, 11 negative, 00 zero
-  logic signed [23:0] acc_q  [4];
-
-  // ripple-carry helpers, written out so that synthesis keeps them small
-  function automatic logic [23:0] f_add24(input logic [23:0] x, input logic [23:0] y);
-    logic [23:0] r;
-    logic        c;
-    c = 1'b0;
-    for (int i = 0; i < 24; i++) begin
-      r[i] = x[i] ^ y[i] ^ c;
-      c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
-    end
-    return r;
-  endfunction
-
-  function automatic logic [15:0] f_add16(input logic [15:0] x, input logic [15:0] y, input logic ci);
-    logic [15:0] r;
-    logic        c;
-    c = ci;
-    for (int i = 0; i < 16; i++) begin
-      r[i] = x[i] ^ y[i] ^ c;
-      c    = (x[i] & y[i]) | (c & (x[i] ^ y[i]));
-    end
-    return r;
-  endfunction
+  localparam int PW = 21;             // product width
+  localparam int PR = 11;             // partial product rows of one product
+  localparam int RN = 2 * PR + 6;     // rows of yQ*SI - yI*SQ
 
   // ---------------------------------------------------------------------
-  // trims: stepped when the first sample of a block is issued
+  // Product arithmetic
   // ---------------------------------------------------------------------
-  for (genvar a = 0; a < 4; a++) begin : g_trim
-    logic        stp;    // step in this sample
-    logic        neg;    // ... downwards
-    assign stp = enable_i && is_bs_i && sgn_q[a][0];
-    assign neg = sgn_q[a][1];
-    assign trim_o[a]   = stp ? f_add16(trim_q[a], neg ? ~{8'd0, step_i} : {8'd0, step_i}, neg) : trim_q[a];
-    assign trim_q_o[a] = trim_q[a];
 
-    always_ff @(posedge clk_i) begin
-      if (rst_i || start_i) begin
-        trim_q[a] <= 16'd0;
-      end else if (is_new_i) begin
-        trim_q[a] <= trim_o[a];
+  // Rows of a signed 9 x 11 product, modulo 2^PW. The sign extension of
+  // every row is replaced by an inverted top bit and one constant row.
+  function automatic logic [PR+1:0][PW-1:0] f_rows(input logic [8:0] x, input logic [10:0] y);
+    logic [PR+1:0][PW-1:0] rows;
+    logic [8:0]            part;
+    for (int i = 0; i < PR; i++) begin
+      part    = y[i] ? ((i == PR - 1) ? ~x : x) : 9'd0;
+      part[8] = ~part[8];
+      rows[i] = PW'(part) << i;
+    end
+    rows[PR]   = PW'(-(2 ** 8) * (2 ** PR - 1));
+    rows[PR+1] = PW'(y[PR-1]) << (PR - 1);
+    return rows;
+  endfunction
+
+  // 3:2 compression of the rows down to a sum and a carry row
+  function automatic logic [1:0][PW-1:0] f_compress(input logic [RN-1:0][PW-1:0] rows);
+    logic [RN-1:0][PW-1:0] level;
+    logic [RN-1:0][PW-1:0] next;
+    int                    count;
+    int                    filled;
+    level = rows;
+    count = RN;
+    for (int step = 0; step < 8; step++) begin
+      next   = '0;
+      filled = 0;
+      for (int i = 0; i < RN; i += 3) begin
+        if (i + 2 < count) begin
+          next[filled]     = level[i] ^ level[i+1] ^ level[i+2];
+          next[filled + 1] = ((level[i] & level[i+1]) | (level[i] & level[i+2])
+                              | (level[i+1] & level[i+2])) << 1;
+          filled = filled + 2;
+        end else begin
+          for (int k = 0; k < 2; k++) begin
+            if (i + k < count) begin
+              next[filled] = level[i+k];
+              filled = filled + 1;
+            end
+          end
+        end
+      end
+      if (count > 2) begin
+        level = next;
+        count = filled;
       end
     end
+    return {level[1], level[0]};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Trims
+  // ---------------------------------------------------------------------
+  logic [15:0]        trim_q [4];
+  logic [1:0]         sgn_q  [4];   // 01 positive, 11 negative, 00 zero
+  logic [11:0]        acc_lo_q [4];
+  logic [11:0]        acc_hi_q [4];
+
+  // The trims step when the first sample of a block is issued. A step down
+  // is given as the inverted step and a carry-in.
+  for (genvar a = 0; a < 4; a++) begin : g_trim
+    logic stp;
+    assign stp = enable_i && is_bs_i && sgn_q[a][0];
+    assign trim_add_o[a] = !stp ? 16'd0 : (sgn_q[a][1] ? ~{8'd0, step_i} : {8'd0, step_i});
+    assign trim_inc_o[a] = stp && sgn_q[a][1];
+    assign trim_q_o[a]   = trim_q[a];
+
+    logic gclk;
+
+    mspa_clock_gate u_cg (
+      .clk_i     (clk_i),
+      .en_i      (rst_i || start_i || is_new_i),
+      .test_en_i (test_en_i),
+      .gclk_o    (gclk)
+    );
+
+    logic [15:0] q;
+
+    always_ff @(posedge gclk) begin
+      if (rst_i || start_i) begin
+        q <= 16'd0;
+      end else begin
+        q <= q + trim_add_o[a] + {15'd0, trim_inc_o[a]};
+      end
+    end
+
+    assign trim_q[a] = q;
   end
 
   // ---------------------------------------------------------------------
-  // accumulation: product stage (the phase of the antenna) and accumulate
-  // stage (the cycle after)
+  // Phase of the estimator units
   // ---------------------------------------------------------------------
-  logic       eact;     // an estimator phase runs in this cycle
-  logic [1:0] eph;      // its phase
+  // Unit p serves antenna p*APA + ph in the ph-th cycle after the C stage
+  // was loaded, because the combiner holds the y of that antenna only until
+  // the end of that cycle.
+  logic       eact;
+  logic [1:0] eph;
   logic       eact_q;
   logic [1:0] eph_q;
 
@@ -119,56 +150,127 @@ module mspa_phase_estimator
     end
   end
 
-  logic                      pv_q;                    // product stage was valid
-  logic [1:0]                pph_q;
-  logic                      pbs_q;
-  logic [ANTENNA_PATHS-1:0]  ptk_q;
-  logic signed [14:0]        pc_q [ANTENNA_PATHS];    // (yQ*SI - yI*SQ) >>> 6
+  // ---------------------------------------------------------------------
+  // Products: carry-save, then the carry-propagate add and the shift
+  // ---------------------------------------------------------------------
+  logic                     p1v_q;
+  logic [1:0]               p1ph_q;
+  logic                     p1bs_q;
+  logic [ANTENNA_PATHS-1:0] p1tk_q;
+  logic [PW-1:6]            p1_sum_q   [ANTENNA_PATHS];
+  logic [PW-1:6]            p1_carry_q [ANTENNA_PATHS];
+  logic                     p1_low_q   [ANTENNA_PATHS];   // carry out of bits 5:0
+
+  logic                     p2v_q;
+  logic [1:0]               p2ph_q;
+  logic                     p2bs_q;
+  logic [ANTENNA_PATHS-1:0] p2tk_q;
+  logic [14:0]              pc_q [ANTENNA_PATHS];    // (yQ*SI - yI*SQ) >>> 6
 
   for (genvar p = 0; p < ANTENNA_PATHS; p++) begin : g_unit
-    logic [1:0]         a;
-    logic signed [20:0] p_q_si;
-    logic signed [20:0] p_i_sq;
-    logic signed [20:0] diff;
+    logic [1:0]            a;
+    logic [RN-1:0][PW-1:0] rows;
+    logic [1:0][PW-1:0]    total;
+    logic [6:0]            low;
+    logic                  unused_low;
+
     assign a = 2'(p * APA) + eph;
+
+    // yQ*SI - yI*SQ, with -yI*SQ taken as (~yI)*SQ + SQ
     always_comb begin
-      p_q_si = 21'(cyq_i[a] * si_i);
-      p_i_sq = 21'(cyi_i[a] * sq_i);
-      diff   = p_q_si - p_i_sq;
+      rows[2*PR+3:0]   = {f_rows(~cyi_i[a], sq_i), f_rows(cyq_i[a], si_i)};
+      rows[2*PR+4]     = PW'({~sq_i[10], sq_i[9:0]});
+      rows[2*PR+5]     = PW'(-(2 ** 10));
+      total            = f_compress(rows);
     end
+
+    // the shift drops bits 5:0, so only their carry is kept
+    assign low        = {1'b0, total[0][5:0]} + {1'b0, total[1][5:0]};
+    assign unused_low = ^low[5:0];
+
     always_ff @(posedge clk_i) begin
-      pc_q[p]  <= 15'(diff >>> 6);
-      ptk_q[p] <= ctk_i[a];
+      p1_sum_q[p]   <= total[0][PW-1:6];
+      p1_carry_q[p] <= total[1][PW-1:6];
+      p1_low_q[p]   <= low[6];
+      p1tk_q[p]     <= ctk_i[a];
+    end
+
+    always_ff @(posedge clk_i) begin
+      pc_q[p]   <= p1_sum_q[p] + p1_carry_q[p] + {14'd0, p1_low_q[p]};
+      p2tk_q[p] <= p1tk_q[p];
     end
   end
 
   always_ff @(posedge clk_i) begin
     if (rst_i || flush_i) begin
-      pv_q <= 1'b0;
+      p1v_q <= 1'b0;
+      p2v_q <= 1'b0;
     end else begin
-      pv_q <= eact;
+      p1v_q <= eact;
+      p2v_q <= p1v_q;
     end
-    pph_q <= eph;
-    pbs_q <= cbs_i;
+    p1ph_q <= eph;
+    p1bs_q <= cbs_i;
+    p2ph_q <= p1ph_q;
+    p2bs_q <= p1bs_q;
   end
 
+  // ---------------------------------------------------------------------
+  // Accumulators: low half, then high half a cycle later
+  // ---------------------------------------------------------------------
+  // The sign of a finished block is taken in two parts, each in the cycle
+  // in which its half is complete, so that one sample per cycle also works.
   for (genvar a = 0; a < 4; a++) begin : g_acc
     localparam int P  = a / APA;
     localparam int PH = a % APA;
-    logic               mine;
-    logic signed [23:0] base;
-    assign mine = pv_q && (pph_q == 2'(PH));
-    assign base = pbs_q ? 24'sd0 : acc_q[a];
+
+    logic        low_mine;
+    logic [14:0] addend;
+    logic [11:0] base_lo;
+    logic [12:0] sum_lo;
+    logic        high_mine_q;
+    logic        high_bs_q;
+    logic [2:0]  high_addend_q;
+    logic        carry_q;
+    logic        low_nonzero_q;
+    logic [11:0] base_hi;
+
+    assign low_mine = p2v_q && (p2ph_q == 2'(PH));
+    assign addend   = p2tk_q[P] ? pc_q[P] : 15'd0;
+    assign base_lo  = p2bs_q ? 12'd0 : acc_lo_q[a];
+    assign sum_lo   = {1'b0, base_lo} + {1'b0, addend[11:0]};
+    assign base_hi  = high_bs_q ? 12'd0 : acc_hi_q[a];
+
+    // A flush that stops the engine lets the high half finish, so the
+    // accumulator never holds half a sample.
+    always_ff @(posedge clk_i) begin
+      if (rst_i || start_i) begin
+        high_mine_q <= 1'b0;
+      end else begin
+        high_mine_q <= low_mine;
+      end
+      high_bs_q     <= p2bs_q;
+      high_addend_q <= addend[14:12];
+      carry_q       <= sum_lo[12];
+      low_nonzero_q <= (acc_lo_q[a] != 12'd0);
+    end
 
     always_ff @(posedge clk_i) begin
       if (rst_i || start_i) begin
-        sgn_q[a] <= 2'b00;
-        acc_q[a] <= 24'sd0;
-      end else if (mine) begin
-        if (pbs_q) begin
-          sgn_q[a] <= (acc_q[a] == 24'sd0) ? 2'b00 : (acc_q[a][23] ? 2'b11 : 2'b01);
+        acc_lo_q[a] <= 12'd0;
+        acc_hi_q[a] <= 12'd0;
+        sgn_q[a]    <= 2'b00;
+      end else begin
+        if (low_mine) begin
+          acc_lo_q[a] <= sum_lo[11:0];
         end
-        acc_q[a] <= ptk_q[P] ? f_add24(base, 24'(pc_q[P])) : base;
+        if (high_mine_q) begin
+          acc_hi_q[a] <= base_hi + {{9{high_addend_q[2]}}, high_addend_q} + {11'd0, carry_q};
+          if (high_bs_q) begin
+            sgn_q[a] <= (!low_nonzero_q && (acc_hi_q[a] == 12'd0)) ? 2'b00
+                        : (acc_hi_q[a][11] ? 2'b11 : 2'b01);
+          end
+        end
       end
     end
   end

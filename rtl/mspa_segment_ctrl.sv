@@ -2,7 +2,11 @@
 // mspa_segment_ctrl.sv -- arm bits, segment fetch and load decisions
 // ===========================================================================
 
-module mspa_segment_ctrl (
+module mspa_segment_ctrl
+  import mspa_pkg::*;
+#(
+  localparam int APA = 4 / ANTENNA_PATHS
+) (
   input  logic        clk_i,
   input  logic        rst_i,
   input  logic        test_en_i,
@@ -68,11 +72,16 @@ module mspa_segment_ctrl (
   assign ns_o = ns_q;
 
   // ---------------------------------------------------------------------
-  // load and late decisions for sample n_i
+  // Load and late decisions for sample n_i
   // ---------------------------------------------------------------------
   logic [3:0] late_d;
+  logic [3:0] fetched_d;
+  logic [3:0] fetched_e;     // state with the effect of the last evaluated sample
+  logic [7:0] arm_e;
+  logic [3:0] loaded_e;
+  logic [3:0] act_slot_e;
 
-  // sign of S - n by a ripple borrow chain (the decision has a full cycle)
+  // sign of S - n
   function automatic logic f_neg_diff(input logic [31:0] x, input logic [31:0] y);
     logic c;
     c = 1'b1;
@@ -82,9 +91,33 @@ module mspa_segment_ctrl (
     return x[31] ^ ~y[31] ^ c;
   endfunction
 
-  for (genvar a = 0; a < 4; a++) begin : g_decide
-    assign ld_o[a]   = fetched_q[a] & (ns_q[a][0] == n_i);
-    assign late_d[a] = fetched_q[a] & f_neg_diff(ns_q[a][0], n_i);
+  if (APA == 1) begin : g_decide_now
+    for (genvar a = 0; a < 4; a++) begin : g_ant
+      assign ld_o[a]   = fetched_e[a] & (ns_q[a][0] == n_i);
+      assign late_d[a] = fetched_e[a] & f_neg_diff(ns_q[a][0], n_i);
+    end
+
+  end else begin : g_decide_ahead
+    // The decisions are formed a cycle ahead, from the next fetched state
+    // and the n_i of this cycle. The engine evaluates only when n_i did not
+    // change in the cycle before.
+    logic [3:0] ld_q;
+    logic [3:0] late_q;
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        ld_q   <= 4'd0;
+        late_q <= 4'd0;
+      end else begin
+        for (int a = 0; a < 4; a++) begin
+          ld_q[a]   <= fetched_d[a] & (ns_q[a][0] == n_i);
+          late_q[a] <= fetched_d[a] & f_neg_diff(ns_q[a][0], n_i);
+        end
+      end
+    end
+
+    assign ld_o   = ld_q;
+    assign late_d = late_q;
   end
 
   // ---------------------------------------------------------------------
@@ -94,7 +127,7 @@ module mspa_segment_ctrl (
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      need[a] = (arm_q[2*a] | arm_q[2*a+1]) & ~fetched_q[a] & ~fetching_q[a] & ~busy_i[a];
+      need[a] = (arm_e[2*a] | arm_e[2*a+1]) & ~fetched_e[a] & ~fetching_q[a] & ~busy_i[a];
     end
     fetch_req_o = |need;
     fetch_ant_o = 2'd0;
@@ -103,50 +136,69 @@ module mspa_segment_ctrl (
         fetch_ant_o = 2'(a);
       end
     end
-    fetch_slot_o = arm_q[2*fetch_ant_o+1];
+    fetch_slot_o = arm_e[2*fetch_ant_o+1];
   end
 
   // ---------------------------------------------------------------------
   // state update
   // ---------------------------------------------------------------------
   logic [7:0] arm_d;
-  logic [3:0] fetched_d;
   logic [3:0] fetching_d;
   logic [3:0] aborted_d;
   logic [3:0] fslot_d;
   logic [3:0] loaded_d;
   logic [3:0] act_slot_d;
   logic [3:0] refused_d;
-  logic [3:0] late_ev;
+
+  // The load or late decision of an evaluated sample takes effect from
+  // flops in the cycle after, so the evaluate enable reaches no other
+  // logic. Every use sees the state with that effect applied.
+  logic [3:0] ev_ld_q;
+  logic [3:0] ev_late_q;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      ev_ld_q   <= 4'd0;
+      ev_late_q <= 4'd0;
+    end else begin
+      ev_ld_q   <= eval_i ? ld_o : 4'd0;
+      ev_late_q <= eval_i ? (late_d & ~ld_o) : 4'd0;
+    end
+  end
 
   always_comb begin
-    arm_d      = arm_q;
-    fetched_d  = fetched_q;
+    arm_e      = arm_q;
+    fetched_e  = fetched_q;
+    loaded_e   = loaded_q;
+    act_slot_e = act_slot_q;
+    for (int a = 0; a < 4; a++) begin
+      if (ev_ld_q[a] || ev_late_q[a]) begin
+        arm_e[2*a+fslot_q[a]] = 1'b0;
+        fetched_e[a]          = 1'b0;
+      end
+      if (ev_ld_q[a]) begin
+        loaded_e[a]   = 1'b1;
+        act_slot_e[a] = fslot_q[a];
+      end
+    end
+  end
+
+  always_comb begin
+    arm_d      = arm_e;
+    fetched_d  = fetched_e;
     fetching_d = fetching_q;
     aborted_d  = aborted_q;
     fslot_d    = fslot_q;
-    loaded_d   = loaded_q;
-    act_slot_d = act_slot_q;
+    loaded_d   = loaded_e;
+    act_slot_d = act_slot_e;
     refused_d  = 4'd0;
-    late_ev    = 4'd0;
 
     for (int a = 0; a < 4; a++) begin
-      // load or late decision of the sample evaluated now (wins over ARM_CLEAR)
-      if (eval_i && ld_o[a]) begin
-        loaded_d[a]              = 1'b1;
-        act_slot_d[a]            = fslot_q[a];
-        arm_d[2*a+fslot_q[a]]    = 1'b0;
-        fetched_d[a]             = 1'b0;
-      end else if (eval_i && late_d[a]) begin
-        late_ev[a]               = 1'b1;
-        arm_d[2*a+fslot_q[a]]    = 1'b0;
-        fetched_d[a]             = 1'b0;
-      end
-
-      // ARM_CLEAR: disarm a slot that is not loaded in this cycle
+      // ARM_CLEAR. A slot that a sample of this cycle loads is disarmed and
+      // then loaded, which leaves the same state as a load that wins.
       if (armclr_wr_i) begin
         for (int s = 0; s < 2; s++) begin
-          if (wdata_i[2*a+s] && arm_q[2*a+s] && !(eval_i && ld_o[a] && fslot_q[a] == s[0])) begin
+          if (wdata_i[2*a+s] && arm_e[2*a+s]) begin
             arm_d[2*a+s] = 1'b0;
             if (fslot_q[a] == s[0]) begin
               fetched_d[a] = 1'b0;
@@ -163,9 +215,9 @@ module mspa_segment_ctrl (
         refused_d[a] = 1'b1;
       end
       if (arm_wr_i && (wdata_i[2*a+:2] != 2'b00)) begin
-        if (arm_q[2*a + (wdata_i[2*a] ? 1 : 0)]) begin
+        if (arm_e[2*a + (wdata_i[2*a] ? 1 : 0)]) begin
           refused_d[a] = 1'b1;
-        end else if (!arm_q[2*a + (wdata_i[2*a] ? 0 : 1)]) begin
+        end else if (!arm_e[2*a + (wdata_i[2*a] ? 0 : 1)]) begin
           arm_d[2*a + (wdata_i[2*a] ? 0 : 1)] = 1'b1;
           fetched_d[a] = 1'b0;
           if (fetching_q[a]) begin
@@ -211,10 +263,10 @@ module mspa_segment_ctrl (
     end
   end
 
-  assign arm_o      = arm_q;
+  assign arm_o      = arm_e;
   assign refused_o  = refused_d;
-  assign late_o     = late_ev;
-  assign loaded_o   = loaded_q;
-  assign act_slot_o = act_slot_q;
+  assign late_o     = ev_late_q;
+  assign loaded_o   = loaded_e;
+  assign act_slot_o = act_slot_e;
 
 endmodule
