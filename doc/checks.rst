@@ -229,13 +229,12 @@ extra-stage``). ``u_engine0`` counted 8 cycles.
 8 Results
 =========
 
-No level is routed yet, so every check except ``four_state`` fails with its
+No top is routed yet, so every check except ``four_state`` fails with its
 default inputs, each on a missing final file. The figures below come from
-earlier inputs. Runs E3 and T3 are the placed levels of commit ``b574d57``,
-and the stitched levels come from snapshots of the flow at commit
-``a9aa22f`` (the engine after clock tree synthesis, the top after
-placement). Netlists were written from these databases with
-``write_verilog``.
+earlier inputs. Runs E3 and T3 are the placed levels of commit ``b574d57``.
+The stitched levels come from snapshots of the flow at commit ``a9aa22f``,
+where the engine was routed to ``6_final`` and the top was placed. Netlists
+of placed databases were written with ``write_verilog``.
 
 .. table:: Results on the current inputs
 
@@ -244,11 +243,13 @@ placement). Netlists were written from these databases with
    ================ ============================================ =========================================================
    ``four_state``   RTL                                          pass, 7 of 7 items, ``beamN_valid`` set in 1230 samples
    ``scan_flush``   runs E3 and T3                               fail, no chain is stitched
-   ``scan_flush``   stitched engine                              pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
-   ``scan_flush``   stitched top with the stitched engine        pass, 8 chains of 3307 to 3309 flops through the engines
+   ``scan_flush``   routed stitched engine                       pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
+   ``scan_flush``   placed stitched top with the engine          pass, 8 chains of 3307 to 3309 flops through the engines
    ``flat_timing``  runs E3 and T3, placement estimates          fail, no clock tree (slow insertion 35.6 to 293.8 ns)
    ``lane_timing``  run T3, placement estimates                  fail, no lane trees (slow insertion 0.94 to 3.95 ns)
    ``partitions``   runs E3 and T3                               fail, not routed, utilization 47.8%, channels 30.24 µm
+   ``partitions``   routed stitched engine with run T3           engine passes (aspect 1.495, utilization 55.0%), but the
+                                                                 T3 top is unrouted and holds the older 1576.32 µm outline
    ``read_latency`` runs E3 and T3, and the stitched levels      pass, 6 core cycles for each engine copy
    ================ ============================================ =========================================================
 
