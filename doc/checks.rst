@@ -84,7 +84,8 @@ functions and keep the RTL's optimism.
 
 The check was seen to fail on a copy of the RTL in which ``space`` of
 ``mspa_beam_out`` has no reset (``tests/cases/own_checks``). Every
-``beamN_valid`` was unknown in 3634 of 3638 samples::
+``beamN_valid`` was unknown in 3634 of 3638 samples on the RTL of commit
+``018fb71``, and in 3633 on that of ``93e6473``::
 
     python3 scripts/four_state.py --patch tests/cases/own_checks/beam_out_space_no_reset.patch
 
@@ -241,7 +242,7 @@ of placed databases were written with ``write_verilog``.
    ================ ============================================ =========================================================
    Check            Inputs                                       Result
    ================ ============================================ =========================================================
-   ``four_state``   RTL                                          pass, 7 of 7 items, ``beamN_valid`` set in 1230 samples
+   ``four_state``   RTL                                          pass, 7 of 7 items, every ``beamN_valid`` set after the epoch
    ``scan_flush``   runs E3 and T3                               fail, no chain is stitched
    ``scan_flush``   routed stitched engine                       pass, chains of 2897 and 2896 flops, 5793 of 5793 flops
    ``scan_flush``   placed stitched top with the engine          pass, 8 chains of 3307 to 3309 flops through the engines
