@@ -85,7 +85,7 @@ functions and keep the RTL's optimism.
 The check was seen to fail on a copy of the RTL in which ``space`` of
 ``mspa_beam_out`` has no reset (``tests/cases/own_checks``). Every
 ``beamN_valid`` was unknown in 3634 of 3638 samples on the RTL of commit
-``018fb71``, and in 3633 on that of ``93e6473``::
+``018fb71``, and in 3633 on a later RTL::
 
     python3 scripts/four_state.py --patch tests/cases/own_checks/beam_out_space_no_reset.patch
 
