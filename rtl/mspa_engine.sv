@@ -740,11 +740,11 @@ module mspa_engine
     assign adv_near = 4'd0;
   end else begin : g_m
     // -------------------------------------------------------------------
-    // Two or more cycles per sample: the low halves of the origin adds are
-    // formed a cycle ahead, from the D1 sample, and H takes the high halves
-    // when it takes that sample. The window advance of the buffer reader
-    // is prepared the same way from the k of both samples, which are
-    // consecutive, so that the advance needs no origin and no n.
+    // Two or more cycles per sample: both halves of the origin adds are
+    // formed a cycle ahead from the D1 sample, and H only adds the carry of
+    // the low half when it takes that sample. The window advance of the
+    // buffer reader is prepared the same way from the k of both samples,
+    // which are consecutive, so that it needs no origin and no n.
     // -------------------------------------------------------------------
     logic        m_ok_q;     // the low halves belong to the D1 sample
     logic        h_pred_q;   // the head sample precedes the D1 sample
@@ -752,20 +752,29 @@ module mspa_engine
     logic [12:0] h_hk_q [4]; // k + byte offset + 1 of the head sample
 
     // The recompute steps of each returning antenna come from flops of
-    // their own, because they select 16-bit operands.
+    // their own, because they select wide operands. The high half keeps its
+    // select through the write of H, whose low halves are already formed,
+    // so the two selects are separate flops with half the load each.
     logic [3:0] src_h_q;
+    logic [3:0] src_h_hi_q;
     logic [3:0] rc_last_q;
     logic [3:0] rmask_d;
+    logic       head_next;
+    logic       last_next;
 
-    assign rmask_d = rc_ep ? (ret_mask | ((rc_q != 3'd0) ? rmask_q : 4'd0)) : rmask_q;
+    assign rmask_d   = rc_ep ? (ret_mask | ((rc_q != 3'd0) ? rmask_q : 4'd0)) : rmask_q;
+    assign head_next = !rc_ep && (rc_q == RC_HEAD - 3'd1);
+    assign last_next = !rc_ep && (rc_q == RC_LAST - 3'd1);
 
     always_ff @(posedge core_clk) begin
       if (rst || flush) begin
-        src_h_q   <= 4'd0;
-        rc_last_q <= 4'd0;
+        src_h_q    <= 4'd0;
+        src_h_hi_q <= 4'd0;
+        rc_last_q  <= 4'd0;
       end else begin
-        src_h_q   <= (!rc_ep && (rc_q == RC_HEAD - 3'd1)) ? rmask_d : 4'd0;
-        rc_last_q <= (!rc_ep && (rc_q == RC_LAST - 3'd1)) ? rmask_d : 4'd0;
+        src_h_q    <= head_next ? rmask_d : 4'd0;
+        src_h_hi_q <= (head_next || last_next) ? rmask_d : 4'd0;
+        rc_last_q  <= last_next ? rmask_d : 4'd0;
       end
     end
 
@@ -785,29 +794,42 @@ module mspa_engine
     assign d1_out = h_take;
 
     for (genvar a = 0; a < 4; a++) begin : g_ant
-      logic [15:0] src_lo;
-      logic [15:0] src_hi;
+      logic [31:0] src;
+      logic [12:0] src_kk;
       logic [16:0] mo_lo;
+      logic [16:0] mo_hi;
       logic [16:0] ma_lo;
+      logic [16:0] ma_hi;
+      logic [16:0] hk;
       logic [15:0] mo_lo_q;
       logic        mo_cy_q;
+      logic [15:0] mo_hi_q;
       logic        ma_cy_q;
-      logic [16:0] mo_hi;
-      logic [16:0] ma_hi;
-      logic [12:0] kk;
-      logic [16:0] hk;
+      logic        ma_sign_q;
+      logic        ma_ones_q;
+      logic [12:0] hk_next_q;
       logic [16:0] t;
       logic        near_q;
       logic [1:0]  dd_q;
+      logic [15:0] wo_hi;
 
-      assign src_lo = src_h_q[a] ? h_nk3_q[a][15:0] : d1_nk3_q[a][15:0];
-      assign mo_lo  = f_add16(org_q[a][15:0], src_lo, 1'b0);
-      assign ma_lo  = f_add16(og_q[a][15:0], src_lo, 1'b0);
+      assign src    = {src_h_hi_q[a] ? h_nk3_q[a][31:16] : d1_nk3_q[a][31:16],
+                       src_h_q[a] ? h_nk3_q[a][15:0] : d1_nk3_q[a][15:0]};
+      assign src_kk = src_h_q[a] ? h_kk_q[a] : d1_kk_q[a];
+      assign mo_lo  = f_add16(org_q[a][15:0], src[15:0], 1'b0);
+      assign mo_hi  = f_add16(org_q[a][31:16], src[31:16], 1'b0);
+      assign ma_lo  = f_add16(og_q[a][15:0], src[15:0], 1'b0);
+      assign ma_hi  = f_add16(og_q[a][31:16], src[31:16], 1'b0);
+      assign hk     = f_add16({3'd0, src_kk}, {13'd0, mo_lo[2:0]}, 1'b1);
 
       always_ff @(posedge core_clk) begin
-        mo_lo_q <= mo_lo[15:0];
-        mo_cy_q <= mo_lo[16];
-        ma_cy_q <= ma_lo[16];
+        mo_lo_q   <= mo_lo[15:0];
+        mo_cy_q   <= mo_lo[16];
+        mo_hi_q   <= mo_hi[15:0];
+        ma_cy_q   <= ma_lo[16];
+        ma_sign_q <= ma_hi[15];
+        ma_ones_q <= (ma_hi[14:0] == 15'h7FFF);
+        hk_next_q <= hk[12:0];
       end
 
       // The D1 sample starts t = (k + offset + 1 of H) - (k of D1) samples
@@ -819,25 +841,16 @@ module mspa_engine
         dd_q   <= t[4:3];
       end
 
-      logic unused_t;
-      assign unused_t = ^{ma_lo[15:0], t[16:15], t[2:0]};
+      logic unused_add;
+      assign unused_add = ^{ma_lo[15:0], mo_hi[16], ma_hi[16], hk[16:13], t[16:15], t[2:0]};
 
-      // high halves when H takes the sample or recomputes its own
-      assign src_hi = hw_rc[a] ? h_nk3_q[a][31:16] : d1_nk3_q[a][31:16];
-      assign mo_hi  = f_add16(org_q[a][31:16], src_hi, mo_cy_q);
-      assign ma_hi  = f_add16(og_q[a][31:16], src_hi, ma_cy_q);
-      assign kk     = hw_rc[a] ? h_kk_q[a] : d1_kk_q[a];
-      assign hk     = f_add16({3'd0, kk}, {13'd0, mo_lo_q[2:0]}, 1'b1);
-
-      logic unused_hi;
-      assign unused_hi = ^{mo_hi[16], ma_hi[16], ma_hi[14:0], hk[16:13]};
-
+      assign wo_hi       = mo_hi_q + {15'd0, mo_cy_q};
       assign hw_rc[a]    = rc_last_q[a];
       assign hw[a]       = h_take || hw_rc[a];
-      assign hw_wo[a]    = {mo_hi[15:0], mo_lo_q[15:3]};
+      assign hw_wo[a]    = {wo_hi, mo_lo_q[15:3]};
       assign hw_off[a]   = mo_lo_q[2:0];
       assign hw_sp[a]    = (mo_lo_q[2:0] >= 3'd5);
-      assign hw_adm[a]   = ~ma_hi[15];
+      assign hw_adm[a]   = ~(ma_sign_q ^ (ma_cy_q & ma_ones_q));
       assign hw_wo_lo[a] = mo_lo_q[15:3];
 
       logic        hk_gclk;
@@ -847,7 +860,7 @@ module mspa_engine
       mspa_clock_gate u_cg_hk (.clk_i(core_clk), .en_i(hw[a]), .test_en_i(scan_en), .gclk_o(hk_gclk));
 
       always_ff @(posedge hk_gclk) begin
-        hk_q <= hk[12:0];
+        hk_q <= hk_next_q;
       end
 
       always_ff @(posedge h_gclk) begin

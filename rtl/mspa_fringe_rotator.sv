@@ -20,9 +20,9 @@ module mspa_fringe_rotator
   // Table look-up
   // ---------------------------------------------------------------------
   // With A = Q[r] and B = Q[64-r], every quadrant makes c one of +-A, +-B
-  // and the product terms -s-c and s-c one of +-(A+B), +-(A-B). The sums and
-  // differences are tables of their own, and a negative term is carried as
-  // its one's complement and a flag, so no adder follows the look-up.
+  // and the product terms -s-c and s-c one of +-(A+B), +-(A-B). Each term
+  // is looked up as a magnitude and a sign, and the sign is applied inside
+  // the multiplier, so no adder follows the look-up.
   function automatic logic [64:0][10:0] f_sums();
     logic [64:0][10:0] table_q;
     for (int r = 0; r <= 64; r++) begin
@@ -34,13 +34,23 @@ module mspa_fringe_rotator
   function automatic logic [64:0][10:0] f_diffs();
     logic [64:0][10:0] table_q;
     for (int r = 0; r <= 64; r++) begin
-      table_q[r] = 11'(SINE_QUARTER[r]) - 11'(SINE_QUARTER[64-r]);
+      table_q[r] = (SINE_QUARTER[r] < SINE_QUARTER[64-r]) ? 11'(SINE_QUARTER[64-r]) - 11'(SINE_QUARTER[r])
+                                                           : 11'(SINE_QUARTER[r]) - 11'(SINE_QUARTER[64-r]);
     end
     return table_q;
   endfunction
 
-  localparam logic [64:0][10:0] SUMS  = f_sums();
-  localparam logic [64:0][10:0] DIFFS = f_diffs();
+  function automatic logic [64:0] f_diff_signs();
+    logic [64:0] table_q;
+    for (int r = 0; r <= 64; r++) begin
+      table_q[r] = (SINE_QUARTER[r] < SINE_QUARTER[64-r]);
+    end
+    return table_q;
+  endfunction
+
+  localparam logic [64:0][10:0] SUMS       = f_sums();
+  localparam logic [64:0][10:0] DIFFS      = f_diffs();       // |A - B|
+  localparam logic [64:0]       DIFF_SIGNS = f_diff_signs();  // A < B
 
   logic [1:0]  quadrant;
   logic [5:0]  r;
@@ -49,26 +59,21 @@ module mspa_fringe_rotator
   logic [9:0]  qb;
   logic [10:0] sum_ab;
   logic [10:0] diff_ab;
-  logic        c_neg;
-  logic        nsc_neg;
-  logic        smc_neg;
+  logic        diff_neg;
 
   assign quadrant = idx_i[7:6];
   assign r        = idx_i[5:0];
   assign rr       = 7'd64 - {1'b0, r};
   assign qa       = 10'(SINE_QUARTER[{1'b0, r}]);
   assign qb       = 10'(SINE_QUARTER[rr]);
-  assign sum_ab   = SUMS[r];
-  assign diff_ab  = DIFFS[r];
+  assign sum_ab   = SUMS[{1'b0, r}];
+  assign diff_ab  = DIFFS[{1'b0, r}];
+  assign diff_neg = DIFF_SIGNS[{1'b0, r}];
 
   // c:      q0  B, q1 -A, q2 -B, q3  A
   // -s - c: q0 -(A+B), q1 A-B, q2 A+B, q3 -(A-B)
   // s - c:  q0 A-B, q1 A+B, q2 -(A-B), q3 -(A+B)
-  assign c_neg   = quadrant[1] ^ quadrant[0];
-  assign nsc_neg = ~(quadrant[1] ^ quadrant[0]);
-  assign smc_neg = quadrant[1];
-
-  logic [9:0]  c_q;      // c as (one's complement if negative) and flag
+  logic [10:0] c_q;
   logic        c_neg_q;
   logic [10:0] nsc_q;
   logic        nsc_neg_q;
@@ -76,12 +81,12 @@ module mspa_fringe_rotator
   logic        smc_neg_q;
 
   always_ff @(posedge clk_i) begin
-    c_q       <= (quadrant[0] ? qa : qb) ^ {10{c_neg}};
-    c_neg_q   <= c_neg;
-    nsc_q     <= (quadrant[0] ? diff_ab : sum_ab) ^ {11{nsc_neg}};
-    nsc_neg_q <= nsc_neg;
-    smc_q     <= (quadrant[0] ? sum_ab : diff_ab) ^ {11{smc_neg}};
-    smc_neg_q <= smc_neg;
+    c_q       <= {1'b0, quadrant[0] ? qa : qb};
+    c_neg_q   <= quadrant[1] ^ quadrant[0];
+    nsc_q     <= quadrant[0] ? diff_ab : sum_ab;
+    nsc_neg_q <= quadrant[0] ? (diff_neg ^ quadrant[1]) : ~quadrant[1];
+    smc_q     <= quadrant[0] ? sum_ab : diff_ab;
+    smc_neg_q <= quadrant[0] ? quadrant[1] : (diff_neg ^ quadrant[1]);
   end
 
   // ---------------------------------------------------------------------
@@ -89,7 +94,6 @@ module mspa_fringe_rotator
   // ---------------------------------------------------------------------
   //   k1 = c * (fI + fQ),  k2 = fI * (-s - c),  k3 = fQ * (c - s)
   //   yI = (k1 - k3 + 256) >>> 9,  yQ = (k1 + k2 + 256) >>> 9
-  // A product with a negative term x is (~x) * f + f, with f masked.
 
   // 3:2 compression of up to 12 rows down to a sum and a carry row
   function automatic logic [1:0][W-1:0] f_compress(input logic [11:0][W-1:0] rows, input int used);
@@ -125,46 +129,42 @@ module mspa_fringe_rotator
     return {level[1], level[0]};
   endfunction
 
-  // Offsets of the inverted top bits, summed with the rounding term
-  localparam int K1_OFFSET = -(2 ** 9) * (2 ** 10 - 1) - (2 ** 9);
-  localparam int K_OFFSET  = -(2 ** 10) * (2 ** 9 - 1) - (2 ** 8);
-  localparam logic [W-1:0] SUM_OFFSET = W'(K1_OFFSET + K_OFFSET + 256);
-
-  // c (10 bits) times fI + fQ (10 bits), plus fI + fQ when c is negative
-  function automatic logic [11:0][W-1:0] f_k1_rows(input logic [9:0] x, input logic neg,
-                                                   input logic [9:0] f);
+  // Radix-4 Booth rows of +-x * f, x an 11-bit term, f 10 bits. A negative
+  // term flips the sign of every digit. Each row is inverted where its
+  // digit is negative and gets its +1 in a free bit of the next row, and
+  // its sign extension is replaced by an inverted top bit.
+  function automatic logic [11:0][W-1:0] f_booth(input logic [10:0] x, input logic neg_all,
+                                                 input logic [9:0] f);
     logic [11:0][W-1:0] rows;
-    logic [9:0]         part;
-    for (int i = 0; i < 10; i++) begin
-      part    = f[i] ? ((i == 9) ? ~x : x) : 10'd0;
-      part[9] = ~part[9];
-      rows[i] = W'(part) << i;
+    logic [10:0]        y;
+    logic [11:0]        mag;
+    logic [11:0]        part;
+    logic               neg;
+    logic               one;
+    logic               two;
+    logic               neg_last;
+    y        = {f, 1'b0};
+    rows     = '0;
+    neg_last = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      one  = y[2*i+1] ^ y[2*i];
+      two  = (y[2*i+2] & ~y[2*i+1] & ~y[2*i]) | (~y[2*i+2] & y[2*i+1] & y[2*i]);
+      neg  = (y[2*i+2] & ~(y[2*i+1] & y[2*i])) ^ neg_all;
+      mag  = one ? {x[10], x} : (two ? {x, 1'b0} : 12'd0);
+      part = neg ? ~mag : mag;
+      part[11] = ~part[11];
+      rows[i] = W'(part) << (2 * i);
+      if (i > 0) begin
+        rows[i][2*i-2] = neg_last;
+      end
+      neg_last = neg;
     end
-    rows[10] = W'(f[9]) << 9;
-    part     = neg ? f : 10'd0;
-    part[9]  = ~part[9];
-    rows[11] = W'(part);
+    rows[5] = W'(neg_last) << 8;
     return rows;
   endfunction
 
-  // a term of 11 bits times fI or fQ (9 bits), plus f when the term is negative
-  function automatic logic [11:0][W-1:0] f_k_rows(input logic [10:0] x, input logic neg,
-                                                  input logic [8:0] f);
-    logic [11:0][W-1:0] rows;
-    logic [10:0]        part;
-    logic [8:0]         extra;
-    for (int i = 0; i < 9; i++) begin
-      part     = f[i] ? ((i == 8) ? ~x : x) : 11'd0;
-      part[10] = ~part[10];
-      rows[i]  = W'(part) << i;
-    end
-    rows[9]  = W'(f[8]) << 8;
-    extra    = neg ? f : 9'd0;
-    extra[8] = ~extra[8];
-    rows[10] = W'(extra);
-    rows[11] = '0;
-    return rows;
-  endfunction
+  // offsets of the inverted top bits of both products, and the rounding term
+  localparam logic [W-1:0] SUM_OFFSET = W'(2 * (-(2 ** 11) * ((4 ** 5 - 1) / 3)) + 256);
 
   logic [1:0][W-1:0] k1;
   logic [1:0][W-1:0] k2;
@@ -173,9 +173,9 @@ module mspa_fringe_rotator
   logic [1:0][W-1:0] sum_q;
 
   always_comb begin
-    k1    = f_compress(f_k1_rows(c_q, c_neg_q, fs_i), 12);
-    k3    = f_compress(f_k_rows(smc_q, smc_neg_q, fq_i), 11);
-    k2    = f_compress(f_k_rows(nsc_q, nsc_neg_q, fi_i), 11);
+    k1    = f_compress(f_booth(c_q, c_neg_q, fs_i), 6);
+    k3    = f_compress(f_booth(smc_q, smc_neg_q, {fq_i[8], fq_i}), 6);
+    k2    = f_compress(f_booth(nsc_q, nsc_neg_q, {fi_i[8], fi_i}), 6);
     sum_i = f_compress({{7{W'(0)}}, SUM_OFFSET, k1, k3}, 5);
     sum_q = f_compress({{7{W'(0)}}, SUM_OFFSET, k1, k2}, 5);
   end

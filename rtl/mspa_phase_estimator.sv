@@ -31,27 +31,48 @@ module mspa_phase_estimator
 );
 
   localparam int PW = 21;             // product width
-  localparam int PR = 11;             // partial product rows of one product
-  localparam int RN = 2 * PR + 6;     // rows of yQ*SI - yI*SQ
+  localparam int RN = 13;             // rows of yQ*SI - yI*SQ
 
   // ---------------------------------------------------------------------
   // Product arithmetic
   // ---------------------------------------------------------------------
 
-  // Rows of a signed 9 x 11 product, modulo 2^PW. The sign extension of
-  // every row is replaced by an inverted top bit and one constant row.
-  function automatic logic [PR+1:0][PW-1:0] f_rows(input logic [8:0] x, input logic [10:0] y);
-    logic [PR+1:0][PW-1:0] rows;
-    logic [8:0]            part;
-    for (int i = 0; i < PR; i++) begin
-      part    = y[i] ? ((i == PR - 1) ? ~x : x) : 9'd0;
-      part[8] = ~part[8];
-      rows[i] = PW'(part) << i;
+  // Radix-4 Booth rows of +-x * f, with x = SI or SQ and f = yQ or yI,
+  // modulo 2^PW. Each row is inverted where its digit is negative and gets
+  // its +1 in a free bit of the next row, and its sign extension is
+  // replaced by an inverted top bit.
+  function automatic logic [5:0][PW-1:0] f_booth(input logic [10:0] x, input logic neg_all,
+                                                 input logic [8:0] f);
+    logic [5:0][PW-1:0] rows;
+    logic [10:0]        y;
+    logic [11:0]        mag;
+    logic [11:0]        part;
+    logic               neg;
+    logic               one;
+    logic               two;
+    logic               neg_last;
+    y        = {f[8], f, 1'b0};
+    rows     = '0;
+    neg_last = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      one  = y[2*i+1] ^ y[2*i];
+      two  = (y[2*i+2] & ~y[2*i+1] & ~y[2*i]) | (~y[2*i+2] & y[2*i+1] & y[2*i]);
+      neg  = (y[2*i+2] & ~(y[2*i+1] & y[2*i])) ^ neg_all;
+      mag  = one ? {x[10], x} : (two ? {x, 1'b0} : 12'd0);
+      part = neg ? ~mag : mag;
+      part[11] = ~part[11];
+      rows[i] = PW'(part) << (2 * i);
+      if (i > 0) begin
+        rows[i][2*i-2] = neg_last;
+      end
+      neg_last = neg;
     end
-    rows[PR]   = PW'(-(2 ** 8) * (2 ** PR - 1));
-    rows[PR+1] = PW'(y[PR-1]) << (PR - 1);
+    rows[5] = PW'(neg_last) << 8;
     return rows;
   endfunction
+
+  // offsets of the inverted top bits of both products
+  localparam logic [PW-1:0] OFFSET = PW'(2 * (-(2 ** 11) * ((4 ** 5 - 1) / 3)));
 
   // 3:2 compression of the rows down to a sum and a carry row
   function automatic logic [1:0][PW-1:0] f_compress(input logic [RN-1:0][PW-1:0] rows);
@@ -176,12 +197,10 @@ module mspa_phase_estimator
 
     assign a = 2'(p * APA) + eph;
 
-    // yQ*SI - yI*SQ, with -yI*SQ taken as (~yI)*SQ + SQ
+    // yQ*SI - yI*SQ
     always_comb begin
-      rows[2*PR+3:0]   = {f_rows(~cyi_i[a], sq_i), f_rows(cyq_i[a], si_i)};
-      rows[2*PR+4]     = PW'({~sq_i[10], sq_i[9:0]});
-      rows[2*PR+5]     = PW'(-(2 ** 10));
-      total            = f_compress(rows);
+      rows  = {OFFSET, f_booth(sq_i, 1'b1, cyi_i[a]), f_booth(si_i, 1'b0, cyq_i[a])};
+      total = f_compress(rows);
     end
 
     // the shift drops bits 5:0, so only their carry is kept

@@ -81,14 +81,16 @@ module mspa_segment_ctrl
   logic [3:0] loaded_e;
   logic [3:0] act_slot_e;
 
-  // sign of S - n
+  // Sign of S - n. Bit 31 takes the borrow out of bits 30:0, which is
+  // found from the two halves, so that no borrow chain exceeds 16 bits.
   function automatic logic f_neg_diff(input logic [31:0] x, input logic [31:0] y);
-    logic c;
-    c = 1'b1;
-    for (int i = 0; i < 31; i++) begin
-      c = (x[i] & ~y[i]) | (c & (x[i] ^ ~y[i]));
-    end
-    return x[31] ^ ~y[31] ^ c;
+    logic lo_less;
+    logic hi_less;
+    logic hi_same;
+    lo_less = (x[15:0] < y[15:0]);
+    hi_less = (x[30:16] < y[30:16]);
+    hi_same = (x[30:16] == y[30:16]);
+    return x[31] ^ y[31] ^ (hi_less | (hi_same & lo_less));
   endfunction
 
   if (APA == 1) begin : g_decide_now
