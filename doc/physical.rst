@@ -97,6 +97,58 @@ between them, on the sides listed below.
    east    ``beam_*``
    ======= ===========================================================================
 
+2.3 Scan chains
+---------------
+
+The engine's 5,793 flops are replaced by their scan twins at the floorplan
+and stitched after global placement by ``flow/scripts/scan_stitch.tcl``
+into the two chains between ``scan_in[1:0]`` and ``scan_out[1:0]``. The
+flops are split by height into two bands of equal count, chain 0 to the
+north, and each band is walked in 15 µm stripes, alternately east and west,
+so that both ends of a chain lie at the west edge beside the scan pins.
+Every scan input and output pin gets a ``sg13g2_buf_1``, and the tie cell
+that held ``scan_out`` low in the RTL is removed. ``scan_en`` drives every
+scan enable and the test enable of the 85 clock gates. All engine flops are
+clocked on the rising edge of one tree, so the chains need no lockup latch,
+and the shift paths get hold repair with the functional ones.
+
+The chains of run E4 are listed below.
+
+======== ======= ================================================ ================================
+Chain    Flops   First flop                                       Last flop
+======== ======= ================================================ ================================
+0        2,897   ``u_reader.g_win_ant[0].g_win_word[0].q[46]``    ``u_reader.wc_q[3][15]``
+1        2,896   ``ec_q[1][9]``                                   ``g_poly[0].u_poly.g_poly[1].x1_lo_q[13]``
+======== ======= ================================================ ================================
+
+2.4 Clock tree
+--------------
+
+The engine has one tree from ``core_clk`` to the 5,793 flops, the 85 clock
+gates and the model table. It is built with clusters of at most 8 sinks
+and buffers every 100 µm, and the tree builder puts the clock gates and the
+table on a branch of their own. The figures of run E4, routed and
+extracted, are listed below. The table's clock pin arrives within 40 ps of
+the registers' mean, so it stays on the tree builder's net.
+
+==================================== ==================== ====================
+Item                                 Slow                 Fast
+==================================== ==================== ====================
+mean register insertion              1.974 ns             0.888 ns
+earliest register                    1.835 ns             0.825 ns
+latest register                      2.093 ns             0.933 ns
+spread over the registers            0.258 ns             0.108 ns
+model table clock pin, from the mean +0.038 ns            +0.019 ns
+clock tree path of the timing view   1.55 to 1.81 ns      0.75 to 0.87 ns
+==================================== ==================== ====================
+
+The figures include about 0.4 ns that the SDC's ``sg13g2_buf_4`` adds at
+the clock port. The timing views leave that driver out, so the top sees the
+clock tree path given in the last row. The tree has 2,015 buffers
+(90,421 µm²). Its insertion is 0.8 ns over the planned 1.2 ns, and
+buffers every 200 or 300 µm shortened it by 0.2 ns at most while the spread
+grew past 0.3 ns (*Engine from placement to GDS*).
+
 3 Top floorplan
 ===============
 
@@ -169,6 +221,51 @@ among them) is held in an inclusive fence 40 µm wide at the west edge over
 the height of antenna K's pair. The fences are created after global
 placement and legalized by the detailed placer, whose optimizer is left
 off at the top because it moves fenced cells out again.
+
+3.4 Scan chains
+---------------
+
+Each of the eight top chains runs from ``scan_in[i]`` through a segment of
+the top's own flops into ``scan_in[i % 2]`` of engine ``i / 2``, whose
+``scan_out`` drives ``scan_out[i]`` as the RTL connects it. The segments
+are stitched after global placement by ``flow/scripts/top_scan.tcl``, after
+the lane fences have moved their cells. Chain ``2k`` takes lane ``k``'s
+flops and chain 7 the register port's front end, and the core flops fill
+every segment to the same size, north to south, so that each segment lies
+near its engine. The core flops of a segment are ordered by a nearest-
+neighbour walk from the scan input pin. A synchronizer's stages stay
+together in that order, so that a first stage drives no other flop's scan
+input.
+
+Every segment starts on a ``core_clk`` flop, and its last flop, the one
+that drives the engine's scan input, is a single ``core_clk`` flop near the
+engine pin. In shift mode the lane and register trees carry ``core_clk``
+through their clock muxes. A lockup latch (``sg13g2_dllrq_1``, open while
+its clock is low, ``RESET_B`` tied high) is put where a segment leaves the
+core tree for a lane or register branch, ahead of each lane's four falling-
+edge capture flops (which would otherwise take the same bit as the flop
+before them), and where the register branch hands back to the core tree. A
+falling-edge flop hands over to the rising core flop after it half a cycle
+later, so no latch is needed there. The latches are listed under
+``[[allow]]`` in ``signoff/mspa_top.toml``.
+
+The segments of run T4 are listed below.
+
+======= ============ ============= ================ =====================
+Chain   Top flops    Lockups       Through          Top branch
+======= ============ ============= ================ =====================
+0       412          2             ``u_engine0``    lane 0
+1       412          0             ``u_engine0``
+2       412          2             ``u_engine1``    lane 1
+3       412          0             ``u_engine1``
+4       412          2             ``u_engine2``    lane 2
+5       412          0             ``u_engine2``
+6       412          2             ``u_engine3``    lane 3
+7       411          2             ``u_engine3``    register port
+======= ============ ============= ================ =====================
+
+With the engine's 2,897 and 2,896 flops, every chain holds 3,307 to 3,309
+flops.
 
 4 Power grid
 ============

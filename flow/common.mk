@@ -54,6 +54,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
 # =============================================================================
 # Placement
 # =============================================================================

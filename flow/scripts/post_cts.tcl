@@ -97,14 +97,14 @@ report_clock_skew -setup
 report_clock_min_period
 
 # Setup, then hold
-# The setup pass strings rebuffer cells here as it does after placement, so
-# the chains are removed and a second pass only sizes and swaps.
-set tns_percent $::env(TNS_END_PERCENT)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+# Every failing endpoint is worked on. The setup pass strings rebuffer cells
+# here as it does after placement, so the chains are removed and a second
+# pass only sizes and swaps.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -skip_last_gasp
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -match_cell_footprint -skip_last_gasp -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 

@@ -97,4 +97,9 @@ export CTS_CLUSTER_DIAMETER = 100
 # Routing
 # =============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/block_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+
+# The register port's max-delay paths miss by 14 ns whatever is repaired. A
+# setup pass over every endpoint at global route ran 60 rounds on them
+# without a change, so only the worst path is worked on there before hold.
+export TNS_END_PERCENT = 0

@@ -1,0 +1,9 @@
+# =============================================================================
+# layer_rc.tcl - wire parasitics with clocks on the upper layers
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets are routed on Metal4 and above, so their estimate takes Metal4,
+# the most resistive of those layers, in place of the platform's average.
+set_wire_rc -clock -layer Metal4
