@@ -293,7 +293,7 @@ both high. ``beam_space`` is a register: in cycle ``c`` it holds 8 minus the
 FIFO occupancy after the write and read of cycle ``c-1``. A write into a
 full FIFO is dropped and sets the sticky bit ``BEAM_OVERFLOW[N]``; the
 engine's flow control makes this impossible, and the testbench checks it.
-``beamN_valid`` is low from the third ``core_clk`` edge after
+``beamN_valid`` is low at the latest from the third ``core_clk`` edge after
 ``core_rst_n`` falls, because the synchronized reset reaches the beam FIFO
 through its synchronizer and one distribution register, and it stays low
 until the first epoch after the reset.
