@@ -410,14 +410,14 @@ class Case:
                     self.read(engine_address(engine, base + antenna), 0,
                               note=f"{register_name(engine_address(engine, base + antenna))} reset value")
 
-    def configure(self, engine, shift, estimator, start_time, slots, slot=0):
+    def configure(self, engine, shift, estimator, start_time, slots, slot=0, armed=range(ANTENNAS)):
         enable, length, step = estimator
         self.engine_write(engine, CONTROL, shift)
         self.engine_write(engine, ESTIMATOR, (step << 8) | (length << 4) | enable)
         self.engine_write(engine, START_TIME, start_time)
         for antenna, words in enumerate(slots):
             self.load_slot(engine, antenna, slot, words)
-        self.arm(engine, range(ANTENNAS), slot)
+        self.arm(engine, armed, slot)
 
     def arm(self, engine, antennas, slot):
         bits = sum(1 << (2 * antenna + slot) for antenna in antennas)
@@ -813,12 +813,15 @@ def segments(trace=None):
         phase_rates = [2e-4, -4e-4, 4e-4 * (engine + 1), -8e-4]
         case.configure(engine, 2, (1, 5, 0x20), 0x300 * engine,
                        slots_for(0x300 * engine + 16, delays, [2e-4, 0.0, -2e-4, 1e-4], [1e-7, 0.0, -1e-7, 0.0],
-                                 [0.4] * 4, phase_rates, [1e-8, -1e-8, 5e-9, 0.0]))
-    case.engine_write(3, ARM, 0xC0, note="engine 3 arm both slots of antenna 3, slot 1 refused")
+                                 [0.4] * 4, phase_rates, [1e-8, -1e-8, 5e-9, 0.0]),
+                       armed=(0, 1, 3) if engine == 1 else range(ANTENNAS))
+    case.engine_write(1, ARM, 0x30, note="engine 1 arm both slots of antenna 2, neither armed: slot 0 arms, slot 1 refused")
+    case.engine_write(3, ARM, 0xC0, note="engine 3 arm both slots of antenna 3, slot 0 armed: slot 1 refused")
     case.engine_write(2, ARM, 0x01, note="engine 2 arm the armed slot 0 of antenna 0 again")
-    for engine in (2, 3):
+    for engine in (1, 2, 3):
         case.engine_read(engine, ARM)
         case.engine_read(engine, STATUS)
+    case.engine_write(1, STATUS, 0x004, note="clear refused")
     case.engine_write(3, STATUS, 0x008, note="clear refused")
 
     start_epoch(case, [0, 3, 1, 2])
@@ -887,6 +890,8 @@ def segments(trace=None):
     case.arm(0, [0, 1, 3], 0)
     case.load_slot(0, 2, 0, segment(n + 800, 70.0, 0.0, 0.0, 0.25, 0.0, 0.0))
     case.arm(0, [2], 0)
+    case.engine_write(0, ARM_CLEAR, 0x02, note="disarm slot 1 of antenna 0, which is not armed")
+    case.engine_read(0, ARM, mask=0xBA, note="engine 0 arm bits, the late ones left out")
     case.engine_write(0, ARM_CLEAR, 0x10, note="disarm slot 0 of antenna 2")
     case.engine_read(0, ARM, mask=0xBA, note="engine 0 arm bits, the late ones left out")
     n = case.models[1].n
@@ -995,13 +1000,17 @@ def epochs(trace=None):
         case.engine_read(engine, SAMPLE_INDEX, note=f"engine {engine} stopped at START_TIME")
         case.engine_read(engine, ACTIVE)
 
+    # With bit 30 of START_TIME set and its low bits below every count, each
+    # origin takes a carry into bit 30. Antenna 1 loads on the first sample
+    # after the start, with curvatures of the opposite sign to its last ones.
     case.phase("restart at a new START_TIME")
     for engine in range(ENGINES):
-        start = 0x40000000 + 0x1111 * engine
+        start = 0x40000000 + 0x11 * engine
         case.engine_write(engine, START_TIME, start)
         delays = [5.5, 3.0 + engine, 11.0, 0.75]
-        case.configure(engine, 2, (1, 4, 0x18), start,
-                       slots_for(start + 16, delays, [0.0, 1e-4, 0.0, -1e-4], None, [0.6] * 4, [3e-4] * 4))
+        slots = slots_for(start + 16, delays, [0.0, 1e-4, 0.0, -1e-4], None, [0.6] * 4, [3e-4] * 4)
+        slots[1] = segment(start, delays[1], 1e-4, -9e-7, 0.6, 3e-4, -2.5e-8)
+        case.configure(engine, 2, (1, 4, 0x18), start, slots)
     case.reset(RESET_LANE, 1)
     case.live = [True] * ANTENNAS
     case.run_by(200)
@@ -1178,13 +1187,16 @@ def wrap(trace=None):
     for antenna in range(ANTENNAS):
         case.rebase(antenna, load & ~7, load & ~7)
 
+    # Antenna 0 of engine 1 gets no segment, so it paces that engine with
+    # k = 0 while it takes no part. Its other delays are at least a word.
     case.phase("engines started near the index wrap")
     starts = [0xFFFFFB00, 0xFFFFFFF0, 0x7FFFF900, 0xFFFFF800]
     for engine in range(ENGINES):
-        delays = [6.5, 1.0 + engine, 20.0, 12.25]
+        delays = [6.5, 9.0 + engine, 20.0, 12.25]
         case.configure(engine, 2, (1, 5, 0x20), starts[engine],
                        slots_for(starts[engine] + 16, delays, [1e-4, 0.0, -1e-4, 0.0], None, [0.2] * 4,
-                                 [5e-4, 1e-3, -5e-4, -1e-3]), slot=1)
+                                 [5e-4, 1e-3, -5e-4, -1e-3]), slot=1,
+                       armed=(1, 2, 3) if engine == 1 else range(ANTENNAS))
     start_epoch(case, [300, 305, 297, 302], base=load & ~7)
     case.run_by(1003)
     case.settle()

@@ -322,6 +322,7 @@ module mspa_tb;
   logic [15:0] search_window    [4][SEARCH_LENGTH];
   logic [3:0]  offered          = '0;
   logic [15:0] offered_sample   [4];
+  int          core_reset_edges = 0;
 
   int          measure_count    [4];
   int          measure_skip     = 0;
@@ -423,21 +424,34 @@ module mspa_tb;
     end
   endtask
 
+  // The core reset reaches the beam FIFOs through the synchronizer and a
+  // distribution register, so the beam ports are neither judged nor taken
+  // before the third core_clk edge after core_rst_n falls. The run starts
+  // with core_rst_n low, which counts as a fall at time 0.
+  always @(negedge core_rst_n)
+    core_reset_edges = 0;
+
+  always @(posedge core_clk)
+    if (core_reset_edges < 3)
+      core_reset_edges++;
+
   // Outputs are sampled at the falling edge, half a cycle away from both the
   // design's updates and the bench's drives.
   always @(negedge core_clk) begin
     for (int engine = 0; engine < 4; engine++) begin
       logic [15:0] sample;
+      bit          judged;
       sample = {beam_i[engine], beam_q[engine]};
-      if (monitor_mode[engine] == MODE_FORBID && beam_valid[engine] === 1'b1)
+      judged = core_reset_edges >= 3;
+      if (judged && monitor_mode[engine] == MODE_FORBID && beam_valid[engine] === 1'b1)
         fail($sformatf("beam %0d valid while its engine must be stopped", engine));
-      if (offered[engine] && monitor_mode[engine] >= MODE_EXACT && core_rst_n
+      if (judged && offered[engine] && monitor_mode[engine] >= MODE_EXACT && core_rst_n
           && (beam_valid[engine] !== 1'b1 || sample !== offered_sample[engine]))
         fail($sformatf("beam %0d withdrew or changed the sample %s before it was taken", engine,
                        sample_text(offered_sample[engine])));
-      if (monitor_mode[engine] >= MODE_EXACT && beam_valid[engine] === 1'b1 && beam_ready[engine])
+      if (judged && monitor_mode[engine] >= MODE_EXACT && beam_valid[engine] === 1'b1 && beam_ready[engine])
         take_sample(engine, sample);
-      offered[engine] = monitor_mode[engine] >= MODE_EXACT && core_rst_n && beam_valid[engine] === 1'b1
+      offered[engine] = judged && monitor_mode[engine] >= MODE_EXACT && core_rst_n && beam_valid[engine] === 1'b1
                         && !beam_ready[engine];
       offered_sample[engine] = sample;
     end
