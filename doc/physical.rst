@@ -335,8 +335,13 @@ listed below.
 The engine's worst figure comes from a few gates to which the propagated
 activity gives an unrealistic power (0.37 mW for one nand2 in a trial at
 20% input activity), and the top's figure leaves out the engines, whose
-abstracts carry no power. Both
-are to be judged by sign-off's ``ir`` check with the testbench workload.
+abstracts carry no power.
+
+Sign-off's ``ir`` check runs the testbench workload on the routed engine
+and feeds each rail over its TopMetal1 pin shapes. The engine of run E4
+draws 26.45 mW (13.99 mW of it in the clock tree) and drops 1.05 mV
+(0.087%) on its worst rail, well inside its 1.5% share. The grid as built
+is the one of section 4.1, and sign-off's ``grid`` check passes on it.
 
 5 Clock plan
 ============
@@ -372,12 +377,47 @@ test clock mux to the capture flops and the FIFO write side. Its insertion
 must stay at most 1.5 ns and within 0.6 ns of each data pin's delay to its
 capture flop at both corners.
 
-The Liberty fanout limit of 8 applies to clock buffers too, so the tree is
-built with ``CTS_CLUSTER_SIZE = 8`` and ``CTS_BUF_DISTANCE = 100``. The flow's
-own repair after the tree is skipped, and ``post_cts.tcl`` sets
-``::clock_tree_built``, reads the SDC again and repairs with the propagated
-clocks. The tree has not been built yet, so no insertion or skew has been
-measured.
+The Liberty fanout limit of 8 applies to clock buffers too, so every tree
+is built with clusters of at most 8 sinks. The flow's own repair after the
+tree is skipped, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads
+the SDC again and repairs with the propagated clocks. Clock nets are routed
+on Metal4 and above, because the long branches lost up to 1 ns each on
+Metal2 and Metal3 (*Top from placement to GDS*, section 3.2).
+
+5.1 Top tree as built
+---------------------
+
+The top's tree is built with buffers every 300 µm and clusters of at most
+100 µm. The tree builder puts the four engine clock pins and the five clock
+mux inputs on one branch and the registers on another. It balances the
+engine pins against the insertion in the engine's timing views, so that
+they are reached about 2 ns before the top's registers. The eight SRAM
+clock pins are taken off the net before the tree is built
+(``sram_clocks.tcl``) and joined to the nearest leaf of the register tree
+with room under the fanout limit afterwards.
+
+The figures of run T4, routed and extracted at the slow corner, are listed
+below against the budgets.
+
+============================================ ================ ==================
+Item                                         Budget           T4
+============================================ ================ ==================
+insertion to the top's registers             about 3.0 ns     3.60 to 6.13 ns
+spread over the top's registers              0.3 ns           2.53 ns
+engine clock pins                            --               1.95 to 2.93 ns
+engine registers (pin plus 1.97 ns)          with the top's   3.9 to 4.9 ns
+SRAM clock pins against their registers      at most 0.1 ns   -0.19 to +0.67 ns
+lane trees                                   at most 1.5 ns   0.78 to 1.22 ns
+``reg_clk`` tree                             --               0.64 to 0.69 ns
+============================================ ================ ==================
+
+The top's tree misses its budgets. Its latest registers are the beam FIFOs
+in the east strip, whose branch crosses the engines where no buffer can
+stand, and the register port at the south of the band is reached first.
+The next pass needs a trunk of its own down the crossbar band, with
+branches through the engine channels to the east strip. After run T4 each
+SRAM pin is hung on a leaf that clocks registers of its own delay buffer
+before any nearer leaf.
 
 6 Flow settings
 ===============
@@ -403,9 +443,20 @@ below by stage.
    placement      ``ENABLE_DPO = 0`` (top)                     the optimizer moves fenced cells out
    placement      ``place_repair.tcl`` after detailed place    setup repair, 10% of endpoints (engine), all (top)
    placement      ``PLACE_DENSITY`` 0.62 engine, 0.50 top
-   clock tree     ``CTS_CLUSTER_SIZE = 8``, distance 100 µm    Liberty fanout limit
+   placement      ``scan_stitch.tcl``, ``top_scan.tcl``        chains ordered by location after global placement
+   clock tree     ``CTS_CLUSTER_SIZE = 8``                     Liberty fanout limit
+   clock tree     distance 100 µm engine, 300 µm top           shorter top tree over the sparse registers
+   clock tree     100 µm clusters (top)                        shorter top tree over the sparse registers
+   clock tree     ``sram_clocks.tcl`` (top)                    SRAMs on the register tree, not the macro tree
    clock tree     ``SKIP_CTS_REPAIR_TIMING = 1``               port budgets follow the propagated clocks
+   clock tree     ``post_cts.tcl``                             repair with rebuffer chains removed, then hold
+   routing        clock nets on Metal4 and above               long branches were 1 ns slow on Metal2, Metal3
+   routing        ``SETUP_MOVE_SEQUENCE`` without rebuffering  no rebuffer chains at global route
+   routing        ``TNS_END_PERCENT = 0`` (top)                register port paths stalled the repair
+   routing        diodes at the engine pins (top)              the engine abstract has no antenna values
    all            ``CORNERS = slow fast``                      repair sees both corners
    all            ``HOLD_SLACK_MARGIN = 0.05``
    finishing      ``FILL_CELLS`` without decaps
+   views          one session for each corner                  several corners give the slow clock-to-output
+   views          clock port undriven                          a clock driver is counted into every arc
    ============== ============================================ ==========================================================

@@ -23,8 +23,10 @@ set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 dict for {clock pins} $latencies {
   set times [dict create]
   dict for {pin corners} $pins {
+    set unit [lindex [split [get_full_name $pin] .] 0]
     dict for {corner time} $corners {
       dict lappend times $corner [expr {$time * 1e9}]
+      lappend unit_times($clock,$corner,$unit) [expr {$time * 1e9}]
     }
   }
   dict for {corner values} $times {
@@ -37,9 +39,10 @@ dict for {clock pins} $latencies {
   }
 }
 
-# Macro clock pins against the mean of the registers on the same clock
+# Macro clock pins against the mean of the registers on the same clock, and
+# of those in the macro's own unit
 puts $report ""
-puts $report [format "%-40s %-12s %-8s %8s %9s" pin clock corner arrival "vs mean"]
+puts $report [format "%-40s %-12s %-8s %8s %9s %9s" pin clock corner arrival "vs mean" "vs unit"]
 foreach block_inst [[ord::get_db_block] getInsts] {
   if {![[$block_inst getMaster] isBlock]} {
     continue
@@ -51,8 +54,14 @@ foreach block_inst [[ord::get_db_block] getInsts] {
       dict for {corner time} $corners {
         set arrival [expr {$time * 1e9}]
         set offset [expr {[info exists register_mean($clock,$corner)] ? $arrival - $register_mean($clock,$corner) : 0.0}]
-        puts $report [format "%-40s %-12s %-8s %8.3f %+9.3f" \
-          [get_full_name $pin] $clock $corner $arrival $offset]
+        set unit [lindex [split [get_full_name $pin] .] 0]
+        set unit_offset --
+        if {[info exists unit_times($clock,$corner,$unit)]} {
+          set values $unit_times($clock,$corner,$unit)
+          set unit_offset [format %+.3f [expr {$arrival - [tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+        puts $report [format "%-40s %-12s %-8s %8.3f %+9.3f %9s" \
+          [get_full_name $pin] $clock $corner $arrival $offset $unit_offset]
       }
     }
   }

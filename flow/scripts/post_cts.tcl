@@ -33,11 +33,14 @@ proc clock_root {net} {
 if {[info exists ::detached_clock_pins]} {
   set block [ord::get_db_block]
   set leaves {}
-  # A leaf drives registers and no further clock buffer.
+  # A leaf drives registers and no further clock buffer. The units whose
+  # registers it clocks are kept, so that an SRAM goes onto a leaf of its own
+  # unit before any other.
   foreach net [$block getNets] {
     set registers 0
     set loads 0
     set buffers 0
+    set units {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -46,6 +49,7 @@ if {[info exists ::detached_clock_pins]} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         incr registers
+        lappend units [lindex [split [$inst getName] .] 0]
       }
       set output [$inst findITerm X]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -53,27 +57,30 @@ if {[info exists ::detached_clock_pins]} {
       }
     }
     if {$registers > 0 && $buffers == 0 && $loads < 8} {
-      lappend leaves [list $net $loads]
+      lappend leaves [list $net $loads [lsort -unique $units]]
     }
   }
   foreach entry $::detached_clock_pins {
     lassign $entry name root
+    set unit [lindex [split $name .] 0]
     set iterm [[$block findInst $name] findITerm A_CLK]
     set box [$iterm getBBox]
     set best ""
     foreach leaf $leaves {
-      lassign $leaf net loads
+      lassign $leaf net loads units
       if {$loads >= 8 || [clock_root $net] ne $root} {
         continue
       }
+      set penalty [expr {$unit in $units ? 0 : 1000000000}]
       foreach load [$net getITerms] {
         if {![$load isOutputSignal]} {
           continue
         }
         set driver_box [[$load getInst] getBBox]
         set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {$best eq "" || $penalty + $distance < $best_cost} {
           set best $net
+          set best_cost [expr {$penalty + $distance}]
           set best_distance $distance
         }
       }
@@ -83,9 +90,9 @@ if {[info exists ::detached_clock_pins]} {
     }
     $iterm connect $best
     set leaves [lmap leaf $leaves {
-      expr {[lindex $leaf 0] eq $best ? [list $best [expr {[lindex $leaf 1] + 1}]] : $leaf}
+      expr {[lindex $leaf 0] eq $best ? [lreplace $leaf 1 1 [expr {[lindex $leaf 1] + 1}]] : $leaf}
     }]
-    utl::info FLW 972 "$name/A_CLK on [$best getName],      [ord::dbu_to_microns $best_distance] um from its driver."
+    utl::info FLW 972 "$name/A_CLK on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver."
   }
 }
 
