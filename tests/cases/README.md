@@ -49,6 +49,13 @@ samples is found by a search over the next 64 samples) and 5 any. The DONE
 flags are 1 settle (no sample may follow), 2 a discarded stretch is
 required, 4 none is allowed, and 8 minimum (the position is a lower bound).
 
+The monitors neither judge nor take a beam sample before the third
+`core_clk` edge after `core_rst_n` falls, and the start of a run counts as
+such a fall. The core reset reaches the beam FIFOs through its synchronizer
+and a distribution register, so a beam valid left over from before the
+reset (or from a random start in a gate-level run) may still show until
+then.
+
 ## 2 Lane samples
 
 The bench drives lane `a` at sample count `c` with a byte computed from
