@@ -891,7 +891,7 @@ def segments(trace=None):
     case.load_slot(0, 2, 0, segment(n + 800, 70.0, 0.0, 0.0, 0.25, 0.0, 0.0))
     case.arm(0, [2], 0)
     case.engine_write(0, ARM_CLEAR, 0x02, note="disarm slot 1 of antenna 0, which is not armed")
-    case.engine_read(0, ARM, mask=0xBA, note="engine 0 arm bits, the late ones left out")
+    case.engine_read(0, ARM, mask=0xBA, note="engine 0 arm bits, slot 0 of antenna 2 still armed")
     case.engine_write(0, ARM_CLEAR, 0x10, note="disarm slot 0 of antenna 2")
     case.engine_read(0, ARM, mask=0xBA, note="engine 0 arm bits, the late ones left out")
     n = case.models[1].n
