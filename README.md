@@ -14,53 +14,68 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Placed top level, run T3](runs/top_place.png)
+![Placed top level, run P5T](runs/top_place_p5.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans. Clock trees, routing and GDS are
-the next stage, and every sign-off check that needs them is listed in
-`signoff/pending`. The testbench passes all 11 runs through `signoff` with
-the beam rate above its goal, and mutants and coverage meet their bars.
-Placement timing misses the trial target of -0.43 ns at both levels, by
-0.43 ns in the engine and 0.03 ns at the top.
+The design is **not signed off**. The RTL is frozen at commit `afaa131`
+(engine 1576 x 1055 µm partition placed four times, top die 2.84 x 4.33 mm,
+12.3 mm²); later RTL changes need a reason from a report, a review or a
+failing test. The testbench passes all 11 runs through `signoff`, on the
+RTL and on the synthesized netlist from random and all-ones starts, with
+the beam rate above its goal. Mutants and coverage meet their bars.
 
-Open items beyond the unrouted layout:
+Both levels were placed with the trial target met (runs P5E and P5T). The
+engine of the frozen RTL is routed to GDS (run E5) and the top has been
+routed to GDS once on the engine before its timing rework (run T4). The
+whole sign-off has run on the engine of run E4 (before the rework), where
+only setup slack (-0.62 ns), the RTL comparison of 28 filter registers and
+the engine's unread `test_mode` stayed open. The top's whole sign-off run
+has not been made yet. Every open check stands in `signoff/pending`.
 
-- The engine is about twice the planned 18,000 cells (36,164 cells at
-  `ANTENNA_PATHS = 2`), so the die is 2.84 x 4.33 mm instead of the planned
-  2.5 x 3.3 mm (`runs/antenna_paths.rst`).
+Open items and known weaknesses:
+
+- The engine is 48,032 cells after synthesis (36,164 at the first
+  synthesis), against the 18,000 of the plan, so the engine outline and the
+  die are larger than planned (`runs/antenna_paths.rst`).
+- The engine's routed clock insertion is 2.24 ns at the slow corner against
+  the planned 1.2 ns, and its spread 0.318 ns against its 0.3 ns share
+  (run E5). Core insertion and skew across both levels, and the lane trees,
+  are judged by `scripts/flat_timing.py` and `scripts/lane_timing.py`,
+  which have not run on a routed top of the frozen RTL yet.
 - The engine grid has Metal5 straps only over the model table, because
   Metal5 core straps stopped the grid generator (`runs/engine_grid_metal5.rst`).
-- The placement-stage IR estimate of the engine is 7.2% against its 1.5%
-  share, at a flat 10% input activity. Only the routed run with the
-  workload's activity can judge it.
 - With the least favourable word alignment only about 5 of the 12 samples
   of margin behind KMAX remain (spec section 3.4).
 - Removing the register front end's busy and acknowledge hold-off (review
   finding R8) is not caught by the testbench, because the front end already
   holds its request low for 3 cycles after its reset.
+- A second draw of mutants (`--seed 2`) catches 24 of 30, below the bar of
+  26. Its survivors (a low phase-accumulator bit, the register port's busy
+  synchronizer and reset synchronizer, a lane FIFO reset flag, the clock
+  mux in shift mode, an estimator valid reset) have no better test yet.
 
-The figures below come from commit `b574d57` (placement) and `83bcbef` (testbench) and the runs named in each
-row (run table in `runs/README.rst`).
+The figures below come from the runs named in each row, whose commits are
+listed in the run table (`runs/README.rst`), and from the testbench at
+commit `33b0302`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | testbench `workload` |
-| Testbench runs | all pass | 11 of 11 | `signoff --only design,bench` |
-| Mutants caught | 85% overall, 70% control | 86.7%, 80% | `signoff --only mutants` |
-| Line and branch coverage | 90% | 98.9%, 98.3% | `signoff --only coverage` |
-| Engine setup slack at placement, slow corner | -0.43 ns or better | -0.86 ns | E3 |
-| Top setup slack at placement, slow corner | -0.43 ns or better | -0.46 ns | T3 |
-| Engine aspect | 1.5 : 1 | 1.495 : 1 | E3 |
-| Engine utilization | 52% routed | 46.5% placed | E3 |
-| Channels between engines | at most 40 µm | 30.24 µm | T3 |
-| Die | planned 2.5 x 3.3 mm | 2.84 x 4.33 mm | T3 |
-| `core_clk` insertion, skew | 5.1 ns, 0.8 ns | no clock tree yet | |
-| Lane insertion, clock to data | 1.5 ns, 0.6 ns | no clock tree yet | |
-| Static IR drop, each level | 1.5% | engine 7.2% estimate | E3 |
-| Sign-off, both levels and modes | SIGNOFF PASS | not run on a layout yet | |
+| Testbench runs, RTL and synthesized netlist | all pass | 11 of 11 | `signoff --only bench,gatesim` |
+| Mutants caught (default draw) | 85% overall, 70% control | 90%, 95% | `signoff --only mutants` |
+| Line and branch coverage | 90% | 99.4%, 99.0% | `signoff --only coverage` |
+| Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
+| Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
+| Engine setup slack, routed, slow corner | 0 ns | +0.59 ns (flow's figure) | E5 |
+| Engine aspect | 1.5 : 1 | 1.495 : 1 | E5 |
+| Engine utilization | 52% routed | 54.9% | E5 |
+| Engine clock skew share | 0.3 ns | 0.318 ns (E5), 0.264 ns by sign-off (E4) | E5, E4 |
+| Channels between engines | at most 40 µm | 30.24 µm | T4 |
+| `core_clk` insertion, skew, both levels | 5.1 ns, 0.8 ns | not measured flat yet | |
+| Lane insertion, clock to data | 1.5 ns, 0.6 ns | not measured on a routed top yet | |
+| Static IR drop, each level | 1.5% | engine 0.09%, top not run | E4 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN (E4), top not run | |
 
 ## Documents
 
