@@ -21,9 +21,12 @@ times inside the top (`mspa_top`).
 The design is **not signed off**. The RTL is frozen at commit `afaa131`
 (engine 1576 x 1055 µm partition placed four times, top die 2.84 x 4.33 mm,
 12.3 mm²); later RTL changes need a reason from a report, a review or a
-failing test. The testbench passes all 11 runs through `signoff`, on the
-RTL and on the synthesized netlist from random and all-ones starts, with
-the beam rate above its goal. Mutants and coverage meet their bars.
+failing test. The testbench passes all 11 runs through `signoff` on the RTL,
+with the beam rate above its goal. Its gate-level runs from random and
+all-ones starts passed on a synthesized netlist that predates the top's
+reset distribution registers (`d9b9bc9`), and on the frozen RTL under
+Verilator's random initialization, but not yet on a netlist of the frozen
+RTL. Mutants and coverage meet their bars.
 
 Both levels were placed with the trial target met (runs P5E and P5T). The
 engine of the frozen RTL is routed to GDS (run E5) and the top has been
@@ -62,7 +65,7 @@ commit `33b0302`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | testbench `workload` |
-| Testbench runs, RTL and synthesized netlist | all pass | 11 of 11 | `signoff --only bench,gatesim` |
+| Testbench runs on the RTL | all pass | 11 of 11 | `signoff --only bench` |
 | Mutants caught (default draw) | 85% overall, 70% control | 90%, 95% | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.4%, 99.0% | `signoff --only coverage` |
 | Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
