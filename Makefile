@@ -262,7 +262,7 @@ ci:
 	  if "$$@"; then echo "CI PASS $$name"; else echo "CI FAIL $$name"; status=1; fi; }; \
 	step lock signoff lock; \
 	step model $(PYTHON) -m pytest -q model; \
-	step bench signoff run signoff/mspa_top.toml --only lock,design,bench; \
+	step bench signoff run signoff/mspa_top.toml --only lock,design,bench,coverage,mutants; \
 	step engine-place $(MAKE) --no-print-directory globalplace-engine; \
 	step engine-early signoff run signoff/mspa_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb; \
 	step top-synth $(MAKE) --no-print-directory synth-top; \

@@ -106,8 +106,8 @@ The project needs the tools below, which the machine image provides:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff
-lock`, the reference model's self-tests, the testbench and mutants through
-`signoff`, the engine flow through global placement, the early sign-off of
+lock`, the reference model's self-tests, the testbench, coverage and mutants
+through `signoff`, the engine flow through global placement, the early sign-off of
 both levels and the floorplan check.
 
 | Target | Result |
