@@ -46,24 +46,26 @@ end of the 15 to 20% seen on this kit. The model table is then added, and
 the core is the sum over 0.52. ``flow/scripts/outline.py`` computes these
 figures from the synthesis report at every run.
 
-The derivation for the current RTL is given below [E3].
+The derivation for the RTL of run E5 is given below [E5]. The routed
+engine of E5 reached 54.9% (*Cavansite-MSPA runs*), because its cells grew
+by 27% from the scan netlist where 20% is allowed.
 
 .. table:: Engine outline
 
    ================================= ================
    Quantity                          Value
    ================================= ================
-   Cells without ABC buffers         36,164
-   Flops                             5,793
-   Cell area                         582,732 µm²
-   Scan growth                       84,087 µm²
-   Routed cell area (x 1.20)         800,182 µm²
+   Cells without ABC buffers         38,249
+   Flops                             6,754
+   Cell area                         627,963 µm²
+   Scan growth                       98,036 µm²
+   Routed cell area (x 1.20)         871,199 µm²
    Model table (416.64 x 118.78 µm)  49,489 µm²
-   Core area at 52%                  1,640,450 µm²
-   Core                              1566.72 x 1047.06 µm
+   Core area at 52%                  1,770,553 µm²
+   Core                              1630.56 x 1088.64 µm
    Margins (x, y)                    4.80, 3.78 µm
-   Die                               1576.32 x 1054.62 µm
-   Aspect                            1.495
+   Die                               1640.16 x 1096.20 µm
+   Aspect                            1.496
    ================================= ================
 
 The core width is a whole number of 0.48 µm sites and its height a whole
@@ -159,7 +161,7 @@ The floorplan follows the data flow from west to east. The widths of the
 strips and the band are the plan's, and the macro column and the engine
 column take the macro sizes. The height is set by the four engines and
 their three channels. The x coordinates below are the west edges of each
-region [T3].
+region [T5].
 
 .. table:: Top regions, west to east
 
@@ -170,13 +172,13 @@ region [T3].
    west strip        10.08        100.00       lane pins, capture fences, lane trees
    macro column      110.08       824.48       four SRAM pairs, 20 µm clear of the SRAMs each side
    crossbar band     934.56       260.16       crossbar, register port, epoch, ``core_clk`` trunk
-   engine column     1194.72      1576.32      four engines
-   east strip        2771.04      60.00        beam FIFOs beside their pins
-   margin            2831.04      10.08
+   engine column     1194.72      1640.16      four engines
+   east strip        2834.88      60.00        beam FIFOs beside their pins
+   margin            2894.88      10.08
    ================= ============ ============ ===================================================
 
-The die is 2841.12 x 4331.88 µm. Its core height is four engines and three
-channels of 30.24 µm (4 x 1054.62 + 3 x 30.24 = 4309.20 µm, a whole number
+The die is 2904.96 x 4498.20 µm. Its core height is four engines and three
+channels of 30.24 µm (4 x 1096.20 + 3 x 30.24 = 4475.52 µm, a whole number
 of rows), with 11.34 µm margins. The plan's 2.5 x 3.3 mm assumed the
 smaller engine.
 
@@ -189,17 +191,17 @@ address and write-data registers and the read-data registers, and bank 1
 above in R0 with its pins down. The four pairs are centred in the four
 quarters of the core height, antenna 0 at the north, and the engines are
 stacked in the same order, engine 0 at the north. The placed y coordinates
-of the lower edges are listed below [T3].
+of the lower edges are listed below [T5].
 
 .. table:: Macro rows
 
    ======== ============== ============== ==============
    Index    Bank 0 y (µm)  Bank 1 y (µm)  Engine y (µm)
    ======== ============== ============== ==============
-   0        3541.86        3830.82        3265.92
-   1        2464.56        2753.52        2181.06
-   2        1387.26        1676.22        1096.20
-   3        309.96         598.92         11.34
+   0        3687.18        3976.14        3390.66
+   1        2568.30        2857.26        2264.22
+   2        1449.42        1738.38        1137.78
+   3        330.54         619.50         11.34
    ======== ============== ============== ==============
 
 Every macro gets a 10 µm hard placement blockage and cut rows around it.

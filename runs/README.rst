@@ -10,13 +10,20 @@ Cavansite-MSPA runs
 ===========
 
 Each run below was made from a clean snapshot of the named commit, except
-S1, which ran in the checkout at that commit. CI1 ran ``make ci`` in a
-snapshot with an empty build folder, on 8 threads. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV, 0.26 ns setup uncertainty, ideal clocks and
-wires estimated from placement. For the top, WNS is given for the
-``core_clk`` group, and the register port's max-delay group follows in
-brackets. Area is the placed area of cells and macros. No run has reached
-global routing yet, so overflow and DRC counts are not available (n/r).
+S1, which ran in the checkout at that commit. The CI runs ran ``make ci`` in
+a snapshot with an empty build folder. Up to E3 and T3, timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV, 0.26 ns setup uncertainty, ideal
+clocks and wires estimated from placement, and hold is read before any hold
+repair. For the top, WNS is given for the ``core_clk`` group, and the
+register port's max-delay group follows in brackets.
+
+From E4 on, the runs are routed, and WNS, TNS and hold are sign-off's on
+the extracted layout: setup at the slow corner with max RC, hold the worst
+over the slow, typical and fast corners. Where sign-off has not judged a
+run, the flow's own final figures are given in brackets. Overflow is that of
+global routing after its repair, and DRC counts the markers of sign-off's
+``drc`` check, or the detailed router's in brackets. Area is that of the
+placed cells and macros, without fill cells.
 
 The runs are listed in the order they were made.
 
@@ -37,11 +44,19 @@ E3    engine   b574d57  detailed placement       -0.86             -84.65     -0
 T3    top      b574d57  detailed placement       -0.46 (-13.14)    -947.01    -4.42    n/r       n/r    8,221,281   *Setup repair at placement*
 CI1   both     71345ec  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
                         passed in 2 min 42 s
+E4    engine   c94bc93  GDS, sign-off            -0.62             -12.22     +0.039   0         0      902,373     *Engine from placement to GDS*
+T4    top      c94bc93  GDS                      (-13.74)          (-1101.94) (-0.31)  0         (0)    --          *Top from placement to GDS*
+CI2   both     024d9c7  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
+                        passed in 4 min 0 s
+P5E   engine   afaa131  detailed placement       -0.18             -1.52      -0.51    n/r       n/r    --          *Placement timing of both levels*
+P5T   top      d9b9bc9  detailed placement       0.00              0.00       -4.49    n/r       n/r    --          *Placement timing of both levels*
+E5    engine   68c579d  GDS                      (+0.59)           (0.00)     (+0.014) 0         (0)    974,424
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
-The hold figures come from ideal clocks before any hold repair, so they
-only show that the SRAM inputs and the short paths still need delay cells.
-The areas of E2 and T2 were not kept.
+The placed hold figures come from ideal clocks before any hold repair, so
+they only show that the SRAM inputs and the short paths still need delay
+cells. The areas of E2 and T2 were not kept. CI1 ran on 8 threads and CI2
+on 4.
 
 2 Placed levels
 ===============

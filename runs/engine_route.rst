@@ -137,3 +137,42 @@ for. The cell area grew by 28% from the scan netlist (666,819 µm²) to the
 routed 852,884 µm², where the outline allows 20% for the tree and repair. Sign-off of this run is described in
 *Cavansite-MSPA runs* (table and pending list). The scan chains were traced
 by the floorplan check only, and no shift simulation was run here.
+
+7 Run E5 on the timing-closed RTL
+=================================
+
+Run E5 built the engine of ``68c579d`` (engine RTL of ``afaa131``) in a
+clean snapshot with the Makefile's own targets: ``make cts-engine`` on 2
+threads, then ``make gds-engine abstract-engine`` on 6. The flow was the
+one of ``024d9c7``, so clock nets were routed on Metal4 and Metal5. The
+stage times are listed below.
+
+=========================================== ============ ========
+Stage                                       Time         Threads
+=========================================== ============ ========
+synthesis                                   54 s         2
+floorplan                                   23 s         2
+placement, scan stitching and repair        4 min 37 s   2
+clock tree and repair                       2 min 11 s   2
+global route, repair and antennas           3 min 53 s   6
+detailed route and antenna rounds           21 min 6 s   6
+final report and extraction                 2 min 48 s   6
+GDS merge and three timing views            1 min 20 s   6
+=========================================== ============ ========
+
+The chains hold 3,377 flops each. After the tree and its repair (4 chained
+rebuffer cells removed, 600 delay cells for hold) setup was met with
++0.01 ns, and it stayed met at global route (+0.012 ns) and after
+extraction (+0.59 ns in the flow's own report). The tree has 2,368 buffers
+(106,313 µm²). Routed and extracted, it is listed below.
+
+=========== ========= ========= ========= ========= ======================
+Corner      Min (ns)  Mean (ns) Max (ns)  Spread    Model table clock pin
+=========== ========= ========= ========= ========= ======================
+slow        2.074     2.240     2.392     0.318     +0.086 ns
+fast        0.924     1.004     1.073     0.148     +0.044 ns
+=========== ========= ========= ========= ========= ======================
+
+The spread is 18 ps over the engine's 0.3 ns share, and the routed
+utilization is 54.9%.
+

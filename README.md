@@ -19,8 +19,8 @@ times inside the top (`mspa_top`).
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `afaa131`
-(engine 1576 x 1055 µm partition placed four times, top die 2.84 x 4.33 mm,
-12.3 mm²); later RTL changes need a reason from a report, a review or a
+(engine partition 1640.16 x 1096.20 µm placed four times, top die
+2904.96 x 4498.20 µm, 13.1 mm², from the floorplans of runs E5 and T5); later RTL changes need a reason from a report, a review or a
 failing test. The testbench passes all 11 runs through `signoff` on the RTL,
 with the beam rate above its goal. Its gate-level runs from random and
 all-ones starts passed on a synthesized netlist that predates the top's
@@ -40,7 +40,9 @@ Open items and known weaknesses:
 
 - The engine is 48,032 cells after synthesis (36,164 at the first
   synthesis), against the 18,000 of the plan, so the engine outline and the
-  die are larger than planned (`runs/antenna_paths.rst`).
+  die are larger than planned (`runs/antenna_paths.rst`). Its routed
+  utilization is 54.9% against 52%, because its cells grew by 27% from the
+  scan netlist where the outline allows 20% (run E5).
 - The engine's routed clock insertion is 2.24 ns at the slow corner against
   the planned 1.2 ns, and its spread 0.318 ns against its 0.3 ns share
   (run E5). Core insertion and skew across both levels, and the lane trees,
@@ -71,10 +73,10 @@ commit `33b0302`.
 | Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
 | Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
 | Engine setup slack, routed, slow corner | 0 ns | +0.59 ns (flow's figure) | E5 |
-| Engine aspect | 1.5 : 1 | 1.495 : 1 | E5 |
+| Engine aspect | 1.5 : 1 | 1.496 : 1 | E5 |
 | Engine utilization | 52% routed | 54.9% | E5 |
 | Engine clock skew share | 0.3 ns | 0.318 ns (E5), 0.264 ns by sign-off (E4) | E5, E4 |
-| Channels between engines | at most 40 µm | 30.24 µm | T4 |
+| Channels between engines | at most 40 µm | 30.24 µm | T5 floorplan |
 | `core_clk` insertion, skew, both levels | 5.1 ns, 0.8 ns | not measured flat yet | |
 | Lane insertion, clock to data | 1.5 ns, 0.6 ns | not measured on a routed top yet | |
 | Static IR drop, each level | 1.5% | engine 0.09%, top not run | E4 |
