@@ -67,6 +67,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PLACE_REPAIR_TNS      = 10
 
+# Sign-off extracts with 12% more capacitance than the flow's estimates, and
+# two pins of run E5 came out 0.16 ns over the 2.507 ns slew limit, so slew
+# and capacitance are repaired with a 15% margin.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
+
 # =============================================================================
 # Clock tree and repair
 # =============================================================================

@@ -124,10 +124,6 @@ Global routing had no overflow, with Metal2 and Metal3 at about 50% of
 their derated capacity and the upper layers at 10%. Its antenna repair put
 34 diodes in, and detailed routing reached no violation in its seventh
 iteration. Two more antenna rounds added 15 diodes and routed clean again.
-The routed engine is shown below, with the model table at the south edge.
-
-.. image:: engine_route.png
-   :width: 600
 
 6 Failed or not checked
 =======================
@@ -174,5 +170,9 @@ fast        0.924     1.004     1.073     0.148     +0.044 ns
 =========== ========= ========= ========= ========= ======================
 
 The spread is 18 ps over the engine's 0.3 ns share, and the routed
-utilization is 54.9%.
+utilization is 54.9%. The routed engine of E5 is shown below, with the
+model table at the south edge.
+
+.. image:: engine_route.png
+   :width: 600
 

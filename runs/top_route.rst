@@ -137,10 +137,7 @@ gates that they drive. Global routing needed its extra iterations to clear
 the overflow and then had none, with Metal2 at 32% of its derated capacity
 and TopMetal1 at 8%. Its antenna repair added 86 diodes. Detailed routing
 reached no violation in its fifth iteration, and two antenna rounds added
-69 more diodes and routed clean again. The routed top is shown below.
-
-.. image:: top_route.png
-   :width: 450
+69 more diodes and routed clean again.
 
 6 Figures
 =========

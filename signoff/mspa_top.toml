@@ -106,7 +106,7 @@ reason = "asynchronous reset pins, each released through a two-flop reset synchr
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched after synthesis, and each scan output is driven from a segment of the top's own flops after its engine"
 
 [[allow]]
 what   = "latch"

@@ -2,10 +2,11 @@
 # top_scan.tcl - top flops into the engine chains
 # =============================================================================
 
-# Chain i runs from scan_in[i] through a segment of the top's own flops into
-# scan_in[i % 2] of engine i / 2, whose scan_out drives scan_out[i] as the RTL
-# wires it. A segment starts on a core_clk flop and ends on one, so the top's
-# scan ports and the engine pins stay on core_clk in functional mode.
+# Chain i runs from scan_in[i] into scan_in[i % 2] of engine i / 2, as the
+# RTL wires it, and from that engine's scan_out through a segment of the
+# top's own flops to scan_out[i]. The engine inputs keep the RTL's nets, so
+# equivalence checking sees no change at the engine pins. A segment ends on a
+# single core_clk flop, so every chain starts and ends on core_clk.
 #
 # In shift mode the lane and register trees carry core_clk through their clock
 # muxes, on branches of their own. A lockup latch (open while its clock is
@@ -214,20 +215,30 @@ foreach inst [$block getInsts] {
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set engine [dict get $engines [expr {$chain / 2}]]
-  set engine_input [$engine findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set head [[$engine_input getNet] getName]
-  set previous [$engine_input getNet]
-  $engine_input disconnect
+  set engine_output [$engine findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set previous [$engine_output getNet]
 
-  # The last core flop is the single one nearest the engine's scan input.
-  set pin_box [$engine_input getBBox]
+  # The output buffer (or the port) moves from the engine to the segment end.
+  set tail_iterms {}
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tail_iterms $iterm
+    }
+  }
+  set tail_bterms [$previous getBTerms]
+  foreach iterm $tail_iterms {
+    $iterm disconnect
+  }
+
+  # The last core flop is the single one nearest the scan output pin.
+  set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
   set best ""
   foreach unit $core_units($chain) {
     if {[llength $unit] != 1} {
       continue
     }
     lassign [centre [lindex $unit 0]] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $unit
       set best_distance $distance
@@ -235,8 +246,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set units [lsearch -all -inline -not -exact $core_units($chain) $best]
 
-  set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  set sequence [tour $units [$port_box xMin] [$port_box yMin]]
+  set pin_box [$engine_output getBBox]
+  set sequence [tour $units [$pin_box xMin] [$pin_box yMin]]
   set groups {}
   if {$chain % 2 == 0} {
     set lane [expr {$chain / 2}]
@@ -270,10 +281,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set final [lindex $best 0]
   [$final findITerm SCD] connect $previous
-  $engine_input connect [[$final findITerm Q] getNet]
+  set tail [[$final findITerm Q] getNet]
+  foreach iterm $tail_iterms {
+    $iterm connect $tail
+  }
+  foreach bterm $tail_bterms {
+    $bterm connect $tail
+  }
 
-  utl::info FLW 961 "Chain $chain: top segment from $head to [$final getName] into\
-    [$engine getName]/scan_in\[[expr {$chain % 2}]\]."
+  utl::info FLW 961 "Chain $chain: [$engine getName]/scan_out\[[expr {$chain % 2}]\] through\
+    the top's flops to [$final getName]."
 }
 utl::info FLW 962 "Top flops [llength $scan_flops], [llength $core_flops] on core_clk,\
   $lockups lockup latches."
