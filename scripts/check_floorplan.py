@@ -357,7 +357,8 @@ def utilization(block, exclude=()):
     core = block.getCoreArea()
     area = 0
     for inst in block.getInsts():
-        if not inst.isPlaced() or inst.getMaster().getName() in exclude:
+        master = inst.getMaster()
+        if not inst.isPlaced() or master.getName() in exclude or master.getType() == "CORE_SPACER":
             continue
         area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
     return area / (core.dx() * core.dy())
