@@ -99,7 +99,15 @@ export CTS_CLUSTER_DIAMETER = 100
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 
-# The register port's max-delay paths miss by 14 ns whatever is repaired. A
-# setup pass over every endpoint at global route ran 60 rounds on them
-# without a change, so only the worst path is worked on there before hold.
+# With the 15% slew and capacitance margins, repair at global route stopped
+# on a clock tree net with GRT-0183 (heap underflow in 3D maze routing, run
+# T6). Taking the tree's non-default rules off got past it but left hold at
+# -1.22 ns, so the top repairs without margins, as in run T5.
+export SLEW_MARGIN = 0
+export CAP_MARGIN  = 0
+
+# Under the constraints of run T4 the register port's max-delay paths missed
+# by 14 ns, and a setup pass over every endpoint at global route ran 60
+# rounds on them without a change, so only the worst path is worked on there
+# before hold.
 export TNS_END_PERCENT = 0
