@@ -227,29 +227,32 @@ off at the top because it moves fenced cells out again.
 3.4 Scan chains
 ---------------
 
-Each of the eight top chains runs from ``scan_in[i]`` through a segment of
-the top's own flops into ``scan_in[i % 2]`` of engine ``i / 2``, whose
-``scan_out`` drives ``scan_out[i]`` as the RTL connects it. The segments
-are stitched after global placement by ``flow/scripts/top_scan.tcl``, after
-the lane fences have moved their cells. Chain ``2k`` takes lane ``k``'s
-flops and chain 7 the register port's front end, and the core flops fill
-every segment to the same size, north to south, so that each segment lies
-near its engine. The core flops of a segment are ordered by a nearest-
-neighbour walk from the scan input pin. A synchronizer's stages stay
-together in that order, so that a first stage drives no other flop's scan
-input.
+Each of the eight top chains runs from ``scan_in[i]`` into
+``scan_in[i % 2]`` of engine ``i / 2``, as the RTL connects it, and from
+that engine's ``scan_out`` through a segment of the top's own flops to
+``scan_out[i]``. The engine pins keep the nets of the RTL, so equivalence
+checking sees no change at them. The segments are stitched after global
+placement by ``flow/scripts/top_scan.tcl``, after the lane fences have
+moved their cells. Chain ``2k`` takes lane ``k``'s flops and chain 7 the
+register port's front end, and the core flops fill every segment to the
+same size, north to south, so that each segment lies near its engine. The
+core flops of a segment are ordered by a nearest-neighbour walk from the
+engine's scan output pin. A synchronizer's stages stay together in that
+order, so that a first stage drives no other flop's scan input.
 
-Every segment starts on a ``core_clk`` flop, and its last flop, the one
-that drives the engine's scan input, is a single ``core_clk`` flop near the
-engine pin. In shift mode the lane and register trees carry ``core_clk``
-through their clock muxes. A lockup latch (``sg13g2_dllrq_1``, open while
-its clock is low, ``RESET_B`` tied high) is put where a segment leaves the
-core tree for a lane or register branch, ahead of each lane's four falling-
-edge capture flops (which would otherwise take the same bit as the flop
-before them), and where the register branch hands back to the core tree. A
-falling-edge flop hands over to the rising core flop after it half a cycle
-later, so no latch is needed there. The latches are listed under
-``[[allow]]`` in ``signoff/mspa_top.toml``.
+Every chain starts on the engine's first flop and ends on a single
+``core_clk`` flop of the top, the one nearest the scan output pin. In
+shift mode the lane and register trees carry ``core_clk`` through their
+clock muxes. A lockup latch (``sg13g2_dllrq_1``, open while its clock is
+low, ``RESET_B`` tied high) is put where a segment leaves the core tree for
+a lane or register branch, ahead of each lane's four falling-edge capture
+flops (which would otherwise take the same bit as the flop before them),
+and where the register branch hands back to the core tree. A falling-edge
+flop hands over to the rising core flop after it half a cycle later, so no
+latch is needed there. The latches are listed under ``[[allow]]`` in
+``signoff/mspa_top.toml``. Runs T4 and T5 put the segments ahead of the
+engines instead, which sign-off's equivalence check reports as eight
+changed engine inputs.
 
 The segments of run T4 are listed below.
 
@@ -398,28 +401,28 @@ clock pins are taken off the net before the tree is built
 (``sram_clocks.tcl``) and joined to the nearest leaf of the register tree
 with room under the fanout limit afterwards.
 
-The figures of run T4, routed and extracted at the slow corner, are listed
-below against the budgets.
+The figures of runs T4 and T5, routed and extracted at the slow corner, are
+listed below against the budgets.
 
-============================================ ================ ==================
-Item                                         Budget           T4
-============================================ ================ ==================
-insertion to the top's registers             about 3.0 ns     3.60 to 6.13 ns
-spread over the top's registers              0.3 ns           2.53 ns
-engine clock pins                            --               1.95 to 2.93 ns
-engine registers (pin plus 1.97 ns)          with the top's   3.9 to 4.9 ns
-SRAM clock pins against their registers      at most 0.1 ns   -0.19 to +0.67 ns
-lane trees                                   at most 1.5 ns   0.78 to 1.22 ns
-``reg_clk`` tree                             --               0.64 to 0.69 ns
-============================================ ================ ==================
+============================================ ================ ================== ==================
+Item                                         Budget           T4                 T5
+============================================ ================ ================== ==================
+insertion to the top's registers             about 3.0 ns     3.60 to 6.13 ns    3.66 to 5.81 ns
+spread over the top's registers              0.3 ns           2.53 ns            2.15 ns
+engine clock pins                            --               1.95 to 2.93 ns    1.85 to 2.29 ns
+engine registers (pin plus the engine's)     with the top's   3.9 to 4.9 ns      4.1 to 4.5 ns
+SRAM clock pins against their registers      at most 0.1 ns   -0.19 to +0.67 ns  -0.05 to +0.03 ns
+lane trees                                   at most 1.5 ns   0.78 to 1.22 ns    0.78 to 1.15 ns
+``reg_clk`` tree                             --               0.64 to 0.69 ns    0.66 to 0.69 ns
+============================================ ================ ================== ==================
 
 The top's tree misses its budgets. Its latest registers are the beam FIFOs
 in the east strip, whose branch crosses the engines where no buffer can
 stand, and the register port at the south of the band is reached first.
 The next pass needs a trunk of its own down the crossbar band, with
-branches through the engine channels to the east strip. After run T4 each
-SRAM pin is hung on a leaf that clocks registers of its own delay buffer
-before any nearer leaf.
+branches through the engine channels to the east strip. From run T5 on,
+each SRAM pin is hung on a leaf that clocks registers of its own delay
+buffer before any nearer leaf, which brought the SRAMs within their budget.
 
 6 Flow settings
 ===============

@@ -18,8 +18,8 @@ repair. For the top, WNS is given for the ``core_clk`` group, and the
 register port's max-delay group follows in brackets.
 
 From E4 on, the runs are routed, and WNS, TNS and hold are sign-off's on
-the extracted layout: setup at the slow corner with max RC, hold the worst
-over the slow, typical and fast corners. Where sign-off has not judged a
+the extracted layout in the functional mode: setup at the slow corner with
+max RC, hold the worst over the slow, typical and fast corners. Where sign-off has not judged a
 run, the flow's own final figures are given in brackets. Overflow is that of
 global routing after its repair, and DRC counts the markers of sign-off's
 ``drc`` check, or the detailed router's in brackets. Area is that of the
@@ -50,7 +50,9 @@ CI2   both     024d9c7  ``make ci``, 8 steps     --                --         --
                         passed in 4 min 0 s
 P5E   engine   afaa131  detailed placement       -0.18             -1.52      -0.51    n/r       n/r    --          *Placement timing of both levels*
 P5T   top      d9b9bc9  detailed placement       0.00              0.00       -4.49    n/r       n/r    --          *Placement timing of both levels*
-E5    engine   68c579d  GDS                      (+0.59)           (0.00)     (+0.014) 0         (0)    974,424
+E5    engine   68c579d  GDS, sign-off            (+0.59)           (0.00)     (+0.014) 0         (0)    974,424     *Engine from placement to GDS*, section 7
+T5    top      33b0302  GDS, sign-off            -1.44             -15.27     -0.38    0         (0)    --          *Top from placement to GDS*, section 8
+T6    top      eb36fe2  global route, GRT-0183   (-3.14)           (-49.84)   (-1.22)  0         n/r    --          *Top from placement to GDS*, section 8
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The placed hold figures come from ideal clocks before any hold repair, so

@@ -161,3 +161,67 @@ The register port paths and the clock tree above fail. The final hold of
 -0.31 ns was not repaired after extraction. The stricter antenna deck of
 the kit was not run on the top's GDS. T4 used the RTL of ``c94bc93``, so
 its sign-off compares the layout with that RTL only.
+
+8 Runs T5 and T6 on the timing-closed RTL
+=========================================
+
+Run T5 built the top of ``33b0302`` (top RTL of ``d9b9bc9``, constraints of
+``0bcf0a6``) on the routed engine of run E5, with the flow of ``cb3c3f3``,
+on 4 threads. Its segments still ran ahead of the engines. The stage times
+are listed below.
+
+=========================================== ============
+Stage                                       Time
+=========================================== ============
+synthesis and floorplan                     23 s
+global placement, fences and scan           1 min 24 s
+resizing, detailed placement and repair     4 min 29 s
+clock tree and repair                       1 min 0 s
+global route, repair and antennas           10 min 31 s
+detailed route and antenna rounds           45 min 2 s
+fill cells                                  9 s
+final report and extraction                 4 min 3 s
+GDS merge with four engines                 17 s
+=========================================== ============
+
+The 3,679 top flops went into segments of 459 and 460 with 10 lockup
+latches. Setup was met after the tree (+0.01 ns, 666 delay cells for hold),
+and global route had no overflow. Its figures are listed below with those
+of T4.
+
+=============================== ================ ================
+Item                            T4               T5
+=============================== ================ ================
+WNS at global route             -13.95 ns        -0.48 ns
+hold at global route            -0.08 ns         -0.014 ns
+final WNS, flow                 -13.74 ns        -0.72 ns
+final hold, flow                -0.31 ns         -0.34 ns
+register insertion, slow        3.60 to 6.13 ns  3.66 to 5.81 ns
+spread, slow                    2.53 ns          2.15 ns
+engine clock pins, slow         1.95 to 2.93 ns  1.85 to 2.29 ns
+SRAM pins against their unit    -0.19 to +0.67   -0.05 to +0.03
+diodes (engine pins, GRT, DRT)  2053, 86, 69     1927, 158, 175
+=============================== ================ ================
+
+With each SRAM pin on a leaf of its own delay buffer the SRAMs meet their
+0.1 ns budget. The routed top of T5 is shown below.
+
+.. image:: top_route.png
+   :width: 450
+
+Sign-off's equivalence check reported the eight engine scan inputs of T5
+as changed macro inputs, which ``[[inserted]]`` cannot name. The segments
+now follow the engines, so that the engine pins keep the RTL's nets.
+
+Run T6 added that order and a 15% slew and capacitance margin, taken to
+clear the two slew misses of E5. Its repair at global route stopped on a
+tree net::
+
+   [ERROR GRT-0183] Net delaynet_71_core_clk: heap underflow during 3D maze routing.
+
+With the tree's non-default rules taken off the clock nets, T6 routed
+globally, but hold read -1.22 ns and setup -3.14 ns there, against
+-0.014 ns and -0.48 ns in T5, and the repair undid its hold buffers. T6
+was stopped before detailed routing, and the top repairs without the
+margins again (``9839662``).
+
