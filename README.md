@@ -20,21 +20,28 @@ times inside the top (`mspa_top`).
 
 The design is **not signed off**. The RTL is frozen at commit `afaa131`
 (engine partition 1640.16 x 1096.20 µm placed four times, top die
-2904.96 x 4498.20 µm, 13.1 mm², from the floorplans of runs E5 and T5); later RTL changes need a reason from a report, a review or a
-failing test. The testbench passes all 11 runs through `signoff` on the RTL,
+2904.96 x 4498.20 µm, 13.1 mm², from the floorplans of runs E5 and T5).
+Later RTL changes need a reason from a report, a review or a failing
+test. The testbench passes all 11 runs through `signoff` on the RTL,
 with the beam rate above its goal. Its gate-level runs from random and
 all-ones starts passed on a synthesized netlist that predates the top's
 reset distribution registers (`d9b9bc9`), and on the frozen RTL under
 Verilator's random initialization, but not yet on a netlist of the frozen
 RTL. Mutants and coverage meet their bars.
 
-Both levels were placed with the trial target met (runs P5E and P5T). The
-engine of the frozen RTL is routed to GDS (run E5) and the top has been
-routed to GDS once on the engine before its timing rework (run T4). The
-whole sign-off has run on the engine of run E4 (before the rework), where
-only setup slack (-0.62 ns), the RTL comparison of 28 filter registers and
-the engine's unread `test_mode` stayed open. The top's whole sign-off run
-has not been made yet. Every open check stands in `signoff/pending`.
+Both levels were placed with the trial target met (runs P5E and P5T). On
+the frozen RTL the engine is routed to GDS (run E5) and the top is routed
+to GDS on E5's views (run T5). The whole sign-off has run on the engine,
+and on the top it had reached its DRC step at this commit. The engine's
+open items are two slew pins, its unread `test_mode`, and one gate-level
+run made with the bench from before its reset fix. The top misses setup by
+1.44 ns in the register port's read path, hold by 0.38 ns from the engines
+into the east-strip beam FIFOs and in shift mode at the lane pins, port
+skew, clock slew in one lane FIFO, slew and capacitance on 178 and 125
+pins, and one antenna on a scan input, and its equivalence checks differ
+at the 8 engine scan inputs that its scan stitching moved. Every open check stands
+in `signoff/pending` with its figure. The project's flat timing, lane
+timing and routed partition checks have not yet run on E5 and T5.
 
 Open items and known weaknesses:
 
@@ -72,6 +79,7 @@ commit `33b0302`.
 | Line and branch coverage | 90% | 99.4%, 99.0% | `signoff --only coverage` |
 | Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
 | Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
+| Top setup and hold slack, routed, sign-off | 0 ns | -1.44 ns, -0.38 ns | T5 |
 | Engine setup slack, routed, slow corner | 0 ns | +0.59 ns (flow's figure) | E5 |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | E5 |
 | Engine utilization | 52% routed | 54.9% | E5 |
@@ -79,8 +87,8 @@ commit `33b0302`.
 | Channels between engines | at most 40 µm | 30.24 µm | T5 floorplan |
 | `core_clk` insertion, skew, both levels | 5.1 ns, 0.8 ns | not measured flat yet | |
 | Lane insertion, clock to data | 1.5 ns, 0.6 ns | not measured on a routed top yet | |
-| Static IR drop, each level | 1.5% | engine 0.09%, top not run | E4 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN (E4), top not run | |
+| Static IR drop, each level | 1.5% | engine 0.09%, top not reported yet | E4, T5 |
+| Sign-off, both levels and modes | SIGNOFF PASS | not passed, misses in `signoff/pending` | E5, T5 |
 
 ## Documents
 
