@@ -102,7 +102,7 @@ between them, on the sides listed below.
 2.3 Scan chains
 ---------------
 
-The engine's 5,793 flops are replaced by their scan twins at the floorplan
+Every engine flop is replaced by its scan twin at the floorplan
 and stitched after global placement by ``flow/scripts/scan_stitch.tcl``
 into the two chains between ``scan_in[1:0]`` and ``scan_out[1:0]``. The
 flops are split by height into two bands of equal count, chain 0 to the
@@ -110,46 +110,48 @@ north, and each band is walked in 15 µm stripes, alternately east and west,
 so that both ends of a chain lie at the west edge beside the scan pins.
 Every scan input and output pin gets a ``sg13g2_buf_1``, and the tie cell
 that held ``scan_out`` low in the RTL is removed. ``scan_en`` drives every
-scan enable and the test enable of the 85 clock gates. All engine flops are
+scan enable and the test enable of every clock gate. All engine flops are
 clocked on the rising edge of one tree, so the chains need no lockup latch,
 and the shift paths get hold repair with the functional ones.
 
-The chains of run E4 are listed below.
+The chains of run E5 are listed below.
 
 ======== ======= ================================================ ================================
 Chain    Flops   First flop                                       Last flop
 ======== ======= ================================================ ================================
-0        2,897   ``u_reader.g_win_ant[0].g_win_word[0].q[46]``    ``u_reader.wc_q[3][15]``
-1        2,896   ``ec_q[1][9]``                                   ``g_poly[0].u_poly.g_poly[1].x1_lo_q[13]``
+0        3,377   ``u_reader.rsp_data_q[26]``                      ``u_reader.wc_q[0][24]``
+1        3,377   ``u_reader.wc_q[0][21]``                         ``g_poly[1].u_poly.g_poly[0].c2_q[7]``
 ======== ======= ================================================ ================================
 
 2.4 Clock tree
 --------------
 
-The engine has one tree from ``core_clk`` to the 5,793 flops, the 85 clock
-gates and the model table. It is built with clusters of at most 8 sinks
-and buffers every 100 µm, and the tree builder puts the clock gates and the
-table on a branch of their own. The figures of run E4, routed and
-extracted, are listed below. The table's clock pin arrives within 40 ps of
-the registers' mean, so it stays on the tree builder's net.
+The engine has one tree from ``core_clk`` to every flop, the clock gates
+and the model table. It is built with clusters of at most 8 sinks and
+buffers every 100 µm, and the tree builder puts the clock gates and the
+table on a branch of their own. The figures of runs E4 (5,793 flops) and
+E5 (6,754 flops), routed and extracted, are listed below. The table's clock
+pin arrives within 0.1 ns of the registers' mean, so it stays on the tree
+builder's net.
 
-==================================== ==================== ====================
-Item                                 Slow                 Fast
-==================================== ==================== ====================
-mean register insertion              1.974 ns             0.888 ns
-earliest register                    1.835 ns             0.825 ns
-latest register                      2.093 ns             0.933 ns
-spread over the registers            0.258 ns             0.108 ns
-model table clock pin, from the mean +0.038 ns            +0.019 ns
-clock tree path of the timing view   1.55 to 1.81 ns      0.75 to 0.87 ns
-==================================== ==================== ====================
+==================================== ============= ============= ============= =============
+Item                                 E4, slow      E4, fast      E5, slow      E5, fast
+==================================== ============= ============= ============= =============
+mean register insertion              1.974 ns      0.888 ns      2.240 ns      1.004 ns
+earliest register                    1.835 ns      0.825 ns      2.074 ns      0.924 ns
+latest register                      2.093 ns      0.933 ns      2.392 ns      1.073 ns
+spread over the registers            0.258 ns      0.108 ns      0.318 ns      0.148 ns
+model table clock pin, from the mean +0.038 ns     +0.019 ns     +0.086 ns     +0.044 ns
+clock tree path of the timing view   1.55, 1.81 ns 0.75, 0.87 ns 1.79, 2.13 ns 0.86, 1.01 ns
+==================================== ============= ============= ============= =============
 
 The figures include about 0.4 ns that the SDC's ``sg13g2_buf_4`` adds at
 the clock port. The timing views leave that driver out, so the top sees the
-clock tree path given in the last row. The tree has 2,015 buffers
-(90,421 µm²). Its insertion is 0.8 ns over the planned 1.2 ns, and
-buffers every 200 or 300 µm shortened it by 0.2 ns at most while the spread
-grew past 0.3 ns (*Engine from placement to GDS*).
+clock tree path (min, max) given in the last row. The tree of E5 has 2,368
+buffers (106,313 µm²). Its insertion is 1.0 ns over the planned 1.2 ns and
+its spread 18 ps over the 0.3 ns share. Buffers every 200 or 300 µm
+shortened the tree by 0.2 ns at most while the spread grew further
+(*Engine from placement to GDS*).
 
 3 Top floorplan
 ===============
@@ -254,23 +256,23 @@ latch is needed there. The latches are listed under ``[[allow]]`` in
 engines instead, which sign-off's equivalence check reports as eight
 changed engine inputs.
 
-The segments of run T4 are listed below.
+The segments of run T7 are listed below.
 
 ======= ============ ============= ================ =====================
-Chain   Top flops    Lockups       Through          Top branch
+Chain   Top flops    Lockups       After            Top branch
 ======= ============ ============= ================ =====================
-0       412          2             ``u_engine0``    lane 0
-1       412          0             ``u_engine0``
-2       412          2             ``u_engine1``    lane 1
-3       412          0             ``u_engine1``
-4       412          2             ``u_engine2``    lane 2
-5       412          0             ``u_engine2``
-6       412          2             ``u_engine3``    lane 3
-7       411          2             ``u_engine3``    register port
+0       460          2             ``u_engine0``    lane 0
+1       460          0             ``u_engine0``
+2       460          2             ``u_engine1``    lane 1
+3       460          0             ``u_engine1``
+4       460          2             ``u_engine2``    lane 2
+5       460          0             ``u_engine2``
+6       460          2             ``u_engine3``    lane 3
+7       459          2             ``u_engine3``    register port
 ======= ============ ============= ================ =====================
 
-With the engine's 2,897 and 2,896 flops, every chain holds 3,307 to 3,309
-flops.
+With the engine's two chains of 3,377 flops, every chain holds 3,836 or
+3,837 flops.
 
 4 Power grid
 ============
