@@ -50,7 +50,7 @@ CI2   both     024d9c7  ``make ci``, 8 steps     --                --         --
                         passed in 4 min 0 s
 P5E   engine   afaa131  detailed placement       -0.18             -1.52      -0.51    n/r       n/r    --          *Placement timing of both levels*
 P5T   top      d9b9bc9  detailed placement       0.00              0.00       -4.49    n/r       n/r    --          *Placement timing of both levels*
-E5    engine   68c579d  GDS, sign-off            (+0.59)           (0.00)     (+0.014) 0         (0)    974,424     *Engine from placement to GDS*, section 7
+E5    engine   68c579d  GDS, sign-off            +0.19             0.00       +0.010   0         0      974,424     *Engine from placement to GDS*, section 7
 T5    top      33b0302  GDS, sign-off            -1.44             -15.27     -0.38    0         (0)    --          *Top from placement to GDS*, section 8
 T6    top      eb36fe2  global route, GRT-0183   (-3.14)           (-49.84)   (-1.22)  0         n/r    --          *Top from placement to GDS*, section 8
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================

@@ -170,7 +170,30 @@ fast        0.924     1.004     1.073     0.148     +0.044 ns
 =========== ========= ========= ========= ========= ======================
 
 The spread is 18 ps over the engine's 0.3 ns share, and the routed
-utilization is 54.9%. The routed engine of E5 is shown below, with the
+utilization is 54.9%.
+
+Sign-off ran on 2 threads in 2 h 37 min, 2 h 36 min of it in the kit's
+extra DRC rules, which ran flat on one thread. Setup and hold are met in
+both modes at every corner, and DRC and LVS are clean. The figures are
+listed below.
+
+=================================== ==================
+Figure                              E5
+=================================== ==================
+setup slack, slow, max RC           +0.186 ns
+setup slack, fast                   +2.931 ns
+hold slack, slow                    +0.119 ns
+hold slack, fast                    +0.010 ns
+clock latency, skew (sign-off)      2.290 ns, 0.332 ns
+power with the bench workload       32.88 mW
+IR drop                             0.936 mV (0.078%)
+DRC markers, router violations      0, 0
+=================================== ==================
+
+What fails is listed in ``signoff/pending``: two pins of one 754 µm net
+0.16 ns over the slew limit, ``test_mode`` unread in the engine RTL, and
+the ``lane_overflow`` bench test from random starts in the bench of
+``68c579d``. The routed engine of E5 is shown below, with the
 model table at the south edge.
 
 .. image:: engine_route.png
