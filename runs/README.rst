@@ -51,8 +51,11 @@ CI2   both     024d9c7  ``make ci``, 8 steps     --                --         --
 P5E   engine   afaa131  detailed placement       -0.18             -1.52      -0.51    n/r       n/r    --          *Placement timing of both levels*
 P5T   top      d9b9bc9  detailed placement       0.00              0.00       -4.49    n/r       n/r    --          *Placement timing of both levels*
 E5    engine   68c579d  GDS, sign-off            +0.19             0.00       +0.010   0         0      974,424     *Engine from placement to GDS*, section 7
-T5    top      33b0302  GDS, sign-off            -1.44             -15.27     -0.38    0         (0)    --          *Top from placement to GDS*, section 8
+T5    top      33b0302  GDS, sign-off stopped    -1.44             -15.27     -0.38    0         (0)    8,862,348   *Top from placement to GDS*, section 8
+                        by the OOM killer
 T6    top      eb36fe2  global route, GRT-0183   (-3.14)           (-49.84)   (-1.22)  0         n/r    --          *Top from placement to GDS*, section 8
+T7    top      9839662  GDS, sign-off without    (-1.08)           (-41.20)   (-0.33)  0         (0)    8,868,739   *Top from placement to GDS*, section 9
+                        drc
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The placed hold figures come from ideal clocks before any hold repair, so

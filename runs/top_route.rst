@@ -204,10 +204,7 @@ diodes (engine pins, GRT, DRT)  2053, 86, 69     1927, 158, 175
 =============================== ================ ================
 
 With each SRAM pin on a leaf of its own delay buffer the SRAMs meet their
-0.1 ns budget. The routed top of T5 is shown below.
-
-.. image:: top_route.png
-   :width: 450
+0.1 ns budget.
 
 Sign-off's equivalence check reported the eight engine scan inputs of T5
 as changed macro inputs, which ``[[inserted]]`` cannot name. The segments
@@ -224,4 +221,37 @@ globally, but hold read -1.22 ns and setup -3.14 ns there, against
 -0.014 ns and -0.48 ns in T5, and the repair undid its hold buffers. T6
 was stopped before detailed routing, and the top repairs without the
 margins again (``9839662``).
+
+9 Run T7
+========
+
+Run T7 built the top of ``9839662`` (RTL as in T5) on the engine of E5,
+with the segments after the engines and no repair margins, on 4 threads.
+It took 1 h 14 min: 5 min 55 s to the placed top, 1 min 10 s for the tree,
+23 min 54 s for global route with its repair and antennas, 37 min 10 s for
+detailed route and 4 min 25 s for the final report, fill and GDS. Its
+figures are listed below.
+
+=================================== ==================
+Item                                T7
+=================================== ==================
+setup after the tree and repair     +0.15 ns
+WNS, TNS at global route            -2.68 ns, -29.70 ns
+hold at global route                -0.155 ns
+final WNS, TNS, flow                -1.08 ns, -41.20 ns
+final hold, flow                    -0.33 ns
+register insertion, slow            3.88 to 6.05 ns
+SRAM pins against their unit        -0.07 to +0.06 ns
+engine clock pins, slow             1.76 to 2.35 ns
+global route overflow               0
+router violations                   0
+antenna nets left by the router     1
+=================================== ==================
+
+The same tree settings gave a later register tree than in T5, so setup at
+global route read 2.2 ns worse, and only the worst path is repaired there.
+The routed top of T7 is shown below.
+
+.. image:: top_route.png
+   :width: 450
 
