@@ -282,14 +282,28 @@ own-checks:
 	fi
 	bash scripts/own_checks.sh
 
-# Both levels are built to GDS from this checkout, the engine first, since
-# the top reads its views. Every verdict is printed, and the target fails at
-# the end if any check failed.
-signoff: gds-engine abstract-engine gds-top
+# Both levels are built to GDS from this checkout. The engine's sign-off
+# runs beside the top's build, since the top reads only the engine's views.
+# Every verdict is printed, and the target fails at the end if any check
+# failed.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-engine stage-times
+signoff-engine: gds-engine abstract-engine
+	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) > build/engine/signoff.log 2>&1; \
+	status=$$?; tail -n 60 build/engine/signoff.log; exit $$status
+
+signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-engine gds-top || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb || status=1; \
-	signoff run signoff/mspa_engine.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/mspa_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
+
+# Elapsed time and peak memory of every flow step, from the flow's logs
+stage-times:
+	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(ENGINE_WORK)/logs/ihp-sg13g2/mspa_engine/base
+	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(TOP_WORK)/logs/ihp-sg13g2/mspa_top/base

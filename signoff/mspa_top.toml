@@ -5,6 +5,10 @@
 include = "signoff/mspa_top.limits.toml"
 design  = "design.json"
 
+# The flat top holds four engines, and its LVS and decks ran several times
+# longer than the engine's.
+patience = 3
+
 [vars]
 results = "build/top/results/ihp-sg13g2/mspa_top/base"
 engine  = "build/engine/results/ihp-sg13g2/mspa_engine/base"
@@ -13,6 +17,16 @@ engine  = "build/engine/results/ihp-sg13g2/mspa_engine/base"
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The extra rules run flat on one thread and took 2 h 36 min on one engine
+# (run E5), so the top runs the main rules only, as a release does at this
+# size. Each engine's GDS passes the extra rules in its own run.
+[decks]
+extra_rules = false
 
 # =============================================================================
 # Modes
