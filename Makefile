@@ -22,7 +22,8 @@ TOP_STAMPS  = build/top/stamps
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-ORFS        = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+# The flow's own steps must run one at a time, whatever -j this make has.
+ORFS        = TMPDIR=/tmp $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
               WORK_HOME=$(ENGINE_WORK) SDC_FILE=$(CURDIR)/$(ENGINE_SDC)
 ORFS_TOP    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -291,11 +292,12 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff-engine stage-times
 signoff-engine: gds-engine abstract-engine
 	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) > build/engine/signoff.log 2>&1; \
-	status=$$?; tail -n 60 build/engine/signoff.log; exit $$status
+	echo $$? > build/engine/signoff.status; tail -n 60 build/engine/signoff.log
 
+# A failed build stops the target, and a failed check only marks it.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-engine gds-top || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-engine gds-top
+	@status=$$(cat build/engine/signoff.status); \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb || status=1; \
 	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) || status=1; \
