@@ -13,11 +13,15 @@ ENGINE_WORK    = $(CURDIR)/build/engine
 ENGINE_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/mspa_engine/base
 ENGINE_REPORTS = $(ENGINE_WORK)/reports/ihp-sg13g2/mspa_engine/base
 ENGINE_STAMPS  = build/engine/stamps
+ENGINE_FINAL   = $(ENGINE_WORK)/results/ihp-sg13g2/mspa_engine/eco
+ENGINE_FINAL_REPORTS = $(ENGINE_WORK)/reports/ihp-sg13g2/mspa_engine/eco
 
 TOP_WORK    = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mspa_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/mspa_top/base
 TOP_STAMPS  = build/top/stamps
+TOP_FINAL   = $(TOP_WORK)/results/ihp-sg13g2/mspa_top/eco
+TOP_FINAL_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/mspa_top/eco
 
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -27,7 +31,10 @@ ORFS        = TMPDIR=/tmp $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) NUM_
 ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
               WORK_HOME=$(ENGINE_WORK) SDC_FILE=$(CURDIR)/$(ENGINE_SDC)
 ORFS_TOP    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-              WORK_HOME=$(TOP_WORK) SDC_FILE=$(CURDIR)/$(TOP_SDC)
+              WORK_HOME=$(TOP_WORK) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+              ENGINE_RESULTS=$(ENGINE_FINAL)
+
+include flow/eco.mk
 
 # =============================================================================
 # Stage inputs
@@ -57,6 +64,8 @@ TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
 TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl
 
 CTS_INPUTS    = flow/scripts/post_cts.tcl
+ECO_INPUTS    = flow/scripts/eco.tcl flow/scripts/extract.tcl flow/eco.mk
+VIEW_INPUTS   = flow/scripts/block_views.tcl flow/scripts/extract.tcl
 REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \
                 flow/scripts/layout_image.tcl
 
@@ -77,6 +86,12 @@ $(ENGINE_STAMPS)/cts.sha: FORCE
 $(ENGINE_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
+$(ENGINE_STAMPS)/eco.sha: FORCE
+	@$(call digest,$@,$(ECO_INPUTS))
+
+$(ENGINE_STAMPS)/views.sha: FORCE
+	@$(call digest,$@,$(VIEW_INPUTS) $(ENGINE_SDC))
+
 $(TOP_STAMPS)/synth.sha: FORCE
 	@$(call digest,$@,$(TOP_SYNTH_INPUTS))
 $(TOP_STAMPS)/floorplan.sha: FORCE
@@ -88,12 +103,18 @@ $(TOP_STAMPS)/cts.sha: FORCE
 $(TOP_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
+$(TOP_STAMPS)/eco.sha: FORCE
+	@$(call digest,$@,$(ECO_INPUTS))
+
+$(TOP_STAMPS)/views.sha: FORCE
+	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC))
+
 # =============================================================================
 # Engine partition
 # =============================================================================
 
 .PHONY: synth-engine floorplan-engine globalplace-engine place-engine cts-engine \
-        route-engine final-engine gds-engine abstract-engine
+        route-engine final-engine eco-engine gds-engine abstract-engine
 
 synth-engine: $(ENGINE_RESULTS)/1_synth.odb
 floorplan-engine: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -102,8 +123,9 @@ place-engine: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_REPORTS)/3_timing.rpt
 cts-engine: $(ENGINE_RESULTS)/4_cts.odb
 route-engine: $(ENGINE_RESULTS)/5_route.odb
 final-engine: $(ENGINE_RESULTS)/6_final.odb
-gds-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_REPORTS)/6_final.png
-abstract-engine: $(ENGINE_RESULTS)/mspa_engine.lef
+eco-engine: $(ENGINE_FINAL)/6_final.odb
+gds-engine: $(ENGINE_FINAL)/6_final.gds $(ENGINE_FINAL_REPORTS)/6_final.png
+abstract-engine: $(ENGINE_FINAL)/mspa_engine.lef
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.sha
 	$(ORFS_ENGINE) do-yosys-canonicalize do-yosys do-1_synth
@@ -139,27 +161,39 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
 	$(ORFS_ENGINE) do-finish
 
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
-	$(ORFS_ENGINE) do-gds
+# Repair on the routed database, written as the variant eco
+$(ENGINE_FINAL)/6_final.odb: $(ENGINE_STAMPS)/eco.sha $(ENGINE_RESULTS)/6_final.odb
+	mkdir -p $(ENGINE_FINAL)
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_FINAL)/eco_input.odb
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_FINAL)/eco_input.sdc
+	$(ORFS_ENGINE) FLOW_VARIANT=eco $(ECO_SETTINGS) MSPA_ECO_DIR=$(ENGINE_WORK)/eco \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ENGINE_FINAL)/6_1_fill.sdc $(ENGINE_FINAL)/6_final.sdc
+	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report
 
-$(ENGINE_REPORTS)/6_final.png: $(ENGINE_RESULTS)/6_final.odb
-	$(ORFS_ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=6_image \
-	  MSPA_IMAGE_STAGE=6_final
-	convert $(ENGINE_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
+$(ENGINE_FINAL)/6_final.gds: $(ENGINE_FINAL)/6_final.odb
+	$(ORFS_ENGINE) FLOW_VARIANT=eco do-gds
+
+$(ENGINE_FINAL_REPORTS)/6_final.png: $(ENGINE_FINAL)/6_final.odb
+	$(ORFS_ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=6_image MSPA_IMAGE_STAGE=6_final
+	convert $(ENGINE_FINAL_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
 
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners gives every view the slow clock-to-output.
-$(ENGINE_RESULTS)/mspa_engine.lef: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_views.tcl
+$(ENGINE_FINAL)/mspa_engine.lef: $(ENGINE_STAMPS)/views.sha $(ENGINE_FINAL)/6_final.odb
+	rm -f $(ENGINE_FINAL)/mspa_engine_*.spef
 	for corner in slow typ fast; do \
-	  $(ORFS_ENGINE) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_views.tcl \
-	    RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	  $(ORFS_ENGINE) FLOW_VARIANT=eco CORNERS=$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
 
 # =============================================================================
 # Top level
 # =============================================================================
 
-.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top final-top gds-top
+.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top final-top eco-top \
+        gds-top abstract-top handoff
 
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
@@ -168,18 +202,20 @@ place-top: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_timing.rpt
 cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.odb
-gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final.png
+eco-top: $(TOP_FINAL)/6_final.odb
+gds-top: $(TOP_FINAL)/6_final.gds $(TOP_FINAL_REPORTS)/6_final.png
+abstract-top: $(TOP_FINAL)/mspa_top.lef
 
 # The engine is a black box here, so the netlist needs no engine view.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/mspa_engine.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(ENGINE_FINAL)/mspa_engine.lef
 	$(ORFS_TOP) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/1_synth.odb
 	$(PYTHON) flow/scripts/outline.py top \
-	  --engine-lef $(ENGINE_RESULTS)/mspa_engine.lef \
+	  --engine-lef $(ENGINE_FINAL)/mspa_engine.lef \
 	  --sram-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	  --stat $(TOP_REPORTS)/synth_stat.txt --liberty $(SLOW_LIB) \
 	  --out-dir $(TOP_WORK)/floorplan
@@ -206,14 +242,49 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) do-finish
 
-# The engine GDS is merged into the top's.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds
-	$(ORFS_TOP) do-gds
+$(TOP_FINAL)/6_final.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/eco_input.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/eco_input.sdc
+	$(ORFS_TOP) FLOW_VARIANT=eco $(ECO_SETTINGS) MSPA_ECO_DIR=$(TOP_WORK)/eco \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
 
-$(TOP_REPORTS)/6_final.png: $(TOP_RESULTS)/6_final.odb
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=6_image \
-	  MSPA_IMAGE_STAGE=6_final
-	convert $(TOP_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
+# The engine GDS is merged into the top's.
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(ENGINE_FINAL)/6_final.gds
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
+
+$(TOP_FINAL_REPORTS)/6_final.png: $(TOP_FINAL)/6_final.odb
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=6_image MSPA_IMAGE_STAGE=6_final
+	convert $(TOP_FINAL_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
+
+$(TOP_FINAL)/mspa_top.lef: $(TOP_STAMPS)/views.sha $(TOP_FINAL)/6_final.odb
+	rm -f $(TOP_FINAL)/mspa_top_*.spef
+	for corner in slow typ fast; do \
+	  $(ORFS_TOP) FLOW_VARIANT=eco CORNERS=$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF = build/handoff
+
+handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa_engine.lef
+	mkdir -p $(HANDOFF)
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/mspa_top.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/mspa_top.v
+	cp $(ENGINE_FINAL)/6_final.v $(HANDOFF)/mspa_engine.v
+	cp $(TOP_FINAL)/mspa_top.lef $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  cp $(TOP_FINAL)/mspa_top_$$corner.lib $(TOP_FINAL)/mspa_top_$$corner.spef $(HANDOFF)/ && \
+	  cp $(ENGINE_FINAL)/mspa_engine_$$corner.spef $(HANDOFF)/ || exit 1; \
+	done
+	cp constraints/mspa_top.func.sdc constraints/mspa_top.shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # =============================================================================
 # Engine size against ANTENNA_PATHS
@@ -283,8 +354,9 @@ own-checks:
 	fi
 	bash scripts/own_checks.sh
 
-# Both levels are built to GDS from this checkout. The engine's sign-off
-# runs beside the top's build, since the top reads only the engine's views.
+# Both levels are built to GDS and the hand-off views from this checkout,
+# each with its repair on the routed database. The engine's sign-off runs
+# beside the top's build, since the top reads only the engine's views.
 # Every verdict is printed, and the target fails at the end if any check
 # failed.
 SIGNOFF_JOBS ?= 4
@@ -296,7 +368,7 @@ signoff-engine: gds-engine abstract-engine
 
 # A failed build stops the target, and a failed check only marks it.
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-engine gds-top
+	$(MAKE) --no-print-directory -j 2 signoff-engine gds-top handoff
 	@status=$$(cat build/engine/signoff.status); \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb || status=1; \

@@ -12,8 +12,8 @@ from pathlib import Path
 
 PROJECT_DIR = Path(__file__).resolve().parent.parent
 BUILD_DIR = PROJECT_DIR / "build" / "own"
-ENGINE_RESULTS = PROJECT_DIR / "build/engine/results/ihp-sg13g2/mspa_engine/base"
-TOP_RESULTS = PROJECT_DIR / "build/top/results/ihp-sg13g2/mspa_top/base"
+ENGINE_RESULTS = PROJECT_DIR / "build/engine/results/ihp-sg13g2/mspa_engine/eco"
+TOP_RESULTS = PROJECT_DIR / "build/top/results/ihp-sg13g2/mspa_top/eco"
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 SRAMS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")

@@ -6,10 +6,11 @@ include = "signoff/mspa_engine.limits.toml"
 design  = "designs/mspa_engine.json"
 
 [vars]
-results = "build/engine/results/ihp-sg13g2/mspa_engine/base"
+results = "build/engine/results/ihp-sg13g2/mspa_engine/eco"
+base    = "build/engine/results/ihp-sg13g2/mspa_engine/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 

@@ -10,11 +10,12 @@ design  = "design.json"
 patience = 3
 
 [vars]
-results = "build/top/results/ihp-sg13g2/mspa_top/base"
-engine  = "build/engine/results/ihp-sg13g2/mspa_engine/base"
+results = "build/top/results/ihp-sg13g2/mspa_top/eco"
+base    = "build/top/results/ihp-sg13g2/mspa_top/base"
+engine  = "build/engine/results/ihp-sg13g2/mspa_engine/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 

@@ -14,7 +14,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/mspa_top.func.sdc
 # =============================================================================
 
 BUFFER_MACRO    = RM_IHPSG13_1P_512x64_c2_bm_bist
-ENGINE_RESULTS ?= $(PROJECT_DIR)/build/engine/results/ihp-sg13g2/mspa_engine/base
+ENGINE_RESULTS ?= $(PROJECT_DIR)/build/engine/results/ihp-sg13g2/mspa_engine/eco
 
 # The engine is a black box in synthesis and an abstract from then on.
 export SYNTH_BLACKBOXES       = mspa_engine

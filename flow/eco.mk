@@ -1,0 +1,10 @@
+# =============================================================================
+# eco.mk - repair margins on the routed database
+# =============================================================================
+
+# The extraction in the ECO is the sign-off kind, so these margins only cover
+# the nets that are routed again.
+ECO_SETTINGS = MSPA_ECO_SLEW_MARGIN=10 \
+               MSPA_ECO_CAP_MARGIN=10 \
+               MSPA_ECO_SETUP_MARGIN=0.05 \
+               MSPA_ECO_HOLD_MARGIN=0.03

@@ -1,0 +1,138 @@
+# =============================================================================
+# eco.tcl - repair on the routed database with extracted parasitics
+# =============================================================================
+
+# The make target copies the routed database in as eco_input.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(MSPA_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set eco_dir $::env(MSPA_ECO_DIR)
+file mkdir $eco_dir
+
+# Extraction at the slow and fast corners
+source [file join [file dirname [info script]] extract.tcl]
+proc read_corner_spefs {prefix} {
+  write_corner_spefs $prefix
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+
+proc report_figures {title} {
+  puts "ECO $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "ECO slew violations [sta::max_slew_violation_count]"
+  puts "ECO capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+read_corner_spefs $eco_dir/before
+report_figures "before repair"
+
+# Pins of every net before repair
+# A net whose pins, cells or places change afterwards loses its wires and is
+# routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew, capacitance and fanout
+repair_design -slew_margin $::env(MSPA_ECO_SLEW_MARGIN) -cap_margin $::env(MSPA_ECO_CAP_MARGIN)
+
+# Setup, then hold
+repair_timing -setup -setup_margin $::env(MSPA_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(MSPA_ECO_HOLD_MARGIN) -verbose
+
+# Cells that kept their master are locked, so the legalizer moves only the
+# new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The router cannot read back some of its own wires at macro pins (off-grid
+# access points, DRT-1010), so every net of a macro is routed again as well.
+proc on_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
+      || [on_macro $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 981 "$changed nets are routed again."
+
+global_route -end_incremental
+
+# Detailed route, then antenna rounds
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_corner_spefs $eco_dir/after
+report_figures "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
