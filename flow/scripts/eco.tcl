@@ -87,9 +87,13 @@ foreach inst $locked {
 }
 check_placement
 
-# The router cannot read back some of its own wires at macro pins (off-grid
-# access points, DRT-1010), so every net of a macro is routed again as well.
-proc on_macro {net} {
+# The router cannot read back some of its own wires at macro pins and ports
+# (off-grid access points, DRT-1010), so every net of a macro or a port is
+# routed again as well.
+proc off_grid {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return 1
@@ -105,7 +109,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
-      || [on_macro $net]} {
+      || [off_grid $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
