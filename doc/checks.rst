@@ -37,9 +37,9 @@ The checks are listed below with their scripts and limits.
    ================ =============================== ============================================== ================================
 
 The default inputs are the final results of both levels. Netlists and
-databases are taken from ``build/engine/results/ihp-sg13g2/mspa_engine/base``
-and ``build/top/results/ihp-sg13g2/mspa_top/base`` (``6_final.v`` and
-``6_final.odb``). Parasitics are the SPEF files that sign-off extracts for
+databases are taken from ``build/engine/results/ihp-sg13g2/mspa_engine/eco``
+and ``build/top/results/ihp-sg13g2/mspa_top/eco`` (``6_final.v`` and
+``6_final.odb``), which the repair on the routed database writes. Parasitics are the SPEF files that sign-off extracts for
 each corner under ``build/signoff/NAME/parasitics``, so sign-off must have
 run on the routed levels first. Every script takes other inputs as options
 (``--help``), which is how the figures of section 8 were made from the placed

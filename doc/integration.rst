@@ -21,8 +21,10 @@ below. ``make handoff`` builds them from a clean checkout into
    ``mspa_top.gds``               layout, engines and SRAMs merged
    ``mspa_top.lef``               abstract with pins and obstructions
    ``mspa_top_<corner>.lib``      timing views at the slow, typical and fast corners
-   ``mspa_top.v``                 final netlist
-   ``mspa_top_<corner>.spef``     extracted parasitics
+   ``mspa_top.v``                 final netlist of the top, engines as instances
+   ``mspa_engine.v``              final netlist of the engine
+   ``mspa_top_<corner>.spef``     extracted parasitics of the top
+   ``mspa_engine_<corner>.spef``  extracted parasitics of one engine, for each copy
    ``mspa_top.func.sdc``          constraints of the functional mode
    ``mspa_top.shift.sdc``         constraints of the scan shift mode
    ============================== ==================================================

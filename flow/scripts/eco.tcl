@@ -87,29 +87,14 @@ foreach inst $locked {
 }
 check_placement
 
-# The router cannot read back some of its own wires at macro pins and ports
-# (off-grid access points, DRT-1010), so every net of a macro or a port is
-# routed again as well.
-proc off_grid {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Nets whose pins, cells or places changed get new guides.
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
-      || [off_grid $net]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -117,9 +102,22 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-utl::info FLW 981 "$changed nets are routed again."
+utl::info FLW 981 "$changed nets get new guides."
 
 global_route -end_incremental
+
+# Every signal wire is taken up and routed again on its guides. Routed over
+# the kept wires, the engine's first ECO started at 312,400 violations and
+# did not converge, and reading the kept wires back stopped the router at
+# off-grid port and macro pins (DRT-1010).
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
 # Detailed route, then antenna rounds
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
