@@ -380,4 +380,6 @@ signoff:
 # Elapsed time and peak memory of every flow step, from the flow's logs
 stage-times:
 	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(ENGINE_WORK)/logs/ihp-sg13g2/mspa_engine/base
+	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(ENGINE_WORK)/logs/ihp-sg13g2/mspa_engine/eco
 	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(TOP_WORK)/logs/ihp-sg13g2/mspa_top/base
+	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py --logDir $(TOP_WORK)/logs/ihp-sg13g2/mspa_top/eco

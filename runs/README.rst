@@ -56,6 +56,10 @@ T5    top      33b0302  GDS, sign-off stopped    -1.44             -15.27     -0
 T6    top      eb36fe2  global route, GRT-0183   (-3.14)           (-49.84)   (-1.22)  0         n/r    --          *Top from placement to GDS*, section 8
 T7    top      9839662  GDS, sign-off without    (-1.08)           (-41.20)   (-0.33)  0         (0)    8,868,739   *Top from placement to GDS*, section 9
                         drc
+MS1   both     6c0730d  ``make signoff``, top    --                --         --       0         --     --          *make signoff*, section 1
+                        sign-off not finished
+MS2   both     fb1d235  engine ECO, DRT-1010     --                --         --       0         n/r    --          *make signoff*, section 1
+MS3   both     e01f8e0  ``make signoff``         @MS3
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The placed hold figures come from ideal clocks before any hold repair, so

@@ -63,6 +63,11 @@ remove_fillers
 global_route -start_incremental
 
 # Slew, capacitance and fanout
+# The smallest buffer is kept out, because the new nets are timed on
+# placement estimates here. In the engine's first ECO a buf_1 split off for
+# fanout took 0.83 ns once routed and the worst path went from +0.17 to
+# -0.25 ns.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin $::env(MSPA_ECO_SLEW_MARGIN) -cap_margin $::env(MSPA_ECO_CAP_MARGIN)
 
 # Setup, then hold

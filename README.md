@@ -124,8 +124,11 @@ both levels and the floorplan check.
 |---|---|
 | `make cases` | testbench inputs and expected beams from the reference model |
 | `make place-engine`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make abstract-engine` | engine LEF and Liberty, one corner per session |
+| `make gds-engine`, `make gds-top` | each level routed, repaired on the routed database (`eco-engine`, `eco-top`) and streamed to GDS |
+| `make abstract-engine` | engine LEF, Liberty and SPEF, one corner per session |
+| `make handoff` | the top's hand-off views in `build/handoff` (`doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, and the own checks |
+| `make stage-times` | the flow's elapsed time for every stage of both levels |
 
 `build/` may be a link to a cache folder. A stage is rebuilt when the
 content of its inputs changes.
