@@ -138,8 +138,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-read_corner_spefs $eco_dir/after
-report_figures "after repair"
-
+# Extraction drops the router's min-area patches, so the database is
+# written first.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+read_corner_spefs $eco_dir/after
+report_figures "after repair"
