@@ -62,6 +62,7 @@ TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
                        flow/scripts/place_repair.tcl flow/scripts/top_scan.tcl \
                        flow/scripts/top_global_place.tcl
 TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl
+TOP_ROUTE_INPUTS     = flow/scripts/top_global_route.tcl flow/scripts/fastroute.tcl
 
 CTS_INPUTS    = flow/scripts/post_cts.tcl
 ECO_INPUTS    = flow/scripts/eco.tcl flow/scripts/extract.tcl flow/eco.mk
@@ -100,6 +101,8 @@ $(TOP_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(TOP_PLACE_INPUTS))
 $(TOP_STAMPS)/cts.sha: FORCE
 	@$(call digest,$@,$(CTS_INPUTS) $(TOP_CTS_INPUTS))
+$(TOP_STAMPS)/route.sha: FORCE
+	@$(call digest,$@,$(TOP_ROUTE_INPUTS))
 $(TOP_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
@@ -236,7 +239,7 @@ $(TOP_REPORTS)/3_timing.rpt: $(TOP_STAMPS)/report.sha $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP) do-route
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb

@@ -7,3 +7,9 @@
 set script_dir [file dirname [info script]]
 source $script_dir/fastroute.tcl
 source $script_dir/block_antennas.tcl
+
+# No repair at global route
+# Setup and hold repair here stopped twice on a clock tree net with GRT-0183
+# (heap underflow in 3D maze routing, runs T6 and MS3). The top is repaired
+# on the routed and extracted database instead (eco.tcl).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
