@@ -14,34 +14,43 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Placed top level, run P5T](runs/top_place_p5.png)
+![Routed top level, run MS3](runs/top_route_ms3.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `afaa131`
-(engine partition 1640.16 x 1096.20 µm placed four times, top die
-2904.96 x 4498.20 µm, 13.1 mm², from the floorplans of runs E5 and T5).
-Later RTL changes need a reason from a report, a review or a failing
-test. The testbench passes all 11 runs through `signoff` on the RTL,
-with the beam rate above its goal. Its gate-level runs from random and
-all-ones starts passed on a synthesized netlist that predates the top's
-reset distribution registers (`d9b9bc9`), and on the frozen RTL under
-Verilator's random initialization, but not yet on a netlist of the frozen
-RTL. Mutants and coverage meet their bars.
+The design is **not signed off**. The figures in this section come from
+run MS3 (`make signoff` at commit `301ae65`, `runs/make_signoff.rst`)
+unless a row names another run.
 
-Both levels were placed with the trial target met (runs P5E and P5T). On
-the frozen RTL the engine is routed to GDS (run E5) and the top is routed
-to GDS on E5's views (run T5). The whole sign-off has run on the engine,
-and on the top it had reached its DRC step at this commit. The engine's
-open items are two slew pins, its unread `test_mode`, and one gate-level
-run made with the bench from before its reset fix. The top misses setup by
-1.44 ns in the register port's read path, hold by 0.38 ns from the engines
-into the east-strip beam FIFOs and in shift mode at the lane pins, port
-skew, clock slew in one lane FIFO, slew and capacitance on 178 and 125
-pins, and one antenna on a scan input, and its equivalence checks differ
-at the 8 engine scan inputs that its scan stitching moved. Every open check stands
-in `signoff/pending` with its figure. The project's flat timing, lane
-timing and routed partition checks have not yet run on E5 and T5.
+The RTL is frozen at commit `afaa131` (engine partition 1640.16 x
+1096.20 µm placed four times, top die 2904.96 x 4498.20 µm, 13.07 mm²).
+Later RTL changes need a reason from a report, a review or a failing test,
+and CI runs coverage. The testbench passes all its runs through `signoff`
+on the RTL and on the final netlists of both levels, with the beam rate
+above its goal, and mutants and coverage meet their bars.
+
+`make signoff` builds both levels from a clean checkout to GDS, repairs
+each on its routed and extracted database, writes the hand-off views, runs
+`signoff` on each level in both modes and runs the own checks. In MS3 both
+levels reached GDS with 0 DRC markers and LVS clean, and their sign-off
+failed only on the items below, each listed in `signoff/pending` with its
+figure.
+
+- Engine: setup misses by 0.158 ns on 7 endpoints, after the repair split
+  12 nets over the fanout limit, and `test_mode` is unread.
+- Top: setup misses by 1.493 ns (the delay-buffer read path into the
+  crossbar and the register port), functional hold by 0.170 ns at two SRAM
+  address pins, shift-mode hold by 1.382 ns at the lane pins, port skew
+  (0.594 ns against 0.5), clock slew in one lane FIFO, and slew,
+  capacitance and fanout on 41, 77 and 1 pins.
+- Own checks: `flat_timing` fails on slow-corner insertion (5.330 ns
+  against 5.1) and skew (1.412 ns against 0.8), on the setup and hold above,
+  and on 1656 drivers that it reads without parasitics. `lane_timing` fails
+  on clock-to-data matching at the slow corner (up to 0.983 ns against
+  0.6). `four_state`, `scan_flush`, `partitions` and `read_latency` pass.
+- The top's DRC runs the kit's main rules only, because the extra rules
+  took 2 h 36 min on one engine (run E5). Each engine's GDS passes the extra
+  rules in its own sign-off.
 
 Open items and known weaknesses:
 
@@ -51,10 +60,11 @@ Open items and known weaknesses:
   utilization is 54.9% against 52%, because its cells grew by 27% from the
   scan netlist where the outline allows 20% (run E5).
 - The engine's routed clock insertion is 2.24 ns at the slow corner against
-  the planned 1.2 ns, and its spread 0.318 ns against its 0.3 ns share
-  (run E5). Core insertion and skew across both levels, and the lane trees,
-  are judged by `scripts/flat_timing.py` and `scripts/lane_timing.py`,
-  which have not run on a routed top of the frozen RTL yet.
+  the planned 1.2 ns (run E5), and sign-off reads its skew as 0.334 ns
+  against its 0.3 ns share (MS3).
+- The repair on the routed database times the nets that it changes on
+  placement estimates. In MS3 it cost the engine 0.33 ns on its worst path,
+  and its buffering failed on the top's register port nets (RSZ-0075).
 - The engine grid has Metal5 straps only over the model table, because
   Metal5 core straps stopped the grid generator (`runs/engine_grid_metal5.rst`).
 - With the least favourable word alignment only about 5 of the 12 samples
@@ -68,27 +78,30 @@ Open items and known weaknesses:
   mux in shift mode, an estimator valid reset) have no better test yet.
 
 The figures below come from the runs named in each row, whose commits are
-listed in the run table (`runs/README.rst`), and from the testbench at
-commit `33b0302`.
+listed in the run table (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | testbench `workload` |
-| Testbench runs on the RTL | all pass | 11 of 11 | `signoff --only bench` |
-| Mutants caught (default draw) | 85% overall, 70% control | 90%, 95% | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.4%, 99.0% | `signoff --only coverage` |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS3, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 19 of 19 | MS3 |
+| Mutants caught (default draw) | 85% overall, 70% control | top 90%, 95%; engine 96.7%, 95% | MS3 |
+| Line and branch coverage | 90% | top 99.4%, 99.0%; engine 99.2%, 98.7% | MS3 |
 | Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
 | Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
-| Top setup and hold slack, routed, sign-off | 0 ns | -1.44 ns, -0.38 ns | T5 |
-| Engine setup slack, routed, slow corner | 0 ns | +0.59 ns (flow's figure) | E5 |
+| Engine setup and hold slack, sign-off | 0 ns | -0.158 ns, +0.033 ns | MS3 |
+| Top setup slack, sign-off | 0 ns | -1.493 ns | MS3 |
+| Top hold slack, sign-off, functional and shift | 0 ns | -0.170 ns, -1.382 ns | MS3 |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | E5 |
-| Engine utilization | 52% routed | 54.9% | E5 |
-| Engine clock skew share | 0.3 ns | 0.318 ns (E5), 0.264 ns by sign-off (E4) | E5, E4 |
+| Engine utilization | 52% routed | 54.96% | MS3 |
+| Engine clock skew share | 0.3 ns | 0.334 ns by sign-off | MS3 |
 | Channels between engines | at most 40 µm | 30.24 µm | T5 floorplan |
-| `core_clk` insertion, skew, both levels | 5.1 ns, 0.8 ns | not measured flat yet | |
-| Lane insertion, clock to data | 1.5 ns, 0.6 ns | not measured on a routed top yet | |
-| Static IR drop, each level | 1.5% | engine 0.09%, top not reported yet | E4, T5 |
-| Sign-off, both levels and modes | SIGNOFF PASS | not passed, misses in `signoff/pending` | E5, T5 |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 5.330 ns, 1.412 ns | MS3, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 2.603 ns, 0.760 ns | MS3, `flat_timing` |
+| Lane insertion, slow and fast | 1.5 ns | 0.83 to 1.11 ns, 0.35 to 0.49 ns | MS3, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.983 ns, up to 0.435 ns | MS3, `lane_timing` |
+| Static IR drop, each level | 1.5% | engine 0.10%, top 0.28% | MS3 |
+| DRC markers, LVS | 0, clean | 0 and clean on both levels | MS3 |
+| Sign-off, both levels and modes | SIGNOFF PASS | not passed, misses in `signoff/pending` | MS3 |
 
 ## Documents
 
