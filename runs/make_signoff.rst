@@ -204,8 +204,14 @@ six checks passed (``four_state``, ``scan_flush`` 24 of 24,
 The lane trees are within their insertion at both corners and match their
 data at the fast corner, but at the slow corner the falling-edge capture
 flops see their clock 0.72 to 0.98 ns after the data, and no delay cells
-have been put on the data pins. The drivers without parasitics in flat
-timing have not been traced.
+have been put on the data pins. Of the drivers that flat timing reads
+without parasitics, all 1,656 are the clock tree's dummy loads
+(``clkload*``), whose outputs drive no net. Of the 189 partly annotated
+drivers, 187 have loads inside an engine on nets that cross its edge, which
+the two SPEF files together do not annotate, so those nets are timed partly
+without wires.
+This was read from ``report_parasitic_annotation -report_unannotated`` in
+the same sta session at the slow corner only.
 
 The routed engine and top of MS3 are shown below.
 

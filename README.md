@@ -45,7 +45,8 @@ figure.
   capacitance and fanout on 41, 77 and 1 pins.
 - Own checks: `flat_timing` fails on slow-corner insertion (5.330 ns
   against 5.1) and skew (1.412 ns against 0.8), on the setup and hold above,
-  and on 1656 drivers that it reads without parasitics. `lane_timing` fails
+  and on drivers that it reads without parasitics (the tree's 1656 dummy
+  loads, and 189 nets that cross an engine's edge). `lane_timing` fails
   on clock-to-data matching at the slow corner (up to 0.983 ns against
   0.6). `four_state`, `scan_flush`, `partitions` and `read_latency` pass.
 - The top's DRC runs the kit's main rules only, because the extra rules
