@@ -71,6 +71,10 @@ build folder, which kept the engine's flow up to its routed database, so
 its rows name the later commit. Its figures are sign-off's after the repair
 on the routed database (ECO).
 
+``runs/signoff.csv`` holds the main figures of each level for sign-off's
+``record`` check. It is written by ``signoff run --record`` and was last
+written from the results of MS3.
+
 2 Placed levels
 ===============
 

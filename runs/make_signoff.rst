@@ -180,6 +180,12 @@ removed. The misses that remain are listed below, each with its row in
    top          clock slew                    406.4 ps against 150, ``u_lane_fifo2``
    ============ ============================= ===============================================
 
+``signoff run --record`` was then run on the same results of each level to
+write ``runs/signoff.csv`` (13 engine and 14 top figures). In both runs
+the only failures that the pending list did not cover were the ``record``
+rows of that list, which the recording made stale and which were removed.
+A run that compares against the recorded figures has not been made.
+
 The figures that passed include DRC (0 markers on both levels), LVS, IR
 drop (engine 0.10%, top 0.28%), routing, antenna and gate-level simulation
 of the top. Utilization was 54.96% in the engine and 68.64% in the top's

@@ -32,9 +32,11 @@ above its goal, and mutants and coverage meet their bars.
 `make signoff` builds both levels from a clean checkout to GDS, repairs
 each on its routed and extracted database, writes the hand-off views, runs
 `signoff` on each level in both modes and runs the own checks. In MS3 both
-levels reached GDS with 0 DRC markers and LVS clean, and their sign-off
-failed only on the items below, each listed in `signoff/pending` with its
-figure.
+levels reached GDS with 0 DRC markers and LVS clean. The figures of MS3
+were recorded in `runs/signoff.csv`, and in those recording runs every
+check that did not pass was on the pending list apart from the stale
+`record` rows, which were then removed. Each miss below stands in
+`signoff/pending` with its figure.
 
 - Engine: setup misses by 0.158 ns on 7 endpoints, after the repair split
   12 nets over the fanout limit, and `test_mode` is unread.
