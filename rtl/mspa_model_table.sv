@@ -130,7 +130,6 @@ module mspa_model_table (
   // ---------------------------------------------------------------------
   // SRAM input registers
   // ---------------------------------------------------------------------
-  logic        ram_men_q;
   logic        ram_wen_q;
   logic        ram_ren_q;
   logic [7:0]  ram_addr_q;
@@ -138,11 +137,9 @@ module mspa_model_table (
 
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
-      ram_men_q <= 1'b0;
       ram_wen_q <= 1'b0;
       ram_ren_q <= 1'b0;
     end else begin
-      ram_men_q <= op_v;
       ram_wen_q <= op_v & op_we;
       ram_ren_q <= op_v & ~op_we;
     end
@@ -157,10 +154,9 @@ module mspa_model_table (
 
   logic [31:0] ram_dout;
 
-  // The macro is held disabled in test mode, because its input registers are
-  // scanned and shift would otherwise write the table at random.
+  // The macro enable is t_v_q[0] below, the access tag of the input
+  // registers, which is the same register (reset low, loaded with op_v).
   logic ram_men;
-  assign ram_men = ram_men_q & ~test_mode_i;
 
   mspa_sram_256x32 u_sram (
     .clk_i  (clk_i),
@@ -188,6 +184,10 @@ module mspa_model_table (
       t_v_q <= {t_v_q[1:0], op_v};
     end
   end
+
+  // The macro is held disabled in test mode, because its input registers are
+  // scanned and shift would otherwise write the table at random.
+  assign ram_men = t_v_q[0] & ~test_mode_i;
 
   always_ff @(posedge clk_i) begin
     t_rd_q      <= {t_rd_q[1:0], ~op_we};
