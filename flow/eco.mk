@@ -4,9 +4,12 @@
 
 # The extraction in the ECO is the sign-off kind, so these margins only cover
 # the nets that are routed again. A second round runs only where the first
-# leaves a violation on its extracted wires.
+# leaves a violation on its extracted wires. The hold margin is 0.05 ns: with
+# 0.03 ns, flat timing of run MS4 missed fast-corner hold by 7 ps at the
+# beam0_valid output, whose budget counts from the mean arrival over the top's
+# and the engines' registers, later than the top's own mean.
 ECO_SETTINGS = MSPA_ECO_SLEW_MARGIN=10 \
                MSPA_ECO_CAP_MARGIN=10 \
                MSPA_ECO_SETUP_MARGIN=0.05 \
-               MSPA_ECO_HOLD_MARGIN=0.03 \
+               MSPA_ECO_HOLD_MARGIN=0.05 \
                MSPA_ECO_ROUNDS=2

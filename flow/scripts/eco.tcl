@@ -60,6 +60,77 @@ proc violations {} {
 # -0.25 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
+# Loads far from their driver
+# repair_design buffers on the placement estimate of a net, so it leaves a
+# net that is short by that estimate but long once routed. In run MS4 the
+# top kept 19 capacitance misses (read_result registers driving 1.1 mm of
+# band wire at 356 fF, against 300) and 5 slew misses at engine-pin diodes
+# after two rounds. Each net still over a limit on its extracted wire after
+# repair_design gets a buffer halfway to its far loads, which it then
+# drives. The loads beyond half the driver's farthest distance are the far
+# ones.
+proc split_far_loads {round} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        lappend names [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set index 0
+  foreach net_name [lsort -unique $names] {
+    set net [get_nets $net_name]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]
+        || [llength [get_ports -quiet -of_objects $net]]} {
+      utl::warn FLW 983 "Round $round: $net_name is over a limit and is not split\
+        (clock, held or port net)."
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads  [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      utl::warn FLW 984 "Round $round: $net_name has no single driver and is not split."
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+    set placed {}
+    set reach 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend placed [list $load $x $y $distance]
+      set reach [expr {max($reach, $distance)}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $placed {
+      lassign $item load x y distance
+      if {$distance > $reach / 2} {
+        lappend far $load
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set count [llength $far]
+    set x [expr {($x0 + $sum_x / $count) / 2}]
+    set y [expr {($y0 + $sum_y / $count) / 2}]
+    set name eco${round}_split${index}_
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    incr index
+  }
+  utl::info FLW 982 "Round $round: $index nets over a limit split at their far loads."
+}
+
 set rounds $::env(MSPA_ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   # Pins of every net before repair
@@ -80,6 +151,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Slew, capacitance and fanout, then setup and hold
   repair_design -slew_margin $::env(MSPA_ECO_SLEW_MARGIN) -cap_margin $::env(MSPA_ECO_CAP_MARGIN)
+  split_far_loads $round
   repair_timing -setup -setup_margin $::env(MSPA_ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $::env(MSPA_ECO_HOLD_MARGIN) -verbose

@@ -15,9 +15,10 @@ set block [ord::get_db_block]
 # =============================================================================
 
 set delay_cell       sg13g2_dlygate4sd1_1
-set delay_stages     4
+set delay_stages     1
 set stage_cell       sg13g2_buf_2
 set data_stages      5
+set capture_delay    3
 set capture_buffer   sg13g2_buf_4
 set capture_inverter sg13g2_inv_2
 set split_cell       sg13g2_buf_2
@@ -25,8 +26,25 @@ set branch_cell      sg13g2_buf_8
 set trunk_spacing    250.0
 set ::tree_fanout    8
 
-set clock_chain [lrepeat $delay_stages $delay_cell]
-set data_chain  [concat $clock_chain [lrepeat $data_stages $stage_cell]]
+# Delay before and after the mux
+# Sign-off holds a clock's port registers within 0.6 ns (3% of the lane
+# period) of the mean arrival at all its registers. In run MS4 the 85 FIFO
+# and receive registers of a lane, behind the mux and the trunk to the FIFO,
+# averaged 2.09 to 2.36 ns at the slow corner and the capture flops 1.17 to
+# 1.27 ns, 0.80 to 0.99 ns early, with four delay cells ahead of the mux and
+# none after it. The requirements cap the capture flops' insertion at 1.5 ns,
+# so the FIFO side comes earlier instead: one delay cell stays ahead of the
+# mux and three stand after it on the capture branch alone. The capture
+# flops keep their cells and insertion, the rest of the lane comes three
+# delay cells (about 0.6 ns slow) earlier, and the data chains are unchanged.
+# On the top's tree stage with placement estimates, the capture flops' worst
+# distance from the mean went from 0.96 to 1.00 ns to 0.30 to 0.36 ns slow
+# and 0.19 to 0.23 ns fast. In shift the mux skips only the cell ahead of it,
+# so the lane pins' shift hold margin (+1.32 ns slow and +0.57 ns fast in
+# MS4) loses three delay cells, about 0.6 and 0.27 ns.
+set clock_chain   [lrepeat $delay_stages $delay_cell]
+set capture_chain [lrepeat $capture_delay $delay_cell]
+set data_chain    [concat $clock_chain $capture_chain [lrepeat $data_stages $stage_cell]]
 
 # =============================================================================
 # Netlist helpers
@@ -238,18 +256,21 @@ foreach lane {0 1 2 3} {
 
   # Capture stage
   # The mux stands among the capture flops, and the rising and falling flops
-  # each get one cell after it.
+  # each get one cell after the capture delay.
   set capture_point [mean_point [lmap item [concat $capture $quadrature] {lrange $item 1 2}]]
   $mux setLocation {*}[lmap value $capture_point {expr {int($value)}}]
+  set delay_cells [add_chain $lane_net {} $capture_chain lane${lane}_capture_delay $capture_point $group]
+  lappend ::lane_chain_cells {*}$delay_cells
+  set capture_net [[output_of [lindex $delay_cells end]] getNet]
   set inst [add_cell $capture_buffer lane${lane}_capture_clock $capture_point $group]
-  [input_of $inst] connect $lane_net
+  [input_of $inst] connect $capture_net
   set net [add_net lane${lane}_capture_clock]
   [output_of $inst] connect $net
   foreach item $capture {
     [lindex $item 0] connect $net
   }
   set inst [add_cell $capture_inverter lane${lane}_quadrature_clock $capture_point $group]
-  [input_of $inst] connect $lane_net
+  [input_of $inst] connect $capture_net
   set net [add_net lane${lane}_quadrature_clock]
   [output_of $inst] connect $net
   foreach item $quadrature {
@@ -316,8 +337,8 @@ foreach lane {0 1 2 3} {
   lappend ::lane_chain_cells {*}[add_chain $port_net $loads $clock_chain lane${lane}_clock $capture_point $group]
 
   # Data chains
-  # Each data pin repeats the clock's delay cells, and its buffers stand for
-  # the mux and the capture cell. The flow's input buffer is replaced.
+  # Each data pin repeats the clock's delay cells before and after the mux,
+  # and its buffers stand for the mux and the capture cell. The flow's input buffer is replaced.
   foreach bit {0 1 2 3} {
     set port_net [[$block findBTerm "lane_data$lane\[$bit\]"] getNet]
     set ::passed_cells {}
