@@ -201,7 +201,7 @@ $(ENGINE_FINAL)/mspa_engine.lef: $(ENGINE_STAMPS)/views.sha $(ENGINE_FINAL)/6_fi
 # =============================================================================
 
 .PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top final-top eco-top \
-        gds-top abstract-top handoff
+        gds-top abstract-top handoff handoff-check
 
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
@@ -293,6 +293,12 @@ handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa
 	done
 	cp constraints/mspa_top.func.sdc constraints/mspa_top.shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# Each view is opened in the tool that reads it, and the Liberty is compared
+# with flat timing of both netlists. The views are read as they stand and
+# never rebuilt here.
+handoff-check:
+	$(PYTHON) scripts/handoff_check.py --views $(HANDOFF) --threads 4
 
 # =============================================================================
 # Engine size against ANTENNA_PATHS
