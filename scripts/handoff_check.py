@@ -6,7 +6,6 @@
 import argparse
 import os
 import re
-import subprocess
 from pathlib import Path
 
 from checklib import KIT, PROJECT_DIR, Checker, run
