@@ -34,6 +34,26 @@ proc report_figures {title} {
 read_corner_spefs $eco_dir/before
 report_figures "before repair"
 
+# Rounds are kept apart and the best one is written as 6_1_fill at the end.
+# Every round routes all signal nets again, and in run MS5 the engine went
+# from +0.095 ns before repair to -0.094 and -0.215 ns after two rounds,
+# although the routed input had no violation. A violation count of slew and
+# capacitance comes first, then the worst negative slack.
+proc round_score {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    [expr {-min(0.0, $setup, $hold)}]
+}
+
+proc better {score best} {
+  expr {[lindex $score 0] < [lindex $best 0]
+        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])}
+}
+
+set best_file  $::env(RESULTS_DIR)/eco_input
+set best_score [round_score]
+
 # Each round repairs on the last extraction, routes every signal net again
 # and extracts. Nets that a round changes are timed on placement estimates,
 # so the next round corrects them on their extracted wires.
@@ -131,7 +151,7 @@ proc split_far_loads {round} {
   utl::info FLW 982 "Round $round: $index nets over a limit split at their far loads."
 }
 
-set rounds $::env(MSPA_ECO_ROUNDS)
+set rounds [expr {[violations] ? $::env(MSPA_ECO_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds} {incr round} {
   # Pins of every net before repair
   # A net whose pins, cells or places change afterwards gets new guides.
@@ -220,12 +240,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Extraction drops the router's min-area patches, so the database is
   # written first.
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  set round_file $::env(RESULTS_DIR)/eco_round$round
+  orfs_write_db $round_file.odb
+  write_sdc -no_timestamp $round_file.sdc
 
   read_corner_spefs $eco_dir/round$round
   report_figures "after round $round"
+  set score [round_score]
+  if {[better $score $best_score]} {
+    set best_file  $round_file
+    set best_score $score
+  }
   if {![violations]} {
     break
   }
 }
+
+utl::info FLW 985 "[file tail $best_file] is kept: $best_score slew and capacitance\
+  violations and worst negative slack in ns."
+file copy -force $best_file.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $best_file.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
