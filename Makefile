@@ -49,7 +49,8 @@ FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/cut_rows.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/keepouts.tcl flow/scripts/outline.py
 
-ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk
+ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk \
+                          flow/scripts/synth_names.tcl
 ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
 ENGINE_PLACE_INPUTS     = flow/engine/config.mk flow/scripts/place_repair.tcl \

@@ -10,6 +10,17 @@ export DESIGN_NICKNAME = mspa_engine
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/mspa_engine.func.sdc
 
 # =============================================================================
+# Synthesis
+# =============================================================================
+
+# Registers keep their RTL names and places, so that sign-off rtl can pair
+# them. Without -nordff the memory passes merge registers into the read
+# ports of the rotator's sine tables, which leaves registers on the table
+# outputs (diff_ab, sum_ab) that the RTL lacks.
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth_names.tcl
+export SYNTH_ARGS   = -nordff
+
+# =============================================================================
 # Model table
 # =============================================================================
 
