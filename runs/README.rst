@@ -95,6 +95,14 @@ B3    top      35165f6  bench, coverage,         --                --         --
 B4    top      35165f6  mutants ``--seed 3``     --                --         --       n/r       n/r    --          *Testbench and mutant draws*
 MS4   engine   6e3bc15  GDS, ECO, sign-off       +0.11             0.00       +0.032   0         0      983,338     *Run MS4*
 MS4   top      ac59fd2  GDS, ECO, sign-off       +0.02             0.00       +0.011   0         0      --          *Run MS4*
+RN1   engine   f29798b  ``rtl`` on the MS5       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
+                        synthesis netlist
+RN2   engine   f29798b  ``rtl`` on the MS3       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
+                        synthesis netlist
+RN3   engine   afaa131  ``rtl`` on the MS3       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
+                        synthesis netlist
+RN4   engine   --       synthesis, ``rtl``       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
+RN5   engine   f4733dd  synthesis, ``rtl``       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global
@@ -115,6 +123,11 @@ build folder, which kept the engine's flow up to its routed database, so
 its rows name the later commit. Its figures are sign-off's after the repair
 on the routed database (ECO). G2 ran in a build folder that held the
 engine synthesis of MS3.
+
+RN1 to RN5 ran sign-off's ``rtl`` alone on unplaced databases read from
+an engine synthesis netlist. RN3 compared MS3's netlist with the RTL of
+``afaa131``, the others with that of ``f29798b``, and RN4 synthesized with
+a state of the synthesis settings that was not committed.
 
 L1 and L2 reran the top's clock tree stage and global routing in a build
 folder that held the databases of MS3, so their placement is that of MS3.
