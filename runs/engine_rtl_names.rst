@@ -23,7 +23,7 @@ platform's LEFs and the slow Liberty views (standard cells and the model
 table's SRAM). Each configuration was a copy of the engine's sign-off
 configuration with its own synthesis netlist and database, and RN3 also
 pointed at a copy of the RTL of commit ``afaa131``. Each run took 42 to
-154 s on one thread.
+154 s.
 
 2 Cause
 =======
