@@ -61,7 +61,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/top_macros.tcl \
                        flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
                        flow/scripts/place_repair.tcl flow/scripts/top_scan.tcl \
-                       flow/scripts/top_global_place.tcl
+                       flow/scripts/top_global_place.tcl flow/scripts/top_port_buffers.tcl
 TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl \
                        flow/scripts/top_clock_tree.tcl flow/scripts/top_clock_balance.tcl \
                        flow/scripts/top_post_cts.tcl flow/scripts/lane_trees.tcl
