@@ -6,8 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON    ?= python3
 
-ENGINE_SDC ?= constraints/mspa_engine.func.sdc
-TOP_SDC    ?= constraints/mspa_top.func.sdc
+ENGINE_SDC    ?= constraints/mspa_engine.func.sdc
+TOP_SDC       ?= constraints/mspa_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/mspa_top.shift.sdc
 
 ENGINE_WORK    = $(CURDIR)/build/engine
 ENGINE_RESULTS = $(ENGINE_WORK)/results/ihp-sg13g2/mspa_engine/base
@@ -115,7 +116,7 @@ $(TOP_STAMPS)/eco.sha: FORCE
 	@$(call digest,$@,$(ECO_INPUTS))
 
 $(TOP_STAMPS)/views.sha: FORCE
-	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC))
+	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 # =============================================================================
 # Engine partition
@@ -268,9 +269,16 @@ $(TOP_FINAL_REPORTS)/6_final.png: $(TOP_FINAL)/6_final.odb
 	  RUN_LOG_NAME_STEM=6_image MSPA_IMAGE_STAGE=6_final
 	convert $(TOP_FINAL_REPORTS)/6_final_full.png -resize 800x -colors 32 $@
 
+# The top has a second set of timing views for scan shift, written first
+# from the shift SDC, because every session writes mspa_top_CORNER.lib and
+# the LEF anew. Its library is renamed so that the two sets can be told apart.
 $(TOP_FINAL)/mspa_top.lef: $(TOP_STAMPS)/views.sha $(TOP_FINAL)/6_final.odb
 	rm -f $(TOP_FINAL)/mspa_top_*.spef
 	for corner in slow typ fast; do \
+	  $(ORFS_TOP) FLOW_VARIANT=eco CORNERS=$$corner MSPA_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=6_views_shift_$$corner || exit 1; \
+	  sed 's/^library (mspa_top) {/library (mspa_top_shift) {/' $(TOP_FINAL)/mspa_top_$$corner.lib \
+	    > $(TOP_FINAL)/mspa_top_$${corner}_shift.lib || exit 1; \
 	  $(ORFS_TOP) FLOW_VARIANT=eco CORNERS=$$corner \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
@@ -288,7 +296,8 @@ handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa
 	cp $(ENGINE_FINAL)/6_final.v $(HANDOFF)/mspa_engine.v
 	cp $(TOP_FINAL)/mspa_top.lef $(HANDOFF)/
 	for corner in slow typ fast; do \
-	  cp $(TOP_FINAL)/mspa_top_$$corner.lib $(TOP_FINAL)/mspa_top_$$corner.spef $(HANDOFF)/ && \
+	  cp $(TOP_FINAL)/mspa_top_$$corner.lib $(TOP_FINAL)/mspa_top_$${corner}_shift.lib \
+	    $(TOP_FINAL)/mspa_top_$$corner.spef $(HANDOFF)/ && \
 	  cp $(ENGINE_FINAL)/mspa_engine_$$corner.spef $(HANDOFF)/ || exit 1; \
 	done
 	cp constraints/mspa_top.func.sdc constraints/mspa_top.shift.sdc $(HANDOFF)/

@@ -53,8 +53,12 @@ set_timing_derate -late  -net_delay  1.05
 
 # Sign-off holds test_mode and scan_en low, so every clock mux passes its own
 # lane or register clock. The flow reads this file with both left free, so that
-# its hold repair also covers the shift paths on the muxed trees.
-if {[info exists ::SIGNOFF_MODE]} {
+# its hold repair also covers the shift paths on the muxed trees. The timing
+# views hold both low as well, so that they carry neither the shift arcs on
+# core_clk nor the longer shift tree. The shift views are written from
+# mspa_top.shift.sdc.
+set functional_only [expr {[info exists ::SIGNOFF_MODE] || [info exists ::mspa_timing_views]}]
+if {$functional_only} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -153,9 +157,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The flow leaves test_mode free, so the lane capture and register front-end
 # flops are also clocked by core_clk through their muxes. A port reaches them
 # on core_clk only in shift, which mspa_top.shift.sdc times, so these port
-# paths are cut in the flow. Sign-off holds test_mode low and does not read
-# the cut.
-if {![info exists ::SIGNOFF_MODE]} {
+# paths are cut in the flow. Sign-off and the timing views hold test_mode low
+# and do not read the cut.
+if {!$functional_only} {
     set_false_path -from [get_ports {lane_data* reg_req reg_we reg_addr* reg_wdata*}] -to [get_clocks core_clk]
     set_false_path -from [get_clocks core_clk] -to [get_ports {reg_ack reg_rdata*}]
 }

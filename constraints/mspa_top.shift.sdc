@@ -40,7 +40,13 @@ set_case_analysis 1 [get_ports scan_en]
 # Drive and load
 # =============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The shift timing views are written with the clock port undriven, because
+# write_timing_model counts a clock driver into every arc.
+if {[info exists ::mspa_timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # =============================================================================
