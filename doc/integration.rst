@@ -17,19 +17,21 @@ made it.
 
 .. table:: Hand-off views
 
-   ============================== ==================================================
-   View                           Contents
-   ============================== ==================================================
-   ``mspa_top.gds``               layout, engines and SRAMs merged
-   ``mspa_top.lef``               abstract with pins and obstructions
-   ``mspa_top_<corner>.lib``      timing views at the slow, typical and fast corners
-   ``mspa_top.v``                 final netlist of the top, engines as instances
-   ``mspa_engine.v``              final netlist of the engine
-   ``mspa_top_<corner>.spef``     extracted parasitics of the top
-   ``mspa_engine_<corner>.spef``  extracted parasitics of one engine, for each copy
-   ``mspa_top.func.sdc``          constraints of the functional mode
-   ``mspa_top.shift.sdc``         constraints of the scan shift mode
-   ============================== ==================================================
+   ================================= ==================================================
+   View                              Contents
+   ================================= ==================================================
+   ``mspa_top.gds``                  layout, engines and SRAMs merged
+   ``mspa_top.lef``                  abstract with pins and obstructions
+   ``mspa_top_<corner>.lib``         timing views of the functional mode at the slow,
+                                     typical and fast corners
+   ``mspa_top_<corner>_shift.lib``   timing views of the scan shift mode
+   ``mspa_top.v``                    final netlist of the top, engines as instances
+   ``mspa_engine.v``                 final netlist of the engine
+   ``mspa_top_<corner>.spef``        extracted parasitics of the top
+   ``mspa_engine_<corner>.spef``     extracted parasitics of one engine, for each copy
+   ``mspa_top.func.sdc``             constraints of the functional mode
+   ``mspa_top.shift.sdc``            constraints of the scan shift mode
+   ================================= ==================================================
 
 The macro of run MS4 is 2905.44 x 4498.20 µm, class ``BLOCK``, with its
 origin at (0, 0), no site and no symmetry. It obstructs Metal1 to TopMetal2
@@ -160,6 +162,10 @@ It covers 3,233 sinks of the top and 27,020 of the four engines.
 The Liberty views' own clock tree arcs for ``core_clk`` reach 3.455 ns
 (slow), because the views were written with ``test_mode`` free, so that
 ``core_clk`` also reaches the lane and register flops through their muxes.
+The views are now written with both test controls at 0, and the shift
+views separately. Written so on MS4's routed top, the functional view's
+tree path is 1.968 to 2.763 ns and the shift view's 1.968 to 3.455 ns
+(slow).
 
 5 Supplies
 ==========
