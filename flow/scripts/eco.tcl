@@ -85,18 +85,26 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # net that is short by that estimate but long once routed. In run MS4 the
 # top kept 19 capacitance misses (read_result registers driving 1.1 mm of
 # band wire at 356 fF, against 300) and 5 slew misses at engine-pin diodes
-# after two rounds. Each net still over a limit on its extracted wire after
-# repair_design gets a buffer halfway to its far loads, which it then
-# drives. The loads beyond half the driver's farthest distance are the far
-# ones.
+# after two rounds. Each net within the repair margin of a limit on its
+# extracted wire after repair_design gets a buffer halfway to its far loads,
+# which it then drives. The loads beyond half the driver's farthest distance
+# are the far ones. In run MS5, with only the nets over a limit split, the top
+# ended with 2 slew and 5 capacitance pins just over, on nets that were under
+# the limit before the round's routing.
 proc split_far_loads {round} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
+  set margin $::env(MSPA_ECO_SLEW_MARGIN)
   set names {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+    if {[string match "max capacitance*" $line]} {
+      set margin $::env(MSPA_ECO_CAP_MARGIN)
+    }
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)\s*$} $line \
+           -> pin_name limit value]
+        && $value > $limit * (1.0 - $margin / 100.0)} {
       set pin [get_pins -quiet $pin_name]
       if {$pin ne ""} {
         lappend names [get_full_name [get_nets -of_objects $pin]]
@@ -109,7 +117,7 @@ proc split_far_loads {round} {
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]
         || [llength [get_ports -quiet -of_objects $net]]} {
-      utl::warn FLW 983 "Round $round: $net_name is over a limit and is not split\
+      utl::warn FLW 983 "Round $round: $net_name is near a limit and is not split\
         (clock, held or port net)."
       continue
     }
@@ -148,7 +156,7 @@ proc split_far_loads {round} {
       -buffer_name $name -net_name ${name}_net
     incr index
   }
-  utl::info FLW 982 "Round $round: $index nets over a limit split at their far loads."
+  utl::info FLW 982 "Round $round: $index nets near a limit split at their far loads."
 }
 
 set rounds [expr {[violations] ? $::env(MSPA_ECO_ROUNDS) : 0}]
