@@ -169,8 +169,8 @@ seen in MS3, the fix, and the run or check that shows it.
    * - C4
      - medium
      - The repair on the routed database timed the nets it changed on placement estimates, and the engine's worst path lost 0.33 ns once they were routed (MS3).
-     - The repair runs in rounds of repair, full detailed route and extraction. A second round runs only where the first leaves a setup, hold, slew or capacitance violation on its extracted wires.
-     - ECO log of each level (``ECO after round N``). Run MS4: the top went from -3.285 to -0.872 to +0.022 ns in two rounds.
+     - The repair runs in rounds of repair, full detailed route and extraction, only where the routed input has a setup, hold, slew or capacitance violation. Each round is written apart, and the best one (fewest slew and capacitance violations, then the smallest negative slack) is kept, because every round routes all signal nets again (finding C17).
+     - ECO log of each level (``ECO after round N``). Run MS4: the top went from -3.285 to -0.872 to +0.022 ns in two rounds. Run MS5: the top went from -3.630 to -0.013 to +0.084 ns, and the engine's routed input (+0.095 ns, no violation) was kept.
    * - C5
      - medium
      - Twelve engine nets were over the Liberty fanout limit of 8 on the routed database (up to 20 loads), from buffers removed by the repair at global route and from antenna diodes on nets of exactly 8 loads.
@@ -190,12 +190,12 @@ seen in MS3, the fix, and the run or check that shows it.
      - high
      - Functional hold missed by 0.170 ns at SRAM address pins, and shift-mode hold by 1.382 ns at the lane pins, which the functional SDC of the flow does not repair.
      - Shift mode: the four delay cells ahead of each lane clock mux are off the shift clock path, and the data pins keep theirs as hold margin (run L2, lanes 0 and 1 +0.97 ns slow, +0.33 ns fast at global route). Functional: hold is repaired at global route, and two delay cells on each SRAM input net take 424 µm² of the 60,000 µm² channel of a pair (run GR5, +0.19 ns fast).
-     - sign-off ``slack``, hold met in both modes in run MS4 (+0.011 ns)
+     - sign-off ``slack``, hold met in both modes in runs MS4 (+0.011 ns) and MS5 (36 of 36 items)
    * - C9
      - high
      - Each lane's capture flops hung on tree-builder leaves about 870 µm away, with clock-to-data matching of 0.718 to 0.983 ns against 0.6 ns and 406.4 ps of clock slew at ``u_lane_fifo2``.
      - Each lane's tree is built by hand after the tree builder (``lane_trees.tcl``): one cell from the clock mux to each capture group, a repeated trunk to the FIFO, and four delay cells ahead of the mux repeated on every data pin with five buffers that stand for the mux and the capture cell. At global route (run L2) matching was at most 0.237 ns slow and 0.105 ns fast, insertion at most 1.27 ns and clock slew 45.8 ps.
-     - ``lane_timing``, sign-off ``clocks``. Run MS4: 16 of 16, matching at most 0.247 ns slow, clock slew within its limit; lane port skew still 0.800 to 0.989 ns against 0.6 (open).
+     - ``lane_timing``, sign-off ``clocks``. Run MS4: 16 of 16, matching at most 0.247 ns slow, clock slew within its limit, and lane port skew 0.800 to 0.989 ns against 0.6, because sign-off measures the capture flops against the mean of all the lane's registers, and the FIFO side was 0.9 ns later. From ``5c07e3f`` one delay cell stands ahead of the mux and three after it on the capture branch only, so the FIFO side comes 0.6 ns earlier and the capture flops keep their insertion. Run MS5: sign-off ``clocks`` passes its port skew items.
    * - C10
      - medium
      - The engine grid had Metal5 only over the model table. Metal5 core straps at a 100.8 µm pitch lay over rails and took away their via stacks to TopMetal1, so pdngen stopped (PDN-0179, run G1).
@@ -209,8 +209,8 @@ seen in MS3, the fix, and the run or check that shows it.
    * - C12
      - low
      - ``test_mode`` was read by nothing in the engine (sign-off ``structure``).
-     - The model table macro is held disabled while ``test_mode`` is 1, so scan shift never writes it at random (spec 2.4).
-     - sign-off ``structure`` of the engine
+     - The model table macro is held disabled while ``test_mode`` is 1, so scan shift never writes it at random (spec 2.4). The enable is taken from ``t_v_q[0]``, and the equal register ``ram_men_q`` was removed (``caa9619``).
+     - sign-off ``structure`` of the engine (runs MS4 and MS5); ``rtl`` proves the macro inputs again in MS5 (154 of 154)
    * - C13
      - low
      - The partition check admitted 48% to 56% engine utilization around the 52% of the outline.
@@ -221,3 +221,46 @@ seen in MS3, the fix, and the run or check that shows it.
      - The routed engine packed into its western three quarters.
      - Explained in the plan (section 2.2): the density target of 0.62 lets the placer pack toward the 426 west pins. A placement at 0.55 spread the cells but cost 4.9% of wirelength and 0.12 ns of setup (run D1), so 0.62 stays.
      - *Engine placement density*
+
+4 Findings of the closure runs
+==============================
+
+The findings below came from the sign-off and own checks of runs MS4 and
+MS5 and from the hand-off check. Each gives the case, the fix and the run
+or check that shows it.
+
+.. list-table:: Findings C15 to C19
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C15
+     - medium
+     - Sign-off ``rtl`` read 1,750 of 6,668 engine registers as different from the RTL on the synthesis netlist of MS5 as on its final one, while ``gatesim`` and ``equiv`` passed (run RN1). The front end reads unpacked arrays as memories, whose flip-flops were named after widened words (``t_word_q[1][0]`` as ``t_word_q[0][3]``), and registers were merged into the rotator's sine-table read ports.
+     - The engine is synthesized by ``synth_names.tcl``, which maps arrays word by word before the coarse passes and splits nets and renames flip-flops ahead of ``dfflibmap``, with ``-nordff`` (``f4733dd``). Its synthesis netlist passes ``rtl`` with 6,772 of 6,772 registers (run RN5).
+     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*); the final netlist is first built in run MS6
+   * - C16
+     - high
+     - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
+     - The output buffers are placed at their pins after global placement and held (``358240f``, largest wire 31.8 µm on the placed top). The functional views are written with ``test_mode`` and ``scan_en`` at 0, and a second set of views for shift (``4879660``). The ``scan_in`` hold and ``scan_en`` setup differences of about 0.6 ns come from long input wires at the top and inside the engine and stay open.
+     - ``make handoff-check`` (*Hand-off views of run MS4*, *Top port buffers and timing views by mode*); the views are first rebuilt in run MS6
+   * - C17
+     - medium
+     - The repair on the routed database made the engine of MS5 worse. Its routed input had no violation (+0.095 ns setup, +0.010 ns hold), and the hold margin started two rounds that routed every signal net again and ended at -0.094 and -0.215 ns. The top ended two rounds with 2 slew and 5 capacitance pins just over their limits, on nets that were under them before the round's routing.
+     - Rounds run only where the input has a violation, and the best round is kept (``f29798b``). Every net within the repair margin of a limit on its extracted wire after ``repair_design`` is split at its far loads (``1a044be``).
+     - ECO log (``FLW-0985``, ``FLW-0982``). Run MS5: the engine kept its routed input; the margin split is first used in run MS6
+   * - C18
+     - medium
+     - The engine of MS5 has one ``M2.b`` marker, a corner-to-corner Metal2 spacing of 0.2099 µm against 0.21 at (997.44, 473.17), which the router counts as clean. In MS4 the repair rounds routed every net again and left none.
+     - None yet. The marker is in the routed input that the ECO kept.
+     - sign-off ``drc`` of the engine (open)
+   * - C19
+     - high
+     - Flat timing of MS4 read the top's ``core_clk`` trunk without its wires, because the trunk nets shared their names with cells and the SPEF could not be annotated. With the names apart (MS5), the trunk nets carry 0.44 to 0.53 pF each, a branch below the antenna 2 tap 0.521 pF, and the top's registers spread from 2.979 to 3.952 ns against the engines' 2.900 to 3.281 ns, so slow skew is 1.052 ns against 0.8.
+     - None yet. The taps were balanced at the tree stage on placement estimates, which the routed trunk does not follow.
+     - ``flat_timing`` (open, run MS5)
+

@@ -95,6 +95,8 @@ B3    top      35165f6  bench, coverage,         --                --         --
 B4    top      35165f6  mutants ``--seed 3``     --                --         --       n/r       n/r    --          *Testbench and mutant draws*
 MS4   engine   6e3bc15  GDS, ECO, sign-off       +0.11             0.00       +0.032   0         0      983,338     *Run MS4*
 MS4   top      ac59fd2  GDS, ECO, sign-off       +0.02             0.00       +0.011   0         0      --          *Run MS4*
+MS5   engine   f29798b  GDS, ECO, sign-off       +0.10             0.00       +0.025   0         1      978,688     *Run MS5*
+MS5   top      f29798b  GDS, ECO, sign-off       +0.08             0.00       +0.011   0         n/r    --          *Run MS5*
 RN1   engine   f29798b  ``rtl`` on the MS5       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
                         synthesis netlist
 RN2   engine   f29798b  ``rtl`` on the MS3       --                --         --       n/r       n/r    --          *Engine rtl check and register names*

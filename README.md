@@ -14,115 +14,114 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS4](runs/top_route_ms4.png)
+![Routed top level, run MS5](runs/top_route_ms5.png)
 
 ## Status
 
-The design is **not signed off**. The figures in this section come from
-run MS4 (`make signoff` in three parts at commits `6e3bc15`, `8a3d42d` and
-`ac59fd2`, `runs/make_signoff_ms4.rst`) unless a row names another run.
-The run records of the closure work are listed in `runs/README.rst`.
+The design is **not signed off**, and release 1.0 has not been declared.
+The figures in this section come from run MS5 (`make signoff` in two parts
+at commits `5c07e3f` and `f29798b`, `runs/make_signoff_ms5.rst`) unless a
+row names another run. The run records are listed in `runs/README.rst`.
 
-The RTL was frozen at commit `afaa131`. Since then one RTL change has
-landed (commit `0e8eecf`): each engine holds its model table disabled while
-`test_mode` is 1, because sign-off reported `test_mode` as an unread engine
-input. The engine partition is 1640.16 x 1096.20 µm and placed four times,
-and the top die is 2904.96 x 4498.20 µm (13.07 mm²). The testbench passes
-all its runs through `signoff` on the RTL and on the final netlists, with
-the beam rate above its goal, and mutants and coverage meet their bars.
+The RTL was frozen at commit `afaa131`. Since then the model table holds
+its SRAM disabled while `test_mode` is 1 (commits `0e8eecf` and `caa9619`),
+because sign-off reported `test_mode` as an unread engine input. The
+engine partition is 1640.16 x 1096.20 µm and placed four times, and the top
+die is 2904.96 x 4498.20 µm (13.07 mm²). The testbench passes all its runs
+through `signoff` on the RTL and on the final netlists, with the beam rate
+above its goal, and mutants and coverage meet their bars.
 
 `make signoff` builds both levels from a clean checkout to GDS, repairs
-each on its routed and extracted database in up to two rounds, writes the
-hand-off views, runs `signoff` on each level in both modes and runs the own
-checks. In MS4 both levels met setup and hold at sign-off in both modes, and
-both reached GDS. Each remaining miss stands in `signoff/pending` with its
-figure.
+each on its routed and extracted database where it has a violation, writes
+the hand-off views, runs `signoff` on each level in both modes and runs the
+own checks. In MS5 both levels met setup and hold at sign-off in both
+modes. Each remaining miss stands in `signoff/pending` with its figure.
 
-- Engine: `SIGNOFF OPEN` in its recording run (26 checks passed). Setup
-  +0.109 ns and hold +0.032 ns. Open are `rtl`, which reads 1,749
-  registers and the model table's enable as different from the RTL after
-  the test-mode change (cause not yet found, while `gatesim` and `equiv`
-  pass), and the die-area goal, missed by one site of width because the
-  outline was computed again from this synthesis. The outline is now
-  frozen.
-- Top: `SIGNOFF FAIL`. Setup +0.022 ns and hold +0.011 ns in both modes,
-  LVS clean and 0 DRC markers (main rules). Three faults of the new clock
-  scripts, each fixed later but not yet rebuilt, fail most of the rest:
-  nets named like cells stopped yosys on the final netlist (`gatesim`,
-  `equiv`, `rtl`, `structure`, `crossings`, `power`, `ir`), the lane
-  trees' held cells were left without supplies (`grid`, `parasitics`), and
-  three beam-tap buffers drove 32 sinks. Lane port skew (up to 0.989 ns
-  against 0.6), 5 slew and 19 capacitance pins and the die-area goal are
-  open as well.
-- Own checks: `flat_timing` now meets insertion and skew (2.723 ns and
-  0.702 ns at the slow corner against 5.1 and 0.8) and setup, and misses
-  fast hold by 7 ps. `lane_timing` and `four_state` pass. `scan_flush` and
-  `read_latency` could not read the top's netlist, and `partitions` finds
-  the engine at 55.4% against 50% to 54%.
-- The top's DRC runs the kit's main rules only, because the extra rules
-  took 2 h 36 min on one engine (run E5). Each engine's GDS passes the extra
-  rules in its own sign-off.
+- Engine: `SIGNOFF FAIL` in MS5 (25 checks passed). Setup +0.095 ns and
+  hold +0.025 ns, LVS clean, grid, IR drop and electrical limits met. One
+  `M2.b` marker (a corner-to-corner Metal2 spacing 0.1 nm short) is open,
+  and `rtl` reads 1,750 registers as different. That cause is in synthesis,
+  which named array registers after widened memory words. The synthesis
+  script of `f4733dd` keeps the RTL's names, and its netlist passes `rtl`
+  (6,772 of 6,772 registers, run RN5), but it has not yet been through a
+  completed layout run. The die-area goal is met.
+- Top: `SIGNOFF FAIL` in MS5 (15 checks passed). Setup +0.084 ns and hold
+  +0.011 ns in both modes. `gatesim`, `equiv`, `rtl`, `structure`,
+  `crossings`, `grid`, `power`, `ir`, `parasitics` and `clocks` (with the
+  lane port skew) found nothing wrong and failed only on MS4's stale pending
+  rows. Open are 2 slew and 5 capacitance pins just over their limits, a
+  DRC run stopped by the out-of-memory killer while another run shared the
+  machine, LVS that cannot look inside the engine while its own run fails,
+  and `levels`.
+- Own checks: `scan_flush`, `read_latency`, `lane_timing` and `four_state`
+  pass. `flat_timing` meets insertion (3.952 ns slow) and misses slow skew
+  with 1.052 ns against 0.8. Its figures of MS4 had been read without the
+  trunk's wires, which were unannotated while their nets shared the names
+  of cells. `partitions` finds the engine at 55.1% against 50% to 54%.
+- The hand-off check (`make handoff-check`) passes the LEF and GDS of MS4,
+  and fails its Liberty views, whose output arcs were up to 0.957 ns early
+  because placement had pulled the output buffers away from the pins. The
+  buffers are held at their pins and the views are written by mode from
+  `358240f`, not yet through a completed run.
 
 Open items and known weaknesses:
 
-- The engine is 48,032 cells after synthesis (36,164 at the first
+- The engine is 47,857 cells after synthesis (36,164 at the first
   synthesis), against the 18,000 of the plan, so the engine outline and the
-  die are larger than planned (`runs/antenna_paths.rst`). Its routed
-  utilization is 54.9% against 52%, because its cells grew by 27% from the
-  scan netlist where the outline allows 20% (run E5).
-- The engine's clock tree path is 1.74 to 2.15 ns at the slow corner against
-  the planned 1.2 ns, with 2,961 tree cells (MS4). The tree builder's
-  settings did not shorten it (`runs/engine_clock_tree.rst`), so the engine
-  needs a tree of its own.
-- The repair on the routed database reads extracted parasitics and
-  estimates none, so the nets that it changes are timed without wire
-  (EST-0027) and its rebuffering builds no buffer tree (RSZ-0075 on the
-  top's register port nets). In MS3 it cost the engine 0.33 ns on its worst
-  path. The top is now repaired at global route as well
-  (`runs/top_grt_repair.rst`), which has not yet been through `make signoff`.
-- The engine grid has Metal5 core straps between the rails (run G2), and
-  the engine of MS4 passes `grid`, `ir` (0.07%) and DRC with them.
+  die are larger than planned (`runs/antenna_paths.rst`).
+- The engine's clock tree path is 1.77 to 2.18 ns at the slow corner against
+  the planned 1.2 ns (MS5 views). The tree builder's settings did not
+  shorten it (`runs/engine_clock_tree.rst`), so the engine needs a tree of
+  its own, which would also bring its utilization into its band.
+- The top's `core_clk` trunk nets carry 0.44 to 0.53 pF each and were
+  balanced at the tree stage on placement estimates, so the routed top's
+  registers spread over 0.97 ns (MS5, `flat_timing`).
+- Every round of repair on the routed database routes all signal nets
+  again, which moved the engine's worst path by up to 0.3 ns in MS5. The
+  repair now keeps its best round, and runs only where there is a violation.
 - With the least favourable word alignment only about 5 of the 12 samples
   of margin behind KMAX remain (spec section 3.4).
 - At the specified clocks the register front end's busy and acknowledge
   hold-off (review finding R8) never acts, because the front end's own
   restart of 3 `reg_clk` cycles outlasts the longest engine access. The
   `lane_overflow` run, with `core_clk` at 40 ns, fails without it.
-- A second draw of mutants (`--seed 2`) caught 24 of 30 at commit
-  `0915555`, below the bar of 26. New tests of the first cycle after a
-  register reset, of test mode and of the phase accumulator's low bits
-  raise it to 28 of 30 (runs B1 and B3, run record *Testbench and mutant
-  draws*). The two survivors left, a lane FIFO reset flag and the register
-  port's reset synchronizer, cannot be caught at the specified clocks, for
-  the reasons given in *Cavansite-MSPA own checks*, section 10. A third draw
-  (`--seed 3`) catches 27 of 30 (run B4), one above the bar, and three of
-  its survivors have no test yet.
+- The mutant draws `--seed 2` and `--seed 3` catch 28 and 27 of 30 (runs B3
+  and B4, record *Testbench and mutant draws*). The two survivors of the
+  second draw cannot be caught at the specified clocks, for the reasons in
+  *Cavansite-MSPA own checks*, section 10, and three survivors of the third
+  draw have no test yet.
+
+Main has moved on from MS5 with the engine's name-keeping synthesis, the
+top's port buffers and views by mode and the split of nets within the
+repair margin. Run MS6 of those commits had not finished when this status
+was written.
 
 The figures below come from the runs named in each row, whose commits are
 listed in the run table (`runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS3, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 19 of 19 | MS3 |
-| Mutants caught (default draw) | 85% overall, 70% control | top 90%, 95%; engine 96.7%, 95% | MS3 |
-| Line and branch coverage | 90% | top 99.4%, 99.0%; engine 99.2%, 98.7% | MS3 |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS5, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS5 |
+| Mutants caught (default draw) | 85% overall, 70% control | top 90%, 95%; engine 96.7%, 95% | MS5 |
+| Line and branch coverage | 90% | top 99.4%, 99.0%; engine 99.2%, 98.7% | MS5 |
 | Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
 | Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
-| Engine setup and hold slack, sign-off | 0 ns | +0.109 ns, +0.032 ns | MS4 |
-| Top setup slack, sign-off | 0 ns | +0.022 ns | MS4 |
-| Top hold slack, sign-off, functional and shift | 0 ns | +0.011 ns over both modes | MS4 |
+| Engine setup and hold slack, sign-off | 0 ns | +0.095 ns, +0.025 ns | MS5 |
+| Top setup slack, sign-off | 0 ns | +0.084 ns | MS5 |
+| Top hold slack, sign-off, functional and shift | 0 ns | +0.011 ns over both modes | MS5 |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | E5 |
-| Engine utilization | 52% routed | 55.38% | MS4 |
-| Engine clock skew share | 0.3 ns | 0.54 ns register spread at the slow corner, on the repair's extraction | MS4 |
+| Engine utilization | 52% routed | 55.1% | MS5, `partitions` |
 | Channels between engines | at most 40 µm | 30.24 µm | T5 floorplan |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 2.723 ns, 0.702 ns | MS4, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.276 ns, 0.419 ns | MS4, `flat_timing` |
-| Lane insertion, slow and fast | 1.5 ns | 1.116 to 1.216 ns, 0.461 to 0.496 ns | MS4, `lane_timing` |
-| Lane clock to data, slow and fast | 0.6 ns | up to 0.247 ns, up to 0.104 ns | MS4, `lane_timing` |
-| Static IR drop, each level | 1.5% | engine 0.07% (MS4), top 0.28% (MS3; not judged in MS4) | MS4, MS3 |
-| DRC markers, LVS | 0, clean | 0 and clean on both levels | MS4 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN, top FAIL, misses in `signoff/pending` | MS4 |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.952 ns, 1.052 ns | MS5, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.967 ns, 0.628 ns | MS5, `flat_timing` |
+| Lane insertion, slow and fast | 1.5 ns | 1.219 to 1.351 ns, 0.493 to 0.541 ns | MS5, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.307 ns, up to 0.120 ns | MS5, `lane_timing` |
+| Lane port skew, slow | 0.6 ns | within the limit (MS4: up to 0.989 ns) | MS5, `clocks` |
+| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS5, `read_latency` |
+| Static IR drop, each level | 1.5% | engine 0.10%, top 0.16% | MS5, `ir` |
+| DRC markers, LVS | 0, clean | engine 1 marker, LVS clean; top not finished | MS5 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL, top FAIL, misses in `signoff/pending` | MS5 |
 
 ## Documents
 
