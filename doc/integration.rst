@@ -315,12 +315,14 @@ with their figures, and those that concern integration are listed below.
    =============================== ================================================ ===
    Item                            Figure                                           Run
    =============================== ================================================ ===
-   ``mspa_top:clocks:port_skew/*`` lane port registers 0.800 to 0.989 ns from their MS4
-                                   mean against 0.6 ns, slow
-   ``mspa_top:electrical:*``       5 slew, 19 capacitance and 3 fanout pins         MS4
-   ``flat_timing``                 fast hold -0.007 ns                              MS4
-   ``mspa_top:ir``                 not judged, no activity                          MS4
-   ``mspa_top:goals:die_area_um2`` 13,069,000 µm² against 13,068,000                MS4
-   Liberty against flat timing     0.957 ns slow on ``scan_out``, 0.580 ns on       MS4
-                                   ``reg_rdata`` (section 7)
+   ``mspa_top:electrical:*``       2 slew and 5 capacitance pins, at most 325.8 fF  MS5
+                                   against 300
+   ``flat_timing``                 slow ``core_clk`` skew 1.052 ns against 0.8      MS5
+   ``mspa_top:drc``, ``lvs``       DRC not finished, LVS not inside the engines     MS5
+   ``mspa_engine:drc``             one ``M2.b`` corner marker in each engine        MS5
+   Liberty against flat timing     1.139 ns slow on ``scan_out[5]``, with output    MS5
+                                   buffers away from their pins (section 7)
    =============================== ================================================ ===
+
+The lane port skew, the fanout pins, the fast hold of flat timing, the IR
+drop and the die area of MS4 are met in MS5.
