@@ -84,15 +84,11 @@ tried, so whether it covers a concave corner of one net is not known.
 3 Repair
 ========
 
-``flow/scripts/reroute_points.tcl`` takes a list of markers (layer and the
-two points of the edge pair, in µm, from ``MSPA_REROUTE_POINTS``), finds
-every signal net with a wire or via pad on that layer through either point,
-destroys those wires, gives them new guides by incremental global route and
-runs the detailed router. It stops with ``FLW-0990`` on a line that is not
-a layer and four numbers and with ``FLW-0992`` where no wire lies on a
-point. Both were seen on bad inputs. It expects a loaded routed database
-with the global route settings of ``fastroute.tcl``, as in the repair on
-the routed database.
+A short script was tried that takes a list of markers (layer and the two
+points of the edge pair), finds every signal net with a wire or via pad on
+that layer through either point, destroys those wires, gives them new
+guides by incremental global route and runs the detailed router. It was
+not kept, because it did not converge (below).
 
 It was run on a copy of MS5's final engine database with 2 threads. It
 found ``_24911_`` alone (``FLW-0993 Routing again: _24911_``). Pin access
