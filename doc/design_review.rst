@@ -255,9 +255,9 @@ or check that shows it.
      - ECO log (``FLW-0985``, ``FLW-0982``). Run MS5: the engine kept its routed input; the margin split is first used in run MS6
    * - C18
      - medium
-     - The engine of MS5 has one ``M2.b`` marker, a corner-to-corner Metal2 spacing of 0.2099 µm against 0.21 at (997.44, 473.17), which the router counts as clean. In MS4 the repair rounds routed every net again and left none.
-     - None yet. The marker is in the routed input that the ECO kept.
-     - sign-off ``drc`` of the engine (open)
+     - The engine of MS5 has one ``M2.b`` marker at (997.44, 473.17), a notch of 0.2099 µm against 0.21 inside net ``_24911_``, where a wrong-way jog reaches the ``A2`` pin of ``_63665_`` 5 nm off the via column. The kit's rule is Euclidean and takes notches, and the technology LEF has no min-step, notch or corner rule, so the router measures nothing inside one net's shape and reported 0.
+     - None proven. A min-step rule in a copy of the LEF would mark every ``Via2_YX`` on a minimum wire, and routing the net again over MS5's kept wiring did not converge. The next full route replaces the wire, and the engine of run MS6 has no marker.
+     - sign-off ``drc`` of the engine (*Engine M2.b marker of MS5*)
    * - C19
      - high
      - Flat timing of MS4 read the top's ``core_clk`` trunk without its wires, because the trunk nets shared their names with cells and the SPEF could not be annotated. With the names apart (MS5), the trunk nets carry 0.44 to 0.53 pF each, a branch below the antenna 2 tap 0.521 pF, and the top's registers spread from 2.979 to 3.952 ns against the engines' 2.900 to 3.281 ns, so slow skew is 1.052 ns against 0.8.
