@@ -79,10 +79,11 @@ names*).
    die area                     1,798,470 µm²  1,797,943 µm²
    ============================ ============== ==============
 
-The ``M2.b`` marker is a corner-to-corner Metal2 spacing of 0.2099 µm
-against 0.21 at (997.44, 473.17), which the detailed router counted as
-clean (``Number of violations = 0``). In MS4 the repair rounds had routed
-every net again and left none.
+The ``M2.b`` marker is a notch of 0.2099 µm against 0.21 inside one net
+at (997.44, 473.17), which the detailed router counted as clean
+(``Number of violations = 0``), because the technology LEF has no rule that
+measures a notch of one net (*Engine M2.b marker of MS5*). In MS4 the
+repair rounds had routed every net again and left none.
 
 3 Top
 =====

@@ -39,7 +39,7 @@ modes. Each remaining miss stands in `signoff/pending` with its figure.
 
 - Engine: `SIGNOFF FAIL` in MS5 (25 checks passed). Setup +0.095 ns and
   hold +0.025 ns, LVS clean, grid, IR drop and electrical limits met. One
-  `M2.b` marker (a corner-to-corner Metal2 spacing 0.1 nm short) is open,
+  `M2.b` marker (a notch inside one net, 0.1 nm short) is open,
   and `rtl` reads 1,750 registers as different. That cause is in synthesis,
   which named array registers after widened memory words. The synthesis
   script of `f4733dd` keeps the RTL's names, and its netlist passes `rtl`
