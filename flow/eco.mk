@@ -4,7 +4,11 @@
 
 # The extraction in the ECO is the sign-off kind, so these margins only cover
 # the nets that are routed again. A second round runs only where the first
-# leaves a violation on its extracted wires. The hold margin is 0.05 ns: with
+# leaves a violation on its extracted wires, and a third where the second
+# still leaves one: in run MS6 the top's second round took setup from
+# -0.203 to -0.044 ns and hold from -0.215 to -0.107 ns and stopped there.
+# The best round is kept, so a further round cannot make the result worse.
+# The hold margin is 0.05 ns: with
 # 0.03 ns, flat timing of run MS4 missed fast-corner hold by 7 ps at the
 # beam0_valid output, whose budget counts from the mean arrival over the top's
 # and the engines' registers, later than the top's own mean.
@@ -12,4 +16,4 @@ ECO_SETTINGS = MSPA_ECO_SLEW_MARGIN=10 \
                MSPA_ECO_CAP_MARGIN=10 \
                MSPA_ECO_SETUP_MARGIN=0.05 \
                MSPA_ECO_HOLD_MARGIN=0.05 \
-               MSPA_ECO_ROUNDS=2
+               MSPA_ECO_ROUNDS=3

@@ -97,6 +97,9 @@ MS4   engine   6e3bc15  GDS, ECO, sign-off       +0.11             0.00       +0
 MS4   top      ac59fd2  GDS, ECO, sign-off       +0.02             0.00       +0.011   0         0      --          *Run MS4*
 MS5   engine   f29798b  GDS, ECO, sign-off       +0.10             0.00       +0.025   0         1      978,688     *Run MS5*
 MS5   top      f29798b  GDS, ECO, sign-off       +0.08             0.00       +0.011   0         n/r    --          *Run MS5*
+MS6   engine   1a044be  GDS, ECO, sign-off       +0.13             0.00       +0.011   0         0      --          *Run MS6*
+MS6   top      1a044be  GDS, ECO; sign-off not   (-0.04)           (-0.04)    (-0.107) n/r       n/r    --          *Run MS6*
+                        run, machine replaced
 RN1   engine   f29798b  ``rtl`` on the MS5       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
                         synthesis netlist
 RN2   engine   f29798b  ``rtl`` on the MS3       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
