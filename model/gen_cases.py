@@ -943,6 +943,36 @@ def segments(trace=None):
 
     case.run_by(497)
     case.settle()
+
+    # Every antenna steps its delay up by 30 samples while its engine works
+    # off a backlog, so its window holds all three words at the step. The new
+    # head lies three or four words before the old one, and the reader must
+    # drop the window rather than shift it. The slot of engine 1 that waits
+    # half the count range ahead is disarmed first.
+    case.phase("delay steps under a backlog")
+    for engine in range(ENGINES):
+        model = case.models[engine]
+        waiting = sum(1 << (2 * antenna + slot) for antenna, slot in model.armed)
+        if waiting:
+            case.engine_write(engine, ARM_CLEAR, waiting, note=f"engine {engine} disarm 0x{waiting:02X}")
+        bits = 0
+        for antenna in range(ANTENNAS):
+            free = 1 - model.active_slot[antenna] if model.loaded[antenna] else 1
+            whole, fraction = model.delay_now(antenna)
+            start = model.n + 240 + 61 * antenna
+            case.load_slot(engine, antenna, free,
+                           segment(start, whole + fraction / 64 + 30.0, 0.0, 0.0, 0.3, 2e-4, 0.0))
+            bits |= 1 << (2 * antenna + free)
+        case.engine_write(engine, ARM, bits, note=f"engine {engine} arm the delay steps 0x{bits:02X}")
+    case.ready_mode(0xF, READY_LOW)
+    case.run_by(1203)
+    case.wait(8000)
+    case.ready_mode(0xF, READY_HIGH)
+    case.settle(check=False)
+    for engine in range(ENGINES):
+        case.engine_read(engine, ACTIVE)
+        if case.models[engine].armed:
+            raise ScenarioError(f"segments: engine {engine} did not load every delay step")
     case.finish()
     return case
 
