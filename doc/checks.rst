@@ -392,6 +392,9 @@ The draws of the top were run as follows, with the results in the table::
    seed 3       ``96ceae5``  26 of 30      20 of 20        14, 21, 25, 31
    seed 2       ``35165f6``  28 of 30      20 of 20        19, 25
    seed 3       ``35165f6``  27 of 30      20 of 20        21, 25, 31
+   seed 3       ``a853157``  27 of 30      20 of 20        21, 25, 31
+   seed 3       ``5ca470d``  28 of 30      20 of 20        21, 25
+   default      ``5ca470d``  27 of 30      19 of 20        1, 8, 30, control 99
    ============ ============ ============= =============== ====================================
 
 The survivors of the second draw at ``0915555`` are listed below with the
@@ -433,22 +436,68 @@ there against metastability, which a zero-delay simulation does not show,
 so no test can catch it.
 
 The third draw met the bar with no margin at ``96ceae5``. Its survivors
-are listed below. Only the first has a test so far, and at ``35165f6`` the
-draw catches 27 of 30.
+are listed below with the test that now catches them or the reason that
+none can. At ``5ca470d`` the draw catches 28 of 30 (run B6).
 
 .. table:: Survivors of the third draw
 
    ====== ============================================ ================================================
-   Number Mutant                                       Reading
+   Number Mutant                                       Answer
    ====== ============================================ ================================================
    14     reset value of the fetched flag of engine 0, ``core_reset``: after the reset the antenna is
           antenna 2 (``mspa_segment_ctrl``) set to 1   left unarmed, and its old slot must not be
                                                        found late (engine 0 STATUS)
-   21     ``core_clk`` inverted at the register port's moves the front end by half a cycle in test
-          clock mux                                    mode, which only timing can show
-   25     first flop of the core reset synchronizer    the core domain leaves a second reset one
-          without its reset                            cycle early, against the 3 cycles of section 2.3
-   31     ``near_q`` of engine 1, antenna 3, stuck at  not yet traced in the buffer reader
-          1 (``mspa_engine``)
+   21     ``core_clk`` inverted at pin A1 of the       none, see below
+          register port's clock mux
+   25     first flop of the core reset synchronizer    none, see below
+          (``u_core_reset_sync.meta``) never reset
+   31     ``near_q`` of engine 1, antenna 3, stuck at  ``segments``: every antenna steps its delay up
+          1 (``mspa_engine``)                          by 30 samples while its engine works off a
+                                                       backlog
    ====== ============================================ ================================================
 
+With two cycles per sample, the engine tells the buffer reader one cycle
+ahead whether the next head sample starts within the three words of the
+antenna's window (``near_q``). If it does not, the window is dropped as the
+head moves, and otherwise the words from the new head on are kept. With
+``near_q`` stuck at 1, a head that moves further keeps words from another
+part of the buffer. Within a segment the delay changes by far less than a
+sample per sample, so only a delay step at a segment start moves the head
+that far, and the error shows only if the window already holds the words
+past the head. In ``segments`` before ``5ca470d``, the step of engine 1,
+antenna 3 (from 3.75 to 19 samples) came while that antenna paced its
+engine, and those words were not yet complete. The new last phase of
+``segments`` holds the beam ports not ready for 8 µs while the lanes run,
+and then steps the delay of every antenna up by 30 samples while its
+engine works off the backlog. The new head then lies three or four words
+before the old one, with all three words of the window held.
+
+Mutant 21 clocks the register front end on the falling edge of
+``core_clk`` in test mode. Its handshake with the master is four-phase, and
+its levels reach the core side, which stays on the rising edge, through
+two-flop synchronizers. Every access therefore ends with the same result,
+at most one ``core_clk`` cycle sooner. The port budgets of the shift mode
+(16 ns at the 40 ns period) are met on the falling edge as well.
+``reg_req`` has settled 4 ns before it, and ``reg_ack`` changes 20 ns after
+the rising edge, within the 24 ns that the output budget leaves. No test
+that keeps those budgets can tell the two designs apart. Only the timing
+of the shift mode can show the half-cycle paths.
+
+Mutant 25 releases the core domain after 2 ``core_clk`` edges instead of
+the 3 of the *Cavansite-MSPA block specification*, section 2.3, because
+the first flop of the synchronizer already holds 1 when ``core_rst_n``
+rises. In the cycle gained
+no unit can change anything that a pin shows later. The lanes are reset
+with the core, so no word has been written and no antenna can become valid
+at an epoch in that cycle. Such an epoch starts the engines with no valid
+antenna, which leaves them stopped with every register at its reset value.
+A register access held across the reset is served one cycle sooner, and a
+lane side may accept its first sample one lane clock sooner. Both reach the
+pins only through synchronizers between asynchronous clocks, and the
+specification fixes no cycle for either, so no test at the specified clocks
+can catch the mutant.
+
+The default draw at ``5ca470d`` (run B7) has the same figures as at
+``301ae65``. Its survivors 1, 8 and 30 and control survivor 99 have no
+answer yet. They survive the ``segments`` cases of ``a853157`` as well, so
+they are not caused by the new phase.

@@ -108,6 +108,12 @@ RN3   engine   afaa131  ``rtl`` on the MS3       --                --         --
                         synthesis netlist
 RN4   engine   --       synthesis, ``rtl``       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
 RN5   engine   f4733dd  synthesis, ``rtl``       --                --         --       n/r       n/r    --          *Engine rtl check and register names*
+B5    top      a853157  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants ``--seed 3``
+B6    top      5ca470d  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants ``--seed 3``
+B7    top      5ca470d  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants, default draw
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global
@@ -116,9 +122,10 @@ figures after that stage. GR2 to GR9
 ran states of the scripts between ``8f9978a`` and the commit of GR10 that
 were not committed.
 
-B1 to B4 ran the testbench and its mutants through sign-off in the
+B1 to B7 ran the testbench and its mutants through sign-off in the
 checkout at their commit. B1 and B2 ran one after the other on two
-threads, B3 and B4 at the same time on one thread each.
+threads, and B5 alone on two. B3 and B4 ran at the same time on one thread
+each, as did B6 and B7.
 
 The placed hold figures come from ideal clocks before any hold repair, so
 they only show that the SRAM inputs and the short paths still need delay

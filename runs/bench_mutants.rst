@@ -33,12 +33,30 @@ never acted, because the front end's own restart after its reset lasts 3
 next), while the longest engine access seen in ``reg_reset`` held the core
 side for 77 ns, and a fetch in front of it adds at most 7 core cycles.
 
+The third draw (``--seed 3``) met the bar with no margin at ``96ceae5``.
+At ``a853157`` it still caught 27 of 30 (run B5), and sign-off reported
+the survivors as follows:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1381 s
+           note: survivor 21 (all): rtl/mspa_clock_mux.sv:13: u_engine0.u_reader.g_win_ant[0].g_win_word[0].u_cg.clk_i inverted at pin A1 of u_regport.u_clock_mux.u_mux2
+           note: survivor 25 (all): rtl/mspa_reset_sync.sv:13: u_core_reset_sync.meta is never reset
+           note: survivor 31 (all): rtl/mspa_engine.sv:838: u_engine1.g_m.g_ant[3].near_q stuck at 1
+
+Survivor 31 tells the buffer reader that the next head sample starts
+within the window, so that the window is shifted instead of dropped. It
+matters only where a delay step moves the head out of the window while
+the window holds the words past the head. In ``segments`` the step of engine 1, antenna 3 came while
+that antenna paced its engine, where the words past the head were not yet
+complete.
+
 2 Fix
 =====
 
 The bench drives ``test_mode`` and ``scan_en``, and a request can be raised
 at once, in the ``reg_clk`` cycle that releases ``reg_rst_n``. Three tests
-were added or changed.
+were added or changed, and after ``35165f6`` a fourth.
 
 - ``lane_overflow`` (``core_clk`` at 40 ns) resets the register domain under
   a pending engine table write and a pending table read, and raises a
@@ -61,6 +79,14 @@ were added or changed.
   curve of 2^-50 turn per sample squared, so the index turns over near
   sample 727 of the segment. An error in the low slice of the accumulator
   delays the turn.
+- ``segments`` ends with a phase in which the beam
+  ports are held not ready for 8 µs while the lanes run, so every engine
+  falls behind by up to 400 samples. While it works off that backlog,
+  every antenna of every engine steps its delay up by 30 samples, at start
+  samples 61 apart. Each window then holds all three words at the step,
+  and the new head lies three or four words before the old one. The slot
+  of engine 1 that waits half the count range ahead is disarmed first, to
+  free it. The run grew from 286 to 361 µs of simulated time.
 
 3 Bad inputs
 ============
@@ -84,10 +110,18 @@ new cases.
    register port clock mux select tied low        ``test_mode``     fails: no reg_ack for the accesses in test mode
    mutant 14 of the draw                          ``workload``      fails: beam 3 from sample 744 (n = 0x335)
    mutant 14 of the third draw                    ``core_reset``    fails: engine 0 STATUS 0x40 against 0
+   ``near_q`` of engine 1, antenna 3 tied high    ``segments``      fails: beam 1 from sample 4622 (n = 0x150E),
+   (survivor 31 of the third draw)                                  the first sample of that antenna's step
+   ``near_q`` tied high for one engine and        ``segments``      fails for each of the 16 pairs, at the first
+   antenna at a time                                                sample of that antenna's step
    ============================================== ================= ==============================================
 
 With the bench of ``0915555``, ``reg_reset``, ``core_reset`` and
 ``workload`` passed on the first copy.
+With the cases of ``a853157``, ``segments`` passed on the copy with
+``near_q`` of engine 1, antenna 3 tied high. The new ``segments`` passed
+on the RTL. The copy for ``near_q`` ORs a 1 into the engine's
+``adv_near``, for the engine and antennas chosen by plusargs.
 
 4 Results
 =========
@@ -104,6 +138,9 @@ The draws before and after the change are compared below.
    seed 3       ``96ceae5``  26 of 30      20 of 20        20 of 20       58.75 MS/s
    seed 2       ``35165f6``  28 of 30      20 of 20        20 of 20       58.75 MS/s
    seed 3       ``35165f6``  27 of 30      20 of 20        --             --
+   seed 3       ``a853157``  27 of 30      20 of 20        20 of 20       58.75 MS/s
+   seed 3       ``5ca470d``  28 of 30      20 of 20        20 of 20       58.75 MS/s
+   default      ``5ca470d``  27 of 30      19 of 20        20 of 20       58.75 MS/s
    ============ ============ ============= =============== ============== =============
 
 The two survivors that remain in the second draw have their reasons in the
@@ -117,8 +154,35 @@ be found late. Runs B3 and B4 repeated both draws on the final bench. The
 bench took 214 s in B1 and 208 s in B2, against 193 s before the change
 (B3 ran on one thread beside B4 and took 414 s).
 
+Run B5 repeated the third draw at ``a853157`` and found the same three
+survivors. With the new phase of ``segments``, run B6 catches 28 of 30 in
+that draw. Survivors 21 and 25 have their reasons in section 10 of the
+own-checks document, as no test at the specified clocks can catch them.
+Run B7 made the default draw on the same bench, with 90 % over all modules
+and 95 % in control logic, as at ``301ae65``. Its survivors were reported
+as follows:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2872 s
+           note: survivor 1 (all): rtl/mspa_engine.sv:133: '!running_q' stuck at 0, in the logic of u_engine3.start_ev
+           note: survivor 8 (all): rtl/mspa_delay_buffer.sv:37: u_delay_buffer3.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_delay_buffer3.read_enable
+           note: survivor 30 (all): rtl/mspa_engine.sv:558: u_engine0.g_d1[0].kk[7] stuck at 0 (Yosys's $mux, pin Y, bit 7 of 13)
+           note: survivor 99 (control): rtl/mspa_engine.sv:137: u_engine2.start_ev stuck at 0 in 'start_ev || (running_q && !running_d)', in the logic of u_engine2.flush
+
+Each of the four also passes the ``segments`` cases of ``a853157`` on B7's
+mutated bench, so none of them comes from the new phase. The bench runs
+took 46 s in all in B5, and 57 s in B6 and 43 s in B7, which ran at the
+same time on one thread each.
+
 5 Not checked
 =============
+
+The survivors of the default draw (1, 8, 30 and control 99) were not
+traced. The reasons given for survivors 21 and 25 of the third draw come
+from the RTL and the specification, and no copy was built for them beyond
+the draw's own. The model's self-tests were not run after the change to
+the generator, because pytest is not installed on the machine of B5 to B7.
 
 The bench was not run on the netlists (``gatesim``), so the new runs have
 not been seen on the synthesized or final netlist. The runs at 40 ns use

@@ -85,11 +85,12 @@ Open items and known weaknesses:
   hold-off (review finding R8) never acts, because the front end's own
   restart of 3 `reg_clk` cycles outlasts the longest engine access. The
   `lane_overflow` run, with `core_clk` at 40 ns, fails without it.
-- The mutant draws `--seed 2` and `--seed 3` catch 28 and 27 of 30 (runs B3
-  and B4, record *Testbench and mutant draws*). The two survivors of the
-  second draw cannot be caught at the specified clocks, for the reasons in
-  *Cavansite-MSPA own checks*, section 10, and three survivors of the third
-  draw have no test yet.
+- The mutant draws `--seed 2` and `--seed 3` catch 28 of 30 each (runs B3
+  and B6, record *Testbench and mutant draws*), and the default draw 27 of
+  30 and 19 of 20 in control logic (run B7). The two survivors left in each
+  seeded draw cannot be caught at the specified clocks, for the reasons in
+  *Cavansite-MSPA own checks*, section 10. The four survivors
+  of the default draw have not been traced.
 
 Main has moved on from MS5 with the engine's name-keeping synthesis, the
 top's port buffers and views by mode and the split of nets within the
