@@ -114,6 +114,8 @@ B6    top      5ca470d  bench, coverage,         --                --         --
                         mutants ``--seed 3``
 B7    top      5ca470d  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
                         mutants, default draw
+RT1   engine   a853157  ``rtl`` on MS7's         --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
+                        databases                                                                                     section 5
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global

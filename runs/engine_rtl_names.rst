@@ -124,13 +124,57 @@ The synthesis figures are compared below.
 
 The 38 flip-flops fewer in RN5 are the rotator's table output registers.
 
-5 Not checked
+5 Final netlists of MS6 and MS7
+===============================
+
+The full sign-off runs of MS6 and MS7, whose engines are the same
+database (+0.128 ns setup at the repair's extraction in both), reported
+``rtl`` as follows after 4,867 s in MS7::
+
+   OPEN  rtl          5 of 6 items passed, 4867 s
+         fail registers: 166 of 6749 registers' next states differ from the RTL: u_estimator.sgn_q[0], ...
+         note: 41 registers of the RTL have no partner: g_path[1].u_filter.h_q[0][8], ...
+         note: 6 registers of the final netlist have no partner: u_estimator.sgn_q[0][0], ...
+
+Run RT1 ran ``signoff run <configuration> --only rtl`` on MS7's databases
+stage by stage, with a copy of the engine's configuration whose ``odb``
+pointed at each database in turn. Every stage from synthesis to the final
+database of the repair passes, with no register unmatched, as the table
+below shows. The floorplan database holds scan flip-flops that are not yet
+stitched, so its registers differ there as expected.
+
+.. table:: Sign-off rtl on the databases of MS7 (run RT1)
+
+   ======================== ======= ============================== ========
+   Database                 Threads Result                         Time
+   ======================== ======= ============================== ========
+   ``1_synth``              2       every register proved          75 s
+   ``2_floorplan``          2       6,716 of 6,752 differ          163 s
+   ``3_3_place_gp``         1       every register proved          87 s
+   ``3_place``              1       every register proved          84 s
+   ``4_cts``                1       every register proved          78 s
+   ``5_1_grt``              1       every register proved          95 s
+   ``5_route``              1       every register proved          78 s
+   ``6_final``              1       every register proved          74 s
+   ``6_final`` (repair)     1       every register proved          65 s
+   ``6_final`` (repair)     4       every register proved          96 s
+   ======================== ======= ============================== ========
+
+The rtl folder of the full run holds a second reading of the RTL in the
+``optimised`` style, written 72 minutes after the first, and its unmatched
+registers include bits that synthesis keeps as no flip-flops of their
+own (``h_q[0][4]`` to ``h_q[0][8]`` of one filter, whose flip-flops stop
+at ``h_q[0][3]``). The stand-alone runs hold only
+the first reading. The design and the netlist are the same in both, so
+the engine's ``rtl`` row in ``signoff/pending`` starts with ``tool:``, and
+the stand-alone runs of RT1 stand in for it. The top's configuration sets
+``patience = 3`` and the engine's sets none. Whether a longer patience
+keeps the full run on the first reading has not been tried.
+
+6 Not checked
 =============
 
-The new synthesis has not been taken through the layout, so ``rtl`` has
-not been run on a final netlist made from it, and neither have ``gatesim``,
-``equiv`` or timing. The engine's pending row of ``rtl`` stays until it
-has. Why the check matched the widened names of MS3's netlist against
+Why the check matched the widened names of MS3's netlist against
 MS3's RTL and not against the present RTL was not traced. The RTL count of
 the check fell from 6,790 to 6,668 registers when the RTL lost one register
 (``ram_men_q``). The top still runs the stock synthesis script, and its
