@@ -386,18 +386,18 @@ own-checks:
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff-engine stage-times
-# With RELEASE=1 each level also gets a run with the release bars, in a
-# folder of its own, and that run writes runs/signoff.csv (--record). The
-# engine's follows its sign-off beside the top's build, and the top's runs
-# beside its sign-off and the own checks.
+# With RELEASE=1 each level's sign-off writes runs/signoff.csv (--record),
+# and a second run applies the release bars in a folder of its own. Sign-off
+# refuses both in one run, because the release compares with the record.
 RELEASE ?=
 RELEASE_OUT = build/signoff_release
 
 signoff-engine: gds-engine abstract-engine
-	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) > build/engine/signoff.log 2>&1; \
+	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--record) \
+	  > build/engine/signoff.log 2>&1; \
 	echo $$? > build/engine/signoff.status; tail -n 60 build/engine/signoff.log
 	@if [ -n "$(RELEASE)" ]; then \
-	  signoff run signoff/mspa_engine.toml --release --record -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/mspa_engine.toml --release -j $(SIGNOFF_JOBS) \
 	    --out $(RELEASE_OUT)/mspa_engine > build/engine/release.log 2>&1; \
 	  echo $$? > build/engine/release.status; tail -n 5 build/engine/release.log; \
 	fi
@@ -408,15 +408,12 @@ signoff:
 	@status=$$(cat build/engine/signoff.status); \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb || status=1; \
-	if [ -n "$(RELEASE)" ]; then \
-	  ( signoff run signoff/mspa_top.toml --release --record -j $(SIGNOFF_JOBS) \
-	      --out $(RELEASE_OUT)/mspa_top > build/top/release.log 2>&1; \
-	    echo $$? > build/top/release.status ) & \
-	fi; \
-	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait; \
 	if [ -n "$(RELEASE)" ]; then \
+	  signoff run signoff/mspa_top.toml --release -j $(SIGNOFF_JOBS) \
+	    --out $(RELEASE_OUT)/mspa_top > build/top/release.log 2>&1; \
+	  echo $$? > build/top/release.status; \
 	  for level in engine top; do \
 	    echo "release run of $$level: exit $$(cat build/$$level/release.status)"; \
 	    tail -n 5 build/$$level/release.log; \

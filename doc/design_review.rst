@@ -242,7 +242,7 @@ or check that shows it.
      - medium
      - Sign-off ``rtl`` read 1,750 of 6,668 engine registers as different from the RTL on the synthesis netlist of MS5 as on its final one, while ``gatesim`` and ``equiv`` passed (run RN1). The front end reads unpacked arrays as memories, whose flip-flops were named after widened words (``t_word_q[1][0]`` as ``t_word_q[0][3]``), and registers were merged into the rotator's sine-table read ports.
      - The engine is synthesized by ``synth_names.tcl``, which maps arrays word by word before the coarse passes and splits nets and renames flip-flops ahead of ``dfflibmap``, with ``-nordff`` (``f4733dd``). Its synthesis netlist passes ``rtl`` with 6,772 of 6,772 registers (run RN5).
-     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*); the final netlist is first built in run MS6
+     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*). On run MS7's databases, ``rtl`` alone proves every register at every stage up to the repaired final database (run RT1). The full runs of MS6 and MS7 report 166 registers from a second, optimised reading of the RTL, which stands in ``signoff/pending`` as a tool row
    * - C16
      - high
      - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
@@ -256,8 +256,8 @@ or check that shows it.
    * - C18
      - medium
      - The engine of MS5 has one ``M2.b`` marker at (997.44, 473.17), a notch of 0.2099 µm against 0.21 inside net ``_24911_``, where a wrong-way jog reaches the ``A2`` pin of ``_63665_`` 5 nm off the via column. The kit's rule is Euclidean and takes notches, and the technology LEF has no min-step, notch or corner rule, so the router measures nothing inside one net's shape and reported 0.
-     - None proven. A min-step rule in a copy of the LEF would mark every ``Via2_YX`` on a minimum wire, and routing the net again over MS5's kept wiring did not converge. The next full route replaces the wire, and the engine of run MS6 has no marker.
-     - sign-off ``drc`` of the engine (*Engine M2.b marker of MS5*)
+     - None proven. A min-step rule in a copy of the LEF would mark every ``Via2_YX`` on a minimum wire, and routing the net again over MS5's kept wiring did not converge. The next full route replaces the wire, and the engines of runs MS6 and MS7 have no marker.
+     - sign-off ``drc`` of the engine (*Engine M2.b marker of MS5*), 0 markers in MS6 and MS7
    * - C19
      - high
      - Flat timing of MS4 read the top's ``core_clk`` trunk without its wires, because the trunk nets shared their names with cells and the SPEF could not be annotated. With the names apart (MS5), the trunk nets carry 0.44 to 0.53 pF each, a branch below the antenna 2 tap 0.521 pF, and the top's registers spread from 2.979 to 3.952 ns against the engines' 2.900 to 3.281 ns, so slow skew is 1.052 ns against 0.8.
