@@ -116,6 +116,10 @@ B7    top      5ca470d  bench, coverage,         --                --         --
                         mutants, default draw
 RT1   engine   a853157  ``rtl`` on MS7's         --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
                         databases                                                                                     section 5
+TR1   top      33860c4  clock tree, global       --                --         --       0         n/r    --          *Top core_clk trunk at global route*
+                        route on MS7's placement
+TR2   top      --       clock tree, global       --                --         --       0         n/r    --          *Top core_clk trunk at global route*
+                        route on MS7's placement
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global

@@ -33,11 +33,15 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/mspa_top.func.sdc
 source $root/flow/scripts/layer_rc.tcl
 
-# A global-routed database is routed again, because its routes are not kept
-# in the database.
+# A global-routed database is read with the routes it holds, and routed
+# again only where it holds none, so that the figures are those of the
+# flow's own route.
 if {[info exists ::env(MSPA_GLOBAL_ROUTE)]} {
   source $root/flow/scripts/fastroute.tcl
-  global_route
+  if {![grt::have_routes]} {
+    puts "no global routes in $database, routed again"
+    global_route
+  }
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -94,7 +98,12 @@ source $root/build/top/floorplan/outline.tcl
 set strip_x [ord::microns_to_dbu $::floorplan(east_strip_x)]
 set top   {}
 set strip {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+set sink_pins [dict create]
+foreach pin [concat [all_registers -clock core_clk -edge_triggered -clock_pins] \
+                    [get_pins -hierarchical */A_CLK]] {
+  dict set sink_pins [get_full_name $pin] $pin
+}
+dict for {name pin} $sink_pins {
   set inst [get_cells -of_objects $pin]
   if {[get_property [get_lib_cells -of_objects $inst] name] eq "mspa_engine"} {
     continue
@@ -103,6 +112,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   if {$time eq ""} {
     continue
   }
+  set top_arrival([sta::sta_to_db_pin $pin]) $time
   lappend top $time
   if {[lindex [[sta::sta_to_db_inst $inst] getLocation] 0] > $strip_x} {
     lappend strip $time
@@ -195,3 +205,81 @@ proc tree_cells {net} {
   return $count
 }
 puts "tree cells [tree_cells [[ord::get_db_block] findNet core_clk]]"
+
+# =============================================================================
+# Taps and trunk
+# =============================================================================
+
+# Sink pins below a net, through the tree's buffers, inverters, delay cells
+# and clock muxes
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate|mux2)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[sinks_below [$output getNet]]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set names {clock_feed clock_center clock_north clock_south clock_channel_north clock_strip_north
+           clock_channel_south clock_strip_south clock_tap_gap0 clock_tap_gap1 clock_tap_gap2}
+foreach k {0 1 2 3} {
+  lappend names clock_tap_antenna$k clock_tap_channel$k clock_tap_beam$k clock_tap_engine$k
+}
+puts [format "%-22s %7s %7s %5s %7s %7s %7s %8s %8s  %s" buffer input output sinks min mean max \
+  "wire um" "cap pF" "layers (um)"]
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set times {}
+  foreach pin [sinks_below $net] {
+    if {[info exists top_arrival($pin)]} {
+      lappend times $top_arrival($pin)
+    }
+  }
+  set sta_net [get_nets [$net getName]]
+  set capacitance [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e12}]
+  # Guides are whole routing cells, so each is counted one cell short.
+  set layers {}
+  foreach wire [$net getGuides] {
+    set box [$wire getBox]
+    set along [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    dict incr layers [[$wire getLayer] getName] [expr {int([ord::dbu_to_microns $along])}]
+  }
+  set length [tcl::mathop::+ 0 {*}[dict values $layers]]
+  # An engine tap is shown at the engine's registers.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set time [arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      set times [list [expr {$time + $engine_path(min)}] [expr {$time + $engine_path(max)}]]
+    }
+  }
+  set low --
+  set mean --
+  set high --
+  if {[llength $times]} {
+    set low  [format %.3f [tcl::mathfunc::min {*}$times]]
+    set high [format %.3f [tcl::mathfunc::max {*}$times]]
+    set mean [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  puts [format "%-22s %7.3f %7.3f %5d %7s %7s %7s %8d %8.3f  %s" $name \
+    [arrival [sta::find_pin $name/A]] [arrival [sta::find_pin $name/X]] [llength $times] \
+    $low $mean $high $length $capacitance $layers]
+}
