@@ -165,11 +165,13 @@ The rtl folder of the full run holds a second reading of the RTL in the
 registers include bits that synthesis keeps as no flip-flops of their
 own (``h_q[0][4]`` to ``h_q[0][8]`` of one filter, whose flip-flops stop
 at ``h_q[0][3]``). The stand-alone runs hold only
-the first reading. The design and the netlist are the same in both, so
-the engine's ``rtl`` row in ``signoff/pending`` starts with ``tool:``, and
-the stand-alone runs of RT1 stand in for it. The top's configuration sets
-``patience = 3`` and the engine's sets none. Whether a longer patience
-keeps the full run on the first reading has not been tried.
+the first reading. The engine's release run of MS7, a full run on the same
+databases started two hours later, proved every register on the first
+reading. The design and the netlist are the same in all these runs, so
+the check's verdict changes from run to run, and the engine carries no
+pending row for it. The top's configuration sets ``patience = 3`` and the
+engine's sets none. Whether a longer patience keeps every full run on the
+first reading has not been tried.
 
 6 Not checked
 =============
