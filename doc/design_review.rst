@@ -252,7 +252,7 @@ or check that shows it.
      - medium
      - The repair on the routed database made the engine of MS5 worse. Its routed input had no violation (+0.095 ns setup, +0.010 ns hold), and the hold margin started two rounds that routed every signal net again and ended at -0.094 and -0.215 ns. The top ended two rounds with 2 slew and 5 capacitance pins just over their limits, on nets that were under them before the round's routing.
      - Rounds run only where the input has a violation, and the best round is kept (``f29798b``). Every net within the repair margin of a limit on its extracted wire after ``repair_design`` is split at its far loads (``1a044be``).
-     - ECO log (``FLW-0985``, ``FLW-0982``). Run MS5: the engine kept its routed input; the margin split is first used in run MS6
+     - ECO log (``FLW-0985``, ``FLW-0982``). Run MS5: the engine kept its routed input. Run MS7, with a third round (``a853157``): the top went from -3.426 to +0.090 ns setup and -0.281 to +0.046 ns hold with no slew or capacitance violation. Keeping the clock wires between rounds stopped the router (run EK1, DRT-1010), so clock nets are still routed again in every round
    * - C18
      - medium
      - The engine of MS5 has one ``M2.b`` marker at (997.44, 473.17), a notch of 0.2099 µm against 0.21 inside net ``_24911_``, where a wrong-way jog reaches the ``A2`` pin of ``_63665_`` 5 nm off the via column. The kit's rule is Euclidean and takes notches, and the technology LEF has no min-step, notch or corner rule, so the router measures nothing inside one net's shape and reported 0.
@@ -261,6 +261,6 @@ or check that shows it.
    * - C19
      - high
      - Flat timing of MS4 read the top's ``core_clk`` trunk without its wires, because the trunk nets shared their names with cells and the SPEF could not be annotated. With the names apart (MS5), the trunk nets carry 0.44 to 0.53 pF each, a branch below the antenna 2 tap 0.521 pF, and the top's registers spread from 2.979 to 3.952 ns against the engines' 2.900 to 3.281 ns, so slow skew is 1.052 ns against 0.8.
-     - None yet. The taps were balanced at the tree stage on placement estimates, which the routed trunk does not follow.
-     - ``flat_timing`` (open, run MS5)
+     - No change kept. Channel taps for each SRAM pair (``33860c4``, run TR1) and a trunk over the SRAM column (run TR2) gave 1.358 and 0.724 ns at global route against 0.644 ns for the tree of MS5 and MS7, because the router detours the trunk around the band's TopMetal1 and Metal4 use.
+     - ``flat_timing`` passes in run MS7 with slow skew 0.780 ns (2.856 to 3.636 ns) on the same tree. Runs TR1 and TR2 (*Top core_clk trunk at global route*) show that the figure follows the router's path for the trunk
 

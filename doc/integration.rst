@@ -312,17 +312,21 @@ with their figures, and those that concern integration are listed below.
 
 .. table:: Misses that concern integration
 
-   =============================== ================================================ ===
-   Item                            Figure                                           Run
-   =============================== ================================================ ===
-   ``mspa_top:electrical:*``       2 slew and 5 capacitance pins, at most 325.8 fF  MS5
-                                   against 300
-   ``flat_timing``                 slow ``core_clk`` skew 1.052 ns against 0.8      MS5
-   ``mspa_top:drc``, ``lvs``       DRC not finished, LVS not inside the engines     MS5
-   ``mspa_engine:drc``             one ``M2.b`` corner marker in each engine        MS5
-   Liberty against flat timing     1.139 ns slow on ``scan_out[5]``, with output    MS5
-                                   buffers away from their pins (section 7)
-   =============================== ================================================ ===
+   ================================== ============================================= ===
+   Item                               Figure                                        Run
+   ================================== ============================================= ===
+   lane 1 port skew (``clocks``)      0.728 ns against 0.6 at the slow corner       MS7
+   ``reg_rdata[15]`` output hold      -0.0047 ns in shift mode, fast corner         MS7
+   clock slew at one register         178 ps against 150, typical corner only       MS7
+   ``mspa_top:drc``, ``lvs``          not judged by the top's own sign-off, which   MS7
+                                      was killed for memory; see the release run
+   Liberty against flat timing        functional ports agree; ``scan_out[3]``       MS7
+                                      1.466 ns and ``scan_in[2]`` 0.730 ns apart
+                                      at the slow corner (section 7)
+   ================================== ============================================= ===
 
-The lane port skew, the fanout pins, the fast hold of flat timing, the IR
-drop and the die area of MS4 are met in MS5.
+The slew and capacitance pins and the flat ``core_clk`` skew of MS5 are
+met in MS7 (slow skew 0.780 ns against 0.8). The pin, clock, supply and
+scan tables of sections 2 to 6 were read from run MS4 and have not been
+read again from MS7, whose floorplan, pins and grid come from the same
+scripts.

@@ -121,7 +121,7 @@ TR1   top      33860c4  clock tree, global       --                --         --
 TR2   top      --       clock tree, global       --                --         --       0         n/r    --          *Top core_clk trunk at global route*
                         route on MS7's placement
 MS7   engine   a853157  GDS, ECO, sign-off       +0.13             0.00       +0.011   0         0      977,694     *Run MS7*
-MS7   top      a853157  GDS, ECO, sign-off       +0.09             0.00       (+0.046) 0         n/r    --          *Run MS7*
+MS7   top      a853157  GDS, ECO, sign-off       +0.09             0.00       -0.005   0         n/r    --          *Run MS7*
                         killed after ``ir``
 EK1   top      --       ECO round, DRT-1010      --                --         --       n/r       n/r    --          *Repair rounds that keep the clock wires*
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================

@@ -18,9 +18,8 @@ the top's second round repaired the SRAM read-data hold into
 Run EK1 took the routed top of MS7 (``eco_input.odb``) and ran one round
 of ``eco.tcl`` from the branch ``eco`` on 4 threads, in a build folder of
 its own with MS7's engine views. The round kept the wires of every clock
-net without a port and took up the rest, as before. The repair itself
-matched MS7's first round, and detailed routing then stopped on the kept
-clock wires at the SRAM pins::
+net without a port and took up the rest, as before. After the repair,
+detailed routing stopped on the kept clock wires at the SRAM pins::
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(516.61, 521.75) end=(516.96, 523.74), layer Metal2 on net clknet_leaf_0_clock_tap_antenna3_net_regs
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(516.61, 619.63) end=(516.96, 617.82), layer Metal2 on net clknet_leaf_18_clock_tap_antenna3_net_regs

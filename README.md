@@ -14,71 +14,81 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS5](runs/top_route_ms5.png)
+![Routed top level, run MS7](runs/top_route_ms7.png)
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been declared.
-The figures in this section come from run MS5 (`make signoff` in two parts
-at commits `5c07e3f` and `f29798b`, `runs/make_signoff_ms5.rst`) unless a
-row names another run. The run records are listed in `runs/README.rst`.
+The design is **not signed off**. Release 1.0 is declared at commit
+`a853157`, backed by run MS7 (`make signoff RELEASE=1` from a clean
+checkout, `runs/make_signoff_ms7.rst`), with the misses listed below and
+in `signoff/pending`. The figures in this section come from MS7 unless a
+row names another run. Commits after `a853157` change tests, records and
+the Makefile's release runs only, and leave the layout's inputs as they
+were.
 
 The RTL was frozen at commit `afaa131`. Since then the model table holds
 its SRAM disabled while `test_mode` is 1 (commits `0e8eecf` and `caa9619`),
 because sign-off reported `test_mode` as an unread engine input. The
 engine partition is 1640.16 x 1096.20 µm and placed four times, and the top
-die is 2904.96 x 4498.20 µm (13.07 mm²). The testbench passes all its runs
-through `signoff` on the RTL and on the final netlists, with the beam rate
-above its goal, and mutants and coverage meet their bars.
+die is 2904.96 x 4498.20 µm (13.07 mm²).
 
-`make signoff` builds both levels from a clean checkout to GDS, repairs
-each on its routed and extracted database where it has a violation, writes
-the hand-off views, runs `signoff` on each level in both modes and runs the
-own checks. In MS5 both levels met setup and hold at sign-off in both
-modes. Each remaining miss stands in `signoff/pending` with its figure.
+What is closed:
 
-- Engine: `SIGNOFF FAIL` in MS5 (25 checks passed). Setup +0.095 ns and
-  hold +0.025 ns, LVS clean, grid, IR drop and electrical limits met. One
-  `M2.b` marker (a notch inside one net, 0.1 nm short) is open,
-  and `rtl` reads 1,750 registers as different. That cause is in synthesis,
-  which named array registers after widened memory words. The synthesis
-  script of `f4733dd` keeps the RTL's names, and its netlist passes `rtl`
-  (6,772 of 6,772 registers, run RN5), but it has not yet been through a
-  completed layout run. The die-area goal is met.
-- Top: `SIGNOFF FAIL` in MS5 (15 checks passed). Setup +0.084 ns and hold
-  +0.011 ns in both modes. `gatesim`, `equiv`, `rtl`, `structure`,
-  `crossings`, `grid`, `power`, `ir`, `parasitics` and `clocks` (with the
-  lane port skew) found nothing wrong and failed only on MS4's stale pending
-  rows. Open are 2 slew and 5 capacitance pins just over their limits, a
-  DRC run stopped by the out-of-memory killer while another run shared the
-  machine, LVS that cannot look inside the engine while its own run fails,
-  and `levels`.
-- Own checks: `scan_flush`, `read_latency`, `lane_timing` and `four_state`
-  pass. `flat_timing` meets insertion (3.952 ns slow) and misses slow skew
-  with 1.052 ns against 0.8. Its figures of MS4 had been read without the
-  trunk's wires, which were unannotated while their nets shared the names
-  of cells. `partitions` finds the engine at 55.1% against 50% to 54%.
-- The hand-off check (`make handoff-check`) passes the LEF and GDS of MS4,
-  and fails its Liberty views, whose output arcs were up to 0.957 ns early
-  because placement had pulled the output buffers away from the pins. The
-  buffers are held at their pins and the views are written by mode from
-  `358240f`, not yet through a completed run.
+- Engine: every check of `signoff` passed on MS7's databases in one full
+  run or the other. Setup +0.128 ns, hold +0.011 ns, DRC with no marker,
+  LVS, grid, IR drop (0.07%), electrical limits, `equiv`, `gatesim` and
+  the die-area goal. The engine's own sign-off failed `rtl` (166 registers
+  read from a second, optimised reading of the RTL), and its release run,
+  started two hours later on the same databases, proved every register.
+  Both runs also failed on two stale pending rows of MS5, so neither gave
+  `SIGNOFF PASS`.
+- Top: setup +0.090 ns and no slew or capacitance pin over its limit after
+  three repair rounds on the routed database. `equiv`, `structure`,
+  `crossings`, `bench` (20 of 20), `gatesim` (24 of 24), `grid`, `power`,
+  `ir`, `parasitics`, `corners`, `routing` and `electrical` passed.
+- Own checks: `flat_timing` passes for the first time (slow skew 0.780 ns
+  against 0.8, insertion 3.636 ns), and `scan_flush`, `four_state`,
+  `lane_timing` and `read_latency` pass.
 
-Open items and known weaknesses:
+What is open:
 
-- The engine is 47,857 cells after synthesis (36,164 at the first
-  synthesis), against the 18,000 of the plan, so the engine outline and the
-  die are larger than planned (`runs/antenna_paths.rst`).
-- The engine's clock tree path is 1.77 to 2.18 ns at the slow corner against
-  the planned 1.2 ns (MS5 views). The tree builder's settings did not
-  shorten it (`runs/engine_clock_tree.rst`), so the engine needs a tree of
-  its own, which would also bring its utilization into its band.
-- The top's `core_clk` trunk nets carry 0.44 to 0.53 pF each and were
-  balanced at the tree stage on placement estimates, so the routed top's
-  registers spread over 0.97 ns (MS5, `flat_timing`).
-- Every round of repair on the routed database routes all signal nets
-  again, which moved the engine's worst path by up to 0.3 ns in MS5. The
-  repair now keeps its best round, and runs only where there is a violation.
+- Top `clocks`: lane 1's port skew is 0.728 ns against 0.6 (its capture
+  flops at 1.288 ns against the mean 2.015 ns of all `lane_clk1`
+  registers), and one delay-buffer register's clock pin has 178 ps of slew
+  against 150 at the typical corner.
+- Top `slack`: shift-mode output hold at `reg_rdata[15]` misses by 4.7 ps
+  at the fast corner.
+- Top DRC, LVS, `rtl`, `mutants` and `record`: the top's own sign-off was
+  killed by the out-of-memory killer after `ir` while its release run
+  shared the machine. TOP_RELEASE_LINE
+- `levels`: the engine's own run is FAIL, on stale pending rows alone.
+- `partitions`: the engine's utilization is 55.1% against 50% to 54%,
+  because of its clock tree.
+- `runs/signoff.csv` still holds MS5's figures, because MS7's sign-off
+  runs could not record (the Makefile of `a853157` asked for the record in
+  the release run, which `signoff` refuses).
+- Hand-off views: `make handoff-check` on MS7's views passes the LEF and
+  the GDS, and fails the Liberty views at every corner. Their functional
+  port arcs agree with flat timing, and the scan ports differ by up to
+  1.466 ns (`scan_out[3]` clock-to-output, slow) and 0.730 ns
+  (`scan_in[2]`).
+
+Known weaknesses:
+
+- Sign-off `rtl` gives the engine's one netlist different verdicts from
+  run to run (*Engine rtl check and register names*, section 5).
+- The top's flat skew of 0.780 ns rests on how the router takes the
+  `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
+  trunk at global route*) moved it by up to 0.7 ns with small changes to
+  the tree.
+- Every round of repair on the routed database routes all signal nets,
+  clock nets included, again. Keeping the clock wires stopped the router
+  on its own jogs at the SRAM pins (run EK1, *Repair rounds that keep the
+  clock wires*).
+- The engine is 47,889 cells after synthesis, against the 18,000 of the
+  plan, so its outline and the die are larger than planned
+  (`runs/antenna_paths.rst`), and its clock tree path is 1.78 to 2.06 ns at
+  the slow corner against the planned 1.2 ns.
 - With the least favourable word alignment only about 5 of the 12 samples
   of margin behind KMAX remain (spec section 3.4).
 - At the specified clocks the register front end's busy and acknowledge
@@ -89,40 +99,31 @@ Open items and known weaknesses:
   and B6, record *Testbench and mutant draws*), and the default draw 27 of
   30 and 19 of 20 in control logic (run B7). The two survivors left in each
   seeded draw cannot be caught at the specified clocks, for the reasons in
-  *Cavansite-MSPA own checks*, section 10. The four survivors
-  of the default draw have not been traced.
-
-Main has moved on from MS5 with the engine's name-keeping synthesis, the
-top's port buffers and views by mode and the split of nets within the
-repair margin. Run MS6 of those commits had not finished when this status
-was written.
-
-The figures below come from the runs named in each row, whose commits are
-listed in the run table (`runs/README.rst`).
+  *Cavansite-MSPA own checks*, section 10. The four survivors of the
+  default draw have not been traced. The new `segments` phase of run B6
+  came after `a853157`, so MS7's bench ran without it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS5, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS5 |
-| Mutants caught (default draw) | 85% overall, 70% control | top 90%, 95%; engine 96.7%, 95% | MS5 |
-| Line and branch coverage | 90% | top 99.4%, 99.0%; engine 99.2%, 98.7% | MS5 |
-| Engine setup slack at placement, slow corner | -0.43 ns or better | -0.18 ns | P5E |
-| Top setup slack at placement, slow corner | -0.43 ns or better | 0.00 ns (worst +2.73 ns) | P5T |
-| Engine setup and hold slack, sign-off | 0 ns | +0.095 ns, +0.025 ns | MS5 |
-| Top setup slack, sign-off | 0 ns | +0.084 ns | MS5 |
-| Top hold slack, sign-off, functional and shift | 0 ns | +0.011 ns over both modes | MS5 |
-| Engine aspect | 1.5 : 1 | 1.496 : 1 | E5 |
-| Engine utilization | 52% routed | 55.1% | MS5, `partitions` |
-| Channels between engines | at most 40 µm | 30.24 µm | T5 floorplan |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.952 ns, 1.052 ns | MS5, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.967 ns, 0.628 ns | MS5, `flat_timing` |
-| Lane insertion, slow and fast | 1.5 ns | 1.219 to 1.351 ns, 0.493 to 0.541 ns | MS5, `lane_timing` |
-| Lane clock to data, slow and fast | 0.6 ns | up to 0.307 ns, up to 0.120 ns | MS5, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | within the limit (MS4: up to 0.989 ns) | MS5, `clocks` |
-| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS5, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.10%, top 0.16% | MS5, `ir` |
-| DRC markers, LVS | 0, clean | engine 1 marker, LVS clean; top not finished | MS5 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL, top FAIL, misses in `signoff/pending` | MS5 |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS7, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS7 |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 90%, 95% | MS7 engine, B7 top |
+| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS7 engine, MS5 top |
+| Engine setup and hold slack, sign-off | 0 ns | +0.128 ns, +0.011 ns | MS7 |
+| Top setup slack, sign-off | 0 ns | +0.090 ns (repair's extraction) | MS7 |
+| Top hold slack, sign-off, functional and shift | 0 ns | -0.005 ns (shift output `reg_rdata[15]`) | MS7 |
+| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS7, `partitions` |
+| Engine utilization | 52% routed | 55.1% | MS7, `partitions` |
+| Channels between engines | at most 40 µm | 30.24 µm | MS7 floorplan check |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.636 ns, 0.780 ns | MS7, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.730 ns, 0.436 ns | MS7, `flat_timing` |
+| Lane insertion, slow and fast | 1.5 ns | 1.213 to 1.323 ns, 0.491 to 0.532 ns | MS7, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.334 ns, up to 0.127 ns | MS7, `lane_timing` |
+| Lane port skew, slow | 0.6 ns | 0.728 ns at lane 1 | MS7, `clocks` |
+| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS7, `read_latency` |
+| Static IR drop, each level | 1.5% | engine 0.07%; top within the limit | MS7, `ir` |
+| DRC markers, LVS | 0, clean | engine 0, clean; TOP_DRC_CELL | MS7 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL, top FAIL, misses in `signoff/pending` | MS7 |
 
 ## Documents
 
