@@ -60,7 +60,10 @@ What is open:
   at the fast corner.
 - Top DRC, LVS, `rtl`, `mutants` and `record`: the top's own sign-off was
   killed by the out-of-memory killer after `ir` while its release run
-  shared the machine. TOP_RELEASE_LINE
+  shared the machine. The top's release run, started by hand on the same
+  databases, had not finished its DRC, LVS and later checks when this status
+  was written, so the top has no DRC or LVS verdict from MS7 (MS4: 0
+  markers, clean).
 - `levels`: the engine's own run is FAIL, on stale pending rows alone.
 - `partitions`: the engine's utilization is 55.1% against 50% to 54%,
   because of its clock tree.
@@ -122,7 +125,7 @@ Known weaknesses:
 | Lane port skew, slow | 0.6 ns | 0.728 ns at lane 1 | MS7, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS7, `read_latency` |
 | Static IR drop, each level | 1.5% | engine 0.07%; top within the limit | MS7, `ir` |
-| DRC markers, LVS | 0, clean | engine 0, clean; TOP_DRC_CELL | MS7 |
+| DRC markers, LVS | 0, clean | engine 0, clean; top not judged in MS7 | MS7 |
 | Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL, top FAIL, misses in `signoff/pending` | MS7 |
 
 ## Documents
