@@ -170,8 +170,8 @@ route can rely on.
 
 The engine's release run is described in section 2. The top's release run
 (``signoff run signoff/mspa_top.toml --release -j 3``, from 14:08) had
-passed every check up to ``ir`` with the same results as the top's own run
-and was still in its DRC, LVS and later checks when this record was
+given the same results as the top's own run for every check it had
+finished, and was still in its DRC, LVS and later checks when this record was
 written.
 
 6 Not checked
