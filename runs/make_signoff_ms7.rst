@@ -169,10 +169,12 @@ route can rely on.
 ==============
 
 The engine's release run is described in section 2. The top's release run
-(``signoff run signoff/mspa_top.toml --release -j 3``, from 14:08) had
-given the same results as the top's own run for every check it had
-finished, and was still in its DRC, LVS and later checks when this record was
-written.
+(from 14:08) ended ``SIGNOFF FAIL`` with 24 checks passed, among them
+``rtl``, ``gatesim``, ``mutants`` and ``record``. It failed ``clocks``,
+``slack`` and ``electrical`` as the top's own run did, ``lvs`` only on the
+engine's own verdict, ``levels``, and ``drc`` with::
+
+   fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1971.04, 34
 
 6 Not checked
 =============

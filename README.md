@@ -60,10 +60,10 @@ What is open:
   at the fast corner.
 - Top DRC, LVS, `rtl`, `mutants` and `record`: the top's own sign-off was
   killed by the out-of-memory killer after `ir` while its release run
-  shared the machine. The top's release run, started by hand on the same
-  databases, had not finished its DRC, LVS and later checks when this status
-  was written, so the top has no DRC or LVS verdict from MS7 (MS4: 0
-  markers, clean).
+  shared the machine. The top's release run on the same databases ended
+  SIGNOFF FAIL with 24 checks passed (`rtl`, `gatesim`, `mutants`,
+  `record` among them); its LVS fails only where it cannot look inside
+  the engine, and its DRC line is in `runs/make_signoff_ms7.rst`.
 - `levels`: the engine's own run is FAIL, on stale pending rows alone.
 - `partitions`: the engine's utilization is 55.1% against 50% to 54%,
   because of its clock tree.
