@@ -66,7 +66,8 @@ TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
                        flow/scripts/top_global_place.tcl flow/scripts/top_port_buffers.tcl
 TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl \
                        flow/scripts/top_clock_tree.tcl flow/scripts/top_clock_balance.tcl \
-                       flow/scripts/top_post_cts.tcl flow/scripts/lane_trees.tcl
+                       flow/scripts/top_post_cts.tcl flow/scripts/lane_trees.tcl \
+                       flow/scripts/top_tree_fixes.tcl
 TOP_ROUTE_INPUTS     = flow/scripts/top_global_route.tcl flow/scripts/fastroute.tcl \
                        flow/scripts/top_route_repair.tcl flow/scripts/top_reg_clock.tcl \
                        flow/scripts/top_spines.tcl

@@ -5,6 +5,14 @@
 include = "signoff/mspa_engine.limits.toml"
 design  = "designs/mspa_engine.json"
 
+# make signoff runs this sign-off beside the top's flow. In run MS7 the rtl
+# proof on the first complete reading of the RTL stopped after about 72
+# minutes (10:28 to 11:40) without a verdict, and the check went on to the
+# optimised reading, which left 166 of 6,749 registers unmatched; the release
+# run, on the same netlist and a quieter machine, proved every register.
+# Every tool's time-out is tripled, as at the top.
+patience = 3
+
 [vars]
 results = "build/engine/results/ihp-sg13g2/mspa_engine/eco"
 base    = "build/engine/results/ihp-sg13g2/mspa_engine/base"

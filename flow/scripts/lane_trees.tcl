@@ -23,8 +23,17 @@ set capture_buffer   sg13g2_buf_4
 set capture_inverter sg13g2_inv_2
 set split_cell       sg13g2_buf_2
 set branch_cell      sg13g2_buf_8
-set trunk_spacing    250.0
+set trunk_spacing    350.0
 set ::tree_fanout    8
+
+# The FIFO trunk now runs on to the FIFO instead of ending in the channel,
+# which adds the legs to the FIFO's height and across to it (up to 500 um
+# for lane 0).
+# Repeaters every 350 um keep each lane's count at the 3 to 5 of run MS7,
+# where 250 um would give lanes 0 and 3 two or three more, each about
+# 0.13 ns at the slow corner on their FIFO side. The trunk segments of MS7
+# (up to 250 um, 0.06 pF with pins) gave slews of 0.04 to 0.07 ns at the
+# slow corner, so a buf_8 is far from its limits on 350 um.
 
 # Delay before and after the mux
 # Sign-off holds a clock's port registers within 0.6 ns (3% of the lane
@@ -166,6 +175,23 @@ proc add_chain {net loads masters prefix point group} {
   return $cells
 }
 
+# The point at a distance along a path of horizontal and vertical legs
+proc point_along {corners distance} {
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg} {
+      if {$x1 != $x0} {
+        return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}] $y0]
+      }
+      return [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $corners end]
+}
+
 # Groups of at most ::tree_fanout, split along the wider side so that every
 # group but the last is full.
 proc split_groups {items} {
@@ -215,6 +241,9 @@ proc build_levels {net items master prefix group} {
 
 set west_limit [ord::microns_to_dbu $::floorplan(macro_column_x)]
 set spacing    [ord::microns_to_dbu $trunk_spacing]
+# The FIFO trunk turns 10 um east of the SRAMs' east edge, in the 20 um gap
+# between the banks and the crossbar band.
+set east_limit [ord::microns_to_dbu [expr {$::floorplan(sram_x) + $::floorplan(sram_width) + 10.0}]]
 
 set ::lane_chain_cells {}
 foreach lane {0 1 2 3} {
@@ -296,32 +325,42 @@ foreach lane {0 1 2 3} {
   }
 
   # FIFO write side
-  # The trunk runs east along the channel between the lane's two banks, with a
-  # repeater every trunk_spacing, and the FIFO's flops get a small tree at its
-  # end.
+  # The trunk runs east along the channel between the lane's two banks to
+  # just past the SRAMs' east edge, turns up or down there to the FIFO's
+  # height, and goes across to the FIFO, with one repeater at the middle of
+  # each of its equal sections, so that the last net, to the FIFO's small
+  # tree, is half a section long. In run MS7 the trunk ended in the channel
+  # at x = 745 um, and the last net, to lane 1's FIFO 250 um south at
+  # x = 960 um in the crossbar band, was routed west round the bank to
+  # x = 28 um and back (about 2.2 mm and 0.417 pF): lane 1's registers behind
+  # it came 0.6 ns later than those of the other lanes, and its port skew was
+  # 0.728 ns against 0.6. Its branch to the FIFO's north half had gone down
+  # in the gap between the bank and the band, where this trunk now turns.
   if {[llength $far]} {
     set target [mean_point [lmap item $far {lrange $item 1 2}]]
     lassign $capture_point start_x start_y
+    lassign $target target_x target_y
     set channel_y [ord::microns_to_dbu [expr {($::floorplan(bank0_y_$lane) + $::floorplan(sram_height)
                                                 + $::floorplan(bank1_y_$lane)) / 2}]]
-    set rise        [expr {abs($channel_y - $start_y)}]
-    set direction   [expr {$channel_y > $start_y ? 1 : -1}]
-    set path_length [expr {$rise + abs([lindex $target 0] - $start_x)}]
-    set repeaters   [expr {max(1, int(ceil(double($path_length) / $spacing)))}]
+    set corners [list $capture_point [list $start_x $channel_y] [list $east_limit $channel_y] \
+                   [list $east_limit $target_y] $target]
+    set path_length 0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      set path_length [expr {$path_length + abs([lindex $to 0] - [lindex $from 0])
+                                          + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set repeaters [expr {max(1, int(ceil(double($path_length) / $spacing)))}]
     set net $branch_net
     for {set index 0} {$index < $repeaters} {incr index} {
-      set along [expr {$index * double($path_length) / $repeaters}]
-      if {$along < $rise} {
-        set point [list $start_x [expr {$start_y + $direction * $along}]]
-      } else {
-        set point [list [expr {$start_x + $along - $rise}] $channel_y]
-      }
+      set point [point_along $corners [expr {($index + 0.5) * double($path_length) / $repeaters}]]
       set inst [add_cell $branch_cell lane${lane}_fifo_trunk$index $point]
       [input_of $inst] connect $net
       set net [add_net lane${lane}_fifo_trunk${index}_out]
       [output_of $inst] connect $net
     }
     build_levels $net $far $branch_cell lane${lane}_fifo ""
+    utl::info FLW 989 [format "Lane %d FIFO trunk: %.0f um, %d repeaters." $lane \
+      [ord::dbu_to_microns $path_length] $repeaters]
   }
 
   # Pre-mux chain on the lane clock
