@@ -311,6 +311,25 @@ handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --views $(HANDOFF) --threads 4
 
+# The generated tables of doc/integration.rst, from the views, their check
+# reports and the sign-off reports. The top's release report is read when
+# the release run wrote one.
+INTEGRATION_TABLES = doc/integration_tables.rst
+TOP_RELEASE_REPORT = build/signoff_release/mspa_top/report.json
+TOP_REPORT         = build/signoff/mspa_top/report.json
+ENGINE_REPORT      = build/signoff/mspa_engine/report.json
+FLAT_TIMING_LOG    = build/own/logs/flat_timing.log
+
+.PHONY: integration-tables
+integration-tables:
+	@if [ -z "$(RUN)" ]; then echo "integration-tables: name the run, as in RUN=MS8"; exit 1; fi
+	@if [ -f $(TOP_RELEASE_REPORT) ]; then report=$(TOP_RELEASE_REPORT); \
+	else report=$(TOP_REPORT); fi; \
+	echo "integration-tables: run $(RUN), top report $$report, engine report $(ENGINE_REPORT)"; \
+	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $$report \
+	  --engine-report $(ENGINE_REPORT) --flat-timing $(FLAT_TIMING_LOG) \
+	  --run $(RUN) --out $(INTEGRATION_TABLES)
+
 # =============================================================================
 # Engine size against ANTENNA_PATHS
 # =============================================================================

@@ -501,3 +501,51 @@ The default draw at ``5ca470d`` (run B7) has the same figures as at
 ``301ae65``. Its survivors 1, 8 and 30 and control survivor 99 have no
 answer yet. They survive the ``segments`` cases of ``a853157`` as well, so
 they are not caused by the new phase.
+
+11 Integration tables
+=====================
+
+``scripts/integration_tables.py`` writes the generated tables of the
+integration notes (``make integration-tables RUN=NAME``). It is not one of
+the six checks of ``scripts/own_checks.sh``, but the notes are only as
+right as its reading. It therefore stops with exit status 1 and a message,
+and writes nothing, on a missing input, a missing report section or a line
+that it cannot parse. A check report older than a view it reads stops it
+as well, because the view was then rebuilt after ``make handoff-check``.
+
+Its inputs are listed below.
+
+.. table:: Inputs of the integration tables
+
+   ====================================== ==================================================
+   Input                                  Read for
+   ====================================== ==================================================
+   ``build/handoff/mspa_top.lef``         outline, signal pins, port groups, supply pins
+   ``build/handoff/*.lib``                clock tree arcs of every clock, both modes
+   ``build/handoff/*.v``                  scan chains, traced back from each ``scan_out``
+   ``build/handoff/mspa_top.shift.sdc``   shift period
+   ``build/handoff/check/*.rpt``          views as read, Liberty against flat timing
+   ``build/own/logs/flat_timing.log``     ``core_clk`` insertion from the pin
+   sign-off ``report.json``, both levels  verdicts, clock arrival and skew, static drop
+   ====================================== ==================================================
+
+The top's report is taken from ``build/signoff_release`` when the release
+run wrote one, and from ``build/signoff`` otherwise. The target prints the
+choice. The engine's report is always that of ``build/signoff``.
+
+The script was seen to fail on each of the bad inputs below. Each was a
+folder of links to the hand-off views of run MS7 and their check reports,
+with one file left out or replaced. The engine netlist with a broken chain
+was written by ``scripts/bad_inputs.py break-chain``.
+
+.. table:: Integration tables on bad inputs, run MS7
+
+   ======================================== ===========================================================================================
+   Input                                    Message
+   ======================================== ===========================================================================================
+   no ``mspa_top.lef``                      ``missing .../mspa_top.lef``
+   ``lib_slow.rpt`` cut after 14 lines      ``.../lib_slow.rpt has no problems section``
+   ``lib_slow.rpt``, one difference removed ``unparsed port group line 'scan out ... 6.452 4.987'``
+   engine netlist, one ``SCD`` tied low     ``chain of scan_out[0] ends at av_q[0]$_SDFF_PP0_, whose input is tied to 1'b0``
+   a fresh copy of ``mspa_top.lef``         ``.../lef.rpt is older than the views it reads, so make handoff-check must run again``
+   ======================================== ===========================================================================================

@@ -15,6 +15,14 @@ below. ``make handoff`` builds them from a clean checkout into
 that reads it (section 7). Every figure in these notes names the run that
 made it.
 
+The tables of figures are written by ``make integration-tables RUN=NAME``
+into ``doc/integration_tables.rst``, which is included here section by
+section and must not be edited by hand. They are read from the hand-off
+views, the reports of ``make handoff-check``, the ``flat_timing`` own check
+and the sign-off reports of both levels. The top's report is that of the
+release run when one was written. The tables of these notes come from run
+MS7.
+
 .. table:: Hand-off views
 
    ================================= ==================================================
@@ -33,51 +41,23 @@ made it.
    ``mspa_top.shift.sdc``            constraints of the scan shift mode
    ================================= ==================================================
 
-The macro of run MS4 is 2905.44 x 4498.20 µm, class ``BLOCK``, with its
-origin at (0, 0), no site and no symmetry. It obstructs Metal1 to TopMetal2
-from y = 0 to 4487.845 µm over its full width.
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
 
 2 Pins
 ======
 
 Lanes enter on the west edge, beams leave on the east edge, and the
-register port, epoch, resets and test pins sit on the south edge. The north
-edge has no pin. The signal pins of run MS4 are counted by edge and layer
-below.
-
-.. table:: Signal pins by edge and layer, run MS4
-
-   ========= ========= ======
-   Edge      Layer     Pins
-   ========= ========= ======
-   west      Metal3    22
-   east      Metal3    72
-   south     Metal2    101
-   ========= ========= ======
-
-The ports are grouped as below. ``K`` and ``N`` run from 0 to 3.
-
-.. table:: Port groups and their edge, run MS4
-
-   ================================================= ==== =====
-   Ports                                             Pins Edge
-   ================================================= ==== =====
-   ``lane_clkK``, ``lane_dataK[3:0]``                20   west
-   ``core_clk``, ``lane_rst_n``                      2    west
-   ``beamN_i[7:0]``, ``beamN_q[7:0]``                64   east
-   ``beamN_valid``, ``beamN_ready``                  8    east
-   ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_ack`` 4    south
-   ``reg_addr[11:0]``                                12   south
-   ``reg_wdata[31:0]``, ``reg_rdata[31:0]``          64   south
-   ``core_rst_n``, ``reg_rst_n``, ``epoch``          3    south
-   ``scan_in[7:0]``, ``scan_out[7:0]``               16   south
-   ``scan_en``, ``test_mode``                        2    south
-   ================================================= ==== =====
-
-Lane K's clock and data pins lie within the height of antenna K's SRAM
-pair, and beam N's pins within the height of engine N. The ``core_clk`` pin
-lies on the west edge at y = 2250.36 µm (MS4), within 2 µm of the middle of
+register port, epoch, resets and test pins sit on the south edge. The
+floorplan places the clock and data pins of lane K within the height of
+antenna K's SRAM pair, and the pins of beam N within the height of engine N.
+The ``core_clk`` pin is placed on the west edge within 2 µm of the middle of
 the gap between the SRAM pairs of antennas 2 and 1.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 3 Clocks and resets
 ===================
@@ -85,26 +65,29 @@ the gap between the SRAM pairs of antennas 2 and 1.
 ``core_clk`` must be balanced with the clocks of the front end and the
 demodulator, which exchange synchronous data with the block. The lane
 clocks are forwarded by the digitizers and are never generated on chip.
-``reg_clk`` comes from the control processor. The clocks are listed below
-with the insertion that the block presents from its pin.
+``reg_clk`` comes from the control processor. The clocks are listed below.
 
 .. table:: Clock requirements
 
-   ================ ======== =========== ====================== ========================================
-   Clock            Period   Duty        Source                 Insertion presented (MS4)
-   ================ ======== =========== ====================== ========================================
-   ``core_clk``     8.51 ns  50%         chip clock tree        2.020 to 2.723 ns slow, 0.858 to
-                                                                1.276 ns fast (section 4)
-   ``lane_clkK``    20.0 ns  45% to 55%  forwarded by digitizer 1.116 to 1.216 ns slow, 0.461 to
-                                                                0.496 ns fast, to the capture flops
-   ``reg_clk``      40.0 ns  50%         control processor      0.617 to 0.699 ns slow, 0.272 to
-                                                                0.312 ns fast (Liberty clock tree arcs)
-   ================ ======== =========== ====================== ========================================
+   ================ ======== =========== ======================
+   Clock            Period   Duty        Source
+   ================ ======== =========== ======================
+   ``core_clk``     8.51 ns  50%         chip clock tree
+   ``lane_clkK``    20.0 ns  45% to 55%  forwarded by digitizer
+   ``reg_clk``      40.0 ns  50%         control processor
+   ================ ======== =========== ======================
 
 The ``core_clk`` insertion must stay at or below 5.1 ns from the pin to
-every register and SRAM of the block, with 0.8 ns of skew. The lane figures
-come from ``lane_timing`` of run MS4. In shift mode ``core_clk`` runs at
-40 ns and drives every tree through the clock muxes.
+every register and SRAM of the block, with 0.8 ns of skew. In shift mode
+``core_clk`` runs at 40 ns and drives every tree through the clock muxes.
+
+The functional Liberty views are written with ``test_mode`` and ``scan_en``
+held at 0, and the shift views with both at 1. The clock tree arcs of each
+view therefore cover only the trees of its own mode.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
 The engines' registers are reached through each engine's own tree, whose
 insertion the top reads from the engine views and balances its own
@@ -146,43 +129,16 @@ Each lane's data are center-aligned and valid from 3.5 ns before to 3.5 ns
 after each edge of its clock. ``test_mode`` and ``scan_en`` are held at 0
 in the functional mode and at 1 in shift.
 
-The ``core_clk`` insertion that the block presents was measured by
-``flat_timing`` on both final netlists of run MS4 with their parasitics.
-It covers 3,233 sinks of the top and 27,020 of the four engines.
-
-.. table:: core_clk insertion presented at the pin, run MS4
-
-   ========= ============ ============ ============
-   Corner    Earliest     Latest       Skew
-   ========= ============ ============ ============
-   slow      2.020 ns     2.723 ns     0.702 ns
-   fast      0.858 ns     1.276 ns     0.419 ns
-   ========= ============ ============ ============
-
-The Liberty views' own clock tree arcs for ``core_clk`` reach 3.455 ns
-(slow), because the views were written with ``test_mode`` free, so that
-``core_clk`` also reaches the lane and register flops through their muxes.
-The views are now written with both test controls at 0, and the shift
-views separately. Written so on MS4's routed top, the functional view's
-tree path is 1.968 to 2.763 ns and the shift view's 1.968 to 3.455 ns
-(slow).
-
 5 Supplies
 ==========
 
 The block has one supply net pair, ``VDD`` and ``VSS``, both on TopMetal2.
-The pins are the block's horizontal TopMetal2 straps, 4.00 µm wide at a
-60 µm pitch per net across the whole die, and each strap reaches both the
-east and the west edge. The grid of run MS4 is listed below.
+The pins are the block's horizontal TopMetal2 straps across the whole die,
+each reaching both the east and the west edge.
 
-.. table:: Supply pins, run MS4
-
-   ====== ======== ========== ======== ========================== ==========
-   Net    Use      Layer      Straps   First strap (lower edge)   Edges
-   ====== ======== ========== ======== ========================== ==========
-   VDD    power    TopMetal2  74       y = 49.34 µm               east, west
-   VSS    ground   TopMetal2  75       y = 19.34 µm               east, west
-   ====== ======== ========== ======== ========================== ==========
+.. include:: integration_tables.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
 
 The chip must join every strap at the east or west edge on TopMetal2,
 because the LEF obstructs TopMetal2 over the block and the kit has no metal
@@ -192,8 +148,11 @@ Metal1 grid (*Cavansite-MSPA physical design*, section 4).
 The specification allows a static drop of 3% on each rail, and the drops of
 the chip and of the block add. The block's share is 1.5% at the top and
 1.5% inside each engine, so the chip grid may drop no more than 1.5% up to
-the block's straps. Run MS4 measured 0.07% inside the engine, and the top's
-last figure is 0.28% from run MS3.
+the block's straps.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
 
 6 Scan
 ======
@@ -202,27 +161,11 @@ In shift mode (``test_mode`` and ``scan_en`` at 1) the lane and register
 clock trees are driven from ``core_clk`` through their clock muxes, and
 every flop of the block shifts on ``core_clk`` at up to 25 MHz. Chain ``i``
 runs from ``scan_in[i]`` through chain ``i % 2`` of engine ``i / 2`` and a
-segment of the top's own flops to ``scan_out[i]``. The chains were traced
-in the final netlists of run MS4 and are listed below.
+segment of the top's own flops to ``scan_out[i]``.
 
-.. table:: Scan chains, run MS4
-
-   ======= =============== ============ ========= =========== ===============
-   Chain   Ports           Engine       Engine    Top flops   Lockup latches
-                                        flops
-   ======= =============== ============ ========= =========== ===============
-   0       ``scan_*[0]``   u_engine0    3,377     460         2
-   1       ``scan_*[1]``   u_engine0    3,377     460         0
-   2       ``scan_*[2]``   u_engine1    3,377     460         2
-   3       ``scan_*[3]``   u_engine1    3,377     460         0
-   4       ``scan_*[4]``   u_engine2    3,377     460         2
-   5       ``scan_*[5]``   u_engine2    3,377     460         0
-   6       ``scan_*[6]``   u_engine3    3,377     460         2
-   7       ``scan_*[7]``   u_engine3    3,377     459         2
-   ======= =============== ============ ========= =========== ===============
-
-Every chain holds 3,837 flops except chain 7, which holds 3,836. A pattern
-therefore needs 3,837 shift cycles, 153.5 µs at 25 MHz.
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
 7 Views as read
 ===============
@@ -231,26 +174,11 @@ therefore needs 3,837 shift cycles, 153.5 µs at 25 MHz.
 the tool that reads it and prints one ``PASS`` or ``FAIL`` line per view. A
 missing view, a tool that stops or prints an error, a line it cannot parse
 or an empty result fails. Its reports are written to
-``build/handoff/check``. The views of run MS4 read as listed below.
+``build/handoff/check``.
 
-.. table:: Views of run MS4 as read
-
-   ============ ============ ==================================================== ========
-   View         Tool         Read                                                 Verdict
-   ============ ============ ==================================================== ========
-   LEF          OpenROAD     ``mspa_top``, ``BLOCK``, 2905.44 x 4498.20 µm,       PASS
-                             origin 0, no site or symmetry, 197 pins (195 signal
-                             pins, each on one edge and named as in the netlist,
-                             VDD and VSS), obstructions Metal1 to TopMetal2
-   Liberty slow OpenSTA      one cell with 197 pins, 708 port arcs against flat   FAIL
-                             timing, worst 0.957 ns (``scan_out[4]``)
-   Liberty typ  OpenSTA      as slow, worst 0.544 ns (``scan_out[4]``)            FAIL
-   Liberty fast OpenSTA      as slow, worst 0.440 ns (``scan_in[4]`` hold)        FAIL
-   GDS          KLayout      top cell ``mspa_top``, 277 cells, ``mspa_engine``    PASS
-                             (4 placed) and both SRAM cells with geometry, 38
-                             layers each named in the kit's layer properties,
-                             2905.44 x 4498.20 µm as the LEF
-   ============ ============ ==================================================== ========
+.. include:: integration_tables.rst
+   :start-after: .. begin views
+   :end-before: .. end views
 
 The LEF is read after the kit's technology and standard-cell LEFs and the
 LEFs of both SRAMs. Its pins are compared with the ports of ``mspa_top.v``.
@@ -269,46 +197,40 @@ every clock and so the least margin that the constraints give a port path.
 A port on one side only, an arc without its flat path and a capture clock
 that a port reaches in flat timing without an arc all fail.
 
-The worst difference of each port group at the slow corner of run MS4 is
-listed below (Liberty less flat).
+.. include:: integration_tables.rst
+   :start-after: .. begin liberty
+   :end-before: .. end liberty
 
-.. table:: Liberty against flat timing, slow corner, run MS4
+In run MS7 every port and arc was found on both sides, and every port group
+but the scan ports agrees within the tolerance at each corner. The
+``scan_in`` setup and hold arcs end at flops inside the engines, because
+each chain enters its engine first, and the top's Liberty times them
+through the engine's own timing view. The ``scan_out[3]`` arc is
+pessimistic in the Liberty. Neither cause has been traced. Until it is, the
+chip must time ``scan_in`` and ``scan_out`` from the flat netlists and
+SPEF.
 
-   ================= ==== ================= ========= ================== ============ ========= =========
-   Group             Arcs Port              Clock     Arc                Liberty (ns) Flat (ns) Diff (ns)
-   ================= ==== ================= ========= ================== ============ ========= =========
-   beam data out     128  ``beam3_q[2]``    core_clk  clock to output    3.951        3.993     -0.042
-   beam valid out    8    ``beam3_valid``   core_clk  clock to output    2.615        2.573     +0.042
-   beam ready in     16   ``beam3_ready``   core_clk  hold               0.841        0.840     +0.001
-   epoch in          4    ``epoch``         core_clk  hold               1.097        1.096     +0.001
-   lane data in      128  ``lane_data3[0]`` lane_clk3 hold, falling edge -0.369       -0.364    -0.004
-   register port in  184  ``reg_addr[10]``  reg_clk   hold               0.094        0.094     0.000
-   register port out 132  ``reg_rdata[27]`` reg_clk   clock to output    1.186        1.766     -0.580
-   resets            12   ``reg_rst_n``     core_clk  setup              -1.874       -1.873    -0.001
-   scan in           32   ``scan_in[4]``    core_clk  hold               0.313        0.909     -0.597
-   scan out          16   ``scan_out[4]``   core_clk  clock to output    3.753        4.709     -0.957
-   test controls     48   ``scan_en``       core_clk  setup              12.985       12.433    +0.552
-   ================= ==== ================= ========= ================== ============ ========= =========
-
-Every port and arc was found on both sides. The arcs that stay within the
-top agree to 0.004 ns, and the beam outputs, which leave the engines, to
-0.042 ns. The register port outputs and scan outputs are optimistic in the
-Liberty. Their output buffers drive the long wire to the south edge
-(``output5483`` drives 132 fF to ``reg_rdata[14]``), and the Liberty's
-load axis stands for the whole load of that buffer, so the block's own wire
-is left out. A session on the routed database with the engine views gives
-1.698 ns for ``reg_rdata[14]``, as flat timing does, against 1.164 ns in
-the Liberty. Until the views are written otherwise, the chip must time
-``reg_ack``, ``reg_rdata`` and ``scan_out`` from the flat netlists and
-SPEF. The ``scan_in`` hold and ``scan_en`` setup arcs run into the engines
-and differ through the engine's timing view, whose cause has not been
-traced.
+The hand-off netlists are the flow's final netlists, which leave out the
+antenna diodes that the SPEF files name. A flat session on them loses the
+wires that the extractor puts behind a diode, which is why the flat
+sessions of ``make handoff-check`` report drivers partly without
+parasitics (table of the views above). The unannotated drivers are as
+many as the outputs that drive no net (the dummy loads of the clock trees),
+which the ``flat_timing`` check of the same run leaves out. The sign-off
+netlists keep the diodes but are not handed off, so a flat session of the
+chip on the hand-off netlists loses the same wires.
 
 8 Known misses
 ==============
 
-The block is not signed off. Its open items stand in ``signoff/pending``
-with their figures, and those that concern integration are listed below.
+The block is not signed off. The sign-off reports of run MS7 are listed
+below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin signoff
+   :end-before: .. end signoff
+
+The misses of run MS7 that concern integration are listed below.
 
 .. table:: Misses that concern integration
 
@@ -318,15 +240,16 @@ with their figures, and those that concern integration are listed below.
    lane 1 port skew (``clocks``)      0.728 ns against 0.6 at the slow corner       MS7
    ``reg_rdata[15]`` output hold      -0.0047 ns in shift mode, fast corner         MS7
    clock slew at one register         178 ps against 150, typical corner only       MS7
-   ``mspa_top:drc``, ``lvs``          not judged by the top's own sign-off, which   MS7
-                                      was killed for memory; see the release run
+   ``mspa_top:drc``                   ``metal1_pin_Offgrid`` markers, 2048          MS7
+                                      reported by the release run
+   ``mspa_top:lvs``                   error in the release run, which found nothing MS7
+                                      to show that the engine macro is clean
    Liberty against flat timing        functional ports agree; ``scan_out[3]``       MS7
                                       1.466 ns and ``scan_in[2]`` 0.730 ns apart
                                       at the slow corner (section 7)
    ================================== ============================================= ===
 
 The slew and capacitance pins and the flat ``core_clk`` skew of MS5 are
-met in MS7 (slow skew 0.780 ns against 0.8). The pin, clock, supply and
-scan tables of sections 2 to 6 were read from run MS4 and have not been
-read again from MS7, whose floorplan, pins and grid come from the same
-scripts.
+met in MS7 (section 3). The flow at commit ``3955c07`` carries changes
+aimed at the lane 1 skew, the clock slew and the output hold. Run MS8
+builds them and has not been read for these notes.

@@ -80,6 +80,10 @@ Known weaknesses:
 
 - Sign-off `rtl` gives the engine's one netlist different verdicts from
   run to run (*Engine rtl check and register names*, section 5).
+- The hand-off netlists are the flow's final netlists, which leave out the
+  antenna diodes that the hand-off SPEF names. Flat timing on them leaves
+  151 drivers of MS7 partly without parasitics (`doc/integration.rst`,
+  section 7).
 - The top's flat skew of 0.780 ns rests on how the router takes the
   `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
@@ -165,6 +169,8 @@ both levels and the floorplan check.
 | `make gds-engine`, `make gds-top` | each level routed, repaired on the routed database (`eco-engine`, `eco-top`) and streamed to GDS |
 | `make abstract-engine` | engine LEF, Liberty and SPEF, one corner per session |
 | `make handoff` | the top's hand-off views in `build/handoff` (`doc/integration.rst`) |
+| `make handoff-check` | each hand-off view opened in the tool that reads it, reports in `build/handoff/check` |
+| `make integration-tables RUN=NAME` | the generated tables of `doc/integration.rst`, written to `doc/integration_tables.rst` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, and the own checks |
 | `make stage-times` | the flow's elapsed time for every stage of both levels |
 
