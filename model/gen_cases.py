@@ -28,7 +28,7 @@ OP_END, OP_WRITE, OP_READ, OP_REQUEST, OP_COMPLETE = 0x00, 0x01, 0x02, 0x03, 0x0
 OP_RUN, OP_HOLD, OP_REBASE, OP_EPOCH, OP_WAIT = 0x05, 0x06, 0x07, 0x08, 0x09
 OP_RESET, OP_READY, OP_EXPECT, OP_MODE, OP_DONE = 0x0A, 0x0B, 0x0C, 0x0D, 0x0E
 OP_MEASURE, OP_FIGURE, OP_WATCHDOG, OP_AGREE, OP_PHASE = 0x10, 0x11, 0x12, 0x13, 0x14
-OP_TEST, OP_MOVING = 0x15, 0x16
+OP_TEST, OP_MOVING, OP_PULSE = 0x15, 0x16, 0x17
 
 MODE_OFF, MODE_FORBID, MODE_EXACT, MODE_PREFIX, MODE_RESYNC, MODE_ANY = range(6)
 READY_LOW, READY_HIGH, READY_RANDOM, READY_BURST = range(4)
@@ -50,6 +50,14 @@ ANTENNAS = ENGINES = 4
 # Estimates for time limits, in ns. An access takes about 10 reg_clk cycles.
 SAMPLE_NS = 20
 ACCESS_NS = 600
+
+# core_clk edges from the reg_clk edge that takes a write of ANTENNA_ENABLE
+# to the epoch whose event falls in the cycle in which the write lands
+SWAP_EPOCH_CYCLES = 2
+
+# Wait from the start of a lane run to a core reset pulse that falls while
+# engine 1 reads antenna 3
+PULSE_WAIT_NS = 4261
 
 # Samples that an engine may trail the newest complete sample, for the
 # check that an exact-compare scenario never reaches the edge of the buffer.
@@ -360,10 +368,11 @@ class Case:
 
     # -- epochs and validity ---------------------------------------------
 
-    def epoch(self, reads=True, cycles=1):
+    def epoch(self, reads=True, cycles=1, after_request=0, sections=True):
         counts = self.counts()
         after = [self.live[antenna] for antenna in range(ANTENNAS)]
-        self.emit(OP_EPOCH, cycles, note=f"epoch, {cycles} cycles high, at counts "
+        timing = f", {after_request} core cycles after the request is taken" if after_request else ""
+        self.emit(OP_EPOCH, cycles, after_request, note=f"epoch, {cycles} cycles high{timing}, at counts "
                   + ", ".join(f"0x{count:08X}" for count in counts), time=100)
         starts = []
         for engine, model in enumerate(self.models):
@@ -376,8 +385,9 @@ class Case:
         self.epoch_counts = counts
         if reads:
             self.epoch_reads()
-        for engine in starts:
-            self.begin_section(engine)
+        if sections:
+            for engine in starts:
+                self.begin_section(engine)
         return starts
 
     def epoch_reads(self):
@@ -944,11 +954,13 @@ def segments(trace=None):
     case.run_by(497)
     case.settle()
 
-    # Every antenna steps its delay up by 30 samples while its engine works
-    # off a backlog, so its window holds all three words at the step. The new
-    # head lies three or four words before the old one, and the reader must
-    # drop the window rather than shift it. The slot of engine 1 that waits
-    # half the count range ahead is disarmed first.
+    # Every antenna steps its delay up while its engine works off a backlog,
+    # so its window holds all three words at the step, and the reader must
+    # drop the window rather than shift it. Antennas 1 to 3 step by 30
+    # samples, three or four words. Antenna 0 steps from below 128 samples to
+    # 130, by 113 to 129 samples, because with bit 7 of k lost that step
+    # would look like one of less than three words. The slot of engine 1 that
+    # waits half the count range ahead is disarmed first.
     case.phase("delay steps under a backlog")
     for engine in range(ENGINES):
         model = case.models[engine]
@@ -960,8 +972,11 @@ def segments(trace=None):
             free = 1 - model.active_slot[antenna] if model.loaded[antenna] else 1
             whole, fraction = model.delay_now(antenna)
             start = model.n + 240 + 61 * antenna
+            step = 130 - whole if antenna == 0 else 30
+            if antenna == 0 and not 113 <= step <= 129:
+                raise ScenarioError(f"segments: engine {engine} antenna 0 steps by {step} samples")
             case.load_slot(engine, antenna, free,
-                           segment(start, whole + fraction / 64 + 30.0, 0.0, 0.0, 0.3, 2e-4, 0.0))
+                           segment(start, whole + fraction / 64 + step, 0.0, 0.0, 0.3, 2e-4, 0.0))
             bits |= 1 << (2 * antenna + free)
         case.engine_write(engine, ARM, bits, note=f"engine {engine} arm the delay steps 0x{bits:02X}")
     case.ready_mode(0xF, READY_LOW)
@@ -1038,6 +1053,35 @@ def epochs(trace=None):
                 case.engine_read(engine, ADMIT_BASE + antenna)
         case.run_by(amount + 200)
         case.settle()
+
+    # The write of ANTENNA_ENABLE lands in the cycle of the epoch event, so
+    # that antennas 0 and 1 are dropped and antennas 2 and 3 made valid at
+    # once. Each engine then restarts while it waits for data, and must drop
+    # the samples it has evaluated ahead. Ready stays low until the new
+    # sections are set, so that no sample escapes the monitors. A second
+    # epoch starts the engines as well if the write lands a cycle off.
+    case.phase("valid antennas swapped at an epoch")
+    case.write(ANTENNA_ENABLE, 0b0011)
+    case.live[2] = case.live[3] = False
+    case.invalidate((2, 3))
+    case.read(ANTENNA_VALID, 0b0011)
+    case.run_by(301)
+    case.settle()
+    case.mode_all(MODE_OFF)
+    case.ready_mode(0xF, READY_LOW)
+    case.emit(OP_REQUEST, 1, ANTENNA_ENABLE, 0b1100, 0, note="ANTENNA_ENABLE = 0x0000000C, left pending")
+    case.live = [False, False, True, True]
+    case.invalidate((0, 1))
+    starts = case.epoch(reads=False, after_request=SWAP_EPOCH_CYCLES, sections=False)
+    case.emit(OP_COMPLETE, 0, 0, 0, note="the write completes", time=ACCESS_NS)
+    case.epoch(sections=False)
+    for engine in starts:
+        case.begin_section(engine)
+    case.ready_mode(0xF, READY_HIGH)
+    case.run_by(402)
+    case.settle()
+    case.write(ANTENNA_ENABLE, 0xF)
+    case.live[0] = case.live[1] = True
 
     case.phase("every lane in reset")
     case.reset(RESET_LANE, 0)
@@ -1190,8 +1234,46 @@ def core_reset(trace=None):
     case.reset_values(timeout=0x1357)
     case.write(TIMEOUT, 0xFFFF)
     case.hold(exact=False)
+    after_core_reset(case, before, [(count + 250) & COUNT_MASK for count in before], (420, 250))
 
-    lower = [(count + 250) & COUNT_MASK for count in before]
+    case.phase("engines set up again")
+    set_up(False)
+    start_epoch(case, [0, 7, 3, 2])
+    case.phase("traffic after the restart")
+    case.run_by(1203)
+    case.settle()
+
+    # A core_rst_n pulse inside one core_clk cycle holds the units in reset
+    # for two edges only. It falls where engine 1 has a read of antenna 3 on
+    # the crossbar (the wait was found in simulation), and that read must
+    # not come back after the reset. The table keeps its words, so antenna 3
+    # of each engine needs only a new start sample to be loaded again.
+    case.phase("core reset pulse inside one cycle")
+    before = list(case.high)
+    case.run_by(600)
+    case.wait(PULSE_WAIT_NS)
+    case.mode_all(MODE_PREFIX)
+    case.emit(OP_PULSE, 4, note="core_rst_n low for 4 ns between two core_clk edges")
+    case.wait(40)
+    case.mode_all(MODE_FORBID)
+    case.write(TIMEOUT, 0xFFFF)
+    case.hold(exact=False)
+    ran = PULSE_WAIT_NS // SAMPLE_NS
+    after_core_reset(case, before, [(count + ran - 60) & COUNT_MASK for count in before], (ran + 40, ran - 10))
+
+    case.phase("antenna 3 loaded again after the pulse")
+    for engine in range(ENGINES):
+        case.engine_write(engine, slot_offset(3, 0), 16, note=f"engine {engine} antenna 3 slot 0 starts at sample 16")
+        case.arm(engine, [3], 0)
+    start_epoch(case, [2, 0, 5, 1])
+    case.run_by(402)
+    case.settle()
+    case.finish()
+    return case
+
+
+def after_core_reset(case, before, lower, behind):
+    """Bound the samples delivered before a core reset, and take up the lane counts again after it."""
     upper = list(case.target)
     for engine in range(ENGINES):
         saved = case.models[engine]
@@ -1206,20 +1288,14 @@ def core_reset(trace=None):
         case.low, case.high = list(upper), list(upper)
         case.advance(engine, check=False)
         case.done(engine, DONE_MINIMUM, position=minimum)
+    tables = [model.table for model in case.models]
     case.models = [EngineModel() for _ in range(ENGINES)]
+    for model, table in zip(case.models, tables):
+        model.table = list(table)
     case.valid = [False] * ANTENNAS
     for antenna in range(ANTENNAS):
         span = (upper[antenna] - before[antenna]) & COUNT_MASK
-        case.rebase(antenna, span - 420, span - 250)
-
-    case.phase("engines set up again")
-    set_up(False)
-    start_epoch(case, [0, 7, 3, 2])
-    case.phase("traffic after the restart")
-    case.run_by(1203)
-    case.settle()
-    case.finish()
-    return case
+        case.rebase(antenna, span - behind[0], span - behind[1])
 
 
 def wrap(trace=None):

@@ -32,6 +32,7 @@ module mspa_tb;
   localparam int OP_PHASE    = 'h14;
   localparam int OP_TEST     = 'h15;
   localparam int OP_MOVING   = 'h16;
+  localparam int OP_PULSE    = 'h17;
 
   localparam int MODE_OFF    = 0;
   localparam int MODE_FORBID = 1;
@@ -813,8 +814,16 @@ module mspa_tb;
         hold_lanes(word[1][3:0], real'(word[2]), real'(word[3]));
       OP_REBASE:
         rebase_lane(int'(word[1]), word[2], word[3]);
-      OP_EPOCH:
+      // An epoch behind a pending request is counted in core_clk edges from
+      // the reg_clk edge that takes the request, so that it can meet the
+      // cycle in which the access lands.
+      OP_EPOCH: begin
+        if (word[2] != 0) begin
+          @(posedge register_clock);
+          repeat (int'(word[2])) @(posedge core_clk);
+        end
         pulse_epoch(word[1] == 0 ? 1 : int'(word[1]));
+      end
       OP_WAIT:
         wait_ns(real'(word[1]));
       OP_RESET:
@@ -882,6 +891,15 @@ module mspa_tb;
       end
       OP_MOVING:
         check_moving(word[1][3:0], real'(word[2]), word[3][0]);
+      // core_rst_n falls 1 ns after a rising edge of core_clk and rises
+      // again before the next one, so no edge samples the pin low.
+      OP_PULSE: begin
+        @(posedge core_clk);
+        #1.0;
+        core_rst_n = 1'b0;
+        #(real'(word[1]));
+        core_rst_n = 1'b1;
+      end
       default:
         fail($sformatf("unknown script operation 0x%02h at record %0d", word[0], record));
     endcase

@@ -30,7 +30,7 @@ comment says what it does. The codes are listed below.
 | 05   | RUN        | lane mask, target sample of lanes 0 to 3               |
 | 06   | HOLD       | lane mask, drain time (ns), time limit (ns)            |
 | 07   | REBASE     | lane, lowest and highest accepted SAMPLE_COUNT         |
-| 08   | EPOCH      | none                                                   |
+| 08   | EPOCH      | cycles high, core_clk edges after a pending request    |
 | 09   | WAIT       | time (ns)                                              |
 | 0A   | RESET      | pin (0 core, 1 lane, 2 register), level                |
 | 0B   | READY      | beam mask, pattern (low, high, random, bursts), percent|
@@ -44,6 +44,7 @@ comment says what it does. The codes are listed below.
 | 14   | PHASE      | phase number, register port checks on                  |
 | 15   | TEST       | test_mode, scan_en, reg_clk pin stopped                |
 | 16   | MOVING     | lane mask, interval (ns), counts expected to move      |
+| 17   | PULSE      | time (ns) that core_rst_n is low, inside one cycle     |
 
 A request at once is raised without waiting for the next `reg_clk` edge.
 After a RESET record that releases `reg_rst_n`, it therefore falls in the
