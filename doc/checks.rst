@@ -395,6 +395,9 @@ The draws of the top were run as follows, with the results in the table::
    seed 3       ``a853157``  27 of 30      20 of 20        21, 25, 31
    seed 3       ``5ca470d``  28 of 30      20 of 20        21, 25
    default      ``5ca470d``  27 of 30      19 of 20        1, 8, 30, control 99
+   default      ``5935ac1``  27 of 30      19 of 20        1, 8, 30, control 99
+   default      ``b775b68``  29 of 30      20 of 20        1
+   seed 3       ``b775b68``  29 of 30      20 of 20        21
    ============ ============ ============= =============== ====================================
 
 The survivors of the second draw at ``0915555`` are listed below with the
@@ -437,7 +440,8 @@ so no test can catch it.
 
 The third draw met the bar with no margin at ``96ceae5``. Its survivors
 are listed below with the test that now catches them or the reason that
-none can. At ``5ca470d`` the draw catches 28 of 30 (run B6).
+none can. At ``5ca470d`` the draw catches 28 of 30 (run B6), and at
+``b775b68`` 29 of 30 (run B10).
 
 .. table:: Survivors of the third draw
 
@@ -449,11 +453,11 @@ none can. At ``5ca470d`` the draw catches 28 of 30 (run B6).
                                                        found late (engine 0 STATUS)
    21     ``core_clk`` inverted at pin A1 of the       none, see below
           register port's clock mux
-   25     first flop of the core reset synchronizer    none, see below
-          (``u_core_reset_sync.meta``) never reset
+   25     first flop of the core reset synchronizer    ``core_reset`` since ``b775b68``: the
+          (``u_core_reset_sync.meta``) never reset     ``core_rst_n`` pulse inside one cycle, see
+                                                       below
    31     ``near_q`` of engine 1, antenna 3, stuck at  ``segments``: every antenna steps its delay up
-          1 (``mspa_engine``)                          by 30 samples while its engine works off a
-                                                       backlog
+          1 (``mspa_engine``)                          while its engine works off a backlog
    ====== ============================================ ================================================
 
 With two cycles per sample, the engine tells the buffer reader one cycle
@@ -468,9 +472,10 @@ past the head. In ``segments`` before ``5ca470d``, the step of engine 1,
 antenna 3 (from 3.75 to 19 samples) came while that antenna paced its
 engine, and those words were not yet complete. The new last phase of
 ``segments`` holds the beam ports not ready for 8 µs while the lanes run,
-and then steps the delay of every antenna up by 30 samples while its
-engine works off the backlog. The new head then lies three or four words
-before the old one, with all three words of the window held.
+and then steps the delay of every antenna up while its engine works off
+the backlog, by 30 samples for antennas 1 to 3 and from below 128 to 130
+samples for antenna 0. The new head then lies at least three words before
+the old one, with all three words of the window held.
 
 Mutant 21 clocks the register front end on the falling edge of
 ``core_clk`` in test mode. Its handshake with the master is four-phase, and
@@ -494,10 +499,82 @@ antenna, which leaves them stopped with every register at its reset value.
 A register access held across the reset is served one cycle sooner, and a
 lane side may accept its first sample one lane clock sooner. Both reach the
 pins only through synchronizers between asynchronous clocks, and the
-specification fixes no cycle for either, so no test at the specified clocks
-can catch the mutant.
+specification fixes no cycle for either. This holds for a reset that spans
+a rising edge of ``core_clk``. The pulse inside one cycle that ends
+``core_reset`` since ``b775b68`` reaches the units for one edge only with
+the mutant, and beams 1 and 3 then deliver a wrong sample just after the
+pulse (beam 1 at n = 0x9585 in run B10), so the mutant is now caught.
 
 The default draw at ``5ca470d`` (run B7) has the same figures as at
-``301ae65``. Its survivors 1, 8 and 30 and control survivor 99 have no
-answer yet. They survive the ``segments`` cases of ``a853157`` as well, so
-they are not caused by the new phase.
+``301ae65``, and run B8 repeated it at ``5935ac1`` with the same
+survivors. They are listed below with the test that now catches them or
+the reason that none can. At ``b775b68`` the draw catches 29 of 30 and 20
+of 20 in control logic (run B9).
+
+.. table:: Survivors of the default draw
+
+   ====== ============================================ ================================================
+   Number Mutant                                       Answer
+   ====== ============================================ ================================================
+   1      ``!running_q`` stuck at 0 in ``start_ev`` of none, see below
+          engine 3
+   8      ``read_enable`` of delay buffer 3 not reset  ``core_reset``: a ``core_rst_n`` pulse inside
+                                                       one ``core_clk`` cycle while engine 1 reads
+                                                       antenna 3
+   30     bit 7 of ``kk`` of engine 0, antenna 0,      ``segments``: antenna 0 of every engine steps
+          stuck at 0                                   its delay from below 128 samples to 130
+                                                       under a backlog
+   99     ``start_ev`` stuck at 0 in ``flush`` of      ``epochs``: a write of ``ANTENNA_ENABLE`` that
+          engine 2 (control logic)                     lands in the cycle of an epoch swaps the valid
+                                                       antennas, so every engine restarts while it
+                                                       runs
+   ====== ============================================ ================================================
+
+Mutant 1 starts the engine at every epoch that keeps no antenna of its
+view, whether it runs or not. A stopped engine always has an empty view,
+because it stops only when its view becomes empty or at a start with no
+valid antenna, and between epochs the view can only lose antennas. The
+term ``!running_q`` therefore never decides ``start_ev``, and no test can
+catch the mutant.
+
+Mutant 8 lets the read enable of delay buffer 3 follow the crossbar while
+the buffer is held in reset. It matters only on the last edge of that
+reset, because the next edge passes it on to the read tag. When
+``core_rst_n`` is low across a rising edge of ``core_clk``, the engines'
+requests are already held low in the cycle before that edge, and both
+designs agree. A pulse that falls and rises inside one ``core_clk`` cycle
+holds the buffers in reset for two edges only, while the engines, one
+register further on, still drive the request of the first of them. The
+specification sets no shortest pulse on the reset pins (section 2.2). The
+new last phase of ``core_reset`` gives such a pulse 4.261 µs into a lane
+run, where engine 1 has a read of antenna 3 on the crossbar. The read then
+returns after the reset as a response without a request. Engine 2, which
+receives it, counts one response too many and drops the first responses
+of antenna 3 after the next start, so its beam stalls when antenna 3 takes
+part at sample 28. The position of the pulse was found by simulating the
+RTL. Note that at some other positions the unchanged RTL sets a lane
+overflow bit of ``STATUS`` after such a pulse (run record *Testbench and
+mutant draws*, section 5), so the position is also chosen clear of those.
+
+Mutant 30 loses bit 7 of the integer delay that the engine uses only to
+judge the window advance (``near_q`` and the word shift). A delay that
+drifts across a multiple of 128 samples then makes the reader drop a
+window that it could have shifted, which costs one fetch and no wrong
+sample. A delay step at a segment start across bit 7, by 113 to 129
+samples, looks like a step of less than three words instead, and the
+window is shifted where it must be dropped. The last phase of ``segments``
+now steps antenna 0 of every engine from below 128 samples to 130 while
+the window holds all three words.
+
+Mutant 99 leaves out the flush at a start. At a start from a stopped
+engine nothing is left to flush, because the stop flushed every stage. An
+engine that runs is restarted only when every antenna of its view loses
+its valid state in the cycle of the epoch event while another becomes
+valid. The new phase of ``epochs`` raises a write of ``ANTENNA_ENABLE``
+that swaps antennas 0 and 1 for 2 and 3, and the epoch follows 2
+``core_clk`` edges after the ``reg_clk`` edge that takes the request, so
+that the write lands in the cycle of the event. The beams are not ready
+meanwhile, and the samples that each engine had evaluated ahead must not
+appear in front of the new start. A second epoch after the write starts
+the engines if the write lands a cycle away, as it may in a gate-level
+run, where the test then passes without covering the restart.

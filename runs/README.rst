@@ -114,6 +114,12 @@ B6    top      5ca470d  bench, coverage,         --                --         --
                         mutants ``--seed 3``
 B7    top      5ca470d  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
                         mutants, default draw
+B8    top      5935ac1  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants, default draw
+B9    top      b775b68  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants, default draw
+B10   top      b775b68  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*
+                        mutants ``--seed 3``
 RT1   engine   a853157  ``rtl`` on MS7's         --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
                         databases                                                                                     section 5
 TR1   top      33860c4  clock tree, global       --                --         --       0         n/r    --          *Top core_clk trunk at global route*
@@ -132,10 +138,10 @@ figures after that stage. GR2 to GR9
 ran states of the scripts between ``8f9978a`` and the commit of GR10 that
 were not committed.
 
-B1 to B7 ran the testbench and its mutants through sign-off in the
+B1 to B10 ran the testbench and its mutants through sign-off in the
 checkout at their commit. B1 and B2 ran one after the other on two
-threads, and B5 alone on two. B3 and B4 ran at the same time on one thread
-each, as did B6 and B7.
+threads, and B5 and B8 alone on two. B3 and B4 ran at the same time on one
+thread each, as did B6 and B7, and B9 and B10.
 
 The placed hold figures come from ideal clocks before any hold repair, so
 they only show that the SRAM inputs and the short paths still need delay

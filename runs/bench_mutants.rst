@@ -51,6 +51,26 @@ the window holds the words past the head. In ``segments`` the step of engine 1, 
 that antenna paced its engine, where the words past the head were not yet
 complete.
 
+Run B8 repeated the default draw at ``5935ac1``, whose RTL and bench are
+those of ``5ca470d``, and found the same four survivors as B7:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1309 s
+           note: survivor 1 (all): rtl/mspa_engine.sv:133: '!running_q' stuck at 0, in the logic of u_engine3.start_ev
+           note: survivor 8 (all): rtl/mspa_delay_buffer.sv:37: u_delay_buffer3.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_delay_buffer3.read_enable
+           note: survivor 30 (all): rtl/mspa_engine.sv:558: u_engine0.g_d1[0].kk[7] stuck at 0 (Yosys's $mux, pin Y, bit 7 of 13)
+           note: survivor 99 (control): rtl/mspa_engine.sv:137: u_engine2.start_ev stuck at 0 in 'start_ev || (running_q && !running_d)', in the logic of u_engine2.flush
+
+Survivor 1 is equivalent. The other three need a case that the bench did
+not have. Survivor 30 needs a delay step across bit 7 of ``k`` by 113 to
+129 samples, and every step in ``segments`` was 30 samples. Survivor 99
+needs an engine restarted while it runs, which happens only when every
+antenna of its view loses its valid state in the cycle of the epoch event.
+Survivor 8 needs a core reset so short that the engines still drive a read
+in the last cycle in which the delay buffers are held in reset, which no
+reset of the bench was.
+
 2 Fix
 =====
 
@@ -88,6 +108,32 @@ were added or changed, and after ``35165f6`` a fourth.
   of engine 1 that waits half the count range ahead is disarmed first, to
   free it. The run grew from 286 to 361 µs of simulated time.
 
+For the default draw, three tests were extended at ``b775b68``, and the
+bench gained two script operations. An epoch record can now be timed in
+``core_clk`` edges from the ``reg_clk`` edge that takes a pending request,
+and PULSE drops ``core_rst_n`` for a few nanoseconds between two rising
+edges of ``core_clk``.
+
+- ``segments`` steps antenna 0 of every engine from below 128 samples to
+  130 in its last phase, and antennas 1 to 3 by 30 samples as before.
+- ``epochs`` gains the phase "valid antennas swapped at an epoch". With
+  antennas 2 and 3 disabled and the beam ports not ready, a write of
+  ``ANTENNA_ENABLE`` = 0xC is raised, and the epoch follows 2 ``core_clk``
+  edges after the ``reg_clk`` edge that takes it, so that the write lands in
+  the cycle of the epoch event. A second epoch follows the write. The new
+  sections start at ``START_TIME`` with antennas 2 and 3 unloaded, so their
+  samples are 0 and any sample left from the old run shows.
+- ``core_reset`` gains the phases "core reset pulse inside one cycle" and
+  "antenna 3 loaded again after the pulse". A 4 ns pulse falls 4.261 µs
+  into a lane run, where engine 1 has a read of antenna 3 on the crossbar.
+  The table keeps its words through the reset, so antenna 3 of each engine
+  is loaded again by a new start sample (16) and an arm.
+
+The position of the pulse and the epoch's 2 edges were found by
+simulating the RTL with displays on the request of delay buffer 3 and on
+the restart of the engines, in a private copy. The run ``epochs`` grew from
+332 to 354 µs of simulated time and ``core_reset`` from 207 to 239 µs.
+
 3 Bad inputs
 ============
 
@@ -114,6 +160,15 @@ new cases.
    (survivor 31 of the third draw)                                  the first sample of that antenna's step
    ``near_q`` tied high for one engine and        ``segments``      fails for each of the 16 pairs, at the first
    antenna at a time                                                sample of that antenna's step
+   bit 7 of ``kk`` of engine 0, antenna 0, held   ``segments``      fails: beam 0 from sample 4444 (n = 0x115C),
+   at 0 (survivor 30)                                               then stalls at sample 4446
+   ``flush`` of engine 2 without ``start_ev``     ``epochs``        fails: beam 2 sample 1 of the new section
+   (survivor 99)                                                    (-9, -1) against (0, 0), and 2 samples too many
+   ``read_enable`` of delay buffer 3 following    ``core_reset``    fails: R11 assertion in engine 2, response
+   the crossbar in reset (survivor 8)                               without a request, at 190416 ns
+   mutants 30, 99 and 8 of the default draw       ``segments``,     fail as above; mutant 8 without the assertion:
+                                                  ``epochs``,       beam 2 stalls at sample 28 of 397
+                                                  ``core_reset``
    ============================================== ================= ==============================================
 
 With the bench of ``0915555``, ``reg_reset``, ``core_reset`` and
@@ -122,6 +177,13 @@ With the cases of ``a853157``, ``segments`` passed on the copy with
 ``near_q`` of engine 1, antenna 3 tied high. The new ``segments`` passed
 on the RTL. The copy for ``near_q`` ORs a 1 into the engine's
 ``adv_near``, for the engine and antennas chosen by plusargs.
+
+The copies for survivors 30, 99 and 8 apply the mutant to the one
+instance that the draw names, through a parameter set at that instance
+only. The draw's own mutants ran on B8's mutated netlist, built again with
+the new bench (``+signoff_mutant=N``). Its unmutated selection passes
+``core_reset``, and mutant 1 passes ``epochs``. The netlist has no
+assertions, so mutant 8 shows there as the stall of beam 2.
 
 4 Results
 =========
@@ -141,6 +203,9 @@ The draws before and after the change are compared below.
    seed 3       ``a853157``  27 of 30      20 of 20        20 of 20       58.75 MS/s
    seed 3       ``5ca470d``  28 of 30      20 of 20        20 of 20       58.75 MS/s
    default      ``5ca470d``  27 of 30      19 of 20        20 of 20       58.75 MS/s
+   default      ``5935ac1``  27 of 30      19 of 20        20 of 20       58.75 MS/s
+   default      ``b775b68``  29 of 30      20 of 20        20 of 20       58.75 MS/s
+   seed 3       ``b775b68``  29 of 30      20 of 20        20 of 20       58.75 MS/s
    ============ ============ ============= =============== ============== =============
 
 The two survivors that remain in the second draw have their reasons in the
@@ -175,14 +240,48 @@ mutated bench, so none of them comes from the new phase. The bench runs
 took 46 s in all in B5, and 57 s in B6 and 43 s in B7, which ran at the
 same time on one thread each.
 
+Runs B9 and B10 ran the default and the third draw at ``b775b68`` at the
+same time on one thread each. Sign-off reported:
+
+.. code-block:: text
+
+   B9   PASS  bench        20 of 20 items passed, 594 s
+                note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+        PASS  mutants      2 of 2 items passed, 2340 s
+                note: survivor 1 (all): rtl/mspa_engine.sv:133: '!running_q' stuck at 0, in the logic of u_engine3.start_ev
+   B10  PASS  mutants      2 of 2 items passed, 2342 s
+                note: survivor 21 (all): rtl/mspa_clock_mux.sv:13: u_engine0.u_reader.g_win_ant[0].g_win_word[0].u_cg.clk_i inverted at pin A1 of u_regport.u_clock_mux.u_mux2
+
+In B9, mutant 8 was caught by ``core_reset``, 30 by ``segments`` and 99
+by ``epochs``. In B10, mutant 25 of the third draw, the core reset
+synchronizer's first flop never reset, is now caught by ``core_reset`` as
+well. With that flop left at 1, the pulse inside one cycle reaches the
+units for one edge only, and beams 1 and 3 deliver a wrong sample just
+after it (beam 1 at n = 0x9585, (64, -38) against (48, -13)). The reason
+written for it before holds only for a reset across a rising edge of
+``core_clk``, and section 10 of the own-checks document now says so.
+Coverage passed 3 of 3 items in both runs, with the same 5 uncovered
+points as in B8.
+
 5 Not checked
 =============
 
-The survivors of the default draw (1, 8, 30 and control 99) were not
-traced. The reasons given for survivors 21 and 25 of the third draw come
-from the RTL and the specification, and no copy was built for them beyond
-the draw's own. The model's self-tests were not run after the change to
-the generator, because pytest is not installed on the machine of B5 to B7.
+The reasons given for survivor 1 of the default draw and survivor 21 of
+the third draw come from the RTL and the specification, and no copy was
+built for them beyond the draw's own. The model's self-tests passed at
+``b775b68`` (``python3 -m pytest -q model``, 41 passed).
+
+The pulse inside one cycle was placed by a search over 45 positions, 9 ns
+apart, from 4.000 to 4.396 µs into the lane run, on a copy of the RTL with
+displays added. At 5 of them (4.081, 4.099 and 4.108 µs, and 4.180 and
+4.198 µs) the unchanged RTL ends ``core_reset`` with a lane overflow bit of
+``STATUS`` set (0x2 and 0x8), which the specification does not provide for
+after a core reset. Its cause has not been traced. The chosen 4.261 µs has
+clean positions for at least two cycles on each side. The phases of
+``epochs`` and ``core_reset`` rest on timing found in simulation, and
+cover their mutants only while the write and the read fall in those
+cycles. In a gate-level run the epoch's second pulse keeps the test
+passing if the write lands a cycle away.
 
 The bench was not run on the netlists (``gatesim``), so the new runs have
 not been seen on the synthesized or final netlist. The runs at 40 ns use

@@ -98,19 +98,22 @@ Known weaknesses:
   hold-off (review finding R8) never acts, because the front end's own
   restart of 3 `reg_clk` cycles outlasts the longest engine access. The
   `lane_overflow` run, with `core_clk` at 40 ns, fails without it.
-- The mutant draws `--seed 2` and `--seed 3` catch 28 of 30 each (runs B3
-  and B6, record *Testbench and mutant draws*), and the default draw 27 of
-  30 and 19 of 20 in control logic (run B7). The two survivors left in each
-  seeded draw cannot be caught at the specified clocks, for the reasons in
-  *Cavansite-MSPA own checks*, section 10. The four survivors of the
-  default draw have not been traced. The new `segments` phase of run B6
-  came after `a853157`, so MS7's bench ran without it.
+- At `b775b68` the default draw catches 29 of 30 and 20 of 20 in control
+  logic (run B9), and the draw `--seed 3` 29 of 30 (run B10). The draw
+  `--seed 2` caught 28 of 30 at `35165f6` (run B3, record *Testbench and
+  mutant draws*). The survivors left cannot be caught at the specified
+  clocks, for the reasons in *Cavansite-MSPA own checks*, section 10. The
+  new phases of `segments`, `epochs` and `core_reset` came after
+  `a853157`, so MS7's bench ran without them.
+- A `core_rst_n` pulse inside one `core_clk` cycle sets a lane overflow bit
+  of `STATUS` in the RTL at some positions of the pulse, which has not been
+  traced.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS7, `bench` |
 | Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS7 |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 90%, 95% | MS7 engine, B7 top |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS7 engine, B9 top |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS7 engine, MS5 top |
 | Engine setup and hold slack, sign-off | 0 ns | +0.128 ns, +0.011 ns | MS7 |
 | Top setup slack, sign-off | 0 ns | +0.090 ns (repair's extraction) | MS7 |
