@@ -130,6 +130,14 @@ MS7   engine   a853157  GDS, ECO, sign-off       +0.13             0.00       +0
 MS7   top      a853157  GDS, ECO, sign-off       +0.09             0.00       -0.005   0         n/r    --          *Run MS7*
                         killed after ``ir``
 EK1   top      --       ECO round, DRT-1010      --                --         --       n/r       n/r    --          *Repair rounds that keep the clock wires*
+RT2   engine   5935ac1  ``rtl`` on MS8's         --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
+                        databases                                                                                     section 5
+RT3   engine   5935ac1  ``rtl``, ``equiv``       --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
+                                                                                                                      section 5
+RT4   engine   5935ac1  ``rtl`` and function     --                --         --       n/r       n/r    --          *Engine rtl check and register names*,
+                        group                                                                                         section 5
+CI8   both     8a1691a  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
+                        passed
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global

@@ -173,6 +173,36 @@ pending row for it. The top's configuration sets ``patience = 3`` and the
 engine's sets none. Whether a longer patience keeps every full run on the
 first reading has not been tried.
 
+Run MS8 gave the engine ``patience = 3`` and ran the full sign-off again
+on the same engine databases (the engine's stages were kept from MS7). The
+check failed in the same way, now without a pending row::
+
+   FAIL  rtl          5 of 6 items passed, 4104 s
+         fail registers: 166 of 6749 registers' next states differ from the RTL: u_estimator.sgn_q[0], ...
+
+Its first reading was written at 18:21 and the optimised one at 19:14, so
+the longer time-out did not keep the check on the first reading. Three
+runs with ``--only`` followed on the same clone, with the final netlist of
+the full run unchanged (``final.v``, md5 ``83af1f7c`` in all three). The
+read scripts of both readings are the same as in the full run.
+
+.. table:: Sign-off rtl on the engine of MS8
+
+   ===== ======================================== ==== ============================== ========
+   Run   Checks                                   Jobs Result of rtl                  Time
+   ===== ======================================== ==== ============================== ========
+   MS8   full sign-off, beside the top's flow     4    166 of 6,749 differ            4104 s
+   RT2   ``rtl``                                  1    every register proved          78 s
+   RT3   ``rtl``, ``equiv``                       4    every register proved          83 s
+   RT4   ``rtl``, ``bench``, ``coverage``,        4    every register proved          424 s
+         ``gatesim``, ``mutants``
+   ===== ======================================== ==== ============================== ========
+
+The engine's pending list therefore carries ``rtl`` as a tool row, with
+``equiv`` of the same full run (final netlist against the synthesis
+netlist) and RN5 (synthesis netlist against the RTL) as the stand-in. Why
+a full run takes the second reading was not found.
+
 6 Not checked
 =============
 
