@@ -10,7 +10,8 @@ Cavansite-MSPA runs
 ===========
 
 Each run below was made from a clean snapshot of the named commit, except
-S1, which ran in the checkout at that commit. The CI runs ran ``make ci`` in
+S1, which ran in the checkout at that commit, and MS8, whose build folder
+was a copy of MS7's. The CI runs ran ``make ci`` in
 a snapshot with an empty build folder. Up to E3 and T3, timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV, 0.26 ns setup uncertainty, ideal
 clocks and wires estimated from placement, and hold is read before any hold
@@ -138,6 +139,10 @@ RT4   engine   5935ac1  ``rtl`` and function     --                --         --
                         group                                                                                         section 5
 CI8   both     8a1691a  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
                         passed
+MS8   engine   d68bc41  sign-off, stages kept    +0.13             0.00       +0.011   0         0      928,205     *Run MS8*
+                        from MS7
+MS8   top      d68bc41  tree to GDS, ECO kept    +0.13             0.00       +0.055   0         n/r    --          *Run MS8*
+                        round 2, sign-off
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global

@@ -176,3 +176,36 @@ rows of MS3 for shift hold and clock slew stay until a routed run. The
 ``core_clk`` branch to the mux inputs of lanes 2 and 3 belongs to the
 ``core_clk`` tree and was not changed here. The typical corner was judged
 for shift hold and slew only.
+
+7 FIFO trunk into the crossbar band, run MS8
+=============================================
+
+Sign-off of run MS7 failed lane 1's port skew::
+
+   port_skew/func/slow_1p08V_125C/lane_clk1 fail 0.72771 ns (at most 0.6), u_lane_rx1.in_phase[0]$_DFF_P_/CLK at 1.288, mean 2.015; 8 of 8 port registers over
+
+The mean arrival of lane 1's 93 registers was 2.015 ns, against 1.40 to
+1.50 ns for the other lanes, with the same capture branch. The clock path
+to a FIFO entry of lane 1 showed the cause at the last repeater of the
+FIFO trunk, which drove 0.483 pF at the slow corner::
+
+   1    0.053    0.060    0.144   21.118 ^ lane1_fifo_trunk3/X (sg13g2_buf_8)
+   2    0.483    0.352    0.252   21.370 ^ lane1_fifo_trunk4/X (sg13g2_buf_8)
+   2    0.023    0.055    0.265   21.635 ^ lane1_fifo_level1_1/X (sg13g2_buf_8)
+
+The trunk ended in the channel between lane 1's banks at x = 745 µm, and
+lane 1's FIFO lies in the crossbar band 250 µm further south (x = 920 to
+1010 µm, y = 2460 to 2710 µm). The router took the branch to the FIFO's
+south half west along the channel to x = 28 µm, down the west strip and
+back east under the bank on Metal5, about 2.2 mm and 0.417 pF in the SPEF,
+against 0.06 to 0.12 pF for the last trunk nets of the other lanes.
+
+The trunk now runs on to the FIFO. It follows the channel to 10 µm past
+the SRAMs' east edge, turns there, in the gap between the banks and the
+band, to the FIFO's height and goes across to it. The path is cut into
+equal sections of at most 350 µm with a repeater at the middle of each, so
+the last net is half a section long. Lanes 0 to 3 get 5, 4, 3 and 5
+repeaters (1,626, 1,322, 1,049 and 1,606 µm), against 4, 5, 4 and 4 in
+MS7. After detailed routing of MS8, ahead of the repair, no trunk net is
+longer than 373 µm, and lane 1's last one is 202 µm.
+
