@@ -138,3 +138,21 @@ Lane 1's registers now average 1.720 ns at the slow corner, against
 1.364 ns. The lane FIFO side of lanes 0 and 3 came about 0.1 ns later than
 in MS7, whose last trunk segments were unbuffered, and their port skew is
 0.288 and 0.308 ns.
+
+The make's own sign-off of the top then ended::
+
+   FAIL  antenna      0 of 1 items passed, 701 s
+         fail nets: 1 nets break an antenna rule: spine_8547_4_net on Metal2 at spine_8547_3/A (ratio 254.74, at most 200.00)
+   PASS  lvs          11 of 11 items passed, 2384 s
+   PASS  drc          3 of 3 items passed, 3950 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mspa_top (not signed off): 28 passed; failed: antenna; open: levels; not applicable: lock, frozen, rebuilt, faults
+
+DRC has no marker. The 2,048 ``metal1_pin_Offgrid`` markers of MS7's top
+lay inside the kit's SRAM of each engine, which the top checked because
+the engine's own run had not passed DRC and LVS. With the engine's DRC and
+LVS passed on the same GDS, the top no longer looks inside it. One antenna
+miss is new and was not repaired. The own checks ``four_state``,
+``scan_flush``, ``flat_timing``, ``lane_timing`` and ``read_latency``
+passed, and ``partitions`` failed on the engine's utilization (55.1%), as
+in MS7. The stage times of the top's sign-off were not taken.

@@ -19,18 +19,19 @@ times inside the top (`mspa_top`).
 ## Status
 
 The design is **not signed off**. Release 1.0 is declared at commit
-`a853157`, backed by run MS7 (`make signoff RELEASE=1` from a clean
-checkout, `runs/make_signoff_ms7.rst`), with the misses listed below and
-in `signoff/pending`. The figures in this section come from MS7 unless a
-row names another run. Commits after `a853157` change tests, records and
-the Makefile's release runs only, and leave the layout's inputs as they
-were.
+`a853157`, backed by run MS7. The latest figures come from run MS8
+(`runs/make_signoff_ms8.rst`) at commit `d68bc41`, a `make signoff` whose
+build folder was a copy of MS7's, so it is not a clean-checkout run. In
+MS8 the engine ended SIGNOFF OPEN (28 checks passed, `rtl` open on a
+`tool:` row) and the top SIGNOFF FAIL with 28 checks passed, failing only
+`antenna` (one net, ratio 254.74 against 200) and open on `levels`.
+The top's DRC (no marker), LVS and every timing check passed in MS8.
 
-The RTL was frozen at commit `afaa131`. Since then the model table holds
-its SRAM disabled while `test_mode` is 1 (commits `0e8eecf` and `caa9619`),
-because sign-off reported `test_mode` as an unread engine input. The
-engine partition is 1640.16 x 1096.20 µm and placed four times, and the top
-die is 2904.96 x 4498.20 µm (13.07 mm²).
+The sign-off `rtl` check of the engine is listed as a `tool:` row: on
+one final netlist it fails in every full run (MS6, MS7, MS8) and proves
+every register when run with `--only` (runs RT1 to RT4). `equiv` of the
+same full run and run RN5 stand in for it. The rest of this section
+describes MS7 unless it names MS8.
 
 What is closed:
 
