@@ -16,4 +16,6 @@ ECO_SETTINGS = MSPA_ECO_SLEW_MARGIN=10 \
                MSPA_ECO_CAP_MARGIN=10 \
                MSPA_ECO_SETUP_MARGIN=0.05 \
                MSPA_ECO_HOLD_MARGIN=0.05 \
-               MSPA_ECO_ROUNDS=3
+               MSPA_ECO_ROUNDS=3 \
+               MSPA_ECO_ANTENNA_PASSES=5 \
+               MSPA_ECO_ANTENNA_MARGIN=20

@@ -39,18 +39,28 @@ report_figures "before repair"
 # from +0.095 ns before repair to -0.094 and -0.215 ns after two rounds,
 # although the routed input had no violation. A violation count of slew and
 # capacitance comes first, then the worst negative slack.
+# The antenna violation count of the routed wires comes before both.
 proc round_score {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+  list $::antenna_count \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
     [expr {-min(0.0, $setup, $hold)}]
 }
 
 proc better {score best} {
-  expr {[lindex $score 0] < [lindex $best 0]
-        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])}
+  foreach a $score b $best {
+    if {$a < $b} {
+      return 1
+    }
+    if {$a > $b} {
+      return 0
+    }
+  }
+  return 0
 }
 
+set ::antenna_count [check_antennas]
 set best_file  $::env(RESULTS_DIR)/eco_input
 set best_score [round_score]
 
@@ -70,7 +80,8 @@ proc net_pins {net} {
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  return [expr {$setup < 0 || $hold < 0 || [sta::max_slew_violation_count] > 0
+  return [expr {$setup < 0 || $hold < 0 || $::antenna_count > 0
+                || [sta::max_slew_violation_count] > 0
                 || [sta::max_capacitance_violation_count] > 0}]
 }
 
@@ -235,11 +246,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Detailed route, then antenna rounds
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+  # Diodes are placed with a margin below the rule's ratio, and the check is
+  # made once more after the last pass, so that a round that ends with an
+  # antenna violation says so and loses against one without. In run MS8 the
+  # top kept round 2 with spine_8547_4_net at a Metal2 ratio of 254.74
+  # against 200, which the plain loop of three passes had left.
   detailed_route {*}$route_args
-  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    repair_antennas
+  set antenna_passes $::env(MSPA_ECO_ANTENNA_PASSES)
+  set antenna_margin $::env(MSPA_ECO_ANTENNA_MARGIN)
+  set pass 0
+  while {[set ::antenna_count [check_antennas]] > 0 && $pass < $antenna_passes} {
+    repair_antennas -ratio_margin $antenna_margin
     detailed_route {*}$route_args
+    incr pass
   }
+  utl::info FLW 987 "Round $round: $::antenna_count nets break an antenna rule after $pass repair passes."
 
   # Fill and supplies
   filler_placement $::env(FILL_CELLS)
@@ -264,7 +285,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-utl::info FLW 985 "[file tail $best_file] is kept: $best_score slew and capacitance\
-  violations and worst negative slack in ns."
+utl::info FLW 985 "[file tail $best_file] is kept: $best_score antenna, slew and\
+  capacitance violations and worst negative slack in ns."
 file copy -force $best_file.odb $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $best_file.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
