@@ -292,12 +292,15 @@ $(TOP_FINAL)/mspa_top.lef: $(TOP_STAMPS)/views.sha $(TOP_FINAL)/6_final.odb
 # =============================================================================
 
 HANDOFF = build/handoff
+HANDOFF_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa_engine.lef
 	mkdir -p $(HANDOFF)
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/mspa_top.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/mspa_top.v
-	cp $(ENGINE_FINAL)/6_final.v $(HANDOFF)/mspa_engine.v
+	MSPA_HANDOFF_DB=$(TOP_FINAL)/6_final.odb MSPA_HANDOFF_NETLIST=$(HANDOFF)/mspa_top.v \
+	  FILL_CELLS="$(HANDOFF_FILL_CELLS)" openroad -no_init -exit -threads 1 flow/scripts/handoff_netlist.tcl
+	MSPA_HANDOFF_DB=$(ENGINE_FINAL)/6_final.odb MSPA_HANDOFF_NETLIST=$(HANDOFF)/mspa_engine.v \
+	  FILL_CELLS="$(HANDOFF_FILL_CELLS)" openroad -no_init -exit -threads 1 flow/scripts/handoff_netlist.tcl
 	cp $(TOP_FINAL)/mspa_top.lef $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  cp $(TOP_FINAL)/mspa_top_$$corner.lib $(TOP_FINAL)/mspa_top_$${corner}_shift.lib \
