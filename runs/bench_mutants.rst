@@ -276,7 +276,7 @@ apart, from 4.000 to 4.396 µs into the lane run, on a copy of the RTL with
 displays added. At 5 of them (4.081, 4.099 and 4.108 µs, and 4.180 and
 4.198 µs) the unchanged RTL ends ``core_reset`` with a lane overflow bit of
 ``STATUS`` set (0x2 and 0x8), which the specification does not provide for
-after a core reset. Its cause has not been traced. The chosen 4.261 µs has
+after a core reset. Section 6 traces its cause. The chosen 4.261 µs has
 clean positions for at least two cycles on each side. The phases of
 ``epochs`` and ``core_reset`` rest on timing found in simulation, and
 cover their mutants only while the write and the read fall in those
@@ -287,3 +287,169 @@ The bench was not run on the netlists (``gatesim``), so the new runs have
 not been seen on the synthesized or final netlist. The runs at 40 ns use
 a core clock below its specified rate, so the R8 test rests on that
 clock ratio.
+
+6 Overflow bit after a short core reset
+=======================================
+
+6.1 Cause
+---------
+
+Both reset domains that the pulse reaches take it. ``u_core_reset_sync``
+clears ``core_reset_n`` at once, and through ``lane_fifo_rst_n`` the core
+side of each lane FIFO clears ``ready``, ``read_binary`` and ``read_gray``
+on the second ``core_clk`` edge after the pin falls. The lane reset
+synchronizers ``u_lane_rx0`` to ``u_lane_rx3`` (``u_reset_sync``, on
+``lane_rst_n`` AND ``core_rst_n``) clear ``lane_reset_n`` at once as well,
+but release it on the second ``lane_clock`` edge after the pin rises. The
+lane side's write pointer and ``overflow_toggle`` can therefore be reset
+on two lane edges only, and the first of them can come before the core
+side has cleared anything.
+
+The lane side sees the core side through two synchronizers that have no
+reset, ``u_lane_rx*.u_ready_sync`` (``ready_seen``) and
+``u_lane_fifo*.u_read_pointer_sync`` (``read_gray_seen``). When the first
+``lane_clock`` edge after the pin rises comes before the ``core_clk`` edge
+that clears ``ready``, the first stage of each takes the value from before
+the pulse. In its first cycle out of reset the lane side then pairs its
+new write pointer of 0 with the old read pointer and still sees the core
+side ready. An old read pointer of 8 (Gray 1100) makes ``full`` true, so
+that edge counts a dropped sample and flips ``overflow_toggle``. The
+toggle leaves ``u_regport.u_overflow_sync`` two ``core_clk`` edges later.
+By then the core side has seen the lane side in reset and out again
+(``lane_up_seen``) and has raised ``ready``, so the ``lane_ready`` term of
+``status_set``, which is there to hide toggles from a lane reset, lets it
+through and ``STATUS`` bit K is set.
+
+The displays of lane 1 at 4.081 µs show the sequence below (times in ns,
+values after each edge). The pin is low from 190169.715 to 190173.715.
+
+.. code-block:: text
+
+   190177.226  core_clk   lane_fifo_rst_n 0, FIFO 1 ready 1, read pointer 8
+   190179.501  lane_clk1  lane_reset_n 0, meta 1, write pointer 0
+   190185.736  core_clk   FIFO 1 ready 0, read pointer 0
+   190199.501  lane_clk1  lane_reset_n 1, ready_seen 1, read_gray_seen 1100, full 1
+   190219.501  lane_clk1  overflow_toggle 1, ready_seen 0
+   190219.776  core_clk   FIFO 1 ready 1
+   190228.286  core_clk   overflow_seen 0010
+   190236.796  core_clk   STATUS 0x02
+
+No sample is lost or misplaced. The core side holds its read pointer on
+the synchronized write pointer until ``ready`` rises again, so the sample
+counted as dropped would have been discarded anyway. The bit alone is
+wrong.
+
+6.2 Positions
+-------------
+
+The bit is set when the first ``lane_clock`` edge after the pin rises
+falls before the ``core_clk`` edge that clears ``ready`` and the read
+pointer of a lane is 8 on that edge. The bench drops the pin 1 ns after a
+``core_clk`` edge, so that clear comes 16.02 ns after the fall. The first
+condition holds at 27 of the 45 positions, and the second for one lane
+cycle in 16 of each lane. In ``core_reset`` the four lanes resume together
+after each pause, so they share one edge and differ only in their read
+pointers. These two conditions predict the result at all 45 positions. The
+positions around the five that fail are listed in the table below, with
+times from the fall of the pin.
+
+.. table:: Pulse positions in the lane run of core_reset
+
+   ========== ============================ ===================== ==========
+   Position   First lane edge after rise   Read pointers taken   STATUS
+              (clear at 16.02 ns)          (lanes 0 to 3)
+   ========== ============================ ===================== ==========
+   4.072 µs   18.30 ns                     none                  0
+   4.081 µs   9.79 ns                      1, 8, 4, 3            0x2
+   4.090 µs   21.28 ns                     none                  0
+   4.099 µs   12.77 ns                     1, 8, 4, 3            0x2
+   4.108 µs   4.26 ns                      1, 8, 4, 3            0x2
+   4.117 µs   15.75 ns                     2, 9, 5, 4            0
+   4.180 µs   7.67 ns                      6, 13, 9, 8           0x8
+   4.189 µs   19.16 ns                     none                  0
+   4.198 µs   10.65 ns                     6, 13, 9, 8           0x8
+   4.207 µs   22.14 ns                     none                  0
+   4.261 µs   11.08 ns                     9, 0, 12, 11          0
+   ========== ============================ ===================== ==========
+
+A longer pulse moves the first lane edge after its rise past the clear.
+With widths of 2 to 14, 16 and 17 ns at the five failing positions, the
+bit was set exactly while the width was below the time in the table (up
+to 9 ns at 4.081 µs, 12 ns at 4.099 µs, 4 ns at 4.108 µs, 7 ns at
+4.180 µs and 10 ns at 4.198 µs). In the RTL a ``core_rst_n`` pulse of
+at least two ``core_clk`` periods (17.02 ns) cannot set the bit at any
+phase.
+
+A short ``lane_rst_n`` pulse takes the same path. The core side then drops
+``ready`` on the first ``core_clk`` edge after ``lane_rst_sync_n`` falls
+and keeps its read pointer, so the window is at most one ``core_clk``
+period wide. A 4 ns pulse on that pin at the same 45 positions set bit 1
+at 4.108 µs.
+
+6.3 Assessment and proposed fix
+-------------------------------
+
+This is a design hazard, not a pulse too narrow for the synchronizers. The
+lane side's release is timed from the rise of the pin on its own clock,
+while the core side's reset takes effect two ``core_clk`` edges after the
+fall, and the two synchronizers that carry the core side's state into the
+lane domain are not reset with it. The core side of the FIFO never pairs
+its read pointer with a write pointer from before a reset, but the lane
+side has no such guard. The specification (section 2.3) lets the lane side
+accept samples only once it has seen the core side ready through its
+synchronizer, and here it acts on a ready from before the reset.
+
+The RTL is unchanged, and the fix is a proposal only. The lane side's
+ready synchronizer ``u_lane_rx*.u_ready_sync`` would be cleared by
+``lane_reset_n``, so that ``ready_seen`` is 0 while the lane side is in
+reset and rises only on a ready that the core side raises after it. The
+first lane cycle out of reset then neither writes nor counts an overflow,
+and when ``ready_seen`` rises, ``read_gray_seen`` already carries the
+pointer that the core side set while it was not ready, as after a long
+reset. ``mspa_sync`` has no reset input, so the change needs a variant of
+it with a synchronous clear. The read pointer synchronizer can stay as it
+is. A shortest low time of two ``core_clk`` periods on ``core_rst_n`` in
+the specification would also avoid the bit, but it would put the pulse of
+``core_reset`` that catches mutant 8 outside the specification and would
+still leave ``lane_rst_n`` open.
+
+On a copy of the RTL with that change, the 45 positions, the 70 runs of
+other widths and the 45 ``lane_rst_n`` pulses all left ``STATUS`` at 0,
+and the 12 runs of the bench list passed, ``lane_overflow`` with its
+``STATUS`` reads of 0xF and 0xA among them.
+
+6.4 What was simulated
+----------------------
+
+Every run used Verilator 5.046 (``--binary --timing``, timescale
+1 ns / 1 ps) with the PDK's Verilog models of the standard cells and the
+two SRAMs, on copies of the RTL, bench and cases of ``212ceb2`` outside
+the repository. Those files are the same as at ``b775b68``. The runs are
+listed in the table below.
+
+.. table:: Runs of the trace
+
+   ============================================ ======== ==================================================
+   Copy and runs                                Runs     Result
+   ============================================ ======== ==================================================
+   RTL, ``core_reset``, 4 ns pulse at 4.000 to  45       5 fail as in section 5, on ``STATUS`` alone
+   4.396 µs in steps of 9 ns
+   RTL with displays, the same positions        45       the edges and pointers of section 6.2
+   RTL, widths 2 to 14, 16 and 17 ns at the     75       bit set exactly below the times of section 6.2
+   five failing positions
+   RTL with displays, 4 ns ``lane_rst_n``       45       bit 1 at 4.108 µs only (``STATUS`` read from the
+   pulse at the same positions                           displays, as the rest of the case expects a
+                                                         core reset and fails)
+   RTL, the 12 runs of the bench list           12       all pass
+   Proposed fix, the 45 positions, the other    172      ``STATUS`` 0 after every pulse, bench passes
+   70 widths, the 45 ``lane_rst_n`` pulses
+   (with displays) and the bench list
+   ============================================ ======== ==================================================
+
+Icarus Verilog 13 does not compile the RTL (packed and unpacked array
+parameters), so no second simulator was used. The netlists were not
+simulated, metastability is not modelled, and ``signoff`` was not run. The
+bench drops the pin 1 ns after a ``core_clk`` edge with the four lanes in
+phase, so other phases of the pin and of the lanes were covered by the
+timing argument above and not by runs. The mutant draws were not repeated
+on the copy with the fix.

@@ -110,9 +110,13 @@ Known weaknesses:
   clocks, for the reasons in *Cavansite-MSPA own checks*, section 10. The
   new phases of `segments`, `epochs` and `core_reset` came after
   `a853157`, so MS7's bench ran without them.
-- A `core_rst_n` pulse inside one `core_clk` cycle sets a lane overflow bit
-  of `STATUS` in the RTL at some positions of the pulse, which has not been
-  traced.
+- A `core_rst_n` pulse shorter than two `core_clk` periods can set a lane
+  overflow bit of `STATUS` in the RTL. The lane side leaves its reset while
+  its unreset ready and read pointer synchronizers still hold the core
+  side's values from before the pulse, and an old read pointer of 8 reads
+  as a full FIFO (*Testbench and mutant draws*, section 6). It stays open
+  with the RTL unchanged, and clearing `u_lane_rx*.u_ready_sync` with the
+  lane reset is proposed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
