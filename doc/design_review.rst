@@ -169,7 +169,7 @@ seen in MS3, the fix, and the run or check that shows it.
    * - C4
      - medium
      - The repair on the routed database timed the nets it changed on placement estimates, and the engine's worst path lost 0.33 ns once they were routed (MS3).
-     - The repair runs in rounds of repair, full detailed route and extraction, only where the routed input has a setup, hold, slew or capacitance violation. Each round is written apart, and the best one (fewest slew and capacitance violations, then the smallest negative slack) is kept, because every round routes all signal nets again (finding C17).
+     - The repair runs in rounds of repair, full detailed route and extraction, only where the routed input has a setup, hold, slew, capacitance or antenna violation. Each round is written apart, and the best one (fewest antenna violations, then fewest slew and capacitance violations, then the smallest negative slack) is kept, because every round routes all signal nets again (finding C17).
      - ECO log of each level (``ECO after round N``). Run MS4: the top went from -3.285 to -0.872 to +0.022 ns in two rounds. Run MS5: the top went from -3.630 to -0.013 to +0.084 ns, and the engine's routed input (+0.095 ns, no violation) was kept.
    * - C5
      - medium
