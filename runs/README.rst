@@ -143,6 +143,8 @@ MS8   engine   d68bc41  sign-off, stages kept    +0.13             0.00       +0
                         from MS7
 MS8   top      d68bc41  tree to GDS, ECO kept    +0.13             0.00       +0.055   0         n/r    --          *Run MS8*
                         round 2, sign-off
+K2    engine   212ceb2  routed, tree of          (+0.34)           (0.00)     (+0.02)  0         n/r    949,826     *Engine clock tree*, section 5
+                        ``sg13g2_buf_8``
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global

@@ -102,3 +102,42 @@ driving cell. Its timing views give a clock tree path of 1.74 to 2.15 ns
 The new settings bought nothing at the routed stage and widened the
 spread, so they are not a fix. They remain in the flow until the engine
 gets a tree of its own.
+
+5 Tree cell size (run K2)
+=========================
+
+The tree builder picks its own buffer where no list is given, and in the
+engine of run MS9 it used ``sg13g2_buf_16`` (45.4 µm²) for 2,106 of the
+2,591 tree cells (106,968 µm² after the tree step). A tree cell drives at
+most eight sinks within 50 µm at a leaf, or one wire of at most 400 µm,
+which a ``sg13g2_buf_8`` (23.6 µm²) also drives. Run K2 built the tree
+again on MS9's placed engine (``3_place.odb`` of ``212ceb2``) with
+``-buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16`` added to ``CTS_ARGS``,
+and took it through the flow's own global and detailed route and final
+report at 3 threads. A second trial that also offered ``sg13g2_buf_4``
+gave the same tree. The MS9 column is the same flow at 8 threads.
+
+.. table:: Engine tree with sg13g2_buf_8, flow's own reports
+
+   ==================================== ================ ================
+   Item                                 MS9              K2
+   ==================================== ================ ================
+   tree cells after the tree step       2,591            2,595
+   of which ``sg13g2_buf_16``           2,106            786
+   tree area after the tree step        106,968 µm²      78,322 µm²
+   design area, routed                  977,694 µm²      949,826 µm²
+   utilization, routed                  55.1%            53.5% (derived)
+   latest register, slow, final report  2.27 ns          2.46 ns
+   setup, hold, final report            +0.46, +0.01 ns  +0.34, +0.02 ns
+   antenna nets after routing           0                0
+   ==================================== ================ ================
+
+The routed utilization of K2 is derived from the design area in the same
+ratio as MS9's, and is inside the band of 50% to 54%, with 0.5 points to
+spare for the repair on the routed database. The latest register is
+0.19 ns later, which the top's tree takes from the engine's timing views.
+K2 was not repaired on the routed database, not given timing views and
+not signed off, and the top was not built on it, so it is not yet a
+fix of ``partitions``. The setting is the third attempt on the engine's
+utilization, after the tree builder's distances (K1, E6, E7) and the
+placement density (D1).
