@@ -136,8 +136,30 @@ The routed utilization of K2 is derived from the design area in the same
 ratio as MS9's, and is inside the band of 50% to 54%, with 0.5 points to
 spare for the repair on the routed database. The latest register is
 0.19 ns later, which the top's tree takes from the engine's timing views.
-K2 was not repaired on the routed database, not given timing views and
-not signed off, and the top was not built on it, so it is not yet a
-fix of ``partitions``. The setting is the third attempt on the engine's
-utilization, after the tree builder's distances (K1, E6, E7) and the
-placement density (D1).
+K2 then went through the repair on the routed database, which kept its
+input (+0.027 ns setup and +0.010 ns hold on its extraction, no slew,
+capacitance or antenna violation), the final report and GDS, and the
+engine's sign-off on 3 jobs (``signoff run signoff/mspa_engine.toml -j 3``)
+beside run MS9. Every check that ended passed but ``rtl``:
+
+.. table:: Sign-off of run K2 against MS9's engine
+
+   ============================== ================== ==================
+   Check                          MS9                K2
+   ============================== ================== ==================
+   setup slack, slow              +0.128 ns          +0.027 ns
+   hold slack, fast               +0.011 ns          +0.010 ns
+   ``clocks``                     10 of 10           10 of 10
+   ``drc``, ``lvs``               pass, pass         pass, pass
+   ``rtl``                        6 of 6 (943 s)     5 of 6 (4827 s),
+                                                     166 registers
+   ============================== ================== ==================
+
+The ``rtl`` miss is the one of runs MS6 to MS8: on a loaded machine the
+check leaves its first reading of the RTL and fails on the optimised one
+(*Engine rtl check and register names*, section 5). The run was stopped
+after ``drc`` to free the machine for MS9's sign-off, so ``mutants``,
+``goals`` and ``record`` have no result. The top was not built on K2,
+so its effect on the top's tree and on ``partitions`` is not measured.
+The setting is the third attempt on the engine's utilization, after the
+tree builder's distances (K1, E6, E7) and the placement density (D1).
