@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. make_signoff_ms9.rst -- closure run MS9 of both levels
+.. ===========================================================================
+
+Run MS9
+=======
+
+1 Run
+=====
+
+MS9 is ``make signoff RELEASE=1 NUM_CORES=8 SIGNOFF_JOBS=6`` at
+``212ceb2``, started at 02:43 in a fresh clone with an empty build folder,
+on a machine that had just been replaced. Its one change over MS8 is in
+the repair on the routed database (``212ceb2``). Antenna diodes are placed
+20% under the rule's ratio, up to five passes run, the count is checked
+again after the last pass, and a round with an antenna violation loses
+against one without.
+
+The engine's sign-off proved every register in ``rtl`` (778 s), the check
+that had failed in every full run since MS6, so its ``tool:`` row in the
+pending list no longer held. Sign-off reads the pending list when it
+starts, and a row under which nothing fails ends the run with a failure.
+The pending rows that MS9 had made stale were therefore removed on main
+(``1a78092`` for the engine's ``rtl`` and the top's ``levels``,
+``e0fd878`` for the top's ``antenna``), and the clone was moved to each
+by a fast-forward while the flow was running. Both commits change
+``signoff/pending`` and files that no stage of the flow reads, so the
+databases are those of ``212ceb2``. The engine's first sign-off was
+stopped at 04:19 in its DRC, and the engine's sign-off and release run
+were started again by hand with the Makefile's own commands at
+``1a78092``. The top's sign-off started at 05:28 from the make, at
+``e0fd878``.
+
+.. table:: Stage times of MS9 (flow's own logs and file times)
+
+   ============================== ============ ============
+   Stage                          Engine       Top
+   ============================== ============ ============
+   synthesis to detailed place    5 min        7 min
+   clock tree                     1.5 min      1.7 min
+   global route                   3 min        21 min
+   detailed route                 27 min       21.5 min
+   report, fill                   3 min        5 min
+   repair on the routed database  kept input   57 min, 2 rounds
+   report, GDS, views             4 min        8 min
+   sign-off (6 jobs)              66 min       see section 4
+   ============================== ============ ============
+
+The engine's flow took 44 minutes and the top's, from the engine's views
+to its own, 2 hours 1 minute.
+
+2 Engine
+========
+
+The engine's repair kept its routed input (+0.128 ns setup, +0.024 ns
+hold on the repair's extraction, no violation). Its sign-off at
+``1a78092`` ended::
+
+   PASS  rtl          6 of 6 items passed, 943 s
+   PASS  drc          3 of 3 items passed, 3945 s
+   SIGNOFF PASS mspa_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+This is the engine's first SIGNOFF PASS. Setup is +0.128 ns and hold
++0.011 ns, and DRC, LVS, grid, IR drop, the electrical limits and the
+die-area goal pass. ``lock`` is not applicable because the clone has no
+copy of the locked limits beside it. The first sign-off, stopped in its
+DRC, had passed every other check, ``rtl`` in 778 s. The run wrote the
+engine's figures to ``runs/signoff.csv`` (``--record``).
+
+``rtl`` passed twice in MS9 and failed in run K2 on the same machine an
+hour later, at 3 jobs beside MS9, where the first reading of the RTL took
+longer (record *Engine clock tree*, section 5). The fault of the check is
+therefore not mended, and the verdict still depends on the machine's
+load.
+
+3 Top: repair on the routed database
+====================================
+
+The repair kept its second round. The antenna passes left no net over the
+rule in either round::
+
+   [INFO FLW-0987] Round 1: 0 nets break an antenna rule after 2 repair passes.
+   [INFO FLW-0987] Round 2: 0 nets break an antenna rule after 2 repair passes.
+   [INFO FLW-0985] eco_round2 is kept: 0 0 -0.0 antenna, slew and capacitance violations and worst negative slack in ns.
+
+.. table:: Top before and after the repair on the routed database
+
+   ============================= =========== =========== ===========
+   Figure (repair's extraction)  MS8 kept    MS9 before  MS9 kept
+   ============================= =========== =========== ===========
+   worst setup slack             +0.133 ns   -2.438 ns   +0.149 ns
+   worst hold slack              +0.043 ns   -0.124 ns   +0.048 ns
+   slew violations               0           193         0
+   capacitance violations        0           77          0
+   antenna nets                  not counted 0           0
+   ============================= =========== =========== ===========
+
+Round 1 ended at +0.108 ns setup, -0.012 ns hold and 3 slew violations.
+
+4 Top: sign-off
+===============
+
+The top's sign-off started at 05:28 and had not ended when this section
+was written.
