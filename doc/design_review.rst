@@ -159,7 +159,7 @@ seen in MS3, the fix, and the run or check that shows it.
    * - C2
      - medium
      - The engine tree had 2,368 buffers (106,313 µm²) for 6,754 flops and 2.24 ns of insertion against the planned 1.2 ns, from a clock pin at the engine's north-west corner.
-     - The clock pin is placed at mid-height of the west edge, facing the top's tap. Tree settings were tried on MS3's placed engine (run K1). Repeaters every 400 µm alone left one buffer driving up to 32 sinks (run E7), and every legal setting stayed within the tree builder's run-to-run spread of 2.5 to 2.7 ns at the placement estimate. Run MS4 with branch buffers within 100 µm, repeaters every 400 µm and gate clusters of eight gave a view path of 1.74 to 2.15 ns, 2,961 tree cells and a spread of 0.54 ns, no better than MS3. The planned 1.2 ns needs a tree of the engine's own and stays open.
+     - The clock pin is placed at mid-height of the west edge, facing the top's tap. Tree settings were tried on MS3's placed engine (run K1). Repeaters every 400 µm alone left one buffer driving up to 32 sinks (run E7), and every legal setting stayed within the tree builder's run-to-run spread of 2.5 to 2.7 ns at the placement estimate. Run MS4 with branch buffers within 100 µm, repeaters every 400 µm and gate clusters of eight gave a view path of 1.74 to 2.15 ns, 2,961 tree cells and a spread of 0.54 ns, no better than MS3. Run K2 offered the tree builder ``sg13g2_buf_8`` alone below a ``sg13g2_buf_16`` root, which cut the tree from 106,968 to 78,322 µm² on MS9's placed engine and passed the engine's sign-off slack (+0.027 ns), ``clocks``, DRC and LVS, with the latest register 0.19 ns later. It is not yet in the flow. The planned 1.2 ns needs a tree of the engine's own and stays open.
      - *Engine clock tree*, ``flat_timing``
    * - C3
      - high
@@ -215,7 +215,7 @@ seen in MS3, the fix, and the run or check that shows it.
      - low
      - The partition check admitted 48% to 56% engine utilization around the 52% of the outline.
      - The band is 50% to 54%.
-     - ``partitions``, seen to fail on the engine of MS3 (55.0%)
+     - ``partitions``, seen to fail on the engine of MS3 (55.0%). The routed engine of MS9 is at 55.1% and fails it. Run K2's tree gives 53.5% (derived from its routed design area), not yet taken into the flow
    * - C14
      - low
      - The routed engine packed into its western three quarters.
@@ -242,7 +242,7 @@ or check that shows it.
      - medium
      - Sign-off ``rtl`` read 1,750 of 6,668 engine registers as different from the RTL on the synthesis netlist of MS5 as on its final one, while ``gatesim`` and ``equiv`` passed (run RN1). The front end reads unpacked arrays as memories, whose flip-flops were named after widened words (``t_word_q[1][0]`` as ``t_word_q[0][3]``), and registers were merged into the rotator's sine-table read ports.
      - The engine is synthesized by ``synth_names.tcl``, which maps arrays word by word before the coarse passes and splits nets and renames flip-flops ahead of ``dfflibmap``, with ``-nordff`` (``f4733dd``). Its synthesis netlist passes ``rtl`` with 6,772 of 6,772 registers (run RN5).
-     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*). On run MS7's databases, ``rtl`` alone proves every register at every stage up to the repaired final database (run RT1). The full sign-off runs of MS6 and MS7 report 166 registers from a second, optimised reading of the RTL, and MS7's release run, on the same databases, proves every register. The verdict changes from run to run on one netlist
+     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*). On run MS7's databases, ``rtl`` alone proves every register at every stage up to the repaired final database (run RT1). The full sign-off runs of MS6 and MS7 report 166 registers from a second, optimised reading of the RTL, and MS7's release run, on the same databases, proves every register. The verdict changes from run to run on one netlist. In run MS9, ``rtl`` proved every register in all three of the engine's full runs (778, 943 and 1,278 s) and in the top's, and failed again in run K2 at 3 jobs on a loaded machine after 4,827 s, so the fault follows the check's run time and is not mended
    * - C16
      - high
      - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
