@@ -242,7 +242,7 @@ or check that shows it.
      - medium
      - Sign-off ``rtl`` read 1,750 of 6,668 engine registers as different from the RTL on the synthesis netlist of MS5 as on its final one, while ``gatesim`` and ``equiv`` passed (run RN1). The front end reads unpacked arrays as memories, whose flip-flops were named after widened words (``t_word_q[1][0]`` as ``t_word_q[0][3]``), and registers were merged into the rotator's sine-table read ports.
      - The engine is synthesized by ``synth_names.tcl``, which maps arrays word by word before the coarse passes and splits nets and renames flip-flops ahead of ``dfflibmap``, with ``-nordff`` (``f4733dd``). Its synthesis netlist passes ``rtl`` with 6,772 of 6,772 registers (run RN5).
-     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*). On run MS7's databases, ``rtl`` alone proves every register at every stage up to the repaired final database (run RT1). The full sign-off runs of MS6 and MS7 report 166 registers from a second, optimised reading of the RTL, and MS7's release run, on the same databases, proves every register. The verdict changes from run to run on one netlist. In run MS9, ``rtl`` proved every register in all three of the engine's full runs (778, 943 and 1,278 s) and in the top's, and failed again in run K2 at 3 jobs on a loaded machine after 4,827 s, so the fault follows the check's run time and is not mended
+     - sign-off ``rtl`` (runs RN1 to RN5, *Engine register names*). On run MS7's databases, ``rtl`` alone proves every register at every stage up to the repaired final database (run RT1). The full sign-off runs of MS6 and MS7 report 166 registers from a second, optimised reading of the RTL, and MS7's release run, on the same databases, proves every register. The verdict changes from run to run on one netlist. In run MS9, ``rtl`` proved every register in all three of the engine's full runs (778, 943 and 690 s) and in the top's (1,278 s), and failed again in run K2 at 3 jobs on a loaded machine after 4,827 s, so the fault follows the check's run time and is not mended
    * - C16
      - high
      - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
