@@ -11,7 +11,8 @@ Cavansite-MSPA runs
 
 Each run below was made from a clean snapshot of the named commit, except
 S1, which ran in the checkout at that commit, and MS8, whose build folder
-was a copy of MS7's. The CI runs ran ``make ci`` in
+was a copy of MS7's. MS9's sign-off read the pending list of a later
+commit (record *Run MS9*, section 1). The CI runs ran ``make ci`` in
 a snapshot with an empty build folder. Up to E3 and T3, timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV, 0.26 ns setup uncertainty, ideal
 clocks and wires estimated from placement, and hold is read before any hold
@@ -143,8 +144,10 @@ MS8   engine   d68bc41  sign-off, stages kept    +0.13             0.00       +0
                         from MS7
 MS8   top      d68bc41  tree to GDS, ECO kept    +0.13             0.00       +0.055   0         n/r    --          *Run MS8*
                         round 2, sign-off
-K2    engine   212ceb2  routed, tree of          (+0.34)           (0.00)     (+0.02)  0         n/r    949,826     *Engine clock tree*, section 5
-                        ``sg13g2_buf_8``
+MS9   engine   212ceb2  GDS, ECO kept input,     +0.13             0.00       +0.011   0         0      977,694     *Run MS9*
+                        SIGNOFF PASS
+K2    engine   --       GDS, sign-off stopped    +0.03             0.00       +0.010   0         0      949,826     *Engine clock tree*, section 5
+                        after ``drc``
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global
