@@ -100,5 +100,42 @@ Round 1 ended at +0.108 ns setup, -0.012 ns hold and 3 slew violations.
 4 Top: sign-off
 ===============
 
-The top's sign-off started at 05:28 and had not ended when this section
-was written.
+The top's sign-off ran from 05:28 to 06:10 at ``e0fd878`` and ended::
+
+   PASS  antenna      1 of 1 items passed, 249 s
+   PASS  slack        36 of 36 items passed, 505 s
+   PASS  clocks       25 of 25 items passed, 677 s
+   PASS  rtl          6 of 6 items passed, 1278 s
+   PASS  lvs          11 of 11 items passed, 1408 s
+   PASS  mutants      2 of 2 items passed, 1498 s
+   PASS  drc          3 of 3 items passed, 2390 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mspa_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+This is the top's first SIGNOFF PASS, and with the engine's run at
+``1a78092`` the first in which both levels pass. Its main figures are
+listed below beside MS8's.
+
+.. table:: Top sign-off figures, MS8 against MS9
+
+   ======================================= ================ ================
+   Item                                    MS8              MS9
+   ======================================= ================ ================
+   setup slack, functional, slow           +0.133 ns        +0.204 ns
+                                                            (``beam0_q[1]``)
+   hold slack, worst of modes and corners  +0.055 ns        +0.048 ns
+   port skew, ``core_clk``, slow           not read         0.195 ns
+   port skew, lanes 0 to 3, slow           0.288, 0.355,    0.286, 0.342,
+                                           0.264, 0.308 ns  0.268, 0.328 ns
+   clock-pin slew, typical                 65.5 ps          65.5 ps
+   antenna nets                            1                0
+   DRC markers, LVS                        0, clean         0, clean
+   IR drop                                 within limit     0.14%
+   ======================================= ================ ================
+
+The antenna check reads the technology LEF's rules, and the engine's
+abstract has no antenna values, so the nets into the engines were not
+judged by it (its note says so). The flow puts a diode beside each engine
+input (1,834 in MS9). A stricter copy of the kit's antenna deck, which
+does not count a diode that only a higher metal joins, was run on the
+top's GDS afterwards (section 6).
