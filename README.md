@@ -14,78 +14,91 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS7](runs/top_route_ms7.png)
+![Routed top level, run MS9](runs/top_route_ms9.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is declared at commit
-`a853157`, backed by run MS7. The latest figures come from run MS8
-(`runs/make_signoff_ms8.rst`) at commit `d68bc41`, a `make signoff` whose
-build folder was a copy of MS7's, so it is not a clean-checkout run. In
-MS8 the engine ended SIGNOFF OPEN (28 checks passed, `rtl` open on a
-`tool:` row) and the top SIGNOFF FAIL with 28 checks passed, failing only
-`antenna` (one net, ratio 254.74 against 200) and open on `levels`.
-The top's DRC (no marker), LVS and every timing check passed in MS8.
+Both levels pass the sign-off command, but the design is **not signed
+off**, because the own check `partitions` fails on the engine's
+utilization. Run MS9 (`runs/make_signoff_ms9.rst`) is `make signoff
+RELEASE=1` from a clean checkout of `212ceb2`. Its sign-off runs read the
+pending list of `e0fd878` (top) and `1a78092` (engine), which only
+removed rows that MS9 had made stale, so every figure below comes from
+MS9's databases at `212ceb2`.
 
-The sign-off `rtl` check of the engine is listed as a `tool:` row: on
-one final netlist it fails in every full run (MS6, MS7, MS8) and proves
-every register when run with `--only` (runs RT1 to RT4). `equiv` of the
-same full run and run RN5 stand in for it. The rest of this section
-describes MS7 unless it names MS8.
+- `mspa_engine`: SIGNOFF PASS, 28 passed, and its release run SIGNOFF
+  PASS, 29 passed.
+- `mspa_top`: SIGNOFF PASS, 29 passed. Its release run, started at 06:23
+  on the same databases, has no verdict recorded here yet.
+- Own checks: `four_state`, `scan_flush`, `flat_timing`, `lane_timing` and
+  `read_latency` pass, and `partitions` fails (8 of 9 items).
+
+Release 1.0 is declared at commit `e0fd878`, backed by run MS9. It
+replaces the declaration at `a853157`, which run MS7 backed without
+sign-off. `runs/signoff.csv` holds MS9's figures. The flow of `e0fd878`
+is that of `212ceb2` but for the hand-off netlist recipe (`305344c`),
+which MS9's own make did not run (see weaknesses). Later commits change
+records and documents only.
 
 What is closed:
 
-- Engine: every check of `signoff` passed on MS7's databases in one full
-  run or the other. Setup +0.128 ns, hold +0.011 ns, DRC with no marker,
-  LVS, grid, IR drop (0.07%), electrical limits, `equiv`, `gatesim` and
-  the die-area goal. The engine's own sign-off failed `rtl` (166 registers
-  read from a second, optimised reading of the RTL), and its release run,
-  started two hours later on the same databases, proved every register.
-  Both runs also failed on two stale pending rows of MS5, so neither gave
-  `SIGNOFF PASS`.
-- Top: setup +0.090 ns and no slew or capacitance pin over its limit after
-  three repair rounds on the routed database. `equiv`, `structure`,
-  `crossings`, `bench` (20 of 20), `gatesim` (24 of 24), `grid`, `power`,
-  `ir`, `parasitics`, `corners`, `routing` and `electrical` passed.
-- Own checks: `flat_timing` passes for the first time (slow skew 0.780 ns
-  against 0.8, insertion 3.636 ns), and `scan_flush`, `four_state`,
-  `lane_timing` and `read_latency` pass.
+- Every check of `signoff` at both levels in one clean-checkout run:
+  timing in both modes at every corner, lane and `core_clk` port skew,
+  clock slew, electrical limits, antennas, grid and IR drop, DRC with no
+  marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`, coverage and mutants,
+  crossings, and the levels check that reads the engine's own run.
+- The antenna miss of MS8, which the repair on the routed database had
+  left. Its rounds now keep diodes 20% under the rule's ratio, check
+  again after the last pass and rank a round with an antenna violation
+  below one without (`212ceb2`).
+- The engine's `rtl` passed in all three of its full runs in MS9, so its
+  `tool:` row is gone. It failed again in run K2 on a loaded machine, so
+  the fault of the check is not mended (see weaknesses).
+- Own checks on MS9: flat `core_clk` insertion 3.568 ns and skew 0.616 ns
+  at the slow corner (1.685 ns and 0.352 ns fast) against 5.1 and 0.8 ns,
+  lane insertion at most 1.386 ns and clock-to-data matching at most
+  0.332 ns, read latency 6 cycles for every engine, every scan chain
+  flushed and no control output unknown after reset.
+- Hand-off views of MS9: the LEF and the GDS pass `make handoff-check`, and
+  the netlists now keep the antenna diodes (2,146 at the top, 57 in the
+  engine), so flat timing of the hand-off views has no driver partly
+  without parasitics.
 
 What is open:
 
-- Top `clocks`: lane 1's port skew is 0.728 ns against 0.6 (its capture
-  flops at 1.288 ns against the mean 2.015 ns of all `lane_clk1`
-  registers), and one delay-buffer register's clock pin has 178 ps of slew
-  against 150 at the typical corner.
-- Top `slack`: shift-mode output hold at `reg_rdata[15]` misses by 4.7 ps
-  at the fast corner.
-- Top DRC, LVS, `rtl`, `mutants` and `record`: the top's own sign-off was
-  killed by the out-of-memory killer after `ir` while its release run
-  shared the machine. The top's release run on the same databases ended
-  SIGNOFF FAIL with 24 checks passed (`rtl`, `gatesim`, `mutants`,
-  `record` among them); its LVS fails only where it cannot look inside
-  the engine, and its DRC line is in `runs/make_signoff_ms7.rst`.
-- `levels`: the engine's own run is FAIL, on stale pending rows alone.
-- `partitions`: the engine's utilization is 55.1% against 50% to 54%,
-  because of its clock tree.
-- `runs/signoff.csv` still holds MS5's figures, because MS7's sign-off
-  runs could not record (the Makefile of `a853157` asked for the record in
-  the release run, which `signoff` refuses).
-- Hand-off views: `make handoff-check` on MS7's views passes the LEF and
-  the GDS, and fails the Liberty views at every corner. Their functional
-  port arcs agree with flat timing, and the scan ports differ by up to
-  1.466 ns (`scan_out[3]` clock-to-output, slow) and 0.730 ns
-  (`scan_in[2]`).
+- `partitions`: the routed engine is at 55.1% utilization against the
+  band of 50% to 54% around the outline's 52%, because of its clock tree.
+  Three attempts are recorded (*Engine clock tree*, *Engine placement
+  density*). The third, run K2, builds the tree of `sg13g2_buf_8` with a
+  `sg13g2_buf_16` root and gives 53.5% on MS9's placement, and its engine
+  passed sign-off's timing, clock, DRC and LVS checks. A top built on it
+  is in progress as run K2T and is not yet in the flow.
+- Hand-off Liberty against flat timing: every port group agrees within
+  0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into engine 0,
+  whose setup and hold arcs differ by up to 0.563 ns at the slow corner.
+  The cause has not been traced, so the chip must time those two ports
+  from the netlists and SPEF.
+- The top's release run (`signoff run --release`), which started at
+  06:23 on MS9's databases, has no verdict recorded here yet.
 
 Known weaknesses:
 
 - Sign-off `rtl` gives the engine's one netlist different verdicts from
-  run to run (*Engine rtl check and register names*, section 5).
-- The hand-off netlists are the flow's final netlists, which leave out the
-  antenna diodes that the hand-off SPEF names. Flat timing on them leaves
-  151 drivers of MS7 partly without parasitics (`doc/integration.rst`,
-  section 7).
-- The top's flat skew of 0.780 ns rests on how the router takes the
+  run to run. It proved every register in MS9's three engine runs and
+  failed on 166 registers in run K2, which ran at 3 jobs on a loaded
+  machine (*Engine rtl check and register names*, section 5, and *Engine
+  clock tree*, section 5).
+- MS9's own `make handoff` ran at `212ceb2` and copied the flow's final
+  netlists, which leave out the antenna diodes that the hand-off SPEF
+  names. The recipe that keeps them (`305344c`) was run by hand on MS9's
+  databases for the hand-off check, so a hand-off built at `e0fd878` has
+  the diodes.
+- Sign-off's `antenna` check does not judge the nets into the engines,
+  whose abstract has no antenna values. The flow puts a diode beside each
+  engine input. A stricter copy of the kit's antenna
+  deck, which does not count a diode that only a higher metal joins, was
+  still running on MS9's GDS when this was written.
+- The top's flat skew (0.616 ns in MS9) rests on how the router takes the
   `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
   the tree.
@@ -108,8 +121,9 @@ Known weaknesses:
   `--seed 2` caught 28 of 30 at `35165f6` (run B3, record *Testbench and
   mutant draws*). The survivors left cannot be caught at the specified
   clocks, for the reasons in *Cavansite-MSPA own checks*, section 10. The
-  new phases of `segments`, `epochs` and `core_reset` came after
-  `a853157`, so MS7's bench ran without them.
+  new phases of `segments`, `epochs` and `core_reset` are in MS9's bench,
+  whose default draw caught 96.7% at both levels (100% and 95% in control
+  logic at the top and in the engine).
 - A `core_rst_n` pulse shorter than two `core_clk` periods can set a lane
   overflow bit of `STATUS` in the RTL. The lane side leaves its reset while
   its unreset ready and read pointer synchronizers still hold the core
@@ -118,27 +132,28 @@ Known weaknesses:
   with the RTL unchanged, and clearing `u_lane_rx*.u_ready_sync` with the
   lane reset is proposed.
 
+The targets are listed below against run MS9 at `212ceb2`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS7, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS7 |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS7 engine, B9 top |
-| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS7 engine, MS5 top |
-| Engine setup and hold slack, sign-off | 0 ns | +0.128 ns, +0.011 ns | MS7 |
-| Top setup slack, sign-off | 0 ns | +0.090 ns (repair's extraction) | MS7 |
-| Top hold slack, sign-off, functional and shift | 0 ns | -0.005 ns (shift output `reg_rdata[15]`) | MS7 |
-| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS7, `partitions` |
-| Engine utilization | 52% routed | 55.1% | MS7, `partitions` |
-| Channels between engines | at most 40 µm | 30.24 µm | MS7 floorplan check |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.636 ns, 0.780 ns | MS7, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.730 ns, 0.436 ns | MS7, `flat_timing` |
-| Lane insertion, slow and fast | 1.5 ns | 1.213 to 1.323 ns, 0.491 to 0.532 ns | MS7, `lane_timing` |
-| Lane clock to data, slow and fast | 0.6 ns | up to 0.334 ns, up to 0.127 ns | MS7, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | 0.728 ns at lane 1 | MS7, `clocks` |
-| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS7, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.07%; top within the limit | MS7, `ir` |
-| DRC markers, LVS | 0, clean | engine 0, clean; top not judged in MS7 | MS7 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL, top FAIL, misses in `signoff/pending` | MS7 |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS9, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS9 |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS9 |
+| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS9 |
+| Engine setup and hold slack, sign-off | 0 ns | +0.128 ns, +0.011 ns | MS9 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.204 ns, +0.048 ns | MS9 |
+| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS9, `partitions` |
+| Engine utilization | 52% routed (band 50% to 54%) | 55.1% | MS9, `partitions` |
+| Channels between engines | at most 40 µm | 30.24 µm | MS9, `partitions` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.568 ns, 0.616 ns | MS9, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.685 ns, 0.352 ns | MS9, `flat_timing` |
+| Lane insertion, slow and fast | 1.5 ns | 1.213 to 1.386 ns, 0.491 to 0.551 ns | MS9, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.332 ns, up to 0.127 ns | MS9, `lane_timing` |
+| Lane port skew, slow | 0.6 ns | 0.268 to 0.342 ns | MS9, `clocks` |
+| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS9, `read_latency` |
+| Static IR drop, each level | 1.5% | engine 0.07%, top 0.14% | MS9, `ir` |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS9 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS, top PASS | MS9 |
 
 ## Documents
 
