@@ -21,7 +21,9 @@ section and must not be edited by hand. They are read from the hand-off
 views, the reports of ``make handoff-check``, the ``flat_timing`` own check
 and the sign-off reports of both levels. The top's report is that of the
 release run when one was written. The tables of these notes come from run
-MS7.
+MS9, with the top's own sign-off report, and from a hand-off folder of
+MS9 whose netlists were written again by the recipe of ``305344c`` so
+that they keep the antenna diodes.
 
 .. table:: Hand-off views
 
@@ -201,55 +203,52 @@ that a port reaches in flat timing without an arc all fail.
    :start-after: .. begin liberty
    :end-before: .. end liberty
 
-In run MS7 every port and arc was found on both sides, and every port group
-but the scan ports agrees within the tolerance at each corner. The
-``scan_in`` setup and hold arcs end at flops inside the engines, because
-each chain enters its engine first, and the top's Liberty times them
-through the engine's own timing view. The ``scan_out[3]`` arc is
-pessimistic in the Liberty. Neither cause has been traced. Until it is, the
-chip must time ``scan_in`` and ``scan_out`` from the flat netlists and
-SPEF.
+In run MS9 every port and arc was found on both sides, and every port group
+agrees within the tolerance at each corner except ``scan_in[0]`` and
+``scan_in[1]``. Their setup and hold arcs end at flops inside engine 0,
+because chains 0 and 1 enter engine 0 first, and the top's Liberty times
+them through the engine's own timing view. They differ from flat timing by
+up to 0.563 ns at the slow corner, 0.410 ns at the typical and 0.280 ns at
+the fast corner, while the chains into engines 1 to 3 agree within
+0.018 ns. The cause has not been traced. Until it is, the chip must time
+``scan_in[0]`` and ``scan_in[1]`` from the flat netlists and SPEF.
 
-The hand-off netlists are the flow's final netlists, which leave out the
-antenna diodes that the SPEF files name. A flat session on them loses the
-wires that the extractor puts behind a diode, which is why the flat
-sessions of ``make handoff-check`` report drivers partly without
-parasitics (table of the views above). The unannotated drivers are as
-many as the outputs that drive no net (the dummy loads of the clock trees),
-which the ``flat_timing`` check of the same run leaves out. The sign-off
-netlists keep the diodes but are not handed off, so a flat session of the
-chip on the hand-off netlists loses the same wires.
+The hand-off netlists keep the antenna diodes that the SPEF files name
+(2,146 at the top and 57 in the engine in MS9), and leave out only the
+fill cells. The flat sessions of ``make handoff-check`` on them have no
+driver partly without parasitics. The unannotated drivers are the outputs
+that drive no net (the dummy loads of the clock trees), which the
+``flat_timing`` check leaves out as well. MS9's own ``make handoff`` ran at
+``212ceb2``, before that recipe, and copied the flow's netlists without
+the diodes.
 
 8 Known misses
 ==============
 
-The block is not signed off. The sign-off reports of run MS7 are listed
+Both levels pass the sign-off command in run MS9. The block is not signed
+off, because the engine's routed utilization (55.1%) is outside the band
+of the own check ``partitions``. The sign-off reports of run MS9 are listed
 below.
 
 .. include:: integration_tables.rst
    :start-after: .. begin signoff
    :end-before: .. end signoff
 
-The misses of run MS7 that concern integration are listed below.
+The misses of run MS9 that concern integration are listed below.
 
 .. table:: Misses that concern integration
 
    ================================== ============================================= ===
    Item                               Figure                                        Run
    ================================== ============================================= ===
-   lane 1 port skew (``clocks``)      0.728 ns against 0.6 at the slow corner       MS7
-   ``reg_rdata[15]`` output hold      -0.0047 ns in shift mode, fast corner         MS7
-   clock slew at one register         178 ps against 150, typical corner only       MS7
-   ``mspa_top:drc``                   ``metal1_pin_Offgrid`` markers, 2048          MS7
-                                      reported by the release run
-   ``mspa_top:lvs``                   error in the release run, which found nothing MS7
-                                      to show that the engine macro is clean
-   Liberty against flat timing        functional ports agree; ``scan_out[3]``       MS7
-                                      1.466 ns and ``scan_in[2]`` 0.730 ns apart
-                                      at the slow corner (section 7)
+   Liberty against flat timing        ``scan_in[0]`` and ``scan_in[1]`` setup and   MS9
+                                      hold arcs up to 0.563 ns apart at the slow
+                                      corner (section 7)
+   antennas at the engine inputs      not judged by sign-off, whose engine          MS9
+                                      abstract has no antenna values; a diode
+                                      stands beside each engine input
    ================================== ============================================= ===
 
-The slew and capacitance pins and the flat ``core_clk`` skew of MS5 are
-met in MS7 (section 3). The flow at commit ``3955c07`` carries changes
-aimed at the lane 1 skew, the clock slew and the output hold. Run MS8
-builds them and has not been read for these notes.
+The misses of MS7 (lane 1 port skew, ``reg_rdata[15]`` output hold, the
+clock slew at one register, the top's DRC markers and LVS) and the antenna
+net of MS8 are met in MS9.
