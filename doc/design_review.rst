@@ -155,7 +155,7 @@ seen in MS3, the fix, and the run or check that shows it.
      - high
      - The top's ``core_clk`` tree was a stock tree from a pin anywhere under the crossbar band. Flat insertion was 5.330 ns and skew 1.412 ns at the slow corner, and port skew 0.594 ns because the east-strip beam FIFOs were late.
      - The clock pin is placed at mid-height of the west edge. An own trunk (``top_clock_tree.tcl``) runs from it to the middle of the crossbar band and north and south to the outer channels, with fixed taps for each SRAM pair, each channel height, each engine pin and the east strip, and the tree builder runs below the taps only. Each tap is delayed by buffers until its registers meet the engines' registers, taken as the engine pin's arrival plus the insertion in the engine's views (``top_clock_balance.tcl``). At global route (run TC1) flat insertion was 3.409 ns and skew 0.529 ns at the slow corner.
-     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner.
+     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner. Run MS9: 3.568 ns and 0.616 ns slow, 1.685 ns and 0.352 ns fast, and sign-off ``clocks`` passes with a ``core_clk`` port skew of 0.195 ns.
    * - C2
      - medium
      - The engine tree had 2,368 buffers (106,313 µm²) for 6,754 flops and 2.24 ns of insertion against the planned 1.2 ns, from a clock pin at the engine's north-west corner.
@@ -195,7 +195,7 @@ seen in MS3, the fix, and the run or check that shows it.
      - high
      - Each lane's capture flops hung on tree-builder leaves about 870 µm away, with clock-to-data matching of 0.718 to 0.983 ns against 0.6 ns and 406.4 ps of clock slew at ``u_lane_fifo2``.
      - Each lane's tree is built by hand after the tree builder (``lane_trees.tcl``): one cell from the clock mux to each capture group, a repeated trunk to the FIFO, and four delay cells ahead of the mux repeated on every data pin with five buffers that stand for the mux and the capture cell. At global route (run L2) matching was at most 0.237 ns slow and 0.105 ns fast, insertion at most 1.27 ns and clock slew 45.8 ps.
-     - ``lane_timing``, sign-off ``clocks``. Run MS4: 16 of 16, matching at most 0.247 ns slow, clock slew within its limit, and lane port skew 0.800 to 0.989 ns against 0.6, because sign-off measures the capture flops against the mean of all the lane's registers, and the FIFO side was 0.9 ns later. From ``5c07e3f`` one delay cell stands ahead of the mux and three after it on the capture branch only, so the FIFO side comes 0.6 ns earlier and the capture flops keep their insertion. Run MS5: sign-off ``clocks`` passes its port skew items.
+     - ``lane_timing``, sign-off ``clocks``. Run MS4: 16 of 16, matching at most 0.247 ns slow, clock slew within its limit, and lane port skew 0.800 to 0.989 ns against 0.6, because sign-off measures the capture flops against the mean of all the lane's registers, and the FIFO side was 0.9 ns later. From ``5c07e3f`` one delay cell stands ahead of the mux and three after it on the capture branch only, so the FIFO side comes 0.6 ns earlier and the capture flops keep their insertion. Run MS5: sign-off ``clocks`` passes its port skew items. Run MS9: lane port skew 0.268 to 0.342 ns at the slow corner, clock slew 65.5 ps, matching at most 0.332 ns.
    * - C10
      - medium
      - The engine grid had Metal5 only over the model table. Metal5 core straps at a 100.8 µm pitch lay over rails and took away their via stacks to TopMetal1, so pdngen stopped (PDN-0179, run G1).
@@ -247,7 +247,7 @@ or check that shows it.
      - high
      - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
      - The output buffers are placed at their pins after global placement and held (``358240f``, largest wire 31.8 µm on the placed top). The functional views are written with ``test_mode`` and ``scan_en`` at 0, and a second set of views for shift (``4879660``). The ``scan_in`` hold and ``scan_en`` setup differences of about 0.6 ns come from long input wires at the top and inside the engine and stay open.
-     - ``make handoff-check`` (*Hand-off views of run MS4*, *Top port buffers and timing views by mode*); the views are first rebuilt in run MS6
+     - ``make handoff-check`` (*Hand-off views of run MS4*, *Top port buffers and timing views by mode*); the views are first rebuilt in run MS6. On MS9's views every port group agrees within 0.05 ns but ``scan_in[0]`` and ``scan_in[1]`` (up to 0.563 ns, slow), whose cause is not traced
    * - C17
      - medium
      - The repair on the routed database made the engine of MS5 worse. Its routed input had no violation (+0.095 ns setup, +0.010 ns hold), and the hold margin started two rounds that routed every signal net again and ended at -0.094 and -0.215 ns. The top ended two rounds with 2 slew and 5 capacitance pins just over their limits, on nets that were under them before the round's routing.
