@@ -139,3 +139,32 @@ judged by it (its note says so). The flow puts a diode beside each engine
 input (1,834 in MS9). A stricter copy of the kit's antenna deck, which
 does not count a diode that only a higher metal joins, was run on the
 top's GDS afterwards (section 6).
+
+5 Own checks
+============
+
+The make's own checks ran at ``e0fd878`` on MS9's sign-off outputs::
+
+   PASS four_state: 7 of 7 items passed
+   PASS scan_flush: 24 of 24 items passed
+   PASS flat_timing: 14 of 14 items passed
+   PASS lane_timing: 16 of 16 items passed
+   FAIL partitions: 8 of 9 items passed (log build/own/logs/partitions.log)
+        FAIL partitions engine utilization: 55.1% of the core (977,694 um2 of cells and macros, 224825 fillers left out), band 50% to 54%
+   PASS read_latency: 6 of 6 items passed
+
+.. table:: Own check figures, MS8 against MS9
+
+   ======================================= ================ ================
+   Item                                    MS8              MS9
+   ======================================= ================ ================
+   flat ``core_clk`` insertion, skew, slow not recorded     3.568, 0.616 ns
+   flat ``core_clk`` insertion, skew, fast not recorded     1.685, 0.352 ns
+   lane insertion, slow                    not recorded     1.213 to 1.386 ns
+   lane clock to data, slow and fast       not recorded     0.332, 0.127 ns
+   read latency                            6 cycles         6 cycles
+   engine utilization                      55.1%            55.1%
+   ======================================= ================ ================
+
+The engine's utilization is the only miss of the run. Its third attempt,
+run K2, is recorded in *Engine clock tree*, section 5.
