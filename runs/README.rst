@@ -146,6 +146,8 @@ MS8   top      d68bc41  tree to GDS, ECO kept    +0.13             0.00       +0
                         round 2, sign-off
 MS9   engine   212ceb2  GDS, ECO kept input,     +0.13             0.00       +0.011   0         0      977,694     *Run MS9*
                         SIGNOFF PASS
+MS9   top      212ceb2  GDS, ECO kept round 2,   +0.20             0.00       +0.048   0         0      --          *Run MS9*
+                        SIGNOFF PASS
 K2    engine   --       GDS, sign-off stopped    +0.03             0.00       +0.010   0         0      949,826     *Engine clock tree*, section 5
                         after ``drc``
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
