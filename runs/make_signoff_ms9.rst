@@ -168,3 +168,35 @@ The make's own checks ran at ``e0fd878`` on MS9's sign-off outputs::
 
 The engine's utilization is the only miss of the run. Its third attempt,
 run K2, is recorded in *Engine clock tree*, section 5.
+
+6 Hand-off views and antennas at the engine inputs
+==================================================
+
+MS9's ``make handoff`` ran at ``212ceb2`` and copied the flow's final
+netlists. The netlists were written again from MS9's final databases by
+the recipe of ``305344c`` (``flow/scripts/handoff_netlist.tcl``) into a
+copy of the hand-off folder, which kept 2,146 antenna diodes at the top
+and 57 in the engine, and ``scripts/handoff_check.py`` ran on that copy at
+2 threads::
+
+   PASS handoff lef: mspa_top class BLOCK, 2904.96 x 4498.20 um, 195 signal pins, ...
+   FAIL handoff slow lib: ... worst +0.563 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 8 problems, ...
+   FAIL handoff typ lib: ... worst +0.410 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 4 problems, ...
+   FAIL handoff fast lib: ... worst +0.280 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 4 problems, ...
+   PASS handoff gds: top mspa_top, 276 cells, mspa_engine and both SRAMs with geometry, 38 layers, 2904.96 x 4498.20 um
+
+Every problem lies on ``scan_in[0]`` or ``scan_in[1]``, the two chains
+that enter engine 0. The chains into engines 1 to 3 agree within
+0.018 ns, and ``scan_out`` within 0.013 ns, where MS7's ``scan_out[3]``
+was 1.466 ns apart. The flat sessions found no driver partly without
+parasitics (1,643 outputs that drive no net are left out).
+
+Sign-off's ``antenna`` check reads the technology LEF's rules and notes
+that it does not judge the inputs of ``mspa_engine``, whose abstract has
+no antenna values. A copy of the kit's antenna deck that does not count a
+diode which only a higher metal joins (``signoff help closing``, IHP)
+ran on MS9's top GDS in KLayout from 06:10 to 06:51. It marked three gate
+groups, with cumulative ratios of 200.05, 212.93 and 219.87 against 200,
+two of them in the crossbar band (x = 1088 and 1182 µm) and one just
+inside the west edge of engine 2 (x = 1200.6 µm). All three are under the
+ratio of 220 that the same note allows to stand, and none was repaired.
