@@ -21,7 +21,7 @@ section and must not be edited by hand. They are read from the hand-off
 views, the reports of ``make handoff-check``, the ``flat_timing`` own check
 and the sign-off reports of both levels. The top's report is that of the
 release run when one was written. The tables of these notes come from run
-MS9, with the top's own sign-off report, and from a hand-off folder of
+MS9, with the top's release report, and from a hand-off folder of
 MS9 whose netlists were written again by the recipe of ``305344c`` so
 that they keep the antenna diodes.
 

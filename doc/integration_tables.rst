@@ -203,7 +203,7 @@ did not pass.
    =============== ======= ======= ====== ==========
    Level           Run     Verdict Passed Not passed
    =============== ======= ======= ====== ==========
-   ``mspa_top``    regular PASS    29     none
+   ``mspa_top``    release PASS    30     none
    ``mspa_engine`` regular PASS    28     none
    =============== ======= ======= ====== ==========
 

@@ -200,3 +200,32 @@ groups, with cumulative ratios of 200.05, 212.93 and 219.87 against 200,
 two of them in the crossbar band (x = 1088 and 1182 µm) and one just
 inside the west edge of engine 2 (x = 1200.6 µm). All three are under the
 ratio of 220 that the same note allows to stand, and none was repaired.
+
+7 Release runs
+==============
+
+Each level's release run (``signoff run ... --release -j 6``) ran on the
+same databases after its own sign-off, in ``build/signoff_release``, and
+compared its figures with those that the sign-off had just written to
+``runs/signoff.csv``::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS mspa_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2248 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mspa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The engine's release ran from 05:25 to 05:41 and the top's from 06:23 to
+07:10. The make then ended with the own checks' failure
+(``make: *** [Makefile:430: signoff] Error 1``), as the target does when
+any check fails.
+
+8 Not checked
+=============
+
+``lock`` is not applicable in the run's clone, which has no copy of the
+locked limits beside it; ``make ci`` checks the lock. The engine's first
+sign-off was stopped in its DRC, so the engine's verdicts come from the
+runs started by hand at ``1a78092``. The top was not built on the
+engine of run K2. The hand-off folder that the make wrote was not
+checked; the check ran on the copy described in section 6.

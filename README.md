@@ -28,8 +28,8 @@ MS9's databases at `212ceb2`.
 
 - `mspa_engine`: SIGNOFF PASS, 28 passed, and its release run SIGNOFF
   PASS, 29 passed.
-- `mspa_top`: SIGNOFF PASS, 29 passed. Its release run, started at 06:23
-  on the same databases, has no verdict recorded here yet.
+- `mspa_top`: SIGNOFF PASS, 29 passed, and its release run SIGNOFF PASS,
+  30 passed.
 - Own checks: `four_state`, `scan_flush`, `flat_timing`, `lane_timing` and
   `read_latency` pass, and `partitions` fails (8 of 9 items).
 
@@ -78,8 +78,6 @@ What is open:
   whose setup and hold arcs differ by up to 0.563 ns at the slow corner.
   The cause has not been traced, so the chip must time those two ports
   from the netlists and SPEF.
-- The top's release run (`signoff run --release`), which started at
-  06:23 on MS9's databases, has no verdict recorded here yet.
 
 Known weaknesses:
 
