@@ -150,6 +150,8 @@ MS9   top      212ceb2  GDS, ECO kept round 2,   +0.20             0.00       +0
                         SIGNOFF PASS
 K2    engine   --       GDS, sign-off stopped    +0.03             0.00       +0.010   0         0      949,826     *Engine clock tree*, section 5
                         after ``drc``
+CI10  both     683b629  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
+                        passed in 10 min
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global
