@@ -224,8 +224,8 @@ any check fails.
 =============
 
 ``lock`` is not applicable in the run's clone, which has no copy of the
-locked limits beside it. ``signoff lock`` passes in the project's own
-checkout at ``e0fd878``. The engine's first sign-off was stopped in its
+locked limits beside it. ``signoff lock`` passed in the project's own
+checkout after the run. The engine's first sign-off was stopped in its
 DRC, so the engine's verdicts come from the runs started by hand at
 ``1a78092``. The top was not built on the engine of run K2. The hand-off
 folder that the make wrote was not checked; the check ran on the copy
