@@ -93,10 +93,10 @@ Known weaknesses:
   the diodes.
 - Sign-off's `antenna` check does not judge the nets into the engines,
   whose abstract has no antenna values. The flow puts a diode beside each
-  engine input. A stricter copy of the kit's antenna
-  deck, which does not count a diode that only a higher metal joins,
-  marked three gate groups on MS9's GDS at ratios of 200.05 to 219.87
-  against 200 (*Run MS9*, section 6). They were not repaired.
+  engine input. A stricter copy of the kit's antenna deck, which does
+  not count a diode that only a higher metal joins, marked three gate
+  groups on MS9's GDS at ratios of 200.05 to 219.87 against 200 (*Run
+  MS9*, section 6). They were not repaired.
 - The top's flat skew (0.616 ns in MS9) rests on how the router takes the
   `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
