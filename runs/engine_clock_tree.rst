@@ -163,3 +163,31 @@ after ``drc`` to free the machine for MS9's sign-off, so ``mutants``,
 so its effect on the top's tree and on ``partitions`` is not measured.
 The setting is the third attempt on the engine's utilization, after the
 tree builder's distances (K1, E6, E7) and the placement density (D1).
+
+6 Top on the engine of run K2 (run K2T)
+=======================================
+
+Run K2T built the top again from synthesis with ``make gds-top
+NUM_CORES=8`` at ``4f145a7``, in a folder that held MS9's engine with
+K2's final database and K2's timing views, written one corner at a time.
+The top's tree takes the engine's later insertion from the views, and its
+taps were balanced against 3.176 ns, where MS9's were balanced against
+3.040 ns. The repair on the routed database started from a top much like
+MS9's and did not reach MS9's result in two rounds.
+
+.. table:: Top repair on the routed database, MS9 against K2T
+
+   ============================= ============ ============ ============ ============
+   Figure (repair's extraction)  MS9 before   MS9 round 2  K2T before   K2T round 2
+   ============================= ============ ============ ============ ============
+   worst setup slack             -2.438 ns    +0.149 ns    -2.533 ns    -0.035 ns
+   worst hold slack              -0.124 ns    +0.048 ns    -0.120 ns    +0.044 ns
+   slew violations               193          0            200          0
+   capacitance violations        77           0            84           2
+   antenna nets                  0            0            0            0
+   ============================= ============ ============ ============ ============
+
+Round 1 of K2T ended at +0.091 ns setup and -0.134 ns hold with one
+capacitance violation. Its third round was still running when this was
+written, and no sign-off ran on K2T, so the engine's tree setting of K2
+is not taken into the flow.
