@@ -168,7 +168,7 @@ tree builder's distances (K1, E6, E7) and the placement density (D1).
 =======================================
 
 Run K2T built the top again from synthesis with ``make gds-top
-NUM_CORES=8`` at ``4f145a7``, in a folder that held MS9's engine with
+NUM_CORES=8`` at ``40b0344``, in a folder that held MS9's engine with
 K2's final database and K2's timing views, written one corner at a time.
 The top's tree takes the engine's later insertion from the views, and its
 taps were balanced against 3.176 ns, where MS9's were balanced against
