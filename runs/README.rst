@@ -154,6 +154,8 @@ K2T   top      40b0344  ECO round 2, on K2's     (-0.04)           n/r        (+
                         engine
 CI10  both     683b629  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
                         passed in 10 min
+CI11  both     e90f133  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
+                        passed in 11 min
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 The GR runs took MS3's top after its clock tree and ran only the global
