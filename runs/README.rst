@@ -150,8 +150,8 @@ MS9   top      212ceb2  GDS, ECO kept round 2,   +0.20             0.00       +0
                         SIGNOFF PASS
 K2    engine   --       GDS, sign-off stopped    +0.03             0.00       +0.010   0         0      949,826     *Engine clock tree*, section 5
                         after ``drc``
-K2T   top      40b0344  ECO round 2, on K2's     (-0.04)           n/r        (+0.044) 0         n/r    --          *Engine clock tree*, section 6
-                        engine
+K2T   top      40b0344  ECO kept round 3, on     (+0.09)           n/r        (+0.028) 0         n/r    --          *Engine clock tree*, section 6
+                        K2's engine
 CI10  both     683b629  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
                         passed in 10 min
 CI11  both     e90f133  ``make ci``, 8 steps     --                --         --       n/r       n/r    --

@@ -188,6 +188,13 @@ MS9's and did not reach MS9's result in two rounds.
    ============================= ============ ============ ============ ============
 
 Round 1 of K2T ended at +0.091 ns setup and -0.134 ns hold with one
-capacitance violation. Its third round was still running when this was
-written, and no sign-off ran on K2T, so the engine's tree setting of K2
-is not taken into the flow.
+capacitance violation. A third round then ran and was kept::
+
+   ECO after round 3
+   worst slack max 0.086
+   worst slack min 0.028
+   [INFO FLW-0985] eco_round3 is kept: 0 0 -0.0 antenna, slew and capacitance violations and worst negative slack in ns.
+
+No sign-off ran on K2T, and its margins are about half of MS9's, so the
+engine's tree setting of K2 is not yet taken into the flow. It is the
+candidate for the next clean run.

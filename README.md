@@ -72,8 +72,9 @@ What is open:
   density*). The third, run K2, builds the tree of `sg13g2_buf_8` with a
   `sg13g2_buf_16` root and gives 53.5% on MS9's placement, and its engine
   passed sign-off's timing, clock, DRC and LVS checks. A top built on it
-  (run K2T) ended its second repair round at -0.035 ns setup with two
-  capacitance violations, so the setting is not yet in the flow.
+  (run K2T) needed three repair rounds to reach +0.086 ns setup and
+  +0.028 ns hold with no violation, and was not signed off, so the setting
+  is not yet in the flow.
 - Hand-off Liberty against flat timing: every port group agrees within
   0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into engine 0,
   whose setup and hold arcs differ by up to 0.563 ns at the slow corner.
