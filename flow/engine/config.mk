@@ -76,7 +76,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # placed engine with the clock pin moved, the latest sink read 2.49 to
 # 2.56 ns at the placement estimate, against 2.57 to 2.74 ns with MS3's
 # settings, which is within the spread of repeated runs.
+# Without a buffer list the tree builder chose sg13g2_buf_16 for 2,106 of
+# 2,591 tree cells (run MS9, 106,968 um2), where a sg13g2_buf_8 drives a
+# leaf of eight flops or a 400 um run as well. With the list below, run K2
+# built 2,595 cells of 78,322 um2 on MS9's placement and routed at 53.5%
+# (derived) against MS9's 55.1% (record Engine clock tree, section 5).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
                   -sink_clustering_buffer sg13g2_buf_8 \
                   -distance_between_buffers 400 \
