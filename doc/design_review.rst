@@ -247,7 +247,7 @@ or check that shows it.
      - high
      - The top's Liberty views of MS4 gave the clock-to-output of ``scan_out``, ``reg_rdata`` and ``reg_ack`` up to 0.957 ns earlier than flat timing at the slow corner, because the timing model leaves out the wire between a port's buffer and its pin, and placement had pulled the output buffers up to 3.2 mm from their pins. The views also carried the shift arcs and the shift tree.
      - The output buffers are placed at their pins after global placement and held (``358240f``, largest wire 31.8 µm on the placed top). The functional views are written with ``test_mode`` and ``scan_en`` at 0, and a second set of views for shift (``4879660``). The ``scan_in`` hold and ``scan_en`` setup differences of about 0.6 ns come from long input wires at the top and inside the engine and stay open.
-     - ``make handoff-check`` (*Hand-off views of run MS4*, *Top port buffers and timing views by mode*); the views are first rebuilt in run MS6. On MS9's views every port group agrees within 0.05 ns but ``scan_in[0]`` and ``scan_in[1]`` (up to 0.563 ns, slow), whose cause is not traced
+     - ``make handoff-check`` (*Hand-off views of run MS4*, *Top port buffers and timing views by mode*); the views are first rebuilt in run MS6. On MS9's views every port group agrees within 0.05 ns but ``scan_in[0]`` and ``scan_in[1]`` (up to 0.563 ns, slow). The cause is a 3.23 mm net with a 2 ns edge at engine 0's pin, which the engine's scalar constraints do not see (*Cavansite-MSPA integration notes*, section 7); the fix, a transition limit on the engine's inputs, is proposed and not run
    * - C17
      - medium
      - The repair on the routed database made the engine of MS5 worse. Its routed input had no violation (+0.095 ns setup, +0.010 ns hold), and the hold margin started two rounds that routed every signal net again and ended at -0.094 and -0.215 ns. The top ended two rounds with 2 slew and 5 capacitance pins just over their limits, on nets that were under them before the round's routing.

@@ -210,7 +210,46 @@ because chains 0 and 1 enter engine 0 first, and the top's Liberty times
 them through the engine's own timing view. They differ from flat timing by
 up to 0.563 ns at the slow corner, 0.410 ns at the typical and 0.280 ns at
 the fast corner, while the chains into engines 1 to 3 agree within
-0.018 ns. The cause has not been traced. Until it is, the chip must time
+0.018 ns.
+
+The cause was traced on MS9's hand-off views with ``sta`` at the slow
+corner, in one session on the flat netlists and both SPEF files and in one
+on the top's netlist and SPEF with the engine's slow timing view. The
+``scan_in`` ports sit on the south edge at x = 1192 to 1194 µm, and engine
+0's ``scan_in[0]`` pin at the north-west corner of engine 0, at
+(1195, 4485) µm. The repair put one ``sg13g2_buf_8`` (``wire9036``) at
+y = 1253 µm, and its net (``net9035``) runs 3.23 mm to the engine pin with
+only an antenna diode on it: 0.68 pF and 2.95 kΩ in the slow SPEF. The
+flat hold path of ``scan_in[0]``::
+
+   wire9036/X (sg13g2_buf_8)                      slew 0.208  delay 0.367
+   u_engine0/hold12092/A (sg13g2_dlygate4sd3_1)   slew 2.008  delay 1.002
+   u_engine0/hold12092/X                          slew 0.055  delay 1.037
+   u_engine0/u_reader.rsp_data_q[38]$_DFF_P_/SCD  arrival 2.879 ns
+
+The path of ``scan_in[2]`` into engine 1 has a ``sg13g2_buf_1``
+(``input5402``) 12 µm from the engine pin, and the same delay cell sees
+0.083 ns and takes 0.613 ns (its worst path there is a falling one). The engine's timing views are written with a
+``sg13g2_buf_4`` driving every data input (``constraints/mspa_engine.func.sdc``,
+*Drive and load*), and ``write_timing_model`` gives each input scalar setup
+and hold constraints, so the slope at the pin does not enter them. The
+top's Liberty, which times ``scan_in[0]`` through engine 0's view, leaves
+out what the 2 ns edge adds inside engine 0: its setup arc is 0.563 ns
+optimistic and its hold arc 0.563 ns pessimistic at the slow corner. ``scan_in[1]`` has a
+``sg13g2_buf_1`` (``input5401``) 865 µm from its pin and differs by
+0.085 ns.
+
+No limit stops such an edge. The engine's view gives its inputs no
+``max_transition``, and the cell library's ``default_max_transition`` at
+the slow corner is 2.5074 ns. The same holds for other nets into the
+engines: in the top's session, 1,228 of the 1,536 engine input pins see
+more than 0.3 ns at the slow corner, 570 more than 1.0 ns, and the worst
+2.29 ns (``u_engine0/epoch_count[60]``). Paths into the engines are
+therefore timed with their real edges only by ``flat_timing``, which reads
+the flat netlists and both SPEF files and passed in MS9. The fix proposed,
+and not run, is a transition limit on each data input of the engine's
+views (or a design transition limit in the top's SDC), so that the top's
+repair puts a buffer near each engine pin. Until then, the chip must time
 ``scan_in[0]`` and ``scan_in[1]`` from the flat netlists and SPEF.
 
 The hand-off netlists keep the antenna diodes that the SPEF files name

@@ -78,8 +78,14 @@ What is open:
 - Hand-off Liberty against flat timing: every port group agrees within
   0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into engine 0,
   whose setup and hold arcs differ by up to 0.563 ns at the slow corner.
-  The cause has not been traced, so the chip must time those two ports
-  from the netlists and SPEF.
+  The net from `scan_in[0]` runs 3.23 mm to engine 0's pin behind one
+  buffer, and its 2 ns edge slows the engine's first cell, which the
+  engine's scalar setup and hold constraints leave out. 1,228 of the 1,536
+  engine input pins see more than 0.3 ns at the slow corner, because
+  nothing limits the edge at an engine pin below the library's 2.5 ns, so
+  only `flat_timing` times those paths with their real edges. A transition
+  limit on the engine's inputs is proposed and not run; until then the
+  chip must time those two ports from the netlists and SPEF.
 
 Known weaknesses:
 
