@@ -246,11 +246,29 @@ engines: in the top's session, 1,228 of the 1,536 engine input pins see
 more than 0.3 ns at the slow corner, 570 more than 1.0 ns, and the worst
 2.29 ns (``u_engine0/epoch_count[60]``). Paths into the engines are
 therefore timed with their real edges only by ``flat_timing``, which reads
-the flat netlists and both SPEF files and passed in MS9. The fix proposed,
-and not run, is a transition limit on each data input of the engine's
-views (or a design transition limit in the top's SDC), so that the top's
-repair puts a buffer near each engine pin. Until then, the chip must time
-``scan_in[0]`` and ``scan_in[1]`` from the flat netlists and SPEF.
+the flat netlists and both SPEF files and passed in MS9.
+
+The fix proposed is a transition limit on each input of the engine's
+views, so that the top's repair puts a buffer near each engine pin. A
+``sg13g2_dlygate4sd3_1`` at light load takes 0.05 ns longer at an input
+transition of 0.17 ns than at 0.02 ns, so the limit would be 0.15 ns. It
+has not been run through the flow. As an estimate, ``max_transition :
+0.15`` was written on every input of MS9's slow engine view in a copy,
+and ``repair_design`` ran on MS9's placed top (``3_place.odb``) with
+placement parasitics in ``openroad`` at 2 threads:
+
+.. code-block:: text
+
+   SLEWS before pins 1528 over0.15 1434
+   [INFO RSZ-0034] Found 913 slew violations.
+   [INFO RSZ-0038] Inserted 1496 buffers in 913 nets.
+   SLEWS after pins 1528 over0.15 5
+
+The design area grew by 19,383 µm² (0.2%). The five pins left above the
+limit are the four engines' ``core_clk``, which has no tree yet at that
+stage, and ``u_engine0/test_mode`` at 0.156 ns. Until the fix is in a run,
+the chip must time ``scan_in[0]`` and ``scan_in[1]`` from the flat netlists
+and SPEF.
 
 The hand-off netlists keep the antenna diodes that the SPEF files name
 (2,146 at the top and 57 in the engine in MS9), and leave out only the
