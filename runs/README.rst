@@ -156,7 +156,22 @@ CI10  both     683b629  ``make ci``, 8 steps     --                --         --
                         passed in 10 min
 CI11  both     e90f133  ``make ci``, 8 steps     --                --         --       n/r       n/r    --
                         passed in 11 min
+MS10  engine   417a4cc  GDS, ECO kept input,     (+0.03)           0.00       (+0.010) 0         0      949,826     *Run MS11*, section 2
+                        SIGNOFF PASS
+MS10  top      417a4cc  GDS, ECO, views; results n/r               n/r        n/r      n/r       n/r    --          *Run MS11*, section 2
+                        lost with the machine
+RF1   top      030a1a9  bench, coverage,         --                --         --       n/r       n/r    --          *Testbench and mutant draws*,
+                        mutants, on branch                                                                            section 6.5 on that branch
+                        ``reset_fix``
+IS1   top      9f61ea3  global route on MS11's   (-2.08)           (-110.63)  (-0.496) 0         n/r    --          *Engine input transition limit*
+                        engine and floorplan
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
+
+MS10's top results were lost when its machine was replaced before they
+were read. IS1 placed the top again from MS11's floorplan, with the
+engine of MS11 and its views written again (*Engine input transition
+limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
+branch ``reset_fix``.
 
 The GR runs took MS3's top after its clock tree and ran only the global
 route stage again (GR2 placed it again as well), with the flow's own
