@@ -155,11 +155,11 @@ seen in MS3, the fix, and the run or check that shows it.
      - high
      - The top's ``core_clk`` tree was a stock tree from a pin anywhere under the crossbar band. Flat insertion was 5.330 ns and skew 1.412 ns at the slow corner, and port skew 0.594 ns because the east-strip beam FIFOs were late.
      - The clock pin is placed at mid-height of the west edge. An own trunk (``top_clock_tree.tcl``) runs from it to the middle of the crossbar band and north and south to the outer channels, with fixed taps for each SRAM pair, each channel height, each engine pin and the east strip, and the tree builder runs below the taps only. Each tap is delayed by buffers until its registers meet the engines' registers, taken as the engine pin's arrival plus the insertion in the engine's views (``top_clock_balance.tcl``). At global route (run TC1) flat insertion was 3.409 ns and skew 0.529 ns at the slow corner.
-     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner. Run MS9: 3.568 ns and 0.616 ns slow, 1.685 ns and 0.352 ns fast, and sign-off ``clocks`` passes with a ``core_clk`` port skew of 0.195 ns.
+     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner. Run MS9: 3.568 ns and 0.616 ns slow, 1.685 ns and 0.352 ns fast, and sign-off ``clocks`` passes with a ``core_clk`` port skew of 0.195 ns. Run MS11, on the engine tree of ``417a4cc``: 3.661 ns and 0.713 ns slow, 1.686 ns and 0.372 ns fast, port skew 0.215 ns, and ``flat_timing`` misses setup at ``beam0_q[1]`` by 0.129 ns and hold at ``u_epoch.epoch_sample`` by 0.011 ns (pending).
    * - C2
      - medium
      - The engine tree had 2,368 buffers (106,313 µm²) for 6,754 flops and 2.24 ns of insertion against the planned 1.2 ns, from a clock pin at the engine's north-west corner.
-     - The clock pin is placed at mid-height of the west edge, facing the top's tap. Tree settings were tried on MS3's placed engine (run K1). Repeaters every 400 µm alone left one buffer driving up to 32 sinks (run E7), and every legal setting stayed within the tree builder's run-to-run spread of 2.5 to 2.7 ns at the placement estimate. Run MS4 with branch buffers within 100 µm, repeaters every 400 µm and gate clusters of eight gave a view path of 1.74 to 2.15 ns, 2,961 tree cells and a spread of 0.54 ns, no better than MS3. Run K2 offered the tree builder ``sg13g2_buf_8`` alone below a ``sg13g2_buf_16`` root, which cut the tree from 106,968 to 78,322 µm² on MS9's placed engine and passed the engine's sign-off slack (+0.027 ns), ``clocks``, DRC and LVS, with the latest register 0.19 ns later. It is not yet in the flow. The planned 1.2 ns needs a tree of the engine's own and stays open.
+     - The clock pin is placed at mid-height of the west edge, facing the top's tap. Tree settings were tried on MS3's placed engine (run K1). Repeaters every 400 µm alone left one buffer driving up to 32 sinks (run E7), and every legal setting stayed within the tree builder's run-to-run spread of 2.5 to 2.7 ns at the placement estimate. Run MS4 with branch buffers within 100 µm, repeaters every 400 µm and gate clusters of eight gave a view path of 1.74 to 2.15 ns, 2,961 tree cells and a spread of 0.54 ns, no better than MS3. Run K2 offered the tree builder ``sg13g2_buf_8`` alone below a ``sg13g2_buf_16`` root, which cut the tree from 106,968 to 78,322 µm² on MS9's placed engine and passed the engine's sign-off slack (+0.027 ns), ``clocks``, DRC and LVS, with the latest register 0.19 ns later. It is in the flow from ``417a4cc``. In run MS11 the engine passed sign-off with it (+0.027 ns setup, 0.359 ns clock skew) at 949,826 µm² of design area. The planned 1.2 ns needs a tree of the engine's own and stays open.
      - *Engine clock tree*, ``flat_timing``
    * - C3
      - high
@@ -215,7 +215,7 @@ seen in MS3, the fix, and the run or check that shows it.
      - low
      - The partition check admitted 48% to 56% engine utilization around the 52% of the outline.
      - The band is 50% to 54%.
-     - ``partitions``, seen to fail on the engine of MS3 (55.0%). The routed engine of MS9 is at 55.1% and fails it. Run K2's tree gives 53.5% (derived from its routed design area), not yet taken into the flow
+     - ``partitions``, seen to fail on the engine of MS3 (55.0%). The routed engine of MS9 was at 55.1% and failed it. With run K2's tree in the flow, the routed engine of MS11 is at 53.5% and the check passes (9 of 9)
    * - C14
      - low
      - The routed engine packed into its western three quarters.

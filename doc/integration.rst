@@ -282,10 +282,13 @@ the diodes.
 8 Known misses
 ==============
 
-Both levels pass the sign-off command in run MS9. The block is not signed
-off, because the engine's routed utilization (55.1%) is outside the band
-of the own check ``partitions``. The sign-off reports of run MS9 are listed
-below.
+Both levels pass the sign-off command in runs MS9 and MS11. The block is
+not signed off. In MS9 the engine's routed utilization (55.1%) was outside
+the band of the own check ``partitions``, and in MS11, whose engine tree
+passes that check at 53.5%, the own check ``flat_timing`` misses setup at
+``beam0_q[1]`` by 0.129 ns and hold at ``epoch`` by 0.011 ns. MS11's
+hand-off views were not checked, so the sign-off reports listed below and
+the figures of this document are those of run MS9.
 
 .. include:: integration_tables.rst
    :start-after: .. begin signoff

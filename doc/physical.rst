@@ -740,43 +740,42 @@ below by stage.
 7 As built
 ==========
 
-The figures below are those of run MS9 (``212ceb2``), the first run in
-which both levels pass the sign-off command, read from sign-off's own
-reports of each level. Utilization counts the placed cells and the
-macros against the core, without fill cells.
+The figures below are those of run MS11 (``8afba98``), in which both
+levels pass the sign-off command with the engine tree of ``417a4cc``,
+read from sign-off's own reports of each level. Utilization counts the
+placed cells and the macros against the core, without fill cells.
 
-.. table:: As built, run MS9
+.. table:: As built, run MS11
 
    ==================================== ==================== ====================
    Item                                 ``mspa_engine``      ``mspa_top``
    ==================================== ==================== ====================
    die                                  1640.16 x 1096.20 µm 2904.96 x 4498.20 µm
-   placed cells                         53,497               28,976 and 4 engines
+   placed cells                         53,547               28,987 and 4 engines
    registers                            6,716                3,679
-   cell area                            928,205 µm²          504,815 µm²
+   cell area                            900,338 µm²          504,777 µm²
    macro area                           49,488 µm²           8,392,593 µm²
-   utilization                          55.1%                68.9%
-   wire length                          2,152,459 µm         4,647,493 µm
-   vias                                 336,044              206,078
-   setup slack, slow                    +0.128 ns            +0.204 ns
-   hold slack, worst corner and mode    +0.011 ns            +0.048 ns
-   static IR drop                       0.07% (0.86 mV)      0.14% (1.66 mV)
-   power on the workload                28.7 mW              158.6 mW
+   utilization                          53.5%                68.9%
+   wire length                          2,133,508 µm         4,684,033 µm
+   vias                                 334,499              209,315
+   setup slack, slow                    +0.027 ns            +0.014 ns
+   hold slack, worst corner and mode    +0.010 ns            +0.049 ns
+   static IR drop                       0.06% (0.72 mV)      0.15% (1.78 mV)
+   power on the workload                26.7 mW              150.9 mW
    ==================================== ==================== ====================
 
-The top's power includes the engines and SRAMs as macros (114.9 mW). Its
+The top's power includes the engines and SRAMs as macros (107.1 mW). Its
 wire length is that of the top's own nets. The engine's utilization is
-outside the band of 50% to 54% that its outline was sized for, and the
-``partitions`` own check fails on it (section 2).
+inside the band of 50% to 54% that its outline was sized for (section 2).
 
 The ``core_clk`` tree as built, measured by the ``flat_timing`` own check
 on both final netlists with their parasitics, is listed below.
 
-.. table:: core_clk tree as built, run MS9
+.. table:: core_clk tree as built, run MS11
 
    ====== =========== ========= ============== ==============
    Corner Latest (ns) Skew (ns) Top (ns)       Engines (ns)
    ====== =========== ========= ============== ==============
-   slow   3.568       0.616     3.022 to 3.568 2.952 to 3.272
-   fast   1.685       0.352     1.333 to 1.685 1.370 to 1.511
+   slow   3.661       0.713     3.116 to 3.661 2.948 to 3.393
+   fast   1.686       0.372     1.396 to 1.686 1.314 to 1.524
    ====== =========== ========= ============== ==============

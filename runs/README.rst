@@ -165,13 +165,22 @@ RF1   top      030a1a9  bench, coverage,         --                --         --
                         ``reset_fix``
 IS1   top      9f61ea3  global route on MS11's   (-2.08)           (-110.63)  (-0.496) 0         n/r    --          *Engine input transition limit*
                         engine and floorplan
+MS11  engine   8afba98  GDS, ECO kept input,     +0.03             0.00       +0.010   0         0      949,826     *Run MS11*
+                        SIGNOFF PASS
+MS11  top      8afba98  GDS, ECO kept round 2,   +0.01             0.00       +0.049   0         0      --          *Run MS11*
+                        SIGNOFF PASS
+CI12  both     be6155a  ``make ci``, 7 of 8;     --                --         --       n/r       n/r    --
+                        model passed alone
+                        after pytest install
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
 were read. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
-branch ``reset_fix``.
+branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new
+machine that had no pytest, so its model step failed. The step passed
+alone (41 tests) once pytest was installed, as ``.ci/run`` does.
 
 The GR runs took MS3's top after its clock tree and ran only the global
 route stage again (GR2 placed it again as well), with the flow's own

@@ -198,3 +198,14 @@ capacitance violation. A third round then ran and was kept::
 No sign-off ran on K2T, and its margins are about half of MS9's, so the
 engine's tree setting of K2 is not yet taken into the flow. It is the
 candidate for the next clean run.
+
+7 In the flow (run MS11)
+========================
+
+The setting of K2 went into the flow at ``417a4cc`` with a fourth repair
+round allowed at the top. In run MS11 (*Run MS11*) the engine kept its
+routed input at +0.027 ns setup and +0.010 ns hold and passed sign-off,
+and ``partitions`` read 53.5%, the figure that K2 had derived. The top
+was clean after its second round and passed sign-off at +0.014 ns setup
+and +0.049 ns hold, while the own check ``flat_timing`` missed by
+0.129 ns and 0.011 ns on two port paths.

@@ -14,78 +14,69 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS9](runs/top_route_ms9.png)
+![Routed top level, run MS11](runs/top_route_ms11.png)
 
 ## Status
 
 Both levels pass the sign-off command, but the design is **not signed
-off**, because the own check `partitions` fails on the engine's
-utilization. Run MS9 (`runs/make_signoff_ms9.rst`) is `make signoff
-RELEASE=1` from a clean checkout of `212ceb2`. Its sign-off runs read the
-pending list of `e0fd878` (top) and `1a78092` (engine), which only
-removed rows that MS9 had made stale, so every figure below comes from
-MS9's databases at `212ceb2`.
+off**, because the own check `flat_timing` fails on two port paths. Run
+MS11 (`runs/make_signoff_ms11.rst`) is `make signoff RELEASE=1` from a
+clean checkout of `8afba98`, whose flow is that of `417a4cc`. Every
+figure below comes from MS11 unless a row names another run.
 
 - `mspa_engine`: SIGNOFF PASS, 28 passed, and its release run SIGNOFF
   PASS, 29 passed.
-- `mspa_top`: SIGNOFF PASS, 29 passed, and its release run SIGNOFF PASS,
-  30 passed.
-- Own checks: `four_state`, `scan_flush`, `flat_timing`, `lane_timing` and
-  `read_latency` pass, and `partitions` fails (8 of 9 items).
+- `mspa_top`: SIGNOFF PASS, 29 passed.
+- Own checks: `four_state`, `scan_flush`, `lane_timing`, `partitions` and
+  `read_latency` pass, and `flat_timing` fails (12 of 14 items).
 
-Release 1.0 is declared at commit `e0fd878`, backed by run MS9. It
-replaces the declaration at `a853157`, which run MS7 backed without
-sign-off. `runs/signoff.csv` holds MS9's figures. The flow of `e0fd878`
-is that of `212ceb2` but for the hand-off netlist recipe (`305344c`),
-which MS9's own make did not run (see weaknesses). Later commits change
-records and documents only.
+Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
+own checks failed only `partitions`. MS11 is not declared, since it
+misses `flat_timing`. `runs/signoff.csv` holds MS11's figures.
 
 What is closed:
 
-- Every check of `signoff` at both levels in one clean-checkout run:
-  timing in both modes at every corner, lane and `core_clk` port skew,
-  clock slew, electrical limits, antennas, grid and IR drop, DRC with no
-  marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`, coverage and mutants,
-  crossings, and the levels check that reads the engine's own run.
-- The antenna miss of MS8, which the repair on the routed database had
-  left. Its rounds now keep diodes 20% under the rule's ratio, check
-  again after the last pass and rank a round with an antenna violation
-  below one without (`212ceb2`).
-- The engine's `rtl` passed in all three of its full runs in MS9, so its
-  `tool:` row is gone. It failed again in run K2 on a loaded machine, so
-  the fault of the check is not mended (see weaknesses).
-- Own checks on MS9: flat `core_clk` insertion 3.568 ns and skew 0.616 ns
-  at the slow corner (1.685 ns and 0.352 ns fast) against 5.1 and 0.8 ns,
-  lane insertion at most 1.386 ns and clock-to-data matching at most
-  0.332 ns, read latency 6 cycles for every engine, every scan chain
+- Every check of `signoff` at both levels in one clean-checkout run, in
+  MS9 and again in MS11: timing in both modes at every corner, lane and
+  `core_clk` port skew, clock slew, electrical limits, antennas, grid and
+  IR drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
+  coverage and mutants, crossings, and the levels check that reads the
+  engine's own run.
+- `partitions`: the engine's tree of `sg13g2_buf_8` cells below a
+  `sg13g2_buf_16` root (`417a4cc`, run K2) takes the routed engine to
+  53.5% utilization, inside the band of 50% to 54%, and the check passes
+  with 9 of 9 items.
+- The engine's `rtl` passed in MS9 and MS11, so its `tool:` row is gone.
+  It failed in run K2 on a loaded machine, so the fault of the check is
+  not mended (see weaknesses).
+- Own checks on MS11: flat `core_clk` insertion 3.661 ns and skew 0.713 ns
+  at the slow corner (1.686 ns and 0.372 ns fast) against 5.1 and 0.8 ns,
+  lane insertion at most 1.320 ns and clock-to-data matching at most
+  0.326 ns, read latency 6 cycles for every engine, every scan chain
   flushed and no control output unknown after reset.
-- Hand-off views of MS9: the LEF and the GDS pass `make handoff-check`, and
-  the netlists now keep the antenna diodes (2,146 at the top, 57 in the
-  engine), so flat timing of the hand-off views has no driver partly
-  without parasitics.
 
 What is open:
 
-- `partitions`: the routed engine is at 55.1% utilization against the
-  band of 50% to 54% around the outline's 52%, because of its clock tree.
-  Three attempts are recorded (*Engine clock tree*, *Engine placement
-  density*). The third, run K2, builds the tree of `sg13g2_buf_8` with a
-  `sg13g2_buf_16` root and gives 53.5% on MS9's placement, and its engine
-  passed sign-off's timing, clock, DRC and LVS checks. A top built on it
-  (run K2T) needed three repair rounds to reach +0.086 ns setup and
-  +0.028 ns hold with no violation, and was not signed off, so the setting
-  is not yet in the flow.
-- Hand-off Liberty against flat timing: every port group agrees within
-  0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into engine 0,
-  whose setup and hold arcs differ by up to 0.563 ns at the slow corner.
-  The net from `scan_in[0]` runs 3.23 mm to engine 0's pin behind one
-  buffer, and its 2 ns edge slows the engine's first cell, which the
-  engine's scalar setup and hold constraints leave out. 1,228 of the 1,536
-  engine input pins see more than 0.3 ns at the slow corner, because
-  nothing limits the edge at an engine pin below the library's 2.5 ns, so
-  only `flat_timing` times those paths with their real edges. A transition
-  limit on the engine's inputs is proposed and not run; until then the
-  chip must time those two ports from the netlists and SPEF.
+- `flat_timing`: at the slow corner the path from
+  `u_beam_out0.read_select[4]` to `beam0_q[1]` misses setup by 0.129 ns,
+  and at the fast corner `epoch` to `u_epoch.epoch_sample` misses hold by
+  0.011 ns. Sign-off, which times the engines by their views, passes the
+  same paths at +0.014 ns and +0.049 ns. Both ports are timed against the
+  mean `core_clk` arrival taken from the tree, and the flat session takes
+  it among the engines' registers as well. The check passed in MS9, before
+  the engine's tree changed. The 0.14 ns between the two sessions is not
+  traced, and the paths are not repaired.
+- Hand-off Liberty against flat timing (run MS9): every port group agrees
+  within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
+  engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
+  because nothing limits the edge at an engine pin below the library's
+  2.5 ns. A 0.15 ns transition limit on the engine's inputs (branch
+  `input_slew`, run IS1, *Engine input transition limit*) leaves no engine
+  input above 0.3 ns at global route, for 2,499 more cells and worse
+  global-route timing (-2.08 ns against -1.42 ns). It was not routed or
+  signed off and is not in the flow. Until then the chip must time those
+  two ports from the netlists and SPEF. The hand-off check was not run on
+  MS11.
 
 Known weaknesses:
 
@@ -105,8 +96,8 @@ Known weaknesses:
   not count a diode that only a higher metal joins, marked three gate
   groups on MS9's GDS at ratios of 200.05 to 219.87 against 200 (*Run
   MS9*, section 6). They were not repaired.
-- The top's flat skew (0.616 ns in MS9) rests on how the router takes the
-  `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
+- The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11) rests on how
+  the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
   the tree.
 - Every round of repair on the routed database routes all signal nets,
@@ -135,32 +126,35 @@ Known weaknesses:
   overflow bit of `STATUS` in the RTL. The lane side leaves its reset while
   its unreset ready and read pointer synchronizers still hold the core
   side's values from before the pulse, and an old read pointer of 8 reads
-  as a full FIFO (*Testbench and mutant draws*, section 6). It stays open
-  with the RTL unchanged, and clearing `u_lane_rx*.u_ready_sync` with the
-  lane reset is proposed.
+  as a full FIFO (*Testbench and mutant draws*, section 6). The RTL on
+  main is unchanged. A fix on the branch `reset_fix` (`030a1a9`) clears
+  `u_lane_rx*.u_ready_sync` synchronously with the lane's own reset, and
+  its bench passes 20 of 20 with the failing `core_reset` phase (run RF1).
+  It has not been through synthesis, layout, `crossings` or sign-off.
 
-The targets are listed below against run MS9 at `212ceb2`.
+The targets are listed below against run MS11 at `8afba98`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS9, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS9 |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS9 |
-| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS9 |
-| Engine setup and hold slack, sign-off | 0 ns | +0.128 ns, +0.011 ns | MS9 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | +0.204 ns, +0.048 ns | MS9 |
-| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS9, `partitions` |
-| Engine utilization | 52% routed (band 50% to 54%) | 55.1% | MS9, `partitions` |
-| Channels between engines | at most 40 µm | 30.24 µm | MS9, `partitions` |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.568 ns, 0.616 ns | MS9, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.685 ns, 0.352 ns | MS9, `flat_timing` |
-| Lane insertion, slow and fast | 1.5 ns | 1.213 to 1.386 ns, 0.491 to 0.551 ns | MS9, `lane_timing` |
-| Lane clock to data, slow and fast | 0.6 ns | up to 0.332 ns, up to 0.127 ns | MS9, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | 0.268 to 0.342 ns | MS9, `clocks` |
-| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS9, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.07%, top 0.14% | MS9, `ir` |
-| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS9 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS, top PASS | MS9 |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS11, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS11 |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS11 |
+| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
+| Engine setup and hold slack, sign-off | 0 ns | +0.027 ns, +0.010 ns | MS11 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.014 ns, +0.049 ns | MS11 |
+| Top setup and hold slack, flat across both levels | 0 ns | -0.129 ns, -0.011 ns | MS11, `flat_timing` |
+| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
+| Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
+| Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.661 ns, 0.713 ns | MS11, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.686 ns, 0.372 ns | MS11, `flat_timing` |
+| Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
+| Lane port skew, slow | 0.6 ns | 0.253 to 0.432 ns | MS11, `clocks` |
+| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
+| Static IR drop, each level | 1.5% | engine 0.06%, top 0.15% | MS11, `ir` |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS11 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS, top PASS | MS11 |
 
 ## Documents
 
