@@ -207,8 +207,8 @@ sign-off::
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS mspa_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The top's release run started at 20:33 and had not ended when this record
-was written. No release is declared on MS11, since ``flat_timing`` fails.
+The top's release run started after the own checks and had not ended
+when this record was written. No release is declared on MS11, since ``flat_timing`` fails.
 
 9 Not checked
 =============
