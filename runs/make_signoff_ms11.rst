@@ -173,15 +173,31 @@ from the tree (``at_mean_arrival``).
                          ``u_epoch.epoch_sample``
    ===================== ============================== =========== ===========
 
-The flat session takes its reference among every ``core_clk`` sink, the
-engines' registers included, and chose ``u_engine2/ec_q[1][10]`` at
-3.354 ns at the slow corner. The path to ``beam0_q[1]`` carries two hold
+Both sessions time the same data path (7.933 ns at the slow corner from
+the same launch register). The difference lies in the reference pin that
+``at_mean_arrival`` picks for the port delays. Sign-off sees the engines
+as views, so its sinks are the top's registers and the engines' clock
+pins, and its effective SDC names ``u_epoch.epoch_count[25]`` as the
+reference::
+
+   set_output_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_epoch.epoch_count[25]$_SDFFE_PN0P_/CLK}] [get_ports {beam0_q[1]}]
+
+The flat session sees 3,233 top and 26,868 engine sinks, whose mean is
+set by the engines' registers, and picked ``u_engine2/ec_q[1][10]`` at
+3.354 ns, 0.143 ns earlier. At the fast corner sign-off's reference for
+``epoch`` is ``u_packer3.word_count[13]``, and the flat session's arrives
+at 1.354 ns. An earlier reference takes the same amount
+from the output's setup and the input's hold. The engines' tree of
+``417a4cc`` moved their registers (2.948 to 3.393 ns slow in MS11), and
+with them the flat mean. The path to ``beam0_q[1]`` also carries two hold
 delay cells (``hold10240``, ``hold10241``, 1.36 ns together), which the
-output's minimum delay of 0 against the same reference asked for, so it
-has little room in either direction. ``u_epoch.epoch_sample`` is the
-earliest port register of the top (3.116 ns slow, 1.396 ns fast). How
-far each session's reference moved with the engine's new tree was not
-traced, and neither miss was repaired. ``flat_timing`` passed in MS9.
+output's minimum delay of 0 asked for, so it has little room in either
+direction.
+
+Either the port budgets must take one reference in both sessions, or
+the top's tree must bring the engines' mean to that of the top's port
+registers. Neither was done in this session, and both misses stay in the
+pending list.
 
 Other figures of the flat sessions, all within their limits:
 

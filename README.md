@@ -62,10 +62,12 @@ What is open:
   and at the fast corner `epoch` to `u_epoch.epoch_sample` misses hold by
   0.011 ns. Sign-off, which times the engines by their views, passes the
   same paths at +0.014 ns and +0.049 ns. Both ports are timed against the
-  mean `core_clk` arrival taken from the tree, and the flat session takes
-  it among the engines' registers as well. The check passed in MS9, before
-  the engine's tree changed. The 0.14 ns between the two sessions is not
-  traced, and the paths are not repaired.
+  mean `core_clk` arrival (`at_mean_arrival`). Sign-off takes it among the
+  top's sinks and the engines' clock pins (`u_epoch.epoch_count[25]`), and
+  the flat session among every register, the engines' included
+  (`u_engine2/ec_q[1][10]`, 0.143 ns earlier at the slow corner). The
+  check passed in MS9, before the engine's tree changed. Neither path is
+  repaired.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
