@@ -172,6 +172,8 @@ MS11  top      8afba98  GDS, ECO kept round 2,   +0.01             0.00       +0
 CI12  both     be6155a  ``make ci``, 7 of 8;     --                --         --       n/r       n/r    --
                         model passed alone
                         after pytest install
+CI13  both     877bb26  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
+                        passed, empty HOME
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they

@@ -223,8 +223,15 @@ sign-off::
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS mspa_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The top's release run started after the own checks and had not ended
-when this record was written. No release is declared on MS11, since ``flat_timing`` fails.
+The top's release run followed the own checks and ended at 21:30::
+
+   PASS  drc          3 of 3 items passed, 3663 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mspa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The make then ended with the own checks' failure
+(``make: *** [Makefile:433: signoff] Error 1``), as the target does when
+any check fails. No release is declared on MS11, since ``flat_timing`` fails.
 
 9 Not checked
 =============

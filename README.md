@@ -26,7 +26,8 @@ figure below comes from MS11 unless a row names another run.
 
 - `mspa_engine`: SIGNOFF PASS, 28 passed, and its release run SIGNOFF
   PASS, 29 passed.
-- `mspa_top`: SIGNOFF PASS, 29 passed.
+- `mspa_top`: SIGNOFF PASS, 29 passed, and its release run SIGNOFF PASS,
+  30 passed.
 - Own checks: `four_state`, `scan_flush`, `lane_timing`, `partitions` and
   `read_latency` pass, and `flat_timing` fails (12 of 14 items).
 
