@@ -115,7 +115,7 @@ $(TOP_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
 $(TOP_STAMPS)/eco.sha: FORCE
-	@$(call digest,$@,$(ECO_INPUTS) flow/scripts/top_eco_release.tcl)
+	@$(call digest,$@,$(ECO_INPUTS) flow/scripts/top_eco_release.tcl flow/scripts/top_engine_trim.tcl)
 
 $(TOP_STAMPS)/views.sha: FORCE
 	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC))
@@ -260,6 +260,7 @@ $(TOP_FINAL)/6_final.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/6_final.odb
 	MSPA_ECO_INPUT=$(TOP_FINAL)/eco_input.odb openroad -no_init -exit -threads 1 \
 	  flow/scripts/top_eco_release.tcl
 	$(ORFS_TOP) FLOW_VARIANT=eco $(ECO_SETTINGS) MSPA_ECO_DIR=$(TOP_WORK)/eco \
+	  MSPA_ECO_ENGINE_TRIM=1 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report

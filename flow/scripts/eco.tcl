@@ -170,7 +170,15 @@ proc split_far_loads {round} {
   utl::info FLW 982 "Round $round: $index nets near a limit split at their far loads."
 }
 
-set rounds [expr {[violations] ? $::env(MSPA_ECO_ROUNDS) : 0}]
+# The top's engine clock pins are brought to the mean arrival of its own
+# registers in the first round (top_engine_trim.tcl), ahead of its repair.
+set engine_trim 0
+if {[info exists ::env(MSPA_ECO_ENGINE_TRIM)] && $::env(MSPA_ECO_ENGINE_TRIM)} {
+  source [file join [file dirname [info script]] top_engine_trim.tcl]
+  set engine_trim [engine_trim::measure]
+}
+
+set rounds [expr {[violations] || $engine_trim ? $::env(MSPA_ECO_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds} {incr round} {
   # Pins of every net before repair
   # A net whose pins, cells or places change afterwards gets new guides.
@@ -187,6 +195,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   global_route -start_incremental
+
+  if {$round == 1 && $engine_trim} {
+    engine_trim::apply
+  }
 
   # Slew, capacitance and fanout, then setup and hold
   repair_design -slew_margin $::env(MSPA_ECO_SLEW_MARGIN) -cap_margin $::env(MSPA_ECO_CAP_MARGIN)
