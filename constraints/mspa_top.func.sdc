@@ -95,7 +95,24 @@ foreach lane $lanes {
 # Beams and epoch on core_clk
 # =============================================================================
 
+# The port budgets count from the mean arrival of each clock at the
+# registers that it clocks in the functional mode. With test_mode and
+# scan_en free, as the flow reads this file, core_clk also reaches the lane
+# registers through the test clock muxes, and in run MS12 the flow took a
+# lane FIFO register (u_lane_fifo2.entry[0][0]) as the reference where
+# sign-off took a crossbar port register. Its repair then saw the beam
+# outputs about 0.1 ns better than sign-off did. Both controls are
+# therefore held low while the references are picked, and freed again after.
+if {!$functional_only} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 set core_arrival [at_mean_arrival core_clk]
+set reg_arrival  [at_mean_arrival reg_clk]
+if {!$functional_only} {
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+}
 
 set beam_outputs [get_ports {beam*_i* beam*_q* beam*_valid}]
 set_output_delay {*}$core_arrival -max 3.8 $beam_outputs
@@ -110,8 +127,6 @@ set_input_delay {*}$core_arrival -min 0.0 [get_ports epoch]
 # =============================================================================
 # Register port on reg_clk
 # =============================================================================
-
-set reg_arrival [at_mean_arrival reg_clk]
 
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_input_delay {*}$reg_arrival -max 20.0 $reg_inputs
