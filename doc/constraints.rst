@@ -136,6 +136,28 @@ below, after the setup uncertainty.
 The minimum delays are 0 ns, so hold is met with the outside switching at the
 mean clock arrival.
 
+``at_mean_arrival`` picks the register whose arrival lies nearest the mean
+of every register that the clock reaches, and names it as the reference
+pin. The flow reads the functional SDC with ``test_mode`` and ``scan_en``
+free, so that its hold repair covers the shift paths, and ``core_clk`` then
+also reaches the lane registers through the test clock muxes. Up to run
+MS12 the flow's reference was therefore a lane FIFO register
+(``u_lane_fifo2.entry[0][0]``), and the repair on MS12's routed top saw
+``beam0_q[1]`` at +0.35 ns where sign-off, with both controls held low,
+read -0.009 ns. From ``f348225`` the SDC holds both controls low while it
+picks the ``core_clk`` and ``reg_clk`` references and frees them again
+after, so the flow and sign-off count from the same register. Read on
+MS12's routed top with its repair's extraction, the new SDC gives
+``beam0_q[1]`` -0.02 ns.
+
+Sign-off sees the engines as timing views, so its mean covers the top's
+registers and the engines' clock pins. A flat session sees the engines'
+registers as well, 89% of all ``core_clk`` sinks, and its mean follows
+them. The repair on the routed top therefore brings each engine's
+registers to the mean of the top's own sinks (``top_engine_trim.tcl``,
+doc/physical.rst, section 5.5), so that both sessions take their
+reference near the same arrival.
+
 4.3 Scan ports
 --------------
 

@@ -609,6 +609,45 @@ same layers (Metal4 to TopMetal1) and this release of the router takes no
 layer range for a single net. No figure of this tree has yet been taken
 from a detail-routed and extracted layout.
 
+5.5 Trim on the routed database
+-------------------------------
+
+The balance of section 5.3 works on placement estimates and in steps of one
+buffer, so it leaves the top's groups some way above the engines. In the
+flat session of run MS11 the engines' registers arrived at 3.178 ns on
+average at the slow corner and the top's 3,233 sinks at 3.331 ns (1.417
+against 1.488 ns fast). The port budgets count from the register nearest the
+mean arrival (``at_mean_arrival``): sign-off, with the engines as views,
+took it among the top's sinks, and the flat session among all 30,101 sinks,
+of which the engines hold 89%, so its reference lay 0.14 ns earlier and
+flat timing missed ``beam0_q[1]`` setup and ``epoch`` hold.
+
+The first round of the top's repair on the routed database
+(``flow/scripts/top_engine_trim.tcl``, sourced by ``eco.tcl`` when
+``MSPA_ECO_ENGINE_TRIM`` is 1) therefore reads, on the routed input's
+extraction at the slow corner, the mean arrival of the top's own
+``core_clk`` sinks and each engine's pin arrival plus the midpoint of its
+view's clock tree path. Sinks that another clock also reaches (the lane
+registers behind the test clock muxes, which the flow leaves free) are left
+out. Where an engine is more than 0.015 ns early, a ``sg13g2_buf_16`` goes
+between the engine's tap buffer and its pin, so that the pin keeps the
+driver that the tree gave it, and further steps try another
+``sg13g2_buf_16`` ahead of it or each size of the tap buffer, which then
+drives a single input, while the error shrinks. A ``sg13g2_buf_8`` driving
+the pin in place of the tap took its slow slew from 0.082 to 0.130 ns in a
+trial, which is why the pin's driver is held. The tap's net to the pin is
+4 µm long, so cutting it loses no wire that the extraction had timed.
+
+In run MS12 the top's 3,241 sinks lay at 3.372 ns and the engines at 3.178
+to 3.192 ns; two ``sg13g2_buf_16`` per engine brought them to 3.364 to
+3.379 ns. The repair that follows in the same round mends the paths between
+the levels that the later engine clock moves. The midpoint of the view's
+clock tree path stands for the mean of the engine's registers. On MS11's
+routed input, before the trim, it put the engines at 3.178 to 3.192 ns
+slow and 1.443 to 1.453 ns fast, and MS11's flat session, on the layout
+after that run's repair, found the engines' registers at 3.178 ns slow and
+1.417 ns fast on average; the two were not read on the same database.
+
 5.2 Lane trees
 --------------
 

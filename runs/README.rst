@@ -174,10 +174,20 @@ CI12  both     be6155a  ``make ci``, 7 of 8;     --                --         --
                         after pytest install
 CI13  both     877bb26  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
                         passed, empty HOME
+MS12  top      c81308b  repair again on MS11's   -0.01             -0.01      +0.058   0         0      --          *Runs MS12 and MS13*
+                        routed top, sign-off
+                        FAIL on ``slack``
+RF2   top      --       ``reset_fix`` merged,    (-4.48)           (-227.80)  (-0.291) n/r       n/r    --          *Runs MS12 and MS13*, section 8
+                        routed, stopped in its
+                        repair
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
-were read. IS1 placed the top again from MS11's floorplan, with the
+were read. MS12 ran the top's repair on the routed database and what
+follows it in a copy of MS11's build folder, on MS11's engine, and its
+sign-off and own checks were started by hand. RF2 ran a merge of the
+branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
+threads, and its figures are those of its routed input before repair. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new
