@@ -180,6 +180,8 @@ MS12  top      c81308b  repair again on MS11's   -0.01             -0.01      +0
 RF2   top      --       ``reset_fix`` merged,    (-4.48)           (-227.80)  (-0.291) n/r       n/r    --          *Runs MS12 and MS13*, section 8
                         routed, stopped in its
                         repair
+CI14  both     9b4c471  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
+                        passed, empty HOME
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -187,7 +189,8 @@ were read. MS12 ran the top's repair on the routed database and what
 follows it in a copy of MS11's build folder, on MS11's engine, and its
 sign-off and own checks were started by hand. RF2 ran a merge of the
 branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
-threads, and its figures are those of its routed input before repair. IS1 placed the top again from MS11's floorplan, with the
+threads, and its figures are those of its routed input before repair.
+CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new
