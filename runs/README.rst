@@ -180,6 +180,9 @@ MS12  top      c81308b  repair again on MS11's   -0.01             -0.01      +0
 RF2   top      --       ``reset_fix`` merged,    (-4.48)           (-227.80)  (-0.291) n/r       n/r    --          *Runs MS12 and MS13*, section 8
                         routed, stopped in its
                         repair
+MS13  top      f348225  repair again on MS11's   +0.09             0.00       +0.060   0         0      --          *Runs MS12 and MS13*, section 6
+                        routed top, SIGNOFF
+                        PASS, own checks pass
 CI14  both     9b4c471  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
                         passed, empty HOME
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
@@ -187,7 +190,9 @@ CI14  both     9b4c471  ``.ci/run``, 8 of 8      --                --         --
 MS10's top results were lost when its machine was replaced before they
 were read. MS12 ran the top's repair on the routed database and what
 follows it in a copy of MS11's build folder, on MS11's engine, and its
-sign-off and own checks were started by hand. RF2 ran a merge of the
+sign-off and own checks were started by hand; MS13 did the same in a copy
+of MS12's, with the top's synthesis stamp written anew by hand so that
+MS11's routed top was kept. RF2 ran a merge of the
 branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
 threads, and its figures are those of its routed input before repair.
 CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. IS1 placed the top again from MS11's floorplan, with the

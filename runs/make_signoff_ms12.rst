@@ -67,18 +67,24 @@ was then 0.076 ns on the trial's estimate.
 .. table:: Top repair, MS11 against MS12 and MS13 (repair's extraction)
 
    ============================= =========== =========== =========== ===========
-   Figure                        MS11 kept   before      MS12 kept   MS13
-                                 (round 2)   (both)      (round 2)
+   Figure                        MS11 kept   before      MS12 kept   MS13 kept
+                                 (round 2)   (both)      (round 2)   (round 2)
    ============================= =========== =========== =========== ===========
-   worst setup slack             +0.068 ns   -2.686 ns   +0.094 ns   see 6
-   worst hold slack              +0.061 ns   -0.126 ns   +0.058 ns   see 6
-   slew violations               0           199         0           see 6
-   capacitance violations        0           85          0           see 6
+   worst setup slack             +0.068 ns   -2.686 ns   +0.094 ns   +0.118 ns
+   worst hold slack              +0.061 ns   -0.126 ns   +0.058 ns   +0.060 ns
+   slew violations               0           199         0           0
+   capacitance violations        0           85          0           0
    ============================= =========== =========== =========== ===========
 
 MS12's round 1 ended at +0.035 ns setup and -0.050 ns hold, and round 2
 was kept with no net over an antenna rule. The repair ran from 22:13 to
-23:53, and the report, GDS and views from 23:53 to 00:04.
+23:53, and the report, GDS and views from 23:53 to 00:04. MS13's input
+read -0.155 ns of hold before repair, where MS12's read -0.126 ns, since
+the new reference moves the port budgets; its trim added the same eight
+buffers. Its round 1 ended at -0.023 ns setup, -0.049 ns hold and one slew
+and one capacitance violation, and round 2 was kept with no net over an
+antenna rule. Its repair ran from 00:51 to 02:16, and the report, GDS and
+views until 02:26.
 
 4 MS12 sign-off
 ===============
@@ -162,9 +168,50 @@ the earliest sink of all in MS11.
 6 MS13
 ======
 
-MS13's repair started at 00:51 with the same input figures, but for the
-hold slack, which the new reference puts at -0.155 ns. Its results are
-not in this record yet.
+MS13's sign-off ran from 02:30 to 03:33 and ended::
+
+   PASS  slack        36 of 36 items passed, 700 s
+   PASS  drc          3 of 3 items passed, 3522 s
+   SIGNOFF PASS mspa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Its own checks ran beside the sign-off's ``mutants`` and ``drc``, once
+the sign-off had written the netlist and the parasitics::
+
+   PASS four_state: 7 of 7 items passed
+   PASS scan_flush: 24 of 24 items passed
+   PASS flat_timing: 14 of 14 items passed
+   PASS lane_timing: 16 of 16 items passed
+   PASS partitions: 9 of 9 items passed
+   PASS read_latency: 6 of 6 items passed
+   check_floorplan: PASS (0 failed)
+
+.. table:: Top figures, MS12 against MS13
+
+   ======================================= ================ ================
+   Item                                    MS12             MS13
+   ======================================= ================ ================
+   output setup slack, functional, slow    -0.009 ns        +0.087 ns
+                                           (``beam0_q[1]``) (``beam0_q[1]``)
+   setup slack, register to register       +0.094 ns        +0.118 ns
+   hold slack, worst of modes and corners  +0.058 ns        +0.060 ns
+   port skew, ``core_clk``, slow           0.233 ns         0.236 ns
+   port skew, lanes 0 to 3, slow           0.292, 0.434,    0.292, 0.427,
+                                           0.252, 0.313 ns  0.259, 0.315 ns
+   clock-pin slew, typical                 62.8 ps          62.8 ps
+   IR drop                                 0.14%            0.14% (1.65 mV)
+   power on the workload                   151.1 mW         151.1 mW
+   flat setup, slow; hold, fast            +0.027, +0.012   +0.027, +0.012
+   flat ``core_clk`` insertion, skew, slow 3.682, 0.579 ns  3.652, 0.559 ns
+   flat ``core_clk`` insertion, skew, fast 1.702, 0.310 ns  1.675, 0.290 ns
+   lane clock to data, slow                0.325 ns         0.325 ns
+   ======================================= ================ ================
+
+MS13's worst flat setup endpoints at the slow corner lie inside the
+engines (``u_engine3/d1_nk3_q[0][19]`` and its twins, +0.03 ns), not at the
+ports. MS13 is the first
+state in which both levels pass sign-off and every own check passes: the
+engine by MS11's run, the top by MS13's. It is still not a ``make
+signoff`` from a clean checkout (section 1), and no release run was made.
 
 7 Stricter antenna deck on MS12's GDS
 =====================================

@@ -14,34 +14,33 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS12](runs/top_route_ms12.png)
+![Routed top level, run MS13](runs/top_route_ms13.png)
 
 ## Status
 
-The design is **not signed off**. The last full `make signoff` from a
-clean checkout is run MS11 at `8afba98` (`runs/make_signoff_ms11.rst`),
-which passed sign-off at both levels and every own check but
-`flat_timing`. Run MS12 (`runs/make_signoff_ms12.rst`) then ran the top's
-repair on the routed database again, at `c81308b`, on MS11's engine and
-routed top, with the engine clock trim that mends `flat_timing`: every own
-check passed, but the top's sign-off failed on one output by 0.009 ns.
-The SDC fix for that miss is at `f348225`, and run MS13 repairs MS11's
-routed top again with it. No clean-checkout run has been made at
-`c81308b` or later. Figures below come from MS11 and MS12, as each row
-names.
+The design is **not signed off**: both levels pass sign-off and every own
+check passes, but not yet in one `make signoff` from a clean checkout.
+The last clean-checkout run is MS11 at `8afba98`
+(`runs/make_signoff_ms11.rst`), which missed only `flat_timing`. Runs MS12
+and MS13 (`runs/make_signoff_ms12.rst`) then ran the top's repair on the
+routed database again, with everything after it, on MS11's engine and
+MS11's routed top: MS12 at `c81308b` with the engine clock trim, and MS13
+at `f348225` with the SDC that takes the port reference as sign-off does.
+Figures below come from MS13 for the top and MS11 for the engine, unless
+a row names another run.
 
 - `mspa_engine` (MS11): SIGNOFF PASS, 28 passed, and its release run
-  SIGNOFF PASS, 29 passed. MS12 did not change the engine.
-- `mspa_top` (MS12): SIGNOFF FAIL, 29 passed, failed `slack`:
-  `output_setup/func/slow` at `beam0_q[1]`, -0.009 ns (pending). MS11's
-  top passed with +0.014 ns on the same path.
-- Own checks (MS12): `four_state`, `scan_flush`, `flat_timing`,
+  SIGNOFF PASS, 29 passed. MS12 and MS13 did not change the engine.
+- `mspa_top` (MS13): SIGNOFF PASS, 30 passed. MS12's top failed `slack`
+  at `beam0_q[1]` by 0.009 ns, which MS13's SDC fix closed (+0.087 ns).
+- Own checks (MS13): `four_state`, `scan_flush`, `flat_timing`,
   `lane_timing`, `partitions` and `read_latency` all pass, and the
   floorplan check passes.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
-own checks failed only `partitions`. Neither MS11 nor MS12 is declared.
-`runs/signoff.csv` holds MS11's figures.
+own checks failed only `partitions`. MS11, MS12 and MS13 are not declared,
+and no release run was made on MS12 or MS13. `runs/signoff.csv` holds
+MS11's figures.
 
 What is closed:
 
@@ -51,36 +50,37 @@ What is closed:
   IR drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
   coverage and mutants, crossings, and the levels check that reads the
   engine's own run.
-- `flat_timing` (MS12): the top's repair brings each engine's clock pin to
+- `flat_timing` (MS12, MS13): the top's repair brings each engine's clock pin to
   the mean arrival of the top's own sinks (`top_engine_trim.tcl`, two
   `sg13g2_buf_16` per engine), so that the flat session and sign-off take
   their port reference near the same arrival. Flat setup +0.027 ns slow and
   hold +0.012 ns fast, against -0.129 and -0.011 ns in MS11, and flat skew
-  0.579 ns slow against 0.713 ns.
+  0.559 ns slow (MS13) against 0.713 ns.
+- Top sign-off `slack` (MS13): from `f348225` the SDC holds `test_mode` and
+  `scan_en` low while `at_mean_arrival` picks the port references, so the
+  flow's repair no longer takes a lane FIFO register, reached through the
+  test clock mux, as the `core_clk` reference. `beam0_q[1]` went from
+  -0.009 ns (MS12) to +0.087 ns.
 - `partitions`: the engine's tree of `sg13g2_buf_8` cells below a
   `sg13g2_buf_16` root (`417a4cc`, run K2) takes the routed engine to
   53.5% utilization, inside the band of 50% to 54%, and the check passes
-  with 9 of 9 items (MS11, MS12).
+  with 9 of 9 items (MS11, MS12, MS13).
 - The engine's `rtl` passed in MS9 and MS11, so its `tool:` row is gone.
   It failed in run K2 on a loaded machine, so the fault of the check is
   not mended (see weaknesses).
-- Own checks on MS12: flat `core_clk` insertion 3.682 ns and skew 0.579 ns
-  at the slow corner (1.702 ns and 0.310 ns fast) against 5.1 and 0.8 ns,
+- Own checks on MS13: flat `core_clk` insertion 3.652 ns and skew 0.559 ns
+  at the slow corner (1.675 ns and 0.290 ns fast) against 5.1 and 0.8 ns,
   lane insertion at most 1.320 ns and clock-to-data matching at most
   0.325 ns, read latency 6 cycles for every engine, every scan chain
   flushed and no control output unknown after reset.
 
 What is open:
 
-- Top sign-off `slack` (MS12): `beam0_q[1]` output setup -0.009 ns at the
-  slow corner. The repair saw the path at +0.35 ns, because the flow reads
-  the SDC with `test_mode` free and `at_mean_arrival` then took a lane FIFO
-  register, which `core_clk` reaches through the test clock mux, as the
-  reference. From `f348225` the SDC holds the test controls low while it
-  picks the reference, which on MS12's top reads the path at -0.02 ns,
-  as sign-off does. Run MS13 is to show it repaired.
 - No clean-checkout `make signoff` has been run with the engine clock
-  trim or the SDC fix. MS12 and MS13 kept MS11's engine and routed top.
+  trim (`c81308b`) or the SDC fix (`f348225`). MS12 and MS13 kept MS11's
+  engine and routed top, whose stages before the repair were made with the
+  SDC of `8afba98`; a clean run at `f348225` or later places, builds the
+  tree and routes the top with the new SDC, and has not been made.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
@@ -91,7 +91,7 @@ What is open:
   global-route timing (-2.08 ns against -1.42 ns). It was not routed or
   signed off and is not in the flow. Until then the chip must time those
   two ports from the netlists and SPEF. The hand-off check was not run on
-  MS11 or MS12.
+  MS11, MS12 or MS13.
 - Stricter antenna deck (MS12): four gate groups inside engines 1 and 2,
   within 20 µm of their west edges, at cumulative ratios of 237.95 to
   625.33 against 200, over the 220 that may stand, and two top groups at
@@ -156,8 +156,8 @@ Known weaknesses:
   -4.478 ns of setup before repair against MS11's -2.686 ns (*Runs MS12
   and MS13*, section 8). It has not been through `crossings` or sign-off.
 
-The targets are listed below against run MS11 at `8afba98`, and against
-run MS12 at `c81308b` where the row names it.
+The targets are listed below against run MS13 at `f348225` for the top and
+run MS11 at `8afba98` for the engine and the bench, as each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -166,20 +166,20 @@ run MS12 at `c81308b` where the row names it.
 | Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS11 |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
 | Engine setup and hold slack, sign-off | 0 ns | +0.027 ns, +0.010 ns | MS11 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | -0.009 ns (output `beam0_q[1]`; +0.094 ns register to register), +0.058 ns | MS12 (MS11: +0.014 ns, +0.049 ns) |
-| Top setup and hold slack, flat across both levels | 0 ns | +0.027 ns, +0.012 ns | MS12, `flat_timing` (MS11: -0.129 ns, -0.011 ns) |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.087 ns (output `beam0_q[1]`; +0.118 ns register to register), +0.060 ns | MS13 (MS12: -0.009 ns, +0.058 ns) |
+| Top setup and hold slack, flat across both levels | 0 ns | +0.027 ns, +0.012 ns | MS13, `flat_timing` (MS11: -0.129 ns, -0.011 ns) |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
 | Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.682 ns, 0.579 ns | MS12, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.702 ns, 0.310 ns | MS12, `flat_timing` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.652 ns, 0.559 ns | MS13, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.675 ns, 0.290 ns | MS13, `flat_timing` |
 | Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | 0.252 to 0.434 ns | MS12, `clocks` |
+| Lane port skew, slow | 0.6 ns | 0.259 to 0.427 ns | MS13, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.06% (MS11), top 0.14% (MS12) | `ir` |
-| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS11; top again in MS12 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS (MS11), top FAIL on `slack` (MS12; PASS in MS11) | MS11, MS12 |
+| Static IR drop, each level | 1.5% | engine 0.06% (MS11), top 0.14% (MS13) | `ir` |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS11; top again in MS12 and MS13 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS (MS11), top PASS (MS13) | MS11, MS13 (not one clean run) |
 
 ## Documents
 
