@@ -267,3 +267,29 @@ repair, on the repair's extraction:
 RF2 ran at 6 threads, where MS11 ran at 8, so its placement and routing
 differ from MS11's for that reason too, and the two columns do not isolate
 the RTL change. Its paths were not read.
+
+9 Hand-off check on MS13
+========================
+
+``make handoff-check`` ran on MS13's hand-off folder from 03:34 to about
+03:54 and ended ``handoff: 2 of 5 items passed``. The LEF and the GDS
+passed. Each corner's Liberty failed against flat timing on the same two
+ports as in MS9, the scan inputs into engine 0, and on no other port:
+
+.. table:: Liberty against flat timing, ``scan_in[0]`` and ``scan_in[1]`` (MS13)
+
+   ============ ============================ ========== ========== ==========
+   Corner       Worst arc                    Liberty    Flat       Difference
+   ============ ============================ ========== ========== ==========
+   slow         ``scan_in[0]`` hold, fall    1.063 ns   0.598 ns   +0.465 ns
+   slow         ``scan_in[1]`` hold, rise    0.678 ns   0.589 ns   +0.088 ns
+   typical      ``scan_in[0]`` hold          --         --         +0.345 ns
+   fast         ``scan_in[0]`` setup         --         --         -0.231 ns
+   ============ ============================ ========== ========== ==========
+
+Both capture at ``u_engine0/u_reader`` registers through engine 0's scan
+input, where nothing limits the edge at the engine pin (*Engine input
+transition limit*). ``scan_in[2]`` into engine 1 agrees within 0.005 ns.
+The hand-off Liberty is therefore not to be used for ``scan_in[0]`` and
+``scan_in[1]``, as the integration notes say for MS9.
+

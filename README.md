@@ -90,8 +90,9 @@ What is open:
   input above 0.3 ns at global route, for 2,499 more cells and worse
   global-route timing (-2.08 ns against -1.42 ns). It was not routed or
   signed off and is not in the flow. Until then the chip must time those
-  two ports from the netlists and SPEF. The hand-off check was not run on
-  MS11, MS12 or MS13.
+  two ports from the netlists and SPEF. On MS13's hand-off the check
+  finds the same two ports and no other, with `scan_in[0]` up to 0.465 ns
+  apart at the slow corner (*Runs MS12 and MS13*, section 9).
 - Stricter antenna deck (MS12): four gate groups inside engines 1 and 2,
   within 20 µm of their west edges, at cumulative ratios of 237.95 to
   625.33 against 200, over the 220 that may stand, and two top groups at
