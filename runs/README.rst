@@ -185,6 +185,9 @@ MS13  top      f348225  repair again on MS11's   +0.09             0.00       +0
                         PASS, own checks pass
 CI14  both     9b4c471  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
                         passed, empty HOME
+AN1   top      0079e09  engine abstract with     (-2.39)           (-58.61)   (-0.424) n/r       n/r    --          *Antenna ratios at the engine pins*
+                        antenna values, routed
+                        on MS11's engine
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -195,7 +198,9 @@ of MS12's, with the top's synthesis stamp written anew by hand so that
 MS11's routed top was kept. RF2 ran a merge of the
 branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
 threads, and its figures are those of its routed input before repair.
-CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. IS1 placed the top again from MS11's floorplan, with the
+CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. AN1 ran
+the branch ``engine_antenna`` at 4 threads beside MS14, and its figures are
+those of its routed input before repair. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new

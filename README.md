@@ -93,10 +93,16 @@ What is open:
   two ports from the netlists and SPEF. On MS13's hand-off the check
   finds the same two ports and no other, with `scan_in[0]` up to 0.465 ns
   apart at the slow corner (*Runs MS12 and MS13*, section 9).
-- Stricter antenna deck (MS12): four gate groups inside engines 1 and 2,
-  within 20 µm of their west edges, at cumulative ratios of 237.95 to
-  625.33 against 200, over the 220 that may stand, and two top groups at
-  200.56 and 217.93 (*Runs MS12 and MS13*, section 7). Not repaired.
+- Stricter antenna deck (MS12, MS13): on MS13's GDS, six gate groups
+  inside engines 1 to 3 at cumulative ratios of 221 to 625 against 200,
+  over the 220 that may stand, and two top groups at 200.56 and 217.93.
+  Each engine group is a hold delay cell at an engine input pin on a long
+  top net. The top's checks count no gate behind an engine pin, because
+  the engine's abstract carries no antenna values. The branch
+  `engine_antenna` writes each pin's gate and diffusion area into the
+  abstract. Its run AN1 routed the top with no net into an engine over the
+  rule, where MS14's routed top has three (*Antenna ratios at the engine
+  pins*). The branch is not in the flow and has not been signed off.
 
 Known weaknesses:
 
