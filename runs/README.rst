@@ -188,6 +188,10 @@ CI14  both     9b4c471  ``.ci/run``, 8 of 8      --                --         --
 AN1   top      0079e09  engine abstract with     (-2.39)           (-58.61)   (-0.424) n/r       n/r    --          *Antenna ratios at the engine pins*
                         antenna values, routed
                         on MS11's engine
+MS14  engine   4d56643  clean checkout, GDS, ECO +0.03             0.00       +0.010   0         0      949,826     *Run MS14*
+                        kept input, SIGNOFF PASS
+MS14  top      4d56643  clean checkout, routed,  (-2.38)           (-59.01)   (-0.443) 0         n/r    --          *Run MS14*
+                        in its repair
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they

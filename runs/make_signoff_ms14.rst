@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. make_signoff_ms14.rst -- clean-checkout run MS14 of both levels
+.. ===========================================================================
+
+Run MS14
+========
+
+1 Run
+=====
+
+MS14 is ``make signoff RELEASE=1 NUM_CORES=8 SIGNOFF_JOBS=6`` at
+``4d56643``, started at 04:07 in a fresh clone with an empty build folder.
+It is the first clean-checkout run with the engine clock trim of
+``c81308b`` and the SDC of ``f348225``, so the top is placed, given its
+tree and routed with the port references that sign-off takes.
+
+Run AN1 (*Antenna ratios at the engine pins*) ran beside it at 4 threads
+and the lowest priority, and the strict antenna deck ran on MS13's GDS
+from 04:12 to 05:14 on one thread.
+
+2 Engine
+========
+
+The engine's flow repeats MS11's exactly. Its final netlist, DEF, LEF
+and slow Liberty have the same checksums as MS11's, its repair kept its
+routed input, and every figure of its sign-off equals MS11's::
+
+   [INFO FLW-0985] eco_input is kept: 0 0 -0.0 antenna, slew and capacitance violations and worst negative slack in ns.
+   PASS  rtl          6 of 6 items passed, 1400 s
+   PASS  drc          3 of 3 items passed, 7396 s
+   SIGNOFF PASS mspa_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its release run on the same databases ended ``SIGNOFF PASS mspa_engine:
+29 passed``. The engine's ``rtl`` check proved every register on its first
+reading in this run, beside the top's flow.
+
+3 Top: repair on the routed database
+====================================
+
+The top's routed input reads worse than MS11's before repair, since
+placement, tree and routing all change with the new SDC:
+
+.. table:: Top before repair and after each round (repair's extraction)
+
+   ============================= =========== =========== ===========
+   Figure                        MS11 before MS14 before MS14 round 1
+   ============================= =========== =========== ===========
+   worst setup slack             -2.686 ns   -2.380 ns   -0.412 ns
+   worst hold slack              -0.126 ns   -0.443 ns   -0.126 ns
+   total negative setup slack    -26.4 ns    -59.0 ns    -1.5 ns
+   slew violations               199         242         48
+   capacitance violations        85          82          13
+   nets over an antenna rule     0           0           1
+   ============================= =========== =========== ===========
+
+The engine clock trim found the top's sinks later than on MS11's routed
+top (3.763 ns against 3.372 ns at the slow corner) and used five buffers
+where MS12 and MS13 used eight::
+
+   [INFO FLW-0966] Top: 3241 core_clk sinks at 3.763 ns (slow, extracted), 454 registers of other clocks left out; engine view insertion 2.055 ns.
+   [INFO FLW-0967] Engine 2: insert sg13g2_buf_16, resize sg13g2_buf_2; registers from 3.634 to 3.764 ns against 3.763 ns.
+   [INFO FLW-0967] Engine 3: insert sg13g2_buf_16, insert sg13g2_buf_16; registers from 3.580 to 3.763 ns against 3.763 ns.
+   [INFO FLW-0968] 5 buffers between the engine taps and the engine clock pins.
+
+Engine 2's tap became an ``sg13g2_buf_2`` that drives the
+``sg13g2_buf_16`` ahead of the pin.
+
+The first round ended with one net over the antenna rule after five
+repair passes::
+
+   [INFO FLW-0987] Round 1: 1 nets break an antenna rule after 5 repair passes.
+
+``check_antennas`` on ``eco_round1.odb`` names it::
+
+   Net: spine_8547_4_net
+     Pin:   spine_8547_3/A (sg13g2_buf_4)
+       Layer: Metal2
+         Cumulative area ratio:  254.74
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The net is one 400 µm stretch of a repeater spine in the crossbar band
+(``top_spines.tcl``), from ``spine_8547_4`` at y = 3500.3 µm to the next
+repeater at y = 3099.6 µm, and the router laid most of it on Metal2. Each
+repair pass put one more ``sg13g2_antennanp`` beside the repeater's input
+(seven in all, from y = 3084.5 to 3110.9 µm), and the checker still gives
+the Metal2 layer no diode credit. Why the diodes do not count at Metal2
+was not traced. The second round's antenna passes also left one net,
+which was not read at the time of writing.
+
+4 State of the run
+==================
+
+When this record was written, the top was in its second repair round.
+Its sign-off, own checks, hand-off and release run had not started.

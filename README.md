@@ -76,11 +76,14 @@ What is closed:
 
 What is open:
 
-- No clean-checkout `make signoff` has been run with the engine clock
-  trim (`c81308b`) or the SDC fix (`f348225`). MS12 and MS13 kept MS11's
-  engine and routed top, whose stages before the repair were made with the
-  SDC of `8afba98`; a clean run at `f348225` or later places, builds the
-  tree and routes the top with the new SDC, and has not been made.
+- No clean-checkout `make signoff` with the engine clock trim
+  (`c81308b`) and the SDC fix (`f348225`) has ended yet. Run MS14, at
+  `4d56643` from a clean checkout (`runs/make_signoff_ms14.rst`), repeated
+  MS11's engine exactly (SIGNOFF PASS, 28 passed, and its release run 29
+  passed). Its top was in the repair on the routed database when this was
+  written. The first round ended at -0.412 ns setup and -0.126 ns hold,
+  with one repeater spine net (`spine_8547_4_net`) at an antenna ratio of
+  254.74 on Metal2 after five diode passes.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
