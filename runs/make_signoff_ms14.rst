@@ -42,16 +42,16 @@ placement, tree and routing all change with the new SDC:
 
 .. table:: Top before repair and after each round (repair's extraction)
 
-   ============================= =========== =========== ===========
-   Figure                        MS11 before MS14 before MS14 round 1
-   ============================= =========== =========== ===========
-   worst setup slack             -2.686 ns   -2.380 ns   -0.412 ns
-   worst hold slack              -0.126 ns   -0.443 ns   -0.126 ns
-   total negative setup slack    -26.4 ns    -59.0 ns    -1.5 ns
-   slew violations               199         242         48
-   capacitance violations        85          82          13
-   nets over an antenna rule     0           0           1
-   ============================= =========== =========== ===========
+   ========================== =========== =========== ============ ============
+   Figure                     MS11 before MS14 before MS14 round 1 MS14 round 2
+   ========================== =========== =========== ============ ============
+   worst setup slack          -2.686 ns   -2.380 ns   -0.412 ns    -0.204 ns
+   worst hold slack           -0.126 ns   -0.443 ns   -0.126 ns    -0.163 ns
+   total negative setup slack -26.4 ns    -59.0 ns    -1.5 ns      -2.3 ns
+   slew violations            199         242         48           0
+   capacitance violations     85          82          13           0
+   nets over an antenna rule  0           0           1            0
+   ========================== =========== =========== ============ ============
 
 The engine clock trim found the top's sinks later than on MS11's routed
 top (3.763 ns against 3.372 ns at the slow corner) and used five buffers
@@ -83,12 +83,29 @@ The net is one 400 µm stretch of a repeater spine in the crossbar band
 repeater at y = 3099.6 µm, and the router laid most of it on Metal2. Each
 repair pass put one more ``sg13g2_antennanp`` beside the repeater's input
 (seven in all, from y = 3084.5 to 3110.9 µm), and the checker still gives
-the Metal2 layer no diode credit. Why the diodes do not count at Metal2
-was not traced. The second round's antenna passes also left one net,
-which was not read at the time of writing.
+the Metal2 layer no diode credit. The net's wires in ``eco_round1.odb``
+show why. The stretch runs as one Metal2 wire at x = 1135.2 µm from
+y = 3113.5 to 3501.1 µm, and it drops to Metal1 at y = 3101.7 µm, where
+the repeater's input lies. The diodes sit in a column at x = 1132.8 to
+1133.3 µm, joined to one another on Metal2 and to the long wire only by a
+Metal3 jumper at y = 3113.5 µm. Until Metal3 is made, the gate therefore
+sees 388 µm of Metal2 and no diode, whatever number of diodes the repair
+adds. The spine's spacing was derived for Metal4 (``top_spines.tcl``), and
+the router took Metal2 for this stretch.
+
+The second round ended with no net over the rule after four passes::
+
+   [INFO FLW-0987] Round 2: 0 nets break an antenna rule after 4 repair passes.
+
+Its repair on placement estimates, ahead of the round's routing, had
+reached +0.028 ns of setup, and the extraction after routing read
+-0.204 ns, so a third round followed. Its setup repair went from
+-0.204 ns to +0.115 ns on placement estimates (29 endpoints, the packer
+and register port data registers), and its hold repair then found five
+endpoints.
 
 4 State of the run
 ==================
 
-When this record was written, the top was in its second repair round.
+When this record was written, the top was in its third repair round.
 Its sign-off, own checks, hand-off and release run had not started.
