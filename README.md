@@ -77,13 +77,15 @@ What is closed:
 What is open:
 
 - No clean-checkout `make signoff` with the engine clock trim
-  (`c81308b`) and the SDC fix (`f348225`) has ended yet. Run MS14, at
+  (`c81308b`) and the SDC fix (`f348225`) has ended. Run MS14, at
   `4d56643` from a clean checkout (`runs/make_signoff_ms14.rst`), repeated
   MS11's engine exactly (SIGNOFF PASS, 28 passed, and its release run 29
-  passed). Its top was in the repair on the routed database when this was
-  written. The first round ended at -0.412 ns setup and -0.126 ns hold,
-  with one repeater spine net (`spine_8547_4_net`) at an antenna ratio of
-  254.74 on Metal2 after five diode passes.
+  passed). Its top, placed and routed with the new SDC, started its repair
+  on the routed database at -2.380 ns setup and -0.443 ns hold, against
+  MS11's -2.686 and -0.126 ns, and three rounds left -0.412, -0.204 and
+  -0.235 ns of setup. One round lost to a spine net whose diodes joined
+  its long Metal2 wire only through Metal3. The fourth round was running
+  at the end of the session, so MS14 has no top verdict.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
