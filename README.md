@@ -20,8 +20,10 @@ times inside the top (`mspa_top`).
 
 The design is **not signed off**: both levels pass sign-off and every own
 check passes, but not yet in one `make signoff` from a clean checkout.
-The last clean-checkout run is MS11 at `8afba98`
-(`runs/make_signoff_ms11.rst`), which missed only `flat_timing`. Runs MS12
+The last clean-checkout run to end is MS11 at `8afba98`
+(`runs/make_signoff_ms11.rst`), which missed only `flat_timing`. The
+clean-checkout run MS14 at `4d56643` passed the engine and had not reached
+the top's sign-off when it stopped (open items below). Runs MS12
 and MS13 (`runs/make_signoff_ms12.rst`) then ran the top's repair on the
 routed database again, with everything after it, on MS11's engine and
 MS11's routed top: MS12 at `c81308b` with the engine clock trim, and MS13
@@ -83,9 +85,10 @@ What is open:
   passed). Its top, placed and routed with the new SDC, started its repair
   on the routed database at -2.380 ns setup and -0.443 ns hold, against
   MS11's -2.686 and -0.126 ns, and three rounds left -0.412, -0.204 and
-  -0.235 ns of setup. One round lost to a spine net whose diodes joined
-  its long Metal2 wire only through Metal3. The fourth round was running
-  at the end of the session, so MS14 has no top verdict.
+  -0.235 ns of setup. The first round also left one spine net over the
+  antenna rule, because its diodes joined its long Metal2 wire only
+  through Metal3. The fourth round was still running when the run had to
+  stop, so MS14 has no top verdict.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
