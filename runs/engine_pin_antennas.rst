@@ -138,6 +138,12 @@ flow without the values:
    AN1 (values in the LEF) 0             --
    ======================= ============= ======================================
 
+AN1's repair on the routed database started from -2.390 ns setup and
+-0.424 ns hold. Its first two rounds ended with no net over the antenna
+rule, at -0.707 and -0.119 ns setup and -0.178 and +0.028 ns hold, and its
+third round, also without an antenna net after routing, was being timed
+when this record was last updated.
+
 6 Not checked
 =============
 
