@@ -129,8 +129,8 @@ Known weaknesses:
   engine input. A stricter copy of the kit's antenna deck, which does
   not count a diode that only a higher metal joins, marked three gate
   groups on MS9's GDS at ratios of 200.05 to 219.87 against 200 (*Run
-  MS9*, section 6), and six on MS12's, four of them over 220 (open list
-  above).
+  MS9*, section 6), six on MS12's and eight on MS13's, the engine groups
+  over 220 (open list above, *Antenna ratios at the engine pins*).
 - The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11, 0.579 ns in
   MS12) rests on how
   the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
