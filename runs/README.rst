@@ -190,8 +190,8 @@ AN1   top      0079e09  engine abstract with     (-2.39)           (-58.61)   (-
                         on MS11's engine
 MS14  engine   4d56643  clean checkout, GDS, ECO +0.03             0.00       +0.010   0         0      949,826     *Run MS14*
                         kept input, SIGNOFF PASS
-MS14  top      4d56643  clean checkout, repair   (-0.24)           (-1.61)    (-0.060) 0         n/r    --          *Run MS14*
-                        round 3 of 4, not
+MS14  top      4d56643  clean checkout, repair   (-0.19)           (-1.30)    (+0.050) 0         n/r    --          *Run MS14*
+                        kept round 4, not
                         signed off in the
                         session
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
@@ -207,7 +207,7 @@ threads, and its figures are those of its routed input before repair.
 CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. AN1 ran
 the branch ``engine_antenna`` at 4 threads beside MS14, and its figures are
 those of its routed input before repair. MS14's top figures are those of
-its third repair round on the repair's extraction. IS1 placed the top again from MS11's floorplan, with the
+its kept fourth repair round on the repair's extraction. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new

@@ -42,16 +42,16 @@ placement, tree and routing all change with the new SDC:
 
 .. table:: Top before repair and after each round of MS14 (repair's extraction)
 
-   ========================== =========== =========== ========= ========= =========
-   Figure                     MS11 before MS14 before round 1   round 2   round 3
-   ========================== =========== =========== ========= ========= =========
-   worst setup slack          -2.686 ns   -2.380 ns   -0.412 ns -0.204 ns -0.235 ns
-   worst hold slack           -0.126 ns   -0.443 ns   -0.126 ns -0.163 ns -0.060 ns
-   total negative setup slack -26.4 ns    -59.0 ns    -1.5 ns   -2.3 ns   -1.6 ns
-   slew violations            199         242         48        0         0
-   capacitance violations     85          82          13        0         0
-   nets over an antenna rule  0           0           1         0         0
-   ========================== =========== =========== ========= ========= =========
+   ========================== =========== =========== ========= ========= ========= =========
+   Figure                     MS11 before MS14 before round 1   round 2   round 3   round 4
+   ========================== =========== =========== ========= ========= ========= =========
+   worst setup slack          -2.686 ns   -2.380 ns   -0.412 ns -0.204 ns -0.235 ns -0.190 ns
+   worst hold slack           -0.126 ns   -0.443 ns   -0.126 ns -0.163 ns -0.060 ns +0.050 ns
+   total negative setup slack -26.4 ns    -59.0 ns    -1.5 ns   -2.3 ns   -1.6 ns   -1.3 ns
+   slew violations            199         242         48        0         0         0
+   capacitance violations     85          82          13        0         0         0
+   nets over an antenna rule  0           0           1         0         0         0
+   ========================== =========== =========== ========= ========= ========= =========
 
 The engine clock trim found the top's sinks later than on MS11's routed
 top (3.763 ns against 3.372 ns at the slow corner) and used five buffers
@@ -111,15 +111,21 @@ estimate before routing passed setup (+0.028 and +0.115 ns), and the
 extraction after routing read 0.23 to 0.35 ns less. The paths of the
 rounds' extractions were not read.
 
+The fourth and last round ended at 11:37 and was kept::
+
+   [INFO FLW-0987] Round 4: 0 nets break an antenna rule after 2 repair passes.
+   [INFO FLW-0985] eco_round4 is kept: 0 0 0.19048496652510952 antenna, slew and capacitance violations and worst negative slack in ns.
+
 4 State of the run
 ==================
 
-The top's fourth repair round was running at 10:55, 6 h 48 min into the
-run, with the session's end an hour away, so the top's sign-off, the own
-checks, the hand-off and the release run could not be reached in it. MS14
-therefore gives no verdict for the top, and the clean-checkout run that
-the closure needs is still to be made. The engine's verdict stands.
+The repair handed on a top with -0.190 ns of setup on its own extraction,
+so the top's sign-off can be expected to fail ``slack``. The GDS, the
+views, the top's sign-off, the own checks, the hand-off and the release
+run were still to come when the session ended, 7 h 30 min into the run.
+MS14 therefore gives no verdict for the top, and the clean-checkout run
+that the closure needs is still to be made. The engine's verdict stands.
 
 The run took longer than MS11 (6 h 55 min in all). The engine's flow
 ended after 1 h 35 min against about 1 h 15 min, and the top's repair
-needed four rounds where MS11's kept its second.
+ran four rounds from 07:20 to 11:37 where MS11's kept its second.

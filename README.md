@@ -87,8 +87,10 @@ What is open:
   MS11's -2.686 and -0.126 ns, and three rounds left -0.412, -0.204 and
   -0.235 ns of setup. The first round also left one spine net over the
   antenna rule, because its diodes joined its long Metal2 wire only
-  through Metal3. The fourth round was still running when the run had to
-  stop, so MS14 has no top verdict.
+  through Metal3. The fourth and last round was kept at -0.190 ns setup
+  and +0.050 ns hold on the repair's extraction, so the top is expected to
+  miss sign-off `slack`. The run had to stop before the top's sign-off,
+  so MS14 has no top verdict.
 - Hand-off Liberty against flat timing (run MS9): every port group agrees
   within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
   engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
