@@ -50,7 +50,10 @@ FLOORPLAN_COMMON = flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/cut_rows.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/keepouts.tcl flow/scripts/outline.py
 
-ENGINE_SYNTH_INPUTS     = $(RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk \
+# The engine's synthesis reads every RTL file but elaborates only the files
+# of its own design list, so only those enter its digest.
+ENGINE_RTL_FILES        = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mspa_engine.json"))["files"]))')
+ENGINE_SYNTH_INPUTS     = $(ENGINE_RTL_FILES) $(ENGINE_SDC) $(FLOW_SETTINGS) flow/engine/config.mk \
                           flow/scripts/synth_names.tcl
 ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl

@@ -3,7 +3,9 @@
 // ===========================================================================
 // 16-entry FIFO of beam words (spec 5.7). Room is judged at issue: occ counts
 // the words in the FIFO plus the issued, not discarded samples still in the
-// datapath, so a sample is only written when its entry is reserved.
+// datapath, so a sample is only written when its entry is reserved. Only a
+// core reset empties the FIFO: words and issued samples still leave after the
+// engine stops or starts again (spec 5.1).
 //
 // The beam port writes the top's 8-entry FIFO directly from the output
 // registers. beam_space (registered here) in cycle c reflects the top FIFO
@@ -19,8 +21,6 @@ module mspa_beam_fifo
   input  logic       clk_i,
   input  logic       rst_i,
   input  logic       test_en_i,
-  input  logic       flush_i,      // engine stopped: drop everything
-  input  logic       run_i,
   // reservation at issue
   input  logic       reserve_i,
   output logic       room_o,
@@ -64,7 +64,7 @@ module mspa_beam_fifo
 
   logic [4:0] credit;
   assign credit = {1'b0, space_q} - {4'd0, beam_valid_o} - {4'd0, sent_d2_q};
-  assign pop    = run_i && (count_q != 5'd0) && !credit[4] && (credit != 5'd0);
+  assign pop    = (count_q != 5'd0) && !credit[4] && (credit != 5'd0);
   assign room_o = (occ_q < 5'(DEPTH));
 
   always_ff @(posedge clk_i) begin
@@ -73,7 +73,7 @@ module mspa_beam_fifo
     end else begin
       space_q <= beam_space_i;
     end
-    if (rst_i || flush_i) begin
+    if (rst_i) begin
       wptr_q       <= 4'd0;
       rptr_q       <= 4'd0;
       count_q      <= 5'd0;

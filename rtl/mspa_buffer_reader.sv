@@ -254,8 +254,10 @@ module mspa_buffer_reader
     assign h_slot1_o[a] = bs1;
 
     // checks of the head sample; with more than one cycle per sample the
-    // head is judged in the cycle after it moved in (chk_ok_o low in that
-    // cycle), with one cycle per sample the incoming sample is judged too
+    // head is judged in the cycle after it moved in or its head word was
+    // written (chk_ok_o low in that cycle). With one cycle per sample the
+    // incoming sample is judged too, and the engine writes a recomputed head
+    // word inside its stall, which lasts a cycle longer.
     logic cmp_h, sfo_h, ovr_h, rdy_h;
     assign cmp_h = f_complete(do_h, h_sp_i[a]);
     assign sfo_h = f_safe(do_h);
@@ -379,7 +381,7 @@ module mspa_buffer_reader
       sfo_o    <= sfo_d;
       ovr_o    <= ovr_d;
       rdy_o    <= rdy_d;
-      chk_ok_o <= (APA == 1) || !h_adv_i;
+      chk_ok_o <= (APA == 1) || (!h_adv_i && (h_load_i == 4'd0));
     end
   end
 

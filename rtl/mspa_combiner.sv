@@ -9,7 +9,6 @@ module mspa_combiner
 ) (
   input  logic              clk_i,
   input  logic              rst_i,
-  input  logic              flush_i,
   input  logic [1:0]        shift_i,
   // Y stage of the antenna paths
   input  logic              yv_i,
@@ -74,7 +73,7 @@ module mspa_combiner
       cbs_o <= 1'b0;
       ctk_o <= 4'd0;
     end else begin
-      cv_o <= last && !flush_i;
+      cv_o <= last;
       if (yv_i) begin
         for (int p = 0; p < ANTENNA_PATHS; p++) begin
           ctk_o[p*APA + int'(yph_i)] <= ytk_i[p];
@@ -114,7 +113,7 @@ module mspa_combiner
   // The beam word is registered once more before the beam FIFO, whose
   // sixteen entries load it.
   always_ff @(posedge clk_i) begin
-    if (rst_i || flush_i) begin
+    if (rst_i) begin
       bwr_o <= 1'b0;
     end else begin
       bwr_o <= cv_o && cwr_q;

@@ -958,8 +958,10 @@ module mspa_engine
   assign tk_final   = tp & chk_sfo;
   assign overrun_ev = issue && (!room || ((tp & ~chk_sfo) != 4'd0));
 
+  // Issued samples finish through a stop or a start, so the gap after the
+  // last issue holds off the first sample of a new stream.
   always_ff @(posedge core_clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       gap_q <= 2'd0;
     end else if (issue) begin
       gap_q <= 2'(APA - 1);
@@ -1076,7 +1078,7 @@ module mspa_engine
   logic [1:0] sph_q;
 
   always_ff @(posedge core_clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       sact_q <= 1'b0;
       sph_q  <= 2'd0;
     end else if (issue) begin
@@ -1133,7 +1135,7 @@ module mspa_engine
   logic signed [8:0] y_q [AP];
 
   always_ff @(posedge core_clk) begin
-    if (rst || flush) begin
+    if (rst) begin
       xv_q  <= 1'b0;
       f1v_q <= 1'b0;
       f2v_q <= 1'b0;
@@ -1145,6 +1147,40 @@ module mspa_engine
       f2v_q <= f1v_q;
       y1v_q <= f2v_q;
       y2v_q <= y1v_q;
+    end
+  end
+
+  // Samples issued before a start still leave, but their tags are cleared
+  // at the start, so that the estimator adds only the new stream's samples.
+  logic is_es_q;
+  logic xes_q;
+  logic f1es_q;
+  logic f2es_q;
+  logic y1es_q;
+  logic y2es_q;
+  logic ces_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst || start_ev) begin
+      is_es_q <= 1'b0;
+      xes_q   <= 1'b0;
+      f1es_q  <= 1'b0;
+      f2es_q  <= 1'b0;
+      y1es_q  <= 1'b0;
+      y2es_q  <= 1'b0;
+      ces_q   <= 1'b0;
+    end else begin
+      if (issue) begin
+        is_es_q <= 1'b1;
+      end
+      xes_q  <= is_es_q;
+      f1es_q <= xes_q;
+      f2es_q <= f1es_q;
+      y1es_q <= f2es_q;
+      y2es_q <= y1es_q;
+      if (y2v_q && (y2ph_q == 2'(APA - 1))) begin
+        ces_q <= y2es_q;
+      end
     end
   end
 
@@ -1233,7 +1269,6 @@ module mspa_engine
   mspa_combiner u_combiner (
     .clk_i   (core_clk),
     .rst_i   (rst),
-    .flush_i (flush),
     .shift_i (cf_shift),
     .yv_i    (y2v_q),
     .yph_i   (y2ph_q),
@@ -1267,7 +1302,7 @@ module mspa_engine
     .trim_q_o   (trim_cur),
     .trim_add_o (trim_add),
     .trim_inc_o (trim_inc),
-    .cv_i     (cv),
+    .cv_i     (cv && ces_q),
     .cbs_i    (cbs),
     .ctk_i    (ctk),
     .si_i     (si),
@@ -1280,11 +1315,9 @@ module mspa_engine
     .clk_i        (core_clk),
     .rst_i        (rst),
     .test_en_i    (scan_en),
-    .flush_i      (flush),
-    .run_i        (running_q),
     .reserve_i    (issue && room),
     .room_o       (room),
-    .wr_i         (bwr && !flush),
+    .wr_i         (bwr),
     .wi_i         (bwi),
     .wq_i         (bwq),
     .beam_space_i (beam_space),
