@@ -98,8 +98,10 @@ the top's clock tree is built again.
 
 The three reset pins may be asserted in any order and at any time. A
 typical start-up holds all three low until every clock runs, then releases
-``core_rst_n`` first, ``reg_rst_n`` next and ``lane_rst_n`` last. The block
-accepts no register access while its core or register side is in reset and
+``core_rst_n`` first, ``reg_rst_n`` next and ``lane_rst_n`` last. The
+register side's reset is synchronous, so ``reg_ack`` is low only from the
+first ``reg_clk`` edge after ``reg_rst_n`` falls. The block accepts no
+register access while its core or register side is in reset and
 answers no request with a stale acknowledge. Release of each reset pin is
 bounded by 8.51 ns to the reset synchronizers, and removal is not timed.
 
@@ -148,9 +150,11 @@ above it. Below TopMetal2 the block carries its own TopMetal1, Metal5 and
 Metal1 grid (*Cavansite-MSPA physical design*, section 4).
 
 The specification allows a static drop of 3% on each rail, and the drops of
-the chip and of the block add. The block's share is 1.5% at the top and
-1.5% inside each engine, so the chip grid may drop no more than 1.5% up to
-the block's straps.
+the chip, the top and an engine add. The chip grid may therefore drop 3%
+less the block's measured drop up to the block's straps. With the top and
+engine drops of run MS9 in the table below, that leaves the chip 2.79% on
+VDD (3% less 0.138% and 0.071%) and 2.83% on VSS (3% less 0.115% and
+0.051%).
 
 .. include:: integration_tables.rst
    :start-after: .. begin drop

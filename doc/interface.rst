@@ -92,7 +92,8 @@ Every input and output of ``mspa_engine`` is registered inside the engine.
 -------
 
 Addresses are 32-bit word addresses on ``reg_addr``. An address with no
-register reads 0 and ignores writes. No register has a read side effect.
+register reads 0 and ignores writes. Bits without a field read 0 and ignore
+writes. COUNT_LOAD reads 0. No register has a read side effect.
 
 .. table:: Address map
 
@@ -139,8 +140,8 @@ Offsets are within the engine's 512 words.
    0x102     ARM            RW1S   0x00    [2a+s] arm bit of antenna a, slot s
    0x103     ARM_CLEAR      W1C    --      writing 1 disarms that slot; reads 0
    0x104     STATUS         RW1C   0x000   [3:0] refused, [7:4] late, [8] overrun
-   0x105     ACTIVE         RO     0x000   [3:0] loaded, [7:4] active slot, [8] running, [12:9] valid view
-   0x106     SAMPLE_INDEX   RO     0       [31:0] index n of the next sample to issue
+   0x105     ACTIVE         RO     0x000   [3:0] loaded, [7:4] active slot (valid only where the loaded bit is set), [8] running, [12:9] valid view
+   0x106     SAMPLE_INDEX   RO     0       [31:0] index n of the next sample to issue, kept while the engine is stopped
    0x107     START_TIME     RW     0       [31:0] index n at a start
    0x108+a   TRIM_a         RO     0       [15:0] phase trim of antenna a
    0x10C+a   ORIGIN_a       RO     0       [31:0] origin O_a
@@ -220,10 +221,13 @@ Requests that can meet on one address or resource have the outcomes below.
    two engines and a packer on one delay buffer     Impossible: each SRAM has one owner in each cycle of the
                                                     five-cycle frame (spec section 4.5).
    register access during a core reset              Not accepted until the reset ends; if reg_req is still high,
-                                                    it is carried out once the core side is ready.
-   register access during a register reset          reg_ack stays low; an access the core side has taken
-                                                    completes in the core domain and its acknowledge is
-                                                    discarded.
+                                                    it is carried out once the core side is ready. An access
+                                                    whose reg_ack rose before core_rst_n fell is complete and
+                                                    is not carried out again.
+   register access during a register reset          reg_ack is low from the first reg_clk edge after
+                                                    reg_rst_n falls until the reset ends; an access the core
+                                                    side has taken completes in the core domain and its
+                                                    acknowledge is discarded.
    access in the first cycle after a reset ends     Served once the synchronized handshake is idle (spec
                                                     section 2.3).
    beam FIFO full                                   The engine stops issuing, or discards on overrun (spec

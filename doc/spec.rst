@@ -45,8 +45,9 @@ to ``core_clk`` and to each other.
    ``reg_clk``    40 ns        1.0 / 0.05 ns                  register port front end
    ============== ============ ============================== ===========================================
 
-The lane clocks have 45 to 55% duty cycle at the pins. Lane data are
-centre-aligned and valid from 3.5 ns before to 3.5 ns after each edge.
+Every clock is within 100 ppm of its nominal frequency. The lane clocks
+have 45 to 55% duty cycle at the pins. Lane data are centre-aligned and
+valid from 3.5 ns before to 3.5 ns after each edge.
 
 2.2 Resets
 ----------
@@ -89,15 +90,17 @@ The effect of each reset alone is given below.
                 beam valid is low until the first epoch after the reset. The lane domains are reset too.
                 A register access in progress is abandoned by the core side; if ``reg_req`` is still high
                 when the reset ends, the access is carried out again. No register has a read side effect,
-                so a repeated access has the same outcome.
+                so a repeated access has the same outcome. An access whose ``reg_ack`` rose before
+                ``core_rst_n`` fell is complete and is not carried out again.
    lane         The lane capture and FIFO write side stop accepting samples, the core side holds the FIFO
                 empty and every antenna is invalid from the first core cycle in which the synchronized
                 lane reset is seen. Sample counts, delay buffers and engines keep running. An antenna
                 becomes valid again only at an epoch after the reset has ended.
-   register     ``reg_ack`` is low while the front end is in reset. An access that the core side has
-                already taken is completed by the core side. After the reset, the front end accepts a new
-                request only when it has seen the core side's busy and acknowledge both low through its
-                synchronizer. Core-domain registers keep their values.
+   register     ``reg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls until the
+                reset ends. An access that the core side has already taken is completed by the core side.
+                After the reset, the front end accepts a new request only when it has seen the core side's
+                busy and acknowledge both low through its synchronizer. Core-domain registers keep their
+                values.
    ============ ===========================================================================================
 
 2.3 First cycle after a reset
@@ -199,7 +202,9 @@ state.
 ---------
 
 ``epoch`` is an input synchronous to ``core_clk``. A rising edge, seen on a
-registered copy, is an epoch event. At the event the top latches every
+registered copy, is an epoch event. The registered copy is not reset, so an
+``epoch`` held high across the release of ``core_rst_n`` gives no epoch
+until it has fallen and risen again. At the event the top latches every
 antenna's sample count into ``EPOCH_COUNT``, updates the antenna valid
 states (section 3.5), and sends one ``epoch`` pulse to every engine with the
 latched counts and the new valid states, in the same cycle. The latched
@@ -335,7 +340,9 @@ sample ``n`` of antenna ``a`` is built from the samples ending at position
 where ``k_a(n)`` is the antenna's integer delay (section 5.3).
 
 An engine is *stopped* after a core reset and whenever no antenna is valid.
-A stopped engine issues no samples and its beam valid is low. At an epoch:
+A stopped engine issues no samples, but a stop or a start drops none of the
+samples already issued, which still leave through the beam FIFO (section
+5.7). Only a core reset empties the beam FIFOs. At an epoch:
 
 - If the engine is stopped, or if this is the first epoch after a core
   reset, the epoch is a *start*. The index ``n`` is set to ``START_TIME``
@@ -383,11 +390,18 @@ polynomial. The arm bits are flip-flops outside the SRAM (register
   a few samples ahead of the issue, and further while the engine waits for
   data, so a slot must be fetched at least 64 samples before its start
   sample, and armed less than 2^31 - 64 samples ahead of it, for its
-  outcome not to depend on timing.
-- While the engine is stopped, no slot is loaded or found late.
+  outcome not to depend on timing. A load or a late slot can show in
+  ``ARM``, ``ACTIVE`` and ``STATUS`` up to 64 samples before
+  ``SAMPLE_INDEX`` reaches its start sample.
+- While the engine is stopped, no slot is loaded or found late, and the
+  active slot is kept until the next start. A slot whose start sample the
+  evaluation reached before the engine stopped stays loaded although that
+  sample is never issued.
 - A write to ``ARM`` that sets both slots of one antenna arms slot 0 and
-  refuses slot 1. Arming an armed slot has no effect. Arm bits are kept
-  through a start.
+  refuses slot 1. If one slot of the antenna is already armed, a write of
+  both bits leaves that slot armed, arms nothing else and sets
+  ``STATUS.refused[a]``. Arming an armed slot has no effect. Arm bits are
+  kept through a start.
 - A configuration write into any of the 32 words of an armed slot or of
   the active slot is refused: the SRAM is not written and ``STATUS.refused[a]`` is set.
 - Writing 1 to a bit of ``ARM_CLEAR`` disarms a slot that has not been
@@ -508,24 +522,27 @@ engine issues one sample every ``4 / ANTENNA_PATHS`` cycles.
 
 Beam samples are grouped into blocks of ``2^L`` samples by ``n``, with ``L =
 ESTIMATOR.length`` (4 to 10). Block ``j`` holds the samples with
-``(n - START_TIME) >> L == j``. For each antenna taking part, the estimator
-accumulates
+``(n - START_TIME) >> L == j``. ``START_TIME`` and ``ESTIMATOR.length`` are
+changed only while the engine is stopped. For each antenna taking part, the
+estimator accumulates
 
     ``A_a += (yQ_a * SI - yI_a * SQ) >>> 6``
 
-in a 24-bit signed accumulator, which cannot overflow at ``L <= 10``. The
+in a 24-bit signed accumulator, which cannot overflow at ``L <= 10``. An
+antenna left out of a sample (section 5.7) is not accumulated for it. The
 trim used in block ``j + 1`` is
 
     ``T_a(j+1) = T_a(j) + step * sgn(A_a(j-1))``  (modulo 2^16)
 
 with ``A_a(-1) = 0``, ``step = ESTIMATOR.step``, ``T_a(0) = 0`` and
 ``sgn(0) = 0``, when ``ESTIMATOR.enable`` is 1 at the block boundary;
-otherwise ``T_a(j+1) = T_a(j)``. The update applies to every antenna,
-valid or not. Accumulation goes on while the estimator is disabled, and
-discarded samples are accumulated like the others. Each accumulator clears
-at the start of its block and is not cleared when its antenna is dropped.
+otherwise ``T_a(j+1) = T_a(j)``. ``TRIM_a`` changes when the first sample of
+a block is issued. The update applies to every antenna, valid or not.
+Accumulation goes on while the estimator is disabled, and discarded samples
+are accumulated like the others. Each accumulator clears at the start of its
+block and is not cleared when its antenna is dropped.
 A start clears the trims and the accumulators and begins block 0 at
-``n = START_TIME``.
+``n = START_TIME``. Samples issued before the start are not accumulated.
 
 6 Performance
 =============
