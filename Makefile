@@ -297,7 +297,11 @@ $(TOP_FINAL)/mspa_top.lef: $(TOP_STAMPS)/views.sha $(TOP_FINAL)/6_final.odb
 
 HANDOFF = build/handoff
 HANDOFF_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+HANDOFF_SDC_WORK   = $(TOP_WORK)/handoff_sdc
+HANDOFF_COMMIT     = $(shell git describe --always --dirty --abbrev=7)
 
+# Each mode's SDC is written at each corner as sign-off reads it, one
+# session for each, because the port references are chosen at each corner.
 handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa_engine.lef
 	mkdir -p $(HANDOFF)
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/mspa_top.gds
@@ -311,14 +315,26 @@ handoff: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/mspa_top.lef $(ENGINE_FINAL)/mspa
 	    $(TOP_FINAL)/mspa_top_$$corner.spef $(HANDOFF)/ && \
 	  cp $(ENGINE_FINAL)/mspa_engine_$$corner.spef $(HANDOFF)/ || exit 1; \
 	done
-	cp constraints/mspa_top.func.sdc constraints/mspa_top.shift.sdc $(HANDOFF)/
+	rm -f $(HANDOFF)/mspa_top*.sdc
+	for entry in func:$(TOP_SDC) shift:$(TOP_SHIFT_SDC); do \
+	  for corner in slow typ fast; do \
+	    MSPA_HANDOFF_MODE=$${entry%%:*} MSPA_HANDOFF_SOURCE_SDC=$${entry#*:} MSPA_HANDOFF_CORNER=$$corner \
+	    MSPA_HANDOFF_DB=$(TOP_FINAL)/6_final.odb MSPA_HANDOFF_SPEF=$(HANDOFF)/mspa_top_$$corner.spef \
+	    MSPA_HANDOFF_SDC=$(HANDOFF)/mspa_top_$$corner.$${entry%%:*}.sdc \
+	    MSPA_HANDOFF_FIGURES=$(HANDOFF_SDC_WORK)/$${entry%%:*}_$$corner.figures \
+	    MSPA_PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MSPA_ENGINE_VIEWS=$(ENGINE_FINAL) \
+	    MSPA_HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	      openroad -no_init -exit -threads 1 scripts/handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
 	ls -l $(HANDOFF)
 
 # Each view is opened in the tool that reads it, and the Liberty is compared
 # with flat timing of both netlists. The views are read as they stand and
 # never rebuilt here.
 handoff-check:
-	$(PYTHON) scripts/handoff_check.py --views $(HANDOFF) --threads 4
+	$(PYTHON) scripts/handoff_check.py --views $(HANDOFF) --threads 4 \
+	  --views-sdc $(TOP_SDC) --sdc-figures $(HANDOFF_SDC_WORK)
 
 # The generated tables of doc/integration.rst, from the views, their check
 # reports and the sign-off reports. The top's release report is read when

@@ -39,9 +39,32 @@ that they keep the antenna diodes.
    ``mspa_engine.v``                 final netlist of the engine
    ``mspa_top_<corner>.spef``        extracted parasitics of the top
    ``mspa_engine_<corner>.spef``     extracted parasitics of one engine, for each copy
-   ``mspa_top.func.sdc``             constraints of the functional mode
-   ``mspa_top.shift.sdc``            constraints of the scan shift mode
+   ``mspa_top_<corner>.func.sdc``    constraints of the functional mode at each corner,
+                                     as sign-off reads them
+   ``mspa_top_<corner>.shift.sdc``   constraints of the scan shift mode at each corner,
+                                     as sign-off reads them
    ================================= ==================================================
+
+Sign-off times each mode in one session for each corner, on the routed top
+with the engines as their Liberty views, the top's parasitics of that corner
+and every clock propagated. ``make handoff`` reads
+``constraints/mspa_top.func.sdc`` and ``constraints/mspa_top.shift.sdc`` in
+the same way, in a session for each mode and corner
+(``scripts/handoff_sdc.tcl``), and writes the constraints as read with
+``write_sdc``. The files are generated and must not be edited. Each is plain
+SDC that sources no script and reads no variable. It holds ``test_mode`` and
+``scan_en`` at 0 in the functional mode and at 1 in shift, propagates every
+clock and sets the analysis type to on-chip variation. The port delays name
+as their ``-reference_pin`` the register that ``at_mean_arrival`` chose at
+that corner (section 4). The register nearest the mean arrival can differ
+between corners, so each corner has a file of its own. Every name resolves
+in ``mspa_top.v``.
+
+A file is read with the cell, SRAM and engine Liberty of its corner and
+``mspa_top_<corner>.spef``, or in a flat session with ``mspa_engine.v`` and
+``mspa_engine_<corner>.spef`` in place of the engine's Liberty. Sign-off also
+times recovery, removal and clock gating checks, which OpenSTA enables by
+default and which are tool settings outside the SDC.
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline
@@ -107,7 +130,9 @@ bounded by 8.51 ns to the reset synchronizers, and removal is not timed.
 ==============
 
 Every port budget is taken against the mean ``core_clk`` or ``reg_clk``
-arrival at the block's registers, through ``at_mean_arrival`` in the SDC.
+arrival at the block's registers. The project's SDC picks the register
+nearest that mean with ``at_mean_arrival``, and each hand-off SDC file names
+the register picked at its corner as the reference pin of the port delays.
 Inputs are driven by ``sg13g2_buf_4`` and every output carries 10 fF. The
 budgets of both modes are listed below.
 
@@ -187,8 +212,9 @@ LEFs of both SRAMs. Its pins are compared with the ports of ``mspa_top.v``.
 
 Each Liberty arc is compared with flat timing of both final netlists at the
 same corner, the engines by their own netlist and SPEF and the top by its
-SPEF. The flat session takes the functional SDC's clocks, driver and
-exceptions, and times as ``write_timing_model`` does: no derates, clock
+SPEF. The flat session takes the clocks, driver and exceptions of
+``constraints/mspa_top.func.sdc``, from which the views were written, and
+times as ``write_timing_model`` does: no derates, clock
 ports undriven, source latency 0 and every data input starting at 0 ns. A
 clock-to-output arc is compared with the latest arrival at the port, and a
 setup or hold arc with the worst margin over the endpoints of its capture
@@ -278,6 +304,18 @@ that drive no net (the dummy loads of the clock trees), which the
 ``flat_timing`` check leaves out as well. MS9's own ``make handoff`` ran at
 ``212ceb2``, before that recipe, and copied the flow's netlists without
 the diodes.
+
+Each SDC file is read alone in a fresh ``sta`` session on ``mspa_top.v``,
+with the Liberty files and the top's SPEF that the session which wrote it
+read. It must time exactly as that session did: the same clocks, and at
+every endpoint the same setup and hold slack within 0.1 ps, so the same
+worst and total negative slacks. The file must also be plain SDC, without
+``source``, a Tcl variable, a command other than an SDC command or object
+query, an absolute path or the name of the sign-off command. It must hold
+``test_mode`` and ``scan_en`` as its mode requires, and come from the SDC
+that ``signoff/mspa_top.toml`` gives for that mode. A warning while the file
+is read fails the check as well. The sessions that wrote the files leave
+their figures in ``build/top/handoff_sdc``.
 
 8 Known misses
 ==============

@@ -4,8 +4,10 @@
 # =============================================================================
 
 import argparse
+import filecmp
 import os
 import re
+import tomllib
 from pathlib import Path
 
 from checklib import KIT, PROJECT_DIR, Checker, run
@@ -27,11 +29,23 @@ ENGINE = "mspa_engine"
 # clock, the least margin that the constraints give a port path.
 TOLERANCE = 0.05
 
+# Test controls of each mode, as sign-off holds them
+MODES = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"}}
+
+# A hand-off SDC read alone must time exactly as the session that wrote it.
+# The figures are printed to 0.01 ps, and 0.1 ps leaves room for rounding.
+SLACK_TOLERANCE = 1e-4
+
 parser = argparse.ArgumentParser(description="Open each hand-off view in the tool that reads it.")
 parser.add_argument("--views", default=str(PROJECT_DIR / "build/handoff"))
 parser.add_argument("--work", default=None, help="reports; default VIEWS/check")
 parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
 parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="ns, Liberty against flat timing")
+parser.add_argument("--views-sdc", default=str(PROJECT_DIR / "constraints/mspa_top.func.sdc"),
+                    help="the SDC that the functional timing views were written from")
+parser.add_argument("--sdc-figures", default=str(PROJECT_DIR / "build/top/handoff_sdc"),
+                    help="figures of the sessions that wrote the hand-off SDC files")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
@@ -385,7 +399,7 @@ def flat_session(corner, arcs, load):
         "engine_netlist": view(f"{ENGINE}.v"),
         "top_spef": view(f"{MACRO}_{corner}.spef"),
         "engine_spef": view(f"{ENGINE}_{corner}.spef"),
-        "sdc": view(f"{MACRO}.func.sdc"),
+        "sdc": Path(args.views_sdc).resolve(),
     }
     if missing(f"{corner} lib", list(inputs.values()) + liberty):
         return None
@@ -412,7 +426,7 @@ def flat_session(corner, arcs, load):
 def check_liberty(corner):
     item = f"{corner} lib"
     liberty = view(f"{MACRO}_{corner}.lib")
-    sdc = view(f"{MACRO}.func.sdc")
+    sdc = Path(args.views_sdc).resolve()
     if missing(item, [liberty, sdc]):
         return
     conditions = sdc_conditions(sdc)
@@ -537,6 +551,196 @@ def check_liberty(corner):
 
 
 # =============================================================================
+# SDC in OpenSTA, against the session that wrote it
+# =============================================================================
+
+SDC_COMMAND = re.compile(r"(set_\w+|create_\w+|current_design|group_path)$")
+SDC_GETTERS = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells",
+               "get_lib_pins", "list", "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+
+
+def sdc_text_problems(path, mode):
+    # Braced words are object names, which may hold $ and [, so each command
+    # is scanned with them blanked.
+    text = path.read_text(errors="replace")
+    problems = []
+    held = {}
+    if re.search(r"signoff", text, re.IGNORECASE):
+        problems.append("names signoff")
+    for match in re.finditer(r"(?:^|[\s{\"'\[])((?:/[\w.+-]+){2,})", text):
+        problems.append(f"holds the path {match.group(1)}")
+    if str(PROJECT_DIR) in text:
+        problems.append(f"holds the project folder {PROJECT_DIR}")
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        bare = re.sub(r"\{[^{}]*\}", "{}", line)
+        command = bare.split()[0]
+        if not SDC_COMMAND.match(command):
+            problems.append(f"'{command}' is not an SDC command: {line[:80]}")
+        for word in re.findall(r"\[\s*([^\s\]]+)", bare):
+            if word not in SDC_GETTERS:
+                problems.append(f"'[{word}' is not an object query: {line[:80]}")
+        if "$" in bare:
+            problems.append(f"reads a Tcl variable: {line[:80]}")
+    for port, value in MODES[mode].items():
+        found = re.findall(rf"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{{?{port}\}}?\]", text, re.MULTILINE)
+        held[port] = ",".join(found) or "free"
+        if found != [value]:
+            problems.append(f"{port} held at {held[port]}, {value} expected in {mode}")
+    return problems, held
+
+
+def signoff_mode_problems(mode, source_sdc):
+    # The generator reads each mode with the variables that sign-off always
+    # sets and at the kit's three corners, so a mode with variables or
+    # corners of its own in the sign-off configuration would be written
+    # wrongly.
+    config = tomllib.loads((PROJECT_DIR / "signoff/mspa_top.toml").read_text())
+    included = config.get("include", [])
+    problems = []
+    for name in [included] if isinstance(included, str) else included:
+        if "corner" in tomllib.loads((PROJECT_DIR / name).read_text()):
+            problems.append(f"{name} sets [[corner]] entries, which the generator does not read")
+    if "corner" in config:
+        problems.append("signoff/mspa_top.toml sets [[corner]] entries, which the generator does not read")
+    entries = [entry for entry in config.get("mode", []) if entry.get("name") == mode]
+    if len(entries) != 1:
+        return problems + [f"signoff/mspa_top.toml has {len(entries)} [[mode]] entries named {mode}"]
+    if entries[0].get("sdc") != [source_sdc]:
+        problems.append(f"sign-off reads {entries[0].get('sdc')} in {mode}, the SDC was written from {source_sdc}")
+    extra = sorted(set(entries[0]) - {"name", "sdc"})
+    if extra:
+        problems.append(f"the {mode} [[mode]] entry sets {', '.join(extra)}, which the generator does not read")
+    return problems
+
+
+def read_figures(path):
+    clocks, worst, endpoints = [], {}, {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "clock":
+            clocks.append(line)
+        elif fields[0] == "worst" and len(fields) == 7:
+            worst[fields[1]] = (fields[2], float(fields[4]), int(fields[6]))
+        elif fields[0] == "endpoint" and len(fields) == 4:
+            endpoints[fields[1]] = (fields[2], fields[3])
+        else:
+            raise ValueError(f"unparsed line '{line}'")
+    if not clocks or set(worst) != {"max", "min"} or not endpoints:
+        raise ValueError("no clocks, worst slacks or endpoints")
+    return clocks, worst, endpoints
+
+
+def same_slack(written, read):
+    if "unconstrained" in (written, read):
+        return written == read
+    return abs(float(written) - float(read)) <= SLACK_TOLERANCE
+
+
+def check_sdc(mode, corner):
+    item = f"{mode} {corner} sdc"
+    sdc = view(f"{MACRO}_{corner}.{mode}.sdc")
+    written = Path(args.sdc_figures) / f"{mode}_{corner}.figures"
+    inputs_listing = Path(f"{written}.inputs")
+    netlist = view(f"{MACRO}.v")
+    spef = view(f"{MACRO}_{corner}.spef")
+    if missing(item, [sdc, written, inputs_listing, netlist, spef]):
+        return
+    inputs = {}
+    for line in inputs_listing.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        inputs.setdefault(key, []).append(value)
+    libraries = inputs.get("liberty", [])
+    problems = []
+    if inputs.get("mode") != [mode] or inputs.get("corner") != [corner]:
+        problems.append(f"{inputs_listing} is of mode {inputs.get('mode')}, corner {inputs.get('corner')}")
+    if not libraries or len(inputs.get("source_sdc", [])) != 1 or len(inputs.get("spef", [])) != 1:
+        checker.fail(item, f"no Liberty files, source SDC or SPEF listed in {inputs_listing}")
+        return
+    if missing(item, libraries + inputs["spef"]):
+        return
+    source_sdc = inputs["source_sdc"][0]
+    text_problems, held = sdc_text_problems(sdc, mode)
+    problems += text_problems
+    problems += signoff_mode_problems(mode, source_sdc)
+    if not filecmp.cmp(inputs["spef"][0], spef, shallow=False):
+        problems.append(f"written on {inputs['spef'][0]}, read on {spef}, which differs")
+
+    read_figures_path = work / f"sdc_{mode}_{corner}.figures"
+    read_figures_path.unlink(missing_ok=True)
+    settings = {"liberty": " ".join(libraries), "netlist": netlist, "sdc": sdc, "spef": spef,
+                "figures": read_figures_path}
+    driver = work / f"sdc_{mode}_{corner}.tcl"
+    lines = [f"set ::view({key}) {{{value}}}" for key, value in settings.items()]
+    lines.append(f"source {PROJECT_DIR / 'scripts/handoff_sdc_read.tcl'}")
+    driver.write_text("\n".join(lines) + "\n")
+    command = ["sta", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(driver)]
+    text = run(checker, item, command, work / f"sdc_{mode}_{corner}.log", args.timeout)
+    if text is None:
+        return
+    problems += [f"sta: {line}" for line in tool_errors(text)]
+    reading = re.search(r"^BEGIN read_sdc$(.*?)^END read_sdc$", text, re.MULTILINE | re.DOTALL)
+    if not reading:
+        problems.append("the session stopped while it read the SDC")
+    else:
+        problems += [f"read_sdc: {line.strip()}" for line in reading.group(1).splitlines()
+                     if re.search(r"warning|error", line, re.IGNORECASE)]
+    if "DONE sdc" not in text:
+        problems.append("the session stopped before its last line")
+
+    try:
+        clocks_written, worst_written, endpoints_written = read_figures(written)
+        clocks_read, worst_read, endpoints_read = read_figures(read_figures_path)
+    except (OSError, ValueError) as error:
+        checker.fail(item, "; ".join(problems + [f"figures not read: {error}"]))
+        return
+    for line in sorted(set(clocks_written) ^ set(clocks_read)):
+        problems.append(f"{'written' if line in clocks_written else 'read'} only: {line}")
+    for side, check in (("max", "setup"), ("min", "hold")):
+        slack_written, tns_written, count_written = worst_written[side]
+        slack_read, tns_read, count_read = worst_read[side]
+        if not same_slack(slack_written, slack_read) or abs(tns_written - tns_read) > SLACK_TOLERANCE \
+                or count_written != count_read:
+            problems.append(f"{check}: worst {slack_written}, TNS {tns_written:.5f}, {count_written} violations "
+                            f"written; worst {slack_read}, TNS {tns_read:.5f}, {count_read} violations read")
+    for name in sorted(set(endpoints_written) ^ set(endpoints_read)):
+        problems.append(f"endpoint {name} only {'written' if name in endpoints_written else 'read'}")
+    differing = [name for name in sorted(set(endpoints_written) & set(endpoints_read))
+                 if not all(map(same_slack, endpoints_written[name], endpoints_read[name]))]
+    for name in differing[:20]:
+        problems.append(f"endpoint {name}: setup and hold {' '.join(endpoints_written[name])} written, "
+                        f"{' '.join(endpoints_read[name])} read")
+    if len(differing) > 20:
+        problems.append(f"{len(differing) - 20} more endpoints differ")
+
+    references = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", sdc.read_text())))
+    lines = [f"SDC            {sdc}", f"written from   {source_sdc}, mode {mode}, corner {corner}",
+             "case analysis  " + ", ".join(f"{port} {value}" for port, value in held.items()),
+             f"figures        {written}", f"read on        {netlist}", f"               {spef}"]
+    lines += [f"liberty        {library}" for library in libraries]
+    lines += [f"references     {name}" for name in references] or ["references     none"]
+    lines += ["", f"{'':<16} {'written':>12} {'read':>12}"]
+    for side, check in (("max", "setup"), ("min", "hold")):
+        lines.append(f"{'worst ' + check:<16} {worst_written[side][0]:>12} {worst_read[side][0]:>12}")
+        lines.append(f"{'TNS ' + check:<16} {worst_written[side][1]:>12.5f} {worst_read[side][1]:>12.5f}")
+        lines.append(f"{'violations ' + check:<16} {worst_written[side][2]:>12} {worst_read[side][2]:>12}")
+    lines.append(f"{'endpoints':<16} {len(endpoints_written):>12} {len(endpoints_read):>12}")
+    lines += ["", "clocks written:"] + clocks_written
+    lines += ["", "problems:"] + (problems or ["none"])
+    report = write_report(f"sdc_{mode}_{corner}.rpt", lines)
+    detail = (f"{len(clocks_read)} clocks, " + ", ".join(f"{port} {value}" for port, value in held.items()) + ", "
+              f"{len(references)} reference pins, worst setup {worst_read['max'][0]} and hold "
+              f"{worst_read['min'][0]} ns over {len(endpoints_read)} endpoints read alone, against "
+              f"{worst_written['max'][0]} and {worst_written['min'][0]} ns written, "
+              f"{len(differing)} endpoints differ")
+    if problems:
+        detail += f"; {len(problems)} problems, first: {problems[0]}"
+    checker.check(item, not problems, f"{detail} (report {report})")
+
+
+# =============================================================================
 # GDS in KLayout
 # =============================================================================
 
@@ -647,5 +851,8 @@ def check_gds(lef_size):
 lef_size = check_lef()
 for corner in args.corners:
     check_liberty(corner)
+for mode in args.modes:
+    for corner in args.corners:
+        check_sdc(mode, corner)
 check_gds(lef_size)
 checker.finish()
