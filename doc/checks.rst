@@ -593,22 +593,28 @@ right as its reading. It therefore stops with exit status 1 and a message,
 and writes nothing, on a missing input, a missing report section or a line
 that it cannot parse. A check report older than a view it reads stops it
 as well, because the view was then rebuilt after ``make handoff-check``.
+The Liberty reports must also be newer than ``constraints/mspa_top.func.sdc``,
+from which the flat sessions took their constraints, and each SDC report
+newer than the figures that ``make handoff`` left in ``build/top/handoff_sdc``.
+A report that names another SDC file, mode or corner than its own stops it,
+and so do shift SDC files whose ``core_clk`` periods differ between corners.
 
 Its inputs are listed below.
 
 .. table:: Inputs of the integration tables
 
-   ====================================== ==================================================
-   Input                                  Read for
-   ====================================== ==================================================
-   ``build/handoff/mspa_top.lef``         outline, signal pins, port groups, supply pins
-   ``build/handoff/*.lib``                clock tree arcs of every clock, both modes
-   ``build/handoff/*.v``                  scan chains, traced back from each ``scan_out``
-   ``build/handoff/mspa_top.shift.sdc``   shift period
-   ``build/handoff/check/*.rpt``          views as read, Liberty against flat timing
-   ``build/own/logs/flat_timing.log``     ``core_clk`` insertion from the pin
-   sign-off ``report.json``, both levels  verdicts, clock arrival and skew, static drop
-   ====================================== ==================================================
+   ================================================ ====================================================
+   Input                                            Read for
+   ================================================ ====================================================
+   ``build/handoff/mspa_top.lef``                   outline, signal pins, port groups, supply pins
+   ``build/handoff/*.lib``                          clock tree arcs of every clock, both modes
+   ``build/handoff/*.v``                            scan chains, traced back from each ``scan_out``
+   ``build/handoff/mspa_top_<corner>.shift.sdc``    shift period, the same at every corner
+   ``build/handoff/check/*.rpt``                    views as read, Liberty against flat timing, each SDC
+                                                    file read alone against the session that wrote it
+   ``build/own/logs/flat_timing.log``               ``core_clk`` insertion from the pin
+   sign-off ``report.json``, both levels            verdicts, clock arrival and skew, static drop
+   ================================================ ====================================================
 
 The top's report is taken from ``build/signoff_release`` when the release
 run wrote one, and from ``build/signoff`` otherwise. The target prints the
@@ -630,3 +636,30 @@ was written by ``scripts/bad_inputs.py break-chain``.
    engine netlist, one ``SCD`` tied low     ``chain of scan_out[0] ends at av_q[0]$_SDFF_PP0_, whose input is tied to 1'b0``
    a fresh copy of ``mspa_top.lef``         ``.../lef.rpt is older than the views it reads, so make handoff-check must run again``
    ======================================== ===========================================================================================
+
+The whole script has not yet run on a hand-off with an SDC file for each
+mode and corner. Its reading of the six SDC reports and of the shift period
+was run alone, on the SDC files and reports that ``make handoff`` and
+``make handoff-check`` wrote for the synthesized top with stub engine views.
+The inputs were a folder of links with one file left out or replaced. All
+six reports and a 40 ns shift period were read, and the script stopped on
+each of the bad inputs below.
+
+.. table:: SDC reports and shift period on bad inputs, synthesized top
+
+   ================================================ ========================================================================================
+   Input                                            Message
+   ================================================ ========================================================================================
+   no ``sdc_shift_typ.rpt``                         ``missing .../sdc_shift_typ.rpt``
+   ``sdc_func_fast.rpt`` older than its SDC file    ``.../sdc_func_fast.rpt is older than the views it reads, so make handoff-check must run again``
+   ``sdc_func_typ.rpt`` older than its figures      ``.../sdc_func_typ.rpt is older than the views it reads, so make handoff-check must run again``
+   ``sdc_func_typ.rpt`` as ``sdc_func_slow.rpt``    ``.../sdc_func_slow.rpt reads .../mspa_top_typ.func.sdc, not .../mspa_top_slow.func.sdc``
+   the same, its ``SDC`` line naming the slow file  ``.../sdc_func_slow.rpt is the report of mode func, corner typ``
+   ``sdc_shift_slow.rpt`` without its clock list    ``.../sdc_shift_slow.rpt has no list of the clocks written``
+   ``mspa_top_fast.shift.sdc`` at 20 ns             ``the shift SDC files give core_clk periods of 40 ns (slow), 40 ns (typ), 20 ns (fast)``
+   ``mspa_top_typ.shift.sdc`` without its clock     ``.../mspa_top_typ.shift.sdc has 0 core_clk periods, one expected``
+   ================================================ ========================================================================================
+
+A failed report, that of the functional SDC at the slow corner with
+``test_mode`` left free, gave the row ``FAIL, 33 problems`` and a sentence
+with its first problem (``test_mode held at free, 0 expected in func``).

@@ -22,6 +22,8 @@ parser.add_argument("--report", required=True, help="the top's sign-off report.j
 parser.add_argument("--engine-report", required=True, help="the engine's sign-off report.json")
 parser.add_argument("--flat-timing", default=str(PROJECT_DIR / "build/own/logs/flat_timing.log"),
                     help="log of the flat_timing own check")
+parser.add_argument("--views-sdc", default=str(PROJECT_DIR / "constraints/mspa_top.func.sdc"),
+                    help="the SDC that the functional timing views were written from")
 parser.add_argument("--run", required=True, help="run name, such as MS8")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -857,11 +859,19 @@ table("scan", f"The scan chains of run {run_name} were traced in the final netli
       ("Chain", "Ports", "Path from scan_in", "Engine flops", "Top flops", "Lockup latches",
        "Inverters", "Flops"), rows)
 
-shift_sdc = read(view(f"{MACRO}.shift.sdc"))
-period = re.search(r"create_clock\s+-name\s+core_clk\s+-period\s+([\d.]+)", shift_sdc)
-if not period:
-    stop(f"{view(MACRO + '.shift.sdc')} has no core_clk period")
-shift_period = float(period.group(1))
+# The period is taken from the shift SDC files as handed off, which must
+# agree at every corner.
+shift_periods = {}
+for corner in CORNERS:
+    path = view(f"{MACRO}_{corner}.shift.sdc")
+    found = re.findall(r"^create_clock\s+-name\s+\{?core_clk\}?\s+-period\s+([\d.]+)", read(path), re.MULTILINE)
+    if len(found) != 1:
+        stop(f"{path} has {len(found)} core_clk periods, one expected")
+    shift_periods[corner] = float(found[0])
+if len(set(shift_periods.values())) != 1:
+    stop("the shift SDC files give core_clk periods of "
+         + ", ".join(f"{period:g} ns ({corner})" for corner, period in shift_periods.items()))
+shift_period = shift_periods["slow"]
 longest = max(lengths.values())
 unused_top = len(top_flops - top_used)
 unused_engine = len(engine_flops - engine_used)
@@ -872,7 +882,7 @@ paragraph("scan", f"In run {run_name} the chains hold {thousands(len(top_used))}
                                                                              engine_uses.values()) else "")
                   + f". The longest chain holds {thousands(longest)} flops, so a pattern needs "
                   f"{thousands(longest)} shift cycles, {longest * shift_period / 1000:.1f} µs at the shift "
-                  f"period of {shift_period:g} ns in ``{MACRO}.shift.sdc``."
+                  f"period of {shift_period:g} ns, which ``{MACRO}_<corner>.shift.sdc`` gives at every corner."
                   + (f" {unused_top} scan flops of the top and {unused_engine} of the engine are on no chain."
                      if unused_top or unused_engine else ""))
 
@@ -881,12 +891,16 @@ paragraph("scan", f"In run {run_name} the chains hold {thousands(len(top_used))}
 # =============================================================================
 
 
-def report_file(name, sources):
-    path = check_dir / name
-    text = read(path)
+def stale(path, sources):
     newest = max((Path(source).stat().st_mtime for source in sources if Path(source).is_file()), default=0)
     if path.stat().st_mtime < newest:
         stop(f"{path} is older than the views it reads, so make handoff-check must run again")
+
+
+def report_file(name, sources):
+    path = check_dir / name
+    text = read(path)
+    stale(path, sources)
     problems = re.search(r"^problems:\n(.*)\Z", text, re.MULTILINE | re.DOTALL)
     if not problems:
         stop(f"{path} has no problems section")
@@ -935,7 +949,7 @@ for corner in CORNERS:
     name = f"lib_{corner}.rpt"
     path = check_dir / name
     sources = [view(f"{MACRO}_{corner}.lib"), view(f"{MACRO}.v"), view(f"{ENGINE}.v"),
-               view(f"{MACRO}_{corner}.spef"), view(f"{ENGINE}_{corner}.spef"), view(f"{MACRO}.func.sdc")]
+               view(f"{MACRO}_{corner}.spef"), view(f"{ENGINE}_{corner}.spef"), Path(args.views_sdc)]
     text, problems = report_file(name, sources)
     liberty = field(path, text, r"^Liberty (\S+)$").group(1)
     if Path(liberty).resolve() != view(f"{MACRO}_{corner}.lib").resolve():
@@ -982,6 +996,74 @@ for corner in CORNERS:
                  f"{thousands(int(parasitics.group(1)))} unannotated and {parasitics.group(2)} partially "
                  f"unannotated drivers", verdict(problems)))
 
+
+def project_path(name):
+    path = Path(name)
+    return path if path.is_absolute() else PROJECT_DIR / path
+
+
+def slack_text(value):
+    try:
+        return number(float(value))
+    except ValueError:
+        return value
+
+
+def sdc_row(mode, corner):
+    name = f"sdc_{mode}_{corner}.rpt"
+    path = check_dir / name
+    sdc = view(f"{MACRO}_{corner}.{mode}.sdc")
+    text, problems = report_file(name, [sdc, view(f"{MACRO}.v"), view(f"{MACRO}_{corner}.spef")])
+    read_sdc = field(path, text, r"^SDC\s+(\S+)$").group(1)
+    if Path(read_sdc).resolve() != sdc.resolve():
+        stop(f"{path} reads {read_sdc}, not {sdc}")
+    origin = field(path, text, r"^written from\s+(\S+), mode (\w+), corner (\w+)$")
+    if origin.group(2, 3) != (mode, corner):
+        stop(f"{path} is the report of mode {origin.group(2)}, corner {origin.group(3)}")
+
+    # The writing session's figures come from make handoff, so a report
+    # older than they are is stale as well.
+    figures = project_path(field(path, text, r"^figures\s+(\S+)$").group(1))
+    stale(path, [figures, Path(f"{figures}.inputs")])
+
+    held = [entry.split(" ", 1) for entry in field(path, text, r"^case analysis\s+(.+)$").group(1).split(", ")]
+    if any(len(entry) != 2 for entry in held):
+        stop(f"{path}: unparsed case analysis '{', '.join(' '.join(entry) for entry in held)}'")
+    references = re.findall(r"^references\s+(.+)$", text, re.MULTILINE)
+    if not references:
+        stop(f"{path} has no references line")
+    if references == ["none"]:
+        references = []
+    setup = field(path, text, r"^worst setup\s+(\S+)\s+(\S+)$").groups()
+    hold = field(path, text, r"^worst hold\s+(\S+)\s+(\S+)$").groups()
+    endpoints = field(path, text, r"^endpoints\s+(\d+)\s+(\d+)$").groups()
+    clocks = re.search(r"^clocks written:\n(.*?)\n\n", text, re.MULTILINE | re.DOTALL)
+    if not clocks:
+        stop(f"{path} has no list of the clocks written")
+    for line in clocks.group(1).splitlines():
+        if not re.match(r"^clock \S+ period [\d.]+ waveform \S+ sources \S* propagated [01]$", line):
+            stop(f"{path}: unparsed clock line '{line}'")
+
+    clock_count = len(clocks.group(1).splitlines())
+    read_text = (f"from ``{origin.group(1)}``, {clock_count} {'clock' if clock_count == 1 else 'clocks'}, "
+                 + ", ".join(f"``{port}`` {value}" for port, value in held)
+                 + f", {len(references)} reference {'pin' if len(references) == 1 else 'pins'}, "
+                 f"{thousands(int(endpoints[1]))} endpoints with worst setup {slack_text(setup[1])} and hold "
+                 f"{slack_text(hold[1])} ns read alone, {slack_text(setup[0])} and {slack_text(hold[0])} ns "
+                 "written")
+    return (f"SDC {mode} {corner}", "OpenSTA", read_text, verdict(problems)), problems
+
+
+sdc_problems = []
+for mode in ("func", "shift"):
+    for corner in CORNERS:
+        row, problems = sdc_row(mode, corner)
+        rows.append(row)
+        if problems:
+            sdc_problems.append(f"At the {corner} corner of run {run_name} the SDC check of the {mode} mode "
+                                f"lists {len(problems)} {'problem' if len(problems) == 1 else 'problems'}, the "
+                                f"first being ``{problems[0].strip()}``.")
+
 gds_report = check_dir / "gds.rpt"
 text, problems = report_file("gds.rpt", [view(f"{MACRO}.gds")])
 gds = field(gds_report, text, r"^GDS (\S+)$").group(1)
@@ -1002,18 +1084,21 @@ rows.append(("GDS", "KLayout", f"top cell ``{top_cell}``, {cell_count} cells, "
                                f"{', '.join(placed_cells)}, {len(layers.group(1).splitlines())} layers, "
                                f"{float(box.group(3)) - float(box.group(1)):.2f} x "
                                f"{float(box.group(4)) - float(box.group(2)):.2f} µm", verdict(problems)))
-table("views", f"``make handoff-check`` read the views of run {run_name} as listed below.",
+table("views", f"``make handoff-check`` read the views of run {run_name} as listed below. Each SDC file "
+               "was read alone on the top's netlist and SPEF and compared with the session that wrote it.",
       f"Views of run {run_name} as read", ("View", "Tool", "Read", "Verdict"), rows)
+if sdc_problems:
+    paragraph("views", " ".join(sdc_problems))
 
-read_views = {f"{MACRO}.lef", f"{MACRO}.v", f"{ENGINE}.v", f"{MACRO}.func.sdc", f"{MACRO}.gds"}
+read_views = {f"{MACRO}.lef", f"{MACRO}.v", f"{ENGINE}.v", f"{MACRO}.gds"}
 for corner in CORNERS:
-    read_views |= {f"{MACRO}_{corner}.lib", f"{MACRO}_{corner}.spef", f"{ENGINE}_{corner}.spef"}
+    read_views |= {f"{MACRO}_{corner}.lib", f"{MACRO}_{corner}.spef", f"{ENGINE}_{corner}.spef",
+                   f"{MACRO}_{corner}.func.sdc", f"{MACRO}_{corner}.shift.sdc"}
 unread = sorted(path.name for path in handoff.iterdir() if path.is_file() and path.name not in read_views)
 if unread:
     text = f"``make handoff-check`` does not open {words(f'``{name}``' for name in unread)}."
     if any(name.endswith("_shift.lib") for name in unread):
-        text += (" These notes read the shift Liberty views only for their clock tree arcs, and the shift "
-                 "SDC only for its ``core_clk`` period.")
+        text += " These notes read the shift Liberty views only for their clock tree arcs."
     paragraph("views", text)
 
 ARCS = {"rising_edge": "clock to output", "setup_rising": "setup", "hold_rising": "hold",
