@@ -77,11 +77,14 @@ module mspa_lane_fifo (
     .q   (write_gray_seen)
   );
 
+  // Cleared while the lane side is in reset, like the write pointer. After a
+  // short reset pulse an old read pointer would otherwise meet the cleared
+  // write pointer and could read as a full FIFO.
   mspa_sync #(
     .WIDTH (4)
   ) u_read_pointer_sync (
     .clk (lane_clock),
-    .d   (read_gray),
+    .d   (read_gray & {4{lane_reset_n}}),
     .q   (read_gray_seen)
   );
 

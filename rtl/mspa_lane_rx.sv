@@ -44,11 +44,14 @@ module mspa_lane_rx (
     .rst_n  (lane_reset_n)
   );
 
+  // The first stage is held clear while the lane side is in reset. After a
+  // short reset pulse the stages would otherwise still hold the core side's
+  // ready from before it.
   mspa_sync #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk (lane_clock),
-    .d   (core_ready),
+    .d   (core_ready && lane_reset_n),
     .q   (ready_seen)
   );
 

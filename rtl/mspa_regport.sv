@@ -17,6 +17,7 @@ module mspa_regport
 
   // Core domain
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         rst_n,
   input  logic         test_mode,
 
@@ -61,6 +62,7 @@ module mspa_regport
   // Register clock side
   logic        reg_clock;
   logic        reg_reset_n;
+  logic        core_up;
   logic        settled;
   logic        request;
   logic        request_we;
@@ -69,9 +71,12 @@ module mspa_regport
   logic        busy_seen;
   logic        acknowledge_seen;
   logic        accept;
+  logic        complete;
 
   // Core side
   logic          request_seen;
+  logic          request_low_seen;
+  logic          take;
   access_state_t state;
   logic          busy;
   logic          acknowledge;
@@ -113,6 +118,16 @@ module mspa_regport
     .rst_n  (reg_reset_n)
   );
 
+  // The core reset clears the core side's acknowledge, but an acknowledge
+  // from before the reset can still be in u_ack_sync. The front end therefore
+  // takes the core reset through a reset synchronizer of its own, whose output
+  // falls at once. While it is low the front end drops its request.
+  mspa_reset_sync u_core_reset_sync (
+    .clk    (reg_clock),
+    .arst_n (core_rst_n),
+    .rst_n  (core_up)
+  );
+
   mspa_sync #(
     .WIDTH (1)
   ) u_busy_sync (
@@ -129,23 +144,29 @@ module mspa_regport
     .q   (acknowledge_seen)
   );
 
-  // Hold off for one cycle after reset. Until then the synchronizer can still
-  // hold busy samples taken before the core side saw the request drop.
-  assign accept = reg_req && !request && !reg_ack && settled && !busy_seen && !acknowledge_seen;
+  // Hold off for one cycle after either reset. Until then the synchronizers
+  // can still hold busy and acknowledge samples from before it.
+  assign accept   = reg_req && !request && !reg_ack && settled && !busy_seen && !acknowledge_seen;
+  assign complete = request && acknowledge_seen && core_up;
 
+  // An access that is not complete when the core reset arrives is taken
+  // again. One already acknowledged keeps reg_ack until reg_req drops.
   always_ff @(posedge reg_clock) begin
     if (!reg_reset_n) begin
       settled <= 1'b0;
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      settled <= 1'b1;
-      if (accept) begin
+      settled <= core_up;
+      if (!core_up) begin
+        request <= 1'b0;
+      end else if (accept) begin
         request <= 1'b1;
-      end else if (request && acknowledge_seen) begin
+      end else if (complete) begin
         request <= 1'b0;
         reg_ack <= 1'b1;
-      end else if (reg_ack && !reg_req) begin
+      end
+      if (reg_ack && !reg_req) begin
         reg_ack <= 1'b0;
       end
     end
@@ -160,7 +181,7 @@ module mspa_regport
   end
 
   always_ff @(posedge reg_clock) begin
-    if (request && acknowledge_seen) begin
+    if (complete) begin
       reg_rdata <= access_rdata;
     end
   end
@@ -180,9 +201,20 @@ module mspa_regport
   assign engine_access = access_addr[11];
   assign engine_index  = access_addr[10:9];
   assign top_write     = (state == DECODE) && !engine_access && access_we;
+  assign take          = (state == IDLE) && request_seen && request_low_seen;
 
-  // A core reset drops the access. If the request is still up afterwards it
-  // is taken again from the start.
+  // After a core reset u_request_sync can still carry the request from before
+  // it, which the front end drops on the same reset. The core side takes a
+  // request only once it has seen the request low since its reset, so that
+  // the access is carried out again only if reg_req is still high.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      request_low_seen <= 1'b0;
+    end else if (!request_seen) begin
+      request_low_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -193,7 +225,7 @@ module mspa_regport
       cfg_req <= '0;
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          if (take) begin
             state <= DECODE;
             busy  <= 1'b1;
           end
@@ -229,7 +261,7 @@ module mspa_regport
 
   // Address and data are held by the front end while request is high
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && request_seen) begin
+    if (take) begin
       access_we    <= request_we;
       access_addr  <= request_addr;
       access_wdata <= request_wdata;

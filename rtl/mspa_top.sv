@@ -493,6 +493,7 @@ module mspa_top
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
     .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
     .rst_n                (regport_rst_n),
     .test_mode            (test_mode),
     .antenna_enable       (antenna_enable),

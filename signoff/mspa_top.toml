@@ -78,14 +78,16 @@ lib  = { slow = "$engine/mspa_engine_slow.lib", typical = "$engine/mspa_engine_t
 # =============================================================================
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_lane_fifo*.write_*", "u_lane_fifo*.read_*"]
-reason = "lane FIFO Gray pointers, whose top bit synthesis may share with the equal bit of the binary count"
+scheme   = "synchroniser"
+from     = ["u_lane_fifo*.write_*", "u_lane_fifo*.read_*"]
+gated_by = ["u_lane_rx*.u_reset_sync.rst_n"]
+reason   = "lane FIFO Gray pointers, whose top bit synthesis may share with the equal bit of the binary count. The lane side's synchronized reset clears the first stage of the read pointer, so that a short reset pulse leaves no old read pointer against the cleared write pointer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_lane_fifo*.ready", "u_lane_rx*.u_reset_sync.rst_n", "u_lane_rx*.overflow_toggle"]
-reason = "levels that change at most once per synchronizer delay: core side ready, lane side out of reset, overflow toggle"
+scheme   = "synchroniser"
+from     = ["u_lane_fifo*.ready", "u_lane_rx*.u_reset_sync.rst_n", "u_lane_rx*.overflow_toggle"]
+gated_by = ["u_lane_rx*.u_reset_sync.rst_n"]
+reason   = "levels that change at most once per synchronizer delay: core side ready, lane side out of reset, overflow toggle. The lane side's synchronized reset clears the first stage of the ready, so that the lane side leaves a short reset with ready low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +113,7 @@ reason = "held by the core side while acknowledge is high, and taken on the sync
 scheme = "reset"
 from   = ["core_rst_n", "lane_rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through a two-flop reset synchronizer of its domain"
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it reaches. core_rst_n also has one on the register clock, through which the register front end learns of a core reset"
 
 # =============================================================================
 # Inserted logic
