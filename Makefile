@@ -353,7 +353,7 @@ integration-tables:
 	echo "integration-tables: run $(RUN), top report $$report, engine report $(ENGINE_REPORT)"; \
 	$(PYTHON) scripts/integration_tables.py --handoff $(HANDOFF) --report $$report \
 	  --engine-report $(ENGINE_REPORT) --flat-timing $(FLAT_TIMING_LOG) \
-	  --run $(RUN) --out $(INTEGRATION_TABLES)
+	  --views-sdc $(TOP_SDC) --run $(RUN) --out $(INTEGRATION_TABLES)
 
 # =============================================================================
 # Engine size against ANTENNA_PATHS
