@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mspa_model import (  # noqa: E402
-    ACTIVE, ARM, ARM_CLEAR, COUNT_MASK, CONTROL, ESTIMATOR, HALF_COUNT, SAFE_WORDS, SAMPLE_INDEX,
+    ACTIVE, ARM, ARM_CLEAR, COUNT_MASK, CONTROL, ESTIMATOR, HALF_COUNT, QUEUE_DEPTH, SAFE_WORDS, SAMPLE_INDEX,
     START_TIME, STATUS, TRIM_BASE, ORIGIN_BASE, ADMIT_BASE, WORD_COUNT_MASK, EngineModel,
     estimator_length, lane_byte, slot_offset, word_complete,
 )
@@ -58,6 +58,22 @@ SWAP_EPOCH_CYCLES = 2
 # Wait from the start of a lane run to a core reset pulse that falls while
 # engine 1 reads antenna 3
 PULSE_WAIT_NS = 4261
+
+# Delays (ns) from reg_req to a core reset of ACCESS_RESET_NS ns that cuts
+# the access. An access takes at least 159 ns from reg_req to reg_ack.
+ACCESS_RESET_DELAYS = [0, 56, 68, 76, 92, 120, 148]
+ACCESS_RESET_NS = 88
+
+# Short core resets: count residue modulo 16 and width (ns). The pulse starts
+# this long after the lanes resume.
+SHORT_PULSES = [(7, 4), (8, 4), (9, 1)]
+SHORT_PULSE_WAIT_NS = 10
+
+# First return of antenna 3: delays of antennas 0 to 3 in samples, and the
+# samples that the lanes run while ready is low. Engine 0 then waits for
+# room a little past the admission of antenna 3.
+RETURN_DELAYS = [48.5, 55.25, 60.0, 3.5]
+RETURN_BACKLOG = 40
 
 # Samples that an engine may trail the newest complete sample, for the
 # check that an exact-compare scenario never reaches the edge of the buffer.
@@ -231,9 +247,14 @@ class Case:
         for index, word in enumerate(words):
             self.engine_write(engine, base + index, word)
 
+    # Only ready held low keeps samples in the beam FIFOs. The other patterns
+    # take every sample in the end, which is all that the monitors compare.
     def ready_mode(self, mask, mode, percent=100):
         self.emit(OP_READY, mask, mode, percent, note=f"beam ready {('low', 'high', 'random', 'bursts')[mode]}"
                   f" on {mask:04b}" + (f", {percent}%" if mode >= READY_RANDOM else ""))
+        for engine in range(ENGINES):
+            if mask >> engine & 1:
+                self.models[engine].set_port_ready(mode != READY_LOW)
 
     # -- lanes -----------------------------------------------------------
 
@@ -274,10 +295,22 @@ class Case:
 
     # -- beams -----------------------------------------------------------
 
+    # Samples still queued at a start leave ahead of the new stream, so they
+    # move from the end of the old section to the head of the new one.
     def begin_section(self, engine):
         model = self.models[engine]
-        record = self.emit(OP_EXPECT, engine, 0, 0, MODE_EXACT, model.n, note=f"beam {engine} from n = 0x{model.n:08X}")
-        section = {"engine": engine, "n0": model.n, "samples": [], "record": record}
+        queued = [beam for _, beam in model.queue]
+        n0 = model.queue[0][0] if queued else model.n
+        note = f"beam {engine} from n = 0x{n0:08X}"
+        if queued:
+            old = self.open[engine]["samples"]
+            if [((i & 0xFF) << 8) | (q & 0xFF) for i, q in queued] != old[len(old) - len(queued):]:
+                raise ScenarioError(f"{self.name}: engine {engine} queue is not the end of its section")
+            del old[len(old) - len(queued):]
+            note += f", {len(queued)} queued samples, then n = 0x{model.n:08X}"
+        record = self.emit(OP_EXPECT, engine, 0, 0, MODE_EXACT, n0, note=note)
+        section = {"engine": engine, "n0": n0, "samples": [], "record": record}
+        section["samples"].extend(((i & 0xFF) << 8) | (q & 0xFF) for i, q in queued)
         self.sections.append(section)
         self.open[engine] = section
         return section
@@ -340,7 +373,7 @@ class Case:
         counts = self.counts()
         time = -(1 << 40)
         issued = 0
-        while model.running:
+        while model.running and model.room():
             blocking = self.blockers(engine, counts)
             if blocking:
                 if drop is not None and blocking == [drop]:
@@ -459,19 +492,24 @@ class Case:
             self.engine_read(engine, ARM)
             if model.started:
                 self.engine_read(engine, ACTIVE)
-            if model.running:
-                self.engine_read(engine, SAMPLE_INDEX)
-                for antenna in range(ANTENNAS):
-                    if model.valid[antenna]:
-                        self.engine_read(engine, ORIGIN_BASE + antenna)
-                        self.engine_read(engine, ADMIT_BASE + antenna)
-                length = estimator_length(model.estimator_length)
-                if model.block is not None and ((model.n - model.start_time) & COUNT_MASK) >> length == model.block:
-                    for antenna in range(ANTENNAS):
-                        self.engine_read(engine, TRIM_BASE + antenna)
+            self.running_reads(engine)
         self.read(ANTENNA_VALID, self.valid_mask())
         self.read(TOP_STATUS, 0x00)
         self.emit(OP_END, note="end")
+
+    def running_reads(self, engine):
+        model = self.models[engine]
+        if not model.running:
+            return
+        self.engine_read(engine, SAMPLE_INDEX)
+        for antenna in range(ANTENNAS):
+            if model.valid[antenna]:
+                self.engine_read(engine, ORIGIN_BASE + antenna)
+                self.engine_read(engine, ADMIT_BASE + antenna)
+        length = estimator_length(model.estimator_length)
+        if model.block is not None and ((model.n - model.start_time) & COUNT_MASK) >> length == model.block:
+            for antenna in range(ANTENNAS):
+                self.engine_read(engine, TRIM_BASE + antenna)
 
     # -- output ----------------------------------------------------------
 
@@ -746,8 +784,43 @@ def lane_stop(trace=None):
             case.engine_read(engine, offset)
     case.write(TIMEOUT, 0xFFFF, note="TIMEOUT raised ahead of the long final pause")
     case.settle(index=False)
+
+    # The engines are stopped and started again with their beam FIFOs full
+    # and ready still low, so the queued samples leave ahead of the new
+    # stream. Slot 0 is armed again for a start sample 100 samples after the
+    # new START_TIME.
+    case.phase("engines stopped and started with the beam FIFOs full")
+    fill_queues(case)
+    case.write(ANTENNA_ENABLE, 0x0)
+    case.live = [False] * ANTENNAS
+    case.invalidate(range(ANTENNAS))
+    case.read(ANTENNA_VALID, 0x0)
+    for engine in range(ENGINES):
+        case.engine_write(engine, START_TIME, (case.models[engine].table[slot_offset(0, 0)] - 100) & COUNT_MASK)
+    case.write(ANTENNA_ENABLE, 0xF)
+    case.live = [True] * ANTENNAS
+    case.epoch(reads=False)
+    for engine in range(ENGINES):
+        case.arm(engine, range(ANTENNAS), 0)
+    case.ready_mode(0xF, READY_HIGH)
+    case.run_by(303)
+    case.settle(index=False)
     case.finish()
     return case
+
+
+def fill_queues(case):
+    """Hold beam ready low until every running engine has filled its beam FIFOs and waits."""
+    case.ready_mode(0xF, READY_LOW)
+    case.run_by(QUEUE_DEPTH + 96)
+    case.hold()
+    for engine in range(ENGINES):
+        model = case.models[engine]
+        if model.running:
+            case.advance(engine)
+            if model.room() or case.blockers(engine, case.counts()):
+                raise ScenarioError(f"{case.name}: engine {engine} does not wait for room alone")
+    case.engine_read(0, SAMPLE_INDEX, note=f"engine 0 has issued {QUEUE_DEPTH} samples past the last one taken")
 
 
 def lane_reset(trace=None):
@@ -816,7 +889,23 @@ def lane_reset(trace=None):
         case.engine_read(engine, SAMPLE_INDEX, note=f"engine {engine} restarts at START_TIME")
     case.phase("traffic after the restart")
     case.run_by(1201)
-    case.settle()
+    case.settle(index=False)
+    for engine in range(ENGINES):
+        case.running_reads(engine)
+
+    # The engines stop with their beam FIFOs full, and every queued sample
+    # leaves once ready is high again.
+    case.phase("lane reset with the beam FIFOs full")
+    fill_queues(case)
+    case.reset(RESET_LANE, 0)
+    case.wait(100)
+    case.reset(RESET_LANE, 1)
+    case.invalidate(range(ANTENNAS))
+    case.read(ANTENNA_VALID, 0x0)
+    case.wait(300)
+    case.ready_mode(0xF, READY_HIGH)
+    for engine in range(ENGINES):
+        case.done(engine)
     case.finish()
     return case
 
@@ -1268,6 +1357,12 @@ def core_reset(trace=None):
     start_epoch(case, [2, 0, 5, 1])
     case.run_by(402)
     case.settle()
+
+    # These phases come last, so that the pulse above keeps its place
+    # against the crossbar.
+    accesses_across_core_reset(case)
+    short_core_resets(case)
+    first_return(case)
     case.finish()
     return case
 
@@ -1288,14 +1383,120 @@ def after_core_reset(case, before, lower, behind):
         case.low, case.high = list(upper), list(upper)
         case.advance(engine, check=False)
         case.done(engine, DONE_MINIMUM, position=minimum)
-    tables = [model.table for model in case.models]
-    case.models = [EngineModel() for _ in range(ENGINES)]
-    for model, table in zip(case.models, tables):
-        model.table = list(table)
-    case.valid = [False] * ANTENNAS
+    reset_models(case)
     for antenna in range(ANTENNAS):
         span = (upper[antenna] - before[antenna]) & COUNT_MASK
         case.rebase(antenna, span - behind[0], span - behind[1])
+
+
+def reset_models(case):
+    """Engine models after a core reset. The model tables and the beam ready pattern are kept."""
+    tables = [model.table for model in case.models]
+    ready = [model.port_ready for model in case.models]
+    case.models = [EngineModel() for _ in range(ENGINES)]
+    for model, table, port_ready in zip(case.models, tables, ready):
+        model.table = list(table)
+        model.set_port_ready(port_ready)
+    case.valid = [False] * ANTENNAS
+
+
+def recount(case, amount, lost=16):
+    """Run the lanes after a core reset and take up their counts, less the samples lost at the restart."""
+    low, high = list(case.low), list(case.high)
+    case.run_by(amount)
+    case.hold(exact=False)
+    for antenna in range(ANTENNAS):
+        case.rebase(antenna, case.target[antenna] - high[antenna] - lost, case.target[antenna] - low[antenna])
+
+
+def accesses_across_core_reset(case):
+    """Register accesses cut by a core reset before reg_ack can rise."""
+    # Every reset falls while the master still waits for reg_ack, so the
+    # access must be carried out again after it. The write leaves its value
+    # and the read returns the reset value.
+    case.phase("register accesses cut by a core reset")
+    case.mode_all(MODE_FORBID)
+    for step, delay in enumerate(ACCESS_RESET_DELAYS):
+        value = 0x37E0 + step
+        case.emit(OP_REQUEST, 1, TIMEOUT, value, 0, note=f"TIMEOUT = 0x{value:08X}, core reset {delay} ns later")
+        case.wait(delay)
+        case.reset(RESET_CORE, 0)
+        case.wait(ACCESS_RESET_NS)
+        case.reset(RESET_CORE, 1)
+        case.emit(OP_COMPLETE, 0, 0, 0, note="the write completes after the reset", time=ACCESS_NS)
+        case.read(TIMEOUT, value, note="the write was carried out after the reset")
+        case.emit(OP_REQUEST, 0, TIMEOUT, 0, 0, note=f"TIMEOUT read, core reset {delay} ns later")
+        case.wait(delay)
+        case.reset(RESET_CORE, 0)
+        case.wait(ACCESS_RESET_NS)
+        case.reset(RESET_CORE, 1)
+        case.emit(OP_COMPLETE, 0x0400, FULL, 1, note="the read after the reset gives the reset value",
+                  time=ACCESS_NS)
+    reset_models(case)
+
+
+def short_core_resets(case):
+    """core_rst_n pulses shorter than two core_clk periods with the lanes running."""
+    # The lanes resume together, so their first rising edge comes 16.5 ns
+    # later. The pulse ends before that edge and the core side reacts after
+    # it, and the lane side sees its read pointer from before the pulse. The
+    # counts are taken to a residue where that pointer is 8, seen as full by
+    # a cleared write pointer.
+    case.phase("short core_rst_n pulses with the lanes running")
+    recount(case, 100)
+    for residue, width in SHORT_PULSES:
+        case.run([(case.high[a] + 24 + (residue - case.high[a] - 24) % 16) & COUNT_MASK for a in range(ANTENNAS)])
+        case.hold()
+        case.run_by(60)
+        case.wait(SHORT_PULSE_WAIT_NS, note=f"wait {SHORT_PULSE_WAIT_NS} ns, {16.5 - SHORT_PULSE_WAIT_NS} ns "
+                  "before the first lane edge")
+        case.emit(OP_PULSE, width, 1, note=f"core_rst_n low for {width} ns at once, counts {residue} modulo 16")
+        case.hold(exact=False)
+        case.read(TOP_STATUS, 0x00, note="no LANE_OVERFLOW after the pulse")
+        reset_models(case)
+        for antenna in range(ANTENNAS):
+            case.rebase(antenna, 60 - 16, 60)
+
+
+def first_return(case):
+    """Antenna 3 valid for the first time since the core reset, admitted at engine 0's next sample."""
+    # With START_TIME at 0xC0000000 the head word of antenna 3, formed with
+    # its reset origin of 0, is complete but not safe. Engine 0 waits only
+    # for room in its beam FIFO when antenna 3 returns, and must go on
+    # waiting, now for antenna 3's data as well.
+    case.phase("engine 0 started without antenna 3")
+    case.write(TIMEOUT, 0xFFFF)
+    case.write(ANTENNA_ENABLE, 0x7)
+    case.live[3] = False
+    start = 0xC0000000
+    case.configure(0, 2, (1, 5, 0x20), start,
+                   slots_for(start, RETURN_DELAYS, [1e-4, 0.0, -1e-4, 2e-4], None, [0.1, 0.3, 0.5, 0.7],
+                             [4e-4, -4e-4, 8e-4, -8e-4]), slot=1)
+    start_epoch(case, [2, 0, 3, 1], reads=False)
+    case.run_by(241)
+    case.settle(index=False)
+
+    case.phase("antenna 3 returns while engine 0 waits for room")
+    case.ready_mode(0xF, READY_LOW)
+    case.run_by(RETURN_BACKLOG)
+    case.hold()
+    for engine in range(ENGINES):
+        case.advance(engine)
+    case.write(ANTENNA_ENABLE, 0xF)
+    case.live[3] = True
+    case.epoch(reads=False)
+    model = case.models[0]
+    if case.blockers(0, case.counts()) != [3] or not model.admitted(3, model.position(3)):
+        raise ScenarioError("core_reset: antenna 3 is not admitted at engine 0's next sample")
+    case.engine_read(0, STATUS, note="engine 0 STATUS, no overrun at the return")
+    case.engine_read(0, ORIGIN_BASE + 3)
+    case.engine_read(0, ADMIT_BASE + 3)
+    case.ready_mode(0xF, READY_HIGH)
+    for engine in range(ENGINES):
+        issued = case.advance(engine)
+        case.done(engine, extra_ns=60 * issued)
+    case.run_by(161)
+    case.settle(index=False)
 
 
 def wrap(trace=None):

@@ -24,6 +24,8 @@ FILTER_TAPS      = 4
 SAFE_WORDS       = 1022
 OVERRUN_WORDS    = 1020
 BEAM_FIFO_DEPTH  = 16
+PORT_FIFO_DEPTH  = 8
+QUEUE_DEPTH      = BEAM_FIFO_DEPTH + PORT_FIFO_DEPTH
 LENGTH_MIN       = 4
 LENGTH_MAX       = 10
 
@@ -212,6 +214,10 @@ class EngineModel:
         self.status_late = [False] * ANTENNAS
         self.status_overrun = False
 
+        # issued samples not yet taken at the beam port, oldest first, as (n, beam)
+        self.queue = []
+        self.port_ready = True
+
         self.last_trace = None
 
     # -----------------------------------------------------------------------
@@ -389,6 +395,28 @@ class EngineModel:
         self.running = any(self.valid)
 
     # -----------------------------------------------------------------------
+    # Beam FIFOs
+    # -----------------------------------------------------------------------
+
+    # The engine's beam FIFO and the top's port FIFO hold the issued samples
+    # until the port takes them. A stop or a start keeps them, so they leave
+    # ahead of a new stream. Only a core reset (a new model) empties them.
+
+    def room(self):
+        return len(self.queue) < QUEUE_DEPTH
+
+    def deliver(self, count=None):
+        """Take up to count queued samples at the beam port, oldest first."""
+        count = len(self.queue) if count is None else min(count, len(self.queue))
+        taken, self.queue = self.queue[:count], self.queue[count:]
+        return taken
+
+    def set_port_ready(self, ready):
+        """Beam ready held high (the port takes every sample at once) or low."""
+        self.port_ready = bool(ready)
+        return self.deliver() if self.port_ready else []
+
+    # -----------------------------------------------------------------------
     # Sample positions
     # -----------------------------------------------------------------------
 
@@ -463,6 +491,8 @@ class EngineModel:
         """
         if not self.running:
             raise RuntimeError("engine is stopped, no sample can be issued")
+        if not discard and not self.room():
+            raise RuntimeError("beam FIFOs full, the engine waits")
 
         self.update_segments()
         self.update_block()
@@ -522,6 +552,10 @@ class EngineModel:
 
         if discard or left_out:
             self.status_overrun = True
+        if not discard:
+            self.queue.append((self.n, beam))
+            if self.port_ready:
+                self.deliver()
 
         # polynomial step for the next sample
         for antenna in range(ANTENNAS):

@@ -11,7 +11,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mspa_model import (  # noqa: E402
-    ACTIVE, ARM, ARM_CLEAR, ESTIMATOR, KMAX, STATUS, EngineModel, combine, cosine,
+    ACTIVE, ARM, ARM_CLEAR, ESTIMATOR, KMAX, QUEUE_DEPTH, STATUS, EngineModel, combine, cosine,
     filter_table, lane_byte, run_engine, sine, sine_quarter, split_byte,
 )
 
@@ -585,3 +585,44 @@ def test_left_out_antenna():
     model.step([stream] * 4, left_out=(1,))
     assert model.trace()["takes_part"][:2] == [True, False]
     assert model.status_overrun
+
+
+# ---------------------------------------------------------------------------
+# Beam FIFOs
+# ---------------------------------------------------------------------------
+
+
+def test_queued_samples_survive_stop_and_start():
+    stream = noise(17)
+    model = EngineModel(start_time=500)
+    for antenna in range(4):
+        load(model, antenna, 0, slot_words(500, delay=antenna + 2))
+    model.epoch([100, 200, 300, 400], 0xF)
+    run_engine(model, [stream] * 4, 10)
+    assert model.queue == []
+
+    model.set_port_ready(False)
+    old = run_engine(model, [stream] * 4, QUEUE_DEPTH)
+    assert not model.room()
+    with pytest.raises(RuntimeError):
+        model.step([stream] * 4)
+    assert model.n == 500 + 10 + QUEUE_DEPTH
+
+    for antenna in range(4):
+        model.drop(antenna)
+    assert not model.running
+    assert [beam for _, beam in model.queue] == old
+
+    for antenna in range(4):
+        load(model, antenna, 1, slot_words(500, delay=1))
+    model.epoch([1100, 1200, 1300, 1400], 0xF)
+    assert model.n == 500
+    assert len(model.queue) == QUEUE_DEPTH
+
+    first = model.deliver(8)
+    new = run_engine(model, [stream] * 4, 8)
+    assert not model.room()
+    rest = model.set_port_ready(True)
+    assert [beam for _, beam in first + rest] == old + new
+    assert [n for n, _ in first + rest] == list(range(510, 510 + QUEUE_DEPTH)) + list(range(500, 508))
+    assert model.queue == []

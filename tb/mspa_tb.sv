@@ -892,10 +892,13 @@ module mspa_tb;
       OP_MOVING:
         check_moving(word[1][3:0], real'(word[2]), word[3][0]);
       // core_rst_n falls 1 ns after a rising edge of core_clk and rises
-      // again before the next one, so no edge samples the pin low.
+      // again before the next one, so no edge samples the pin low. A pulse at
+      // once keeps its place against the lane clocks instead.
       OP_PULSE: begin
-        @(posedge core_clk);
-        #1.0;
+        if (word[2] == 0) begin
+          @(posedge core_clk);
+          #1.0;
+        end
         core_rst_n = 1'b0;
         #(real'(word[1]));
         core_rst_n = 1'b1;

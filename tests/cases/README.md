@@ -44,11 +44,14 @@ comment says what it does. The codes are listed below.
 | 14   | PHASE      | phase number, register port checks on                  |
 | 15   | TEST       | test_mode, scan_en, reg_clk pin stopped                |
 | 16   | MOVING     | lane mask, interval (ns), counts expected to move      |
-| 17   | PULSE      | time (ns) that core_rst_n is low, inside one cycle     |
+| 17   | PULSE      | time (ns) that core_rst_n is low, at once              |
 
 A request at once is raised without waiting for the next `reg_clk` edge.
 After a RESET record that releases `reg_rst_n`, it therefore falls in the
-first `reg_clk` cycle after the release.
+first `reg_clk` cycle after the release. A pulse starts 1 ns after a
+`core_clk` rising edge and ends before the next one, unless it is at once.
+A pulse at once starts where the script is, so that it keeps its place
+against lanes resumed by the RUN record before it.
 
 The monitor modes are 0 off, 1 forbid (beam valid must stay low), 2 exact,
 3 prefix (the stream may stop early), 4 resync (one stretch of discarded
@@ -74,7 +77,10 @@ index `n`.
 
 ## 3 Tracing a mismatch
 
-The bench reports a mismatch by beam, sample position and index `n`. The
-model's intermediate values for that sample are printed by
+The bench reports a mismatch by beam, sample position and index `n`. An
+engine that starts with samples still in its beam FIFOs delivers those
+first, so its new section begins with them and `n` counts on from the
+oldest. For the new stream the printed `n` is then not the engine's index.
+The model's intermediate values for a sample are printed by
 
     python3 model/gen_cases.py --trace NAME ENGINE N
