@@ -552,13 +552,7 @@ returns after the reset as a response without a request. Engine 2, which
 receives it, counts one response too many and drops the first responses
 of antenna 3 after the next start, so its beam stalls when antenna 3 takes
 part at sample 28. The position of the pulse was found by simulating the
-RTL. Note that at some other positions the unchanged RTL sets a lane
-overflow bit of ``STATUS`` after such a pulse, so the position is also
-chosen clear of those. The lane side leaves its reset before the core
-side's reset has crossed to it, and its unreset ready and read pointer
-synchronizers still hold the values from before the pulse. An old read
-pointer of 8 then reads as a full FIFO in its first cycle (run record
-*Testbench and mutant draws*, section 6).
+RTL.
 
 Mutant 30 loses bit 7 of the integer delay that the engine uses only to
 judge the window advance (``near_q`` and the word shift). A delay that

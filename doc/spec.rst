@@ -113,7 +113,11 @@ On the first ``core_clk`` cycle after ``core_rst_n`` is released, the
 register port core side is ready once its synchronized reset has reached
 it (3 ``core_clk`` cycles: the two-flop synchronizer and one distribution
 register for each unit, so every unit of the core domain leaves reset in
-the same cycle). A request present at that time is served. On the
+the same cycle). The register front end sees ``core_rst_n`` through a
+reset synchronizer of its own on ``reg_clk``. It drops its request while
+that synchronizer is in reset, and takes a request that is still present
+again once it has released and the synchronized busy and acknowledge are
+both low (at most 4 ``reg_clk`` cycles after ``core_rst_n`` rises). On the
 first ``lane_clkK`` cycle after the lane reset is released, samples are
 accepted only once the lane side has seen the core side ready through its
 synchronizer; samples before that are dropped and are not counted.
