@@ -546,13 +546,20 @@ designs agree. A pulse that falls and rises inside one ``core_clk`` cycle
 holds the buffers in reset for two edges only, while the engines, one
 register further on, still drive the request of the first of them. The
 specification sets no shortest pulse on the reset pins (section 2.2). The
-new last phase of ``core_reset`` gives such a pulse 4.261 µs into a lane
-run, where engine 1 has a read of antenna 3 on the crossbar. The read then
-returns after the reset as a response without a request. Engine 2, which
-receives it, counts one response too many and drops the first responses
-of antenna 3 after the next start, so its beam stalls when antenna 3 takes
-part at sample 28. The position of the pulse was found by simulating the
-RTL.
+new last phase of ``core_reset`` gives such a pulse 4.273 µs into a lane
+run, where engine 1 has a read of antenna 3 on the crossbar at the last
+edge of the buffers' reset. The read then returns after the reset as a
+response without a request. Engine 2, which receives it, counts one
+response too many and drops the first responses of antenna 3 after the
+next start, so its beam stalls when antenna 3 takes part at sample 28.
+With assertions on, the check R11 of engine 2's buffer reader stops the
+run at the stray response first. The position of the pulse was found by
+simulating the RTL. The register port change of ``5a35f9e`` moved the
+engines' reads against the pulse at 4.261 µs, which then met no read and
+let the mutant pass. A sweep of the wait in steps of 1 ns found the read
+at the last reset edge for waits of 4.269 to 4.277 µs only, one
+``core_clk`` cycle, and the wait was set to its middle. Any change to the
+run ahead of the pulse can move the reads again.
 
 Mutant 30 loses bit 7 of the integer delay that the engine uses only to
 judge the window advance (``near_q`` and the word shift). A delay that
@@ -576,6 +583,41 @@ meanwhile, and the samples that each engine had evaluated ahead must not
 appear in front of the new start. A second epoch after the write starts
 the engines if the write lands a cycle away, as it may in a gate-level
 run, where the test then passes without covering the restart.
+
+Samples issued before a start still leave through the beam FIFO, but the
+phase estimator must not add them to the new stream (*Cavansite-MSPA block
+specification*, section 5.8). Each sample therefore carries a tag down the
+antenna paths, which a start clears, and the estimator takes only tagged
+samples. The phase of ``epochs`` after the swap above restarts the engines
+at full rate. With the beams not ready, the lanes run 96 samples beyond
+those that fill the beam FIFOs. The beams are then made ready, and a
+second write of ``ANTENNA_ENABLE`` swaps antennas 2 and 3 back for 0 and 1
+at the epoch that follows at once. Each engine is still working off its
+backlog, one sample every 2 cycles, and restarts with samples of antennas
+2 and 3 in its datapath. The old sections compare those samples as a
+prefix, and each beam may deliver at most 48 samples of the backlog, so
+that a restart after the end of the backlog fails the run. Antennas 0 and
+1 stay unloaded, so ``TRIM_2`` and ``TRIM_3`` of every engine must still
+read 0 after 93 more samples. With the tag left off the estimator input
+(``.cv_i (cv)``), all eight reads give 0x0018 or 0xFFE8. The unchanged
+RTL passes, with 5 samples of the backlog delivered before the restart.
+
+Mutant 93, a survivor of the ``mutants`` check once the tag was added,
+takes the tag into ``ces_q`` in the first of a sample's two Y2 cycles
+instead of the second. The tag is a level that marks the samples issued
+since the last start and moves one stage a cycle, so the two cycles of one
+sample can carry different tags only where that level changes, at a start
+or at the first issue after it. A start clears ``ces_q`` as well, so a
+sample that it cuts is untagged in both designs. The first issue after a
+start never has an issue in the cycle before it, because no sample is
+issued in the cycle of a start (``flush``) and two issues are at least two
+cycles apart (``gap_q``). Both designs therefore give the estimator the
+same tag for every sample, and no test can catch the mutant. A copy of the
+RTL with the mutant in every engine passed all twelve runs of the bench,
+and a copy that kept both tags found them equal on all 177 435 samples
+that reached the estimator. At ``ANTENNA_PATHS = 4`` a sample would have a
+single Y2 cycle and the mutant would never set the tag, but the design
+fixes ``ANTENNA_PATHS`` at 2.
 
 11 Integration tables
 =====================

@@ -32,7 +32,7 @@ OP_TEST, OP_MOVING, OP_PULSE = 0x15, 0x16, 0x17
 
 MODE_OFF, MODE_FORBID, MODE_EXACT, MODE_PREFIX, MODE_RESYNC, MODE_ANY = range(6)
 READY_LOW, READY_HIGH, READY_RANDOM, READY_BURST = range(4)
-DONE_SETTLE, DONE_GAP, DONE_NO_GAP, DONE_MINIMUM = 1, 2, 4, 8
+DONE_SETTLE, DONE_GAP, DONE_NO_GAP, DONE_MINIMUM, DONE_MAXIMUM = 1, 2, 4, 8, 16
 RESET_CORE, RESET_LANE, RESET_REG = range(3)
 
 # ---------------------------------------------------------------------------
@@ -57,7 +57,7 @@ SWAP_EPOCH_CYCLES = 2
 
 # Wait from the start of a lane run to a core reset pulse that falls while
 # engine 1 reads antenna 3
-PULSE_WAIT_NS = 4261
+PULSE_WAIT_NS = 4273
 
 # Delays (ns) from reg_req to a core reset of ACCESS_RESET_NS ns that cuts
 # the access. An access takes at least 159 ns from reg_req to reg_ack.
@@ -74,6 +74,9 @@ SHORT_PULSE_WAIT_NS = 10
 # room a little past the admission of antenna 3.
 RETURN_DELAYS = [48.5, 55.25, 60.0, 3.5]
 RETURN_BACKLOG = 40
+
+# Samples that the lanes run beyond those that fill the beam FIFOs
+RESTART_BACKLOG = 96
 
 # Samples that an engine may trail the newest complete sample, for the
 # check that an exact-compare scenario never reaches the edge of the buffer.
@@ -812,7 +815,7 @@ def lane_stop(trace=None):
 def fill_queues(case):
     """Hold beam ready low until every running engine has filled its beam FIFOs and waits."""
     case.ready_mode(0xF, READY_LOW)
-    case.run_by(QUEUE_DEPTH + 96)
+    case.run_by(QUEUE_DEPTH + RESTART_BACKLOG)
     case.hold()
     for engine in range(ENGINES):
         model = case.models[engine]
@@ -1166,11 +1169,51 @@ def epochs(trace=None):
     case.epoch(sections=False)
     for engine in starts:
         case.begin_section(engine)
+
+    # antennas 2 and 3 loaded again
+    for engine in range(ENGINES):
+        start = (case.models[engine].start_time + 100) & COUNT_MASK
+        for antenna in (2, 3):
+            case.engine_write(engine, slot_offset(antenna, 0), start,
+                              note=f"engine {engine} antenna {antenna} slot 0 starts at START_TIME + 100")
+        case.arm(engine, (2, 3), 0)
     case.ready_mode(0xF, READY_HIGH)
     case.run_by(402)
     case.settle()
+
+    # The engines work off a backlog at full rate when the write of
+    # ANTENNA_ENABLE swaps antennas 2 and 3 for 0 and 1 at the epoch, so
+    # each restarts with samples of antennas 2 and 3 in its datapath. Those
+    # samples still leave, and the sections of the old streams compare them
+    # as a prefix. Antennas 0 and 1 stay unloaded and add nothing, so
+    # TRIM_2 and TRIM_3 stay 0 unless the old samples reach the new
+    # accumulators.
+    case.phase("engines restarted at full rate")
+    fill_queues(case)
+    filled = [len(case.open[engine]["samples"]) for engine in range(ENGINES)]
+    case.mode_all(MODE_PREFIX)
+    case.ready_mode(0xF, READY_HIGH)
+    for engine in range(ENGINES):
+        case.advance(engine)
+    case.emit(OP_REQUEST, 1, ANTENNA_ENABLE, 0b0011, 0, note="ANTENNA_ENABLE = 0x00000003, left pending")
+    case.live = [True, True, False, False]
+    case.invalidate((2, 3))
+    starts = case.epoch(reads=False, after_request=SWAP_EPOCH_CYCLES, sections=False)
+    case.emit(OP_COMPLETE, 0, 0, 0, note="the write completes", time=ACCESS_NS)
+    case.epoch(sections=False)
+    for engine in range(ENGINES):
+        if engine not in starts or not case.blockers(engine, case.counts()):
+            raise ScenarioError(f"epochs: engine {engine} does not restart waiting for data")
+        case.done(engine, DONE_MINIMUM, position=filled[engine])
+        case.done(engine, DONE_MAXIMUM, position=filled[engine] + RESTART_BACKLOG // 2)
+        case.begin_section(engine)
+    case.run_by(93)
+    case.settle(index=False)
+    for engine in range(ENGINES):
+        for antenna in (2, 3):
+            case.engine_read(engine, TRIM_BASE + antenna)
     case.write(ANTENNA_ENABLE, 0xF)
-    case.live[0] = case.live[1] = True
+    case.live[2] = case.live[3] = True
 
     case.phase("every lane in reset")
     case.reset(RESET_LANE, 0)

@@ -508,6 +508,39 @@ def test_estimator_accumulator_floor_shift():
     assert model.accumulator[1] != 0
 
 
+def test_samples_issued_before_a_start_are_not_accumulated():
+    stream = noise(18)
+    old = [slot_words(0, delay=1), slot_words(0, delay=2, phase=0x2345 << 16)]
+    new = [slot_words(0, delay=3, phase=0x1111 << 16), slot_words(0, delay=1, phase=0x5432 << 16)]
+    counts = [900, 910, 920, 930]
+
+    restarted = EngineModel(estimator_enable=True, estimator_length=4, estimator_step=64)
+    for antenna in (0, 1):
+        load(restarted, antenna, 0, old[antenna])
+    restarted.epoch([0, 0, 0, 0], 0b0011)
+    run_engine(restarted, [stream] * 4, 40)
+    restarted.set_port_ready(False)
+    issued = run_engine(restarted, [stream] * 4, 6)
+    assert restarted.accumulator[0] != 0 and restarted.accumulator[1] != 0
+
+    # antennas 2 and 3 replace 0 and 1, so the epoch is a start
+    fresh = EngineModel(estimator_enable=True, estimator_length=4, estimator_step=64)
+    for model in (restarted, fresh):
+        for antenna in (2, 3):
+            load(model, antenna, 0, new[antenna - 2])
+        model.epoch(counts, 0b1100)
+    assert restarted.n == 0
+    assert restarted.accumulator == [0] * 4
+    assert restarted.previous_accumulator == [0] * 4
+    assert [beam for _, beam in restarted.set_port_ready(True)] == issued
+
+    for _ in range(100):
+        assert restarted.step([stream] * 4) == fresh.step([stream] * 4)
+        assert restarted.trim == fresh.trim
+        assert restarted.trim[:2] == [0, 0]
+    assert fresh.trim[2:] != [0, 0]
+
+
 # ---------------------------------------------------------------------------
 # Count wrap
 # ---------------------------------------------------------------------------

@@ -50,6 +50,7 @@ module mspa_tb;
   localparam int DONE_GAP     = 2;
   localparam int DONE_NO_GAP  = 4;
   localparam int DONE_MINIMUM = 8;
+  localparam int DONE_MAXIMUM = 16;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_LANE = 1;
@@ -735,6 +736,14 @@ module mspa_tb;
                        position[engine], target));
       else
         pass($sformatf("beam %0d delivered %0d samples, at least %0d", engine, position[engine], target));
+      return;
+    end
+    if ((flags & DONE_MAXIMUM) != 0) begin
+      if (position[engine] > target)
+        fail($sformatf("beam %0d delivered %0d samples before it stopped, expected at most %0d", engine,
+                       position[engine], target));
+      else
+        pass($sformatf("beam %0d delivered %0d samples, at most %0d", engine, position[engine], target));
       return;
     end
     while (position[engine] < target && $realtime - start < limit)

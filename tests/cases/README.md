@@ -57,7 +57,8 @@ The monitor modes are 0 off, 1 forbid (beam valid must stay low), 2 exact,
 3 prefix (the stream may stop early), 4 resync (one stretch of discarded
 samples is found by a search over the next 64 samples) and 5 any. The DONE
 flags are 1 settle (no sample may follow), 2 a discarded stretch is
-required, 4 none is allowed, and 8 minimum (the position is a lower bound).
+required, 4 none is allowed, 8 minimum (the position is a lower bound) and
+16 maximum (the position is an upper bound).
 
 The monitors neither judge nor take a beam sample before the third
 `core_clk` edge after `core_rst_n` falls, and the start of a run counts as
