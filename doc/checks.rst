@@ -12,9 +12,10 @@ Cavansite-MSPA own checks
 The sign-off command judges both levels one at a time and does not trace
 scan chains. A few targets of Cavansite-MSPA therefore need short scripts of
 the project's own. They measure the block across its two levels, the lane
-clock trees and the read path through the crossbar.
+clock trees and the read path through the crossbar. One of them stands in
+for sign-off on the registers of the engine's filters (section 12).
 
-``scripts/own_checks.sh`` runs the six checks with their default inputs,
+``scripts/own_checks.sh`` runs the seven checks with their default inputs,
 prints one line for each and a count, and exits with 1 if any check fails.
 Each script prints a ``PASS`` or ``FAIL`` line for every item it judges and
 exits with 1 on any failure. A missing input file, a missing tool, a tool
@@ -34,6 +35,7 @@ The checks are listed below with their scripts and limits.
    ``lane_timing``  ``scripts/lane_timing.py``      lane clock insertion and its match to the data 1.5 ns and 0.6 ns
    ``partitions``   ``scripts/check_partitions.py`` routed engine outline and channels at the top  section 6
    ``read_latency`` ``scripts/read_latency.py``     register stages of the delay-buffer read       7 core cycles
+   ``filter_cones`` ``scripts/filter_cones.py``     F1 cones of the filters in both engine paths   section 12
    ================ =============================== ============================================== ================================
 
 The default inputs are the final results of both levels. Netlists and
@@ -281,7 +283,7 @@ extra-stage``). ``u_engine0`` counted 8 cycles.
 ``scripts/check_floorplan.py`` holds a placed level to its floorplan, its
 grid and its scan plan. CI runs it on the engine after global placement
 (``--engine``), and ``make signoff`` runs it on both detailed placements
-(``--engine``, ``--top`` and ``--legalized``). It is not one of the six
+(``--engine``, ``--top`` and ``--legalized``). It is not one of the seven
 checks of ``scripts/own_checks.sh``. Its items are listed below.
 
 .. table:: Floorplan items
@@ -624,7 +626,7 @@ fixes ``ANTENNA_PATHS`` at 2.
 
 ``scripts/integration_tables.py`` writes the generated tables of the
 integration notes (``make integration-tables RUN=NAME``). It is not one of
-the six checks of ``scripts/own_checks.sh``, but the notes are only as
+the seven checks of ``scripts/own_checks.sh``, but the notes are only as
 right as its reading. It therefore stops with exit status 1 and a message,
 and writes nothing, on a missing input, a missing report section or a line
 that it cannot parse. A check report older than a view it reads stops it
@@ -699,3 +701,93 @@ each of the bad inputs below.
 A failed report, that of the functional SDC at the slow corner with
 ``test_mode`` left free, gave the row ``FAIL, 33 problems`` and a sentence
 with its first problem (``test_mode held at free, 0 expected in func``).
+
+12 Filter cones
+===============
+
+Each antenna path of the engine has a fractional-delay filter
+(``mspa_fd_filter``). Its X stage loads the samples into ``x_q`` and row
+``u_i`` of ``FILTER_COEF`` into the coefficients ``h_q``. Its F1 stage
+registers bits 12 to 4 of ``acc_i`` in ``fi_q`` and of ``acc_q`` in ``fq_q``.
+``acc_i`` is 8 plus the sum over the four taps of ``h_q[j]`` times the signed
+I nibble ``xi[j]`` of ``x_q``, and ``acc_q`` is formed in the same way from
+the Q nibbles. The table is written into ``rtl/mspa_tables_pkg.sv`` by
+``model/mspa_tables.py``.
+
+In run MS15, sign-off's ``rtl`` check read the 18 registers ``fi_q`` and
+``fq_q`` of path 1 (``g_path[1].u_filter``) as differing from the RTL, on the
+synthesized and the final netlist alike, while those of path 0 passed.
+``scripts/filter_cones.py`` stands in for that check on these registers of
+both paths until sign-off proves them. It uses none of sign-off's checks.
+
+For each path the script cuts the cone from the functional data pin (``D``)
+of every ``fi_q`` and ``fq_q`` flip-flop back to flip-flop outputs, so the
+scan multiplexer of the final netlist's flip-flops is not part of it. The
+cone must start from the path's own ``x_q`` and ``h_q`` flip-flops only. The
+cone of ``fi_q`` may read I bits of ``x_q`` only, and that of ``fq_q`` Q bits
+only. Each gate is then evaluated from its function in the cell Liberty, on
+packed bit vectors, for every row of the table and every 16-bit value of the
+four I nibbles, which the four Q nibbles take at the same time. Because the
+two cones read separate nibbles, each register sees all 4,194,304 cases, and
+every bit must equal the arithmetic above.
+
+Synthesis keeps 26 of the 40 coefficient bits. Three bits are 0 in every
+row. Bits 9 to 4 of taps 0 and 3 are equal in every row and share one
+flip-flop, whose instance is named ``h_q[3][8]`` and whose output net is named
+``h_q[0][4]``. The script does not rely on this. For each row, every ``h_q``
+flip-flop is loaded with the table column of the bits that its instance name
+and the names of its output net give, and the path fails if those bits differ
+in any row. The arithmetic uses the whole row, so a dropped or shared bit that
+the table does not allow shows as a difference.
+
+The table is taken from ``model/mspa_tables.py``, and the check fails if
+``rtl/mspa_tables_pkg.sv`` is not what that script writes. It also fails on
+a missing input file, a cell type that no Liberty describes and a Liberty
+function that it cannot read. The default inputs are the engine's final
+netlist and the slow Liberty of the platform's cells
+(``sg13g2_stdcell_slow_1p08V_125C.lib``). The results on run MS15 are listed
+below. Reading the netlist with Yosys takes most of the run time, and the
+cones of one path are evaluated in about 1 s.
+
+.. table:: Filter cones, run MS15
+
+   ===================================== ================== ================== ========
+   Engine netlist                        Path 0             Path 1             Run time
+   ===================================== ================== ================== ========
+   final (``eco/6_final.v``)             pass, 1,744 gates  pass, 1,780 gates  14.1 s
+   synthesized (``base/1_2_yosys.v``)    pass, 1,973 gates  pass, 2,024 gates  13.7 s
+   ===================================== ================== ================== ========
+
+In both netlists the cones of each path start from 32 ``x_q`` and 26 ``h_q``
+flip-flops.
+
+The check was seen to fail on each of the bad inputs below. Each is a copy
+of the final netlist of run MS15 with one change in the cones of path 1, or a
+copy of the Liberty or of the RTL package. Path 0 passed on every netlist copy.
+
+.. table:: Filter cones on bad inputs, run MS15
+
+   ====================================================== =================================================================================
+   Input                                                  Line
+   ====================================================== =================================================================================
+   ``_40865_`` (``acc_i[5]``) an ``or2`` for an ``xor2``  ``path 1: fi_q[1] differs from the RTL in row 0 for 32768 of 65536 samples,
+                                                          first x_q = 0x00008800``
+   the inverter ``_40640_`` of ``x_q[5]`` made a buffer   ``path 1: fi_q[0] differs from the RTL in row 1 for 8192 of 65536 samples,
+                                                          first x_q = 0x00000077``
+   ``_40865_`` reading ``g_path[0].u_filter.x_q[3]``      ``path 1: fi_q fans in from g_path[0].u_filter.x_q[3]$_DFF_P_``
+   the shared flip-flop's net renamed ``h_q[1][9]``       ``path 1: g_path[1].u_filter.h_q[3][8]$_SDFF_PP1_ holds h_q bits
+                                                          [(1, 9), (3, 8)], which differ in the table``
+   ``_40865_`` of the unknown type ``sg13g2_xor9_1``      ``cells: no Liberty describes _40865_ (sg13g2_xor9_1)``, and
+                                                          ``path 1: net g_path[1].u_filter.acc_i[5] has no driver``
+   Liberty with ``(A%B)`` as the ``xor2`` function        ``sg13g2_xor2_1 pin X has an unknown function '(A%B)'``, both paths
+   package with the first coefficient of row 1 at -2      ``table: .../rtl/mspa_tables_pkg.sv is not what .../model/mspa_tables.py writes``
+   ====================================================== =================================================================================
+
+The script checks the F1 stage only. The loading of ``h_q`` from ``u_i`` in
+the X stage and the F2 stage are not checked here. The same table change made
+in a copy of ``model/mspa_tables.py``, with the package written again, passed
+on the final netlist, because the F1 cones multiply and add whatever the kept
+flip-flops hold. The table only decides which bits must be constant or
+shared. The ``x_q`` bits are known by their instance names, and the filter
+arithmetic is written into the script, so a change of ``mspa_fd_filter`` must
+be carried into it as well.

@@ -16,6 +16,7 @@ checks=(
   "lane_timing  scripts/lane_timing.py"
   "partitions   scripts/check_partitions.py"
   "read_latency scripts/read_latency.py"
+  "filter_cones scripts/filter_cones.py"
 )
 
 passed=0
