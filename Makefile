@@ -118,7 +118,8 @@ $(TOP_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
 $(TOP_STAMPS)/eco.sha: FORCE
-	@$(call digest,$@,$(ECO_INPUTS) flow/scripts/top_eco_release.tcl flow/scripts/top_engine_trim.tcl)
+	@$(call digest,$@,$(ECO_INPUTS) flow/scripts/top_eco_release.tcl flow/scripts/top_engine_trim.tcl \
+	  flow/scripts/top_lane_trim.tcl)
 
 $(TOP_STAMPS)/views.sha: FORCE
 	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC))

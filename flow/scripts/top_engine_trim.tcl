@@ -24,6 +24,10 @@
 # clock moves.
 #
 # eco.tcl sources this file when MSPA_ECO_ENGINE_TRIM is 1 (the top only).
+# The lane clocks' FIFO branches are trimmed in the same step
+# (top_lane_trim.tcl).
+
+source [file join [file dirname [info script]] top_lane_trim.tcl]
 
 namespace eval engine_trim {
   variable corner    slow
@@ -200,6 +204,11 @@ proc engine_trim::measure {} {
       set due 1
     }
   }
+  foreach k {0 1 2 3} {
+    if {[lane_trim::lateness $k] > $lane_trim::limit} {
+      set due 1
+    }
+  }
   return $due
 }
 
@@ -286,5 +295,5 @@ proc engine_trim::apply {} {
       $k [expr {[llength $steps] ? [join $steps {, }] : "no change"}] [dict get $before $k] $mean $target]
   }
   utl::info FLW 968 "$inserted buffers between the engine taps and the engine clock pins."
-  return $inserted
+  return [expr {$inserted + [lane_trim::apply]}]
 }
