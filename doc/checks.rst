@@ -400,6 +400,7 @@ The draws of the top were run as follows, with the results in the table::
    default      ``5935ac1``  27 of 30      19 of 20        1, 8, 30, control 99
    default      ``b775b68``  29 of 30      20 of 20        1
    seed 3       ``b775b68``  29 of 30      20 of 20        21
+   default      ``1ac6fd7``  29 of 30      19 of 20        1, control 93 (run B11)
    ============ ============ ============= =============== ====================================
 
 The survivors of the second draw at ``0915555`` are listed below with the

@@ -194,6 +194,12 @@ MS14  top      4d56643  clean checkout, repair   (-0.19)           (-1.30)    (+
                         kept round 4, not
                         signed off in the
                         session
+MS15  engine   0b4b6fc  GDS, ECO kept input,     +0.35             0.00       +0.016   0         0      948,522     *Runs MS15 and MS16*
+                        sign-off fails rtl only
+MS15  top      c351021  repair kept round 3,     +0.05             0.00       +0.043   0         n/r    --          *Runs MS15 and MS16*
+                        sign-off fails clocks
+                        (lane 1 port skew),
+                        stopped in drc
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -207,7 +213,10 @@ threads, and its figures are those of its routed input before repair.
 CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. AN1 ran
 the branch ``engine_antenna`` at 4 threads beside MS14, and its figures are
 those of its routed input before repair. MS14's top figures are those of
-its kept fourth repair round on the repair's extraction. IS1 placed the top again from MS11's floorplan, with the
+its kept fourth repair round on the repair's extraction. MS15 built the
+engine at ``0b4b6fc`` and the top at ``c351021`` in one clone, whose
+engine inputs are the same at both commits (*Runs MS15 and MS16*,
+section 1). IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new

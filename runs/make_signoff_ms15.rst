@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. make_signoff_ms15.rst -- runs MS15 and MS16 of both levels
+.. ===========================================================================
+
+Runs MS15 and MS16
+==================
+
+1 Runs
+======
+
+MS15 and MS16 lay out the mends of the defects D1 to D5 (engine beam
+samples through a stop or start, the check registers after a head-word
+write, register accesses across a core reset, the lane synchronizers after
+a short reset, and the hand-off SDC) at both levels, at ``NUM_CORES=10``
+and ``SIGNOFF_JOBS=5``.
+
+MS15 began in a clone at ``0b4b6fc`` with ``make gds-engine
+abstract-engine``, which carries the engine mends. The clone was then
+pulled to ``c351021``, which adds the top mends and the hand-off SDC
+writer, and ``make signoff RELEASE=1`` ran there from 20:27. The engine's
+synthesis digest takes only the engine's own RTL files since ``0b4b6fc``,
+and no engine input changed between the two commits, so the engine was
+not built again. During the top's repair the clone was pulled to
+``1ac6fd7`` and then ``45a364a``, which change only the testbench, the
+model, documents and own checks, so that the top's sign-off and own
+checks read the tests of D1 to D4. No flow input changed.
+
+MS16 is ``make signoff RELEASE=1`` at ``4063015`` in a clone that was
+given a copy of MS15's engine and top build folders. The only flow change,
+the lane trim of section 5, enters the top's repair on the routed
+database, so MS16 starts there from MS15's routed top and repeats
+everything after it, the engine's sign-off included.
+
+The machine ran the engine's flow in 30 minutes and the top's flow to its
+routed database in 50 minutes, against about 1 h 15 min and 1 h 30 min in
+runs MS11 to MS14, at 8 threads.
+
+2 Engine
+========
+
+The engine's routed database met timing before repair on its own
+extraction, so the repair kept it::
+
+   ECO before repair
+   worst slack max 0.375
+   worst slack min 0.015
+   [INFO FLW-0985] eco_input is kept: 0 0 -0.0 antenna, slew and capacitance violations and worst negative slack in ns.
+
+Its sign-off, with the bench of ``c351021``, passed every check but
+``rtl`` (section 3)::
+
+   FAIL  rtl          5 of 6 items passed, 1269 s
+         fail registers: 18 of 6779 registers' next states differ from the RTL: g_path[1].u_filter.fi_q[0], ...
+   SIGNOFF FAIL mspa_engine (not signed off): 27 passed; failed: rtl
+   figures: ... cell_area_um2=8.9903e+05 ... power_mw=26.74 period_ns=8.51 setup_slack_ns=0.35034 hold_slack_ns=0.016028
+
+The same engine was signed off again at ``2198a82`` with the bench of
+D1 to D4 and the estimator tag test, beside the top's repair. Its mutant
+draw then caught survivor 97 of the first run (the start clear of
+``y1es_q``) and left survivors 20 and 107, within the bars. That run was
+stopped in its ``drc`` check with the rest of MS15 (section 6), so the
+engine's verdict on the full bench is MS16's.
+
+3 Engine rtl check
+==================
+
+The check reads the ``fi_q`` and ``fq_q`` registers of the second antenna
+path's filter as different from the RTL, on the synthesis netlist as on
+the final one, and passes the first path's. Synthesis keeps 26 of the 40
+coefficient bits ``h_q`` of each filter: three are 0 in every row of the
+table and drop out, and the sign bits of taps 0 and 3, which are equal in
+every row, share one flip-flop, whose instance is named ``h_q[3][8]`` and
+whose output net ``h_q[0][4]``. The two paths' cones from ``x_q`` and
+``h_q`` to ``fi_q`` and ``fq_q`` were proved identical with ABC's
+``iprove``, and path 1's cone equals the filter arithmetic on every table
+row and every sample nibble (4,194,304 vectors) and on 320,000 random
+values of its 58 flip-flops. A ``keep`` attribute on the coefficient
+registers, in the RTL or set in synthesis after the memory mapping, left
+the same 26 flip-flops.
+
+The check's verdict therefore differs between two identical cones, as it
+differed between runs on one netlist in MS6 to MS8 on the same family of
+bits. The item is listed as a ``tool:`` row, and the own check
+``filter_cones`` (*Cavansite-MSPA own checks*, section 12) stands in for
+it on these registers. It passes both paths on MS15's synthesis and final
+netlists in 14 s and fails on a copy with one gate of path 1 changed.
+
+4 Top: repair on the routed database
+====================================
+
+The top's global route read -2.01 ns at ``u_regport.access_rdata[12]``,
+a register read through the count multiplexer across the die. The repair
+took the routed top in three rounds, the third of which was kept:
+
+.. table:: Top before repair and after each round of MS15 (repair's extraction)
+
+   ========================== =========== ========= ========= =========
+   Figure                     before      round 1   round 2   round 3
+   ========================== =========== ========= ========= =========
+   worst setup slack          -3.219 ns   -0.038 ns +0.044 ns +0.050 ns
+   worst hold slack           -0.239 ns   +0.005 ns +0.025 ns +0.043 ns
+   total negative setup slack -53.5 ns    -0.04 ns  0.00 ns   0.00 ns
+   slew violations            178         0         2         0
+   capacitance violations     73          0         0         0
+   nets over an antenna rule  0           0         0         0
+   ========================== =========== ========= ========= =========
+
+The engine clock trim found the top's sinks at 3.341 ns (slow, extracted)
+and the engines' registers 0.149 to 0.179 ns earlier, and put five
+buffers between the engine taps and the pins. In round 1 the setup repair
+ended at -0.687 ns on its own estimate, with ``makeBufferedNet failed``
+(RSZ-0075) on ``u_regport.read_index[0]``, while the extraction after the
+round's routing read -0.038 ns. The repair times the nets it changes on
+global-route estimates, because ``repair_timing`` sets the parasitics
+source to detailed routing on a routed design. A test on the engine's
+routed database showed that setting the source to placement ahead of the
+repair has no effect, so ``eco.tcl`` was left as it was.
+
+5 Top sign-off of MS15
+======================
+
+The top's sign-off passed every check it finished but ``clocks``::
+
+   PASS  crossings    9 of 9 items passed, 85 s
+   PASS  bench        20 of 20 items passed, 326 s
+   PASS  rtl          6 of 6 items passed, 405 s
+   PASS  slack        36 of 36 items passed, 529 s
+   FAIL  clocks       24 of 25 items passed, 560 s
+         fail port_skew/func/slow_1p08V_125C/lane_clk1: 0.65395 ns (at most 0.6), u_lane_rx1.in_phase[2]$_DFF_P_/CLK at 1.24, mean 1.894; 4 of 8 port registers over
+
+Its worst setup slack was +0.050 ns (functional mode, slow corner) and
+its worst hold slack +0.043 ns (fast corner). ``crossings`` passed with the
+new synchronizer of ``core_rst_n`` on the register clock and the cleared
+first stages of the lane synchronizers.
+
+Lane 1's FIFO registers arrived at 1.98 to 2.26 ns at the slow corner,
+where the other lanes' came at 1.61 to 1.76 ns, and its rising capture
+flops at 1.30 ns. Lane 1's FIFO had been placed over 300 µm in y, against
+100 to 130 µm for the others, and the routed clock nets show it:
+
+.. table:: Lane FIFO clock nets of MS15 at the slow corner
+
+   ========================== ================== ==================
+   Buffer                     lane 0             lane 1
+   ========================== ================== ==================
+   last trunk buffer          0.045 pF, 0.139 ns 0.248 pF, 0.194 ns
+   first FIFO tree level      0.109 pF, 0.162 ns 0.329 pF, 0.332 ns
+   second FIFO tree level     0.035 pF, 0.152 ns 0.058 pF, 0.330 ns
+   ========================== ================== ==================
+
+``top_lane_trim.tcl`` now joins the engine clock trim in the first round
+of the top's repair. For each lane whose register mean lies more than
+0.45 ns after its rising capture flops, it resizes the FIFO branch's
+buffers to ``sg13g2_buf_16`` one at a time, each time the one that helps
+most, and leaves the capture flops and the matched data chains alone. On
+MS15's final top it resized five of lane 1's buffers and took the lane
+from 0.679 to 0.450 ns, and it left lanes 0, 2 and 3 (0.303 to 0.328 ns).
+The measure reads about 0.025 ns above sign-off's on the same layout.
+
+MS15's top sign-off was stopped in ``drc``, ``lvs`` and ``mutants``, and
+its own checks in ``scan_flush``, to free the machine for MS16 (section
+6). Those results and its release run were not obtained.
+
+6 State of the runs
+===================
+
+At 23:44 the machine was swapping with both runs' sign-off decks, MS16's
+repair and MS15's own checks side by side (load 29 on 15 cores, 39 GB in
+use), and everything of MS15 was stopped. The command that stopped MS15's
+``make`` matched MS16's command line too and stopped it as well, while
+MS16's repair session went on alone. MS16's engine sign-off was then
+stopped, to be made again when ``make signoff`` is started anew after the
+repair.

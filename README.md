@@ -14,113 +14,90 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS13](runs/top_route_ms13.png)
+![Routed top level, run MS15](runs/top_route_ms15.png)
 
 ## Status
 
-The design is **not signed off**: both levels pass sign-off and every own
-check passes, but not yet in one `make signoff` from a clean checkout.
-The last clean-checkout run to end is MS11 at `8afba98`
-(`runs/make_signoff_ms11.rst`), which missed only `flat_timing`. The
-clean-checkout run MS14 at `4d56643` passed the engine and had not reached
-the top's sign-off when it stopped (open items below). Runs MS12
-and MS13 (`runs/make_signoff_ms12.rst`) then ran the top's repair on the
-routed database again, with everything after it, on MS11's engine and
-MS11's routed top: MS12 at `c81308b` with the engine clock trim, and MS13
-at `f348225` with the SDC that takes the port reference as sign-off does.
-Figures below come from MS13 for the top and MS11 for the engine, unless
-a row names another run.
+The design is **not signed off**. The mends of the defects D1 to D5
+(queued beam samples through an engine stop or start, the check registers
+after a head-word write, register accesses across a core reset, the lane
+synchronizers after a short core reset, and the hand-off SDC) were laid out
+at both levels in run MS15 (`runs/make_signoff_ms15.rst`). MS15's engine
+failed sign-off `rtl` alone, which is now a `tool:` row, and its top failed
+`clocks` alone, on lane 1's port skew. Run MS16 at `4063015` repeats the
+top from its repair on the routed database with the lane trim that mends
+that skew, and the engine's sign-off with the full bench. The figures
+below come from MS15 at `c351021` (top) and `0b4b6fc` (engine, whose
+inputs are unchanged since), unless a row names another run.
 
-- `mspa_engine` (MS11): SIGNOFF PASS, 28 passed, and its release run
-  SIGNOFF PASS, 29 passed. MS12 and MS13 did not change the engine.
-- `mspa_top` (MS13): SIGNOFF PASS, 30 passed. MS12's top failed `slack`
-  at `beam0_q[1]` by 0.009 ns, which MS13's SDC fix closed (+0.087 ns).
-- Own checks (MS13): `four_state`, `scan_flush`, `flat_timing`,
-  `lane_timing`, `partitions` and `read_latency` all pass, and the
-  floorplan check passes.
+- `mspa_engine` (MS15): SIGNOFF FAIL, 27 passed, failed `rtl` on 18
+  filter registers of the second antenna path (open list below). Setup
+  +0.350 ns and hold +0.016 ns at sign-off.
+- `mspa_top` (MS15): every check that finished passed but `clocks`, which
+  failed `port_skew` of `lane_clk1` at 0.654 ns against 0.6. Setup
+  +0.050 ns and hold +0.043 ns at sign-off. `crossings` passed 9 of 9 with
+  the mends of D3 and D4. Its `drc`, `lvs`, `mutants` and `levels`, its own
+  checks and its release run were stopped when the machine ran short of
+  memory.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
-own checks failed only `partitions`. MS11, MS12 and MS13 are not declared,
-and no release run was made on MS12 or MS13. `runs/signoff.csv` holds
-MS11's figures.
+own checks failed only `partitions`. No later run is declared.
+`runs/signoff.csv` holds MS11's figures.
 
 What is closed:
 
+- Defects D1 to D4 are mended in the RTL, and each has a phase of the
+  testbench that fails on the RTL before the mend and passes after it:
+  `lane_stop` and `lane_reset` (D1, with 24 queued samples per beam),
+  `core_reset` (D2, D3 and D4) and `epochs` (samples issued before a start
+  are not accumulated by the new stream's estimator). The bench passes 20
+  of 20 at the top and 14 of 14 at the engine level.
+- D5: `make handoff` writes, for each mode and corner, the SDC that a
+  session set up as sign-off's reads, with the case analysis and the
+  reference pins resolved (`scripts/handoff_sdc.tcl`), and `make
+  handoff-check` reads each file alone and compares every endpoint's slack
+  with the writing session. Both were run on the synthesized top; the
+  writer also ran in MS15's `make handoff` on the routed top.
 - Every check of `signoff` at both levels in one clean-checkout run, in
-  MS9 and again in MS11: timing in both modes at every corner, lane and
-  `core_clk` port skew, clock slew, electrical limits, antennas, grid and
-  IR drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
-  coverage and mutants, crossings, and the levels check that reads the
-  engine's own run.
-- `flat_timing` (MS12, MS13): the top's repair brings each engine's clock pin to
-  the mean arrival of the top's own sinks (`top_engine_trim.tcl`, two
-  `sg13g2_buf_16` per engine), so that the flat session and sign-off take
-  their port reference near the same arrival. Flat setup +0.027 ns slow and
-  hold +0.012 ns fast, against -0.129 and -0.011 ns in MS11, and flat skew
-  0.559 ns slow (MS13) against 0.713 ns.
-- Top sign-off `slack` (MS13): from `f348225` the SDC holds `test_mode` and
-  `scan_en` low while `at_mean_arrival` picks the port references, so the
-  flow's repair no longer takes a lane FIFO register, reached through the
-  test clock mux, as the `core_clk` reference. `beam0_q[1]` went from
-  -0.009 ns (MS12) to +0.087 ns.
-- `partitions`: the engine's tree of `sg13g2_buf_8` cells below a
-  `sg13g2_buf_16` root (`417a4cc`, run K2) takes the routed engine to
-  53.5% utilization, inside the band of 50% to 54%, and the check passes
-  with 9 of 9 items (MS11, MS12, MS13).
-- The engine's `rtl` passed in MS9 and MS11, so its `tool:` row is gone.
-  It failed in run K2 on a loaded machine, so the fault of the check is
-  not mended (see weaknesses).
-- Own checks on MS13: flat `core_clk` insertion 3.652 ns and skew 0.559 ns
-  at the slow corner (1.675 ns and 0.290 ns fast) against 5.1 and 0.8 ns,
-  lane insertion at most 1.320 ns and clock-to-data matching at most
-  0.325 ns, read latency 6 cycles for every engine, every scan chain
-  flushed and no control output unknown after reset.
+  MS9 and again in MS11, before the mends: timing in both modes at every
+  corner, port skew, clock slew, electrical limits, antennas, grid and IR
+  drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
+  coverage and mutants, crossings, and the levels check.
+- Mutants of the top at `1ac6fd7` (run B11, default draw): 29 of 30 and
+  19 of 20 in control logic. The survivors 1 and 93 cannot change an
+  output (*Cavansite-MSPA own checks*, section 10).
 
 What is open:
 
-- No clean-checkout `make signoff` with the engine clock trim
-  (`c81308b`) and the SDC fix (`f348225`) has ended. Run MS14, at
-  `4d56643` from a clean checkout (`runs/make_signoff_ms14.rst`), repeated
-  MS11's engine exactly (SIGNOFF PASS, 28 passed, and its release run 29
-  passed). Its top, placed and routed with the new SDC, started its repair
-  on the routed database at -2.380 ns setup and -0.443 ns hold, against
-  MS11's -2.686 and -0.126 ns, and three rounds left -0.412, -0.204 and
-  -0.235 ns of setup. The first round also left one spine net over the
-  antenna rule, because its diodes joined its long Metal2 wire only
-  through Metal3. The fourth and last round was kept at -0.190 ns setup
-  and +0.050 ns hold on the repair's extraction, so the top is expected to
-  miss sign-off `slack`. The run had to stop before the top's sign-off,
-  so MS14 has no top verdict.
-- Hand-off Liberty against flat timing (run MS9): every port group agrees
-  within 0.05 ns except `scan_in[0]` and `scan_in[1]`, the chains into
-  engine 0, whose arcs differ by up to 0.563 ns at the slow corner,
-  because nothing limits the edge at an engine pin below the library's
-  2.5 ns. A 0.15 ns transition limit on the engine's inputs (branch
-  `input_slew`, run IS1, *Engine input transition limit*) leaves no engine
-  input above 0.3 ns at global route, for 2,499 more cells and worse
-  global-route timing (-2.08 ns against -1.42 ns). It was not routed or
-  signed off and is not in the flow. Until then the chip must time those
-  two ports from the netlists and SPEF. On MS13's hand-off the check
-  finds the same two ports and no other, with `scan_in[0]` up to 0.465 ns
-  apart at the slow corner (*Runs MS12 and MS13*, section 9).
-- Stricter antenna deck (MS12, MS13): on MS13's GDS, six gate groups
-  inside engines 1 to 3 at cumulative ratios of 221 to 625 against 200,
-  over the 220 that may stand, and two top groups at 200.56 and 217.93.
-  Each engine group is a hold delay cell at an engine input pin on a long
-  top net. The top's checks count no gate behind an engine pin, because
-  the engine's abstract carries no antenna values. The branch
-  `engine_antenna` writes each pin's gate and diffusion area into the
-  abstract. Its run AN1 routed the top with no net into an engine over the
-  rule, where MS14's routed top has three (*Antenna ratios at the engine
-  pins*). The branch is not in the flow and has not been signed off.
+- No run signs off both levels. The engine's `rtl` check reads the
+  `fi_q` and `fq_q` registers of `g_path[1].u_filter` as different from
+  the RTL and passes the identical cone of `g_path[0]`; synthesis keeps 26
+  of the 40 coefficient bits, merging equal sign bits. The item is a
+  `tool:` row in `signoff/pending`, with the row of the top's `levels`
+  check that follows from it, and the own check `filter_cones` stands in
+  for it (*Runs MS15 and MS16*, section 3).
+- Lane 1's port skew in MS15 (0.654 ns against 0.6): its FIFO was placed
+  over 300 µm, and the FIFO side of its clock came 0.4 to 0.5 ns after the
+  other lanes'. `top_lane_trim.tcl` resizes the FIFO branch in the top's
+  repair (0.679 to 0.450 ns on MS15's final top, by its own measure). MS16
+  is the first run with it.
+- The top's `drc`, `lvs`, `mutants` and `levels`, the own checks and the
+  release runs have no result on the mended design yet.
+- Hand-off Liberty against flat timing (run MS9): `scan_in[0]` and
+  `scan_in[1]` differ by up to 0.563 ns at the slow corner, because nothing
+  limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
+  input transition limit*, not in the flow). The chip must time those two
+  ports from the netlists and SPEF.
+- Stricter antenna deck (MS12, MS13): six engine-pin gate groups at ratios
+  of 221 to 625 against 200 on MS13's GDS (*Antenna ratios at the engine
+  pins*). The engine abstract still carries no antenna values; the branch
+  that added them was not merged.
 
 Known weaknesses:
 
-- Sign-off `rtl` gives the engine's one netlist different verdicts from
-  run to run. It proved every register in MS9's three engine runs and
-  failed on 166 registers in run K2, which ran at 3 jobs on a loaded
-  machine (*Engine rtl check and register names*, section 5, and *Engine
-  clock tree*, section 5).
+- Sign-off `rtl` has given the engine's filter and estimator registers
+  different verdicts from run to run and between identical cones (K2,
+  MS6 to MS8, MS15).
 - MS9's own `make handoff` ran at `212ceb2` and copied the flow's final
   netlists, which leave out the antenna diodes that the hand-off SPEF
   names. The recipe that keeps them (`305344c`) was run by hand on MS9's
@@ -160,30 +137,31 @@ Known weaknesses:
   new phases of `segments`, `epochs` and `core_reset` are in MS9's bench,
   whose default draw caught 96.7% at both levels (100% and 95% in control
   logic at the top and in the engine).
-- A `core_rst_n` pulse shorter than two `core_clk` periods can set a lane
-  overflow bit of `STATUS` in the RTL. The lane side leaves its reset while
-  its unreset ready and read pointer synchronizers still hold the core
-  side's values from before the pulse, and an old read pointer of 8 reads
-  as a full FIFO (*Testbench and mutant draws*, section 6). The RTL on
-  main is unchanged. A fix on the branch `reset_fix` (`030a1a9`) clears
-  `u_lane_rx*.u_ready_sync` synchronously with the lane's own reset, and
-  its bench passes 20 of 20 with the failing `core_reset` phase (run RF1).
-  Run RF2 took it through the top's synthesis and routing on MS11's engine
-  at 6 threads and was stopped in the repair on the routed database, with
-  -4.478 ns of setup before repair against MS11's -2.686 ns (*Runs MS12
-  and MS13*, section 8). It has not been through `crossings` or sign-off.
+- The register front end takes the core reset from its own reset
+  synchronizer on `reg_clk`, whose output falls at once and is used as
+  data there. An acknowledge that reaches the front end within the reset's
+  path delay after `core_rst_n` falls can still complete an access, and
+  the falling edge is as asynchronous to `reg_clk` as the register reset's.
+- After a short core reset the core side must see the lane reset through
+  its synchronizer; by the RTL's timing about 3 ns of margin are left, which
+  zero-delay simulation cannot judge.
+- The bench runs take 41 to 46 s together, over sign-off's 40 s mark,
+  which slows `gatesim` and `mutants`. The `core_reset` pulse that catches
+  survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
+  the estimator tag of D1 is seen only through the trims read back.
 
-The targets are listed below against run MS13 at `f348225` for the top and
-run MS11 at `8afba98` for the engine and the bench, as each row names.
+The targets are listed below. Each row names its run: MS15 and B11 for
+the mended design, MS11 and MS13 where the mended design has no result
+yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS11, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS11 |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 100% | MS11 |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS15 (engine at `2198a82`) |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS15 engine at `2198a82`, B11 top at `1ac6fd7` |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
-| Engine setup and hold slack, sign-off | 0 ns | +0.027 ns, +0.010 ns | MS11 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | +0.087 ns (output `beam0_q[1]`; +0.118 ns register to register), +0.060 ns | MS13 (MS12: -0.009 ns, +0.058 ns) |
+| Engine setup and hold slack, sign-off | 0 ns | +0.350 ns, +0.016 ns | MS15 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.050 ns, +0.043 ns | MS15 |
 | Top setup and hold slack, flat across both levels | 0 ns | +0.027 ns, +0.012 ns | MS13, `flat_timing` (MS11: -0.129 ns, -0.011 ns) |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
@@ -192,11 +170,11 @@ run MS11 at `8afba98` for the engine and the bench, as each row names.
 | `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.675 ns, 0.290 ns | MS13, `flat_timing` |
 | Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | 0.259 to 0.427 ns | MS13, `clocks` |
+| Lane port skew, slow | 0.6 ns | lane 1 0.654 ns (fails), other lanes within | MS15, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
 | Static IR drop, each level | 1.5% | engine 0.06% (MS11), top 0.14% (MS13) | `ir` |
-| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS11; top again in MS12 and MS13 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine PASS (MS11), top PASS (MS13) | MS11, MS13 (not one clean run) |
+| DRC markers, LVS | 0, clean | engine 0 and clean (MS15); top 0 and clean (MS13) | `drc`, `lvs` |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL on `rtl`, top FAIL on `clocks` | MS15 |
 
 ## Documents
 
