@@ -171,3 +171,30 @@ use), and everything of MS15 was stopped. The command that stopped MS15's
 MS16's repair session went on alone. MS16's engine sign-off was then
 stopped, to be made again when ``make signoff`` is started anew after the
 repair.
+
+7 Engine sign-off of MS16
+=========================
+
+MS16's engine sign-off, with the bench of D1 to D4 and the estimator tag
+test, passed every check but ``rtl``, which the pending list holds open::
+
+   OPEN  rtl          5 of 6 items passed, 1841 s
+   PASS  mutants      2 of 2 items passed, 2043 s
+         note: survivor 20 (all): rtl/mspa_engine.sv:58: y_first_q[26] stuck at 1 in 'x[i] ^ y[i]', in the logic of og_hi
+         note: survivor 107 (control): rtl/mspa_engine_regs.sv:186: u_regs.req_q stuck at 1 ...
+   PASS  drc          3 of 3 items passed, 3844 s
+   SIGNOFF OPEN mspa_engine (not signed off): 27 passed; open: rtl
+
+It was started by hand with the command of the ``signoff-engine`` recipe,
+after MS16's ``make`` had been stopped (section 6).
+
+8 Top repair of MS16
+====================
+
+With the lane trim, the repair's first round read -0.005 ns of setup at
+``u_delay_buffer3.bank_enable[1]`` (from ``u_xbar.return_select[14]``),
+-0.004 ns of hold and one capacitance violation (0.3046 pF against 0.3 at
+``g_engine_port[3].read_result[24]``). The second round read -0.008 ns
+and one slew violation, and the third -0.134 ns, each round having routed
+every signal net again.
+

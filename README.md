@@ -30,9 +30,9 @@ that skew, and the engine's sign-off with the full bench. The figures
 below come from MS15 at `c351021` (top) and `0b4b6fc` (engine, whose
 inputs are unchanged since), unless a row names another run.
 
-- `mspa_engine` (MS15): SIGNOFF FAIL, 27 passed, failed `rtl` on 18
-  filter registers of the second antenna path (open list below). Setup
-  +0.350 ns and hold +0.016 ns at sign-off.
+- `mspa_engine` (MS15, and MS16 with the full bench): SIGNOFF OPEN in
+  MS16, 27 passed, `rtl` open on 18 filter registers of the second antenna
+  path (open list below). Setup +0.350 ns and hold +0.016 ns at sign-off.
 - `mspa_top` (MS15): every check that finished passed but `clocks`, which
   failed `port_skew` of `lane_clk1` at 0.654 ns against 0.6. Setup
   +0.050 ns and hold +0.043 ns at sign-off. `crossings` passed 9 of 9 with
@@ -82,7 +82,10 @@ What is open:
   repair (0.679 to 0.450 ns on MS15's final top, by its own measure). MS16
   is the first run with it.
 - The top's `drc`, `lvs`, `mutants` and `levels`, the own checks and the
-  release runs have no result on the mended design yet.
+  release runs have no result on the mended design yet. MS16's repair
+  rounds left -0.005, -0.008 and -0.134 ns of setup and one slew or
+  capacitance violation after rounds 1 to 3 (*Runs MS15 and MS16*,
+  section 8), since every round routes all signal nets again.
 - Hand-off Liberty against flat timing (run MS9): `scan_in[0]` and
   `scan_in[1]` differ by up to 0.563 ns at the slow corner, because nothing
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
