@@ -197,4 +197,48 @@ With the lane trim, the repair's first round read -0.005 ns of setup at
 ``g_engine_port[3].read_result[24]``). The second round read -0.008 ns
 and one slew violation, and the third -0.134 ns, each round having routed
 every signal net again.
+The fourth and last round was kept, with no violation on the repair's
+extraction::
+
+   ECO after round 4
+   worst slack max 0.080
+   worst slack min 0.056
+   [INFO FLW-0985] eco_round4 is kept: 0 0 -0.0 antenna, slew and capacitance violations and worst negative slack in ns.
+
+The lane trim of the first round resized five of lane 1's FIFO branch
+buffers and stopped at 0.480 ns by its own measure, above its 0.45 ns
+target, because no further buffer gained 5 ps::
+
+   [INFO FLW-0974] Lane 1: FIFO side 0.717 ns after the capture flops, 0.480 ns after 5 buffers resized to sg13g2_buf_16 (lane1_fifo_trunk4, lane1_fifo_level1_0, lane1_fifo_trunk2, lane1_fifo_trunk1, lane1_fifo_trunk3).
+
+On the hand-off views of MS16 (slow corner, the hand-off SDC and SPEF),
+lane 1's FIFO registers arrive at 1.66 to 1.91 ns, against 1.98 to
+2.26 ns in MS15, and the rising capture flops at 1.30 ns as before.
+
+After the repair, the two remaining commands of the recipe (the copy of
+the kept round's SDC and ``do-6_report``) were run by hand in the clone,
+and then ``make gds-top handoff`` and the rest of the ``signoff`` recipe
+in its order, with the same settings.
+
+9 Top sign-off of MS16
+======================
+
+Every check that has ended passed::
+
+   PASS  crossings    9 of 9 items passed, 420 s
+   PASS  rtl          6 of 6 items passed, 533 s
+   PASS  electrical   19 of 19 items passed, 672 s
+   PASS  slack        36 of 36 items passed, 679 s
+   PASS  clocks       25 of 25 items passed, 742 s
+   PASS  lvs          11 of 11 items passed, 1411 s
+   PASS  ir           2 of 2 items passed, 1442 s
+
+``make handoff-check`` on MS16's hand-off passed the LEF, the GDS and all
+six SDC files. Each SDC file, read alone on the hand-off netlist and SPEF,
+gave the same clocks and the same slack at all 11,906 endpoints as the
+session that wrote it (functional mode: +0.080 ns setup slow, +0.056 ns
+hold fast; shift mode: +1.559 ns and +0.056 ns). The Liberty views failed
+against flat timing on the eight arcs of ``scan_in[0]`` and ``scan_in[1]``
+alone, up to 0.549 ns at the slow corner, the known difference of those
+two ports (README, open list).
 
