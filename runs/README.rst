@@ -200,6 +200,11 @@ MS15  top      c351021  repair kept round 3,     +0.05             0.00       +0
                         sign-off fails clocks
                         (lane 1 port skew),
                         stopped in drc
+MS16  engine   0b4b6fc  sign-off with the full   +0.35             0.00       +0.016   0         0      948,522     *Runs MS15 and MS16*
+                        bench, OPEN on rtl
+MS16  top      4063015  repair kept round 4,     +0.08             0.00       +0.056   0         0      --          *Runs MS15 and MS16*
+                        OPEN on levels, own
+                        checks pass
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -216,7 +221,9 @@ those of its routed input before repair. MS14's top figures are those of
 its kept fourth repair round on the repair's extraction. MS15 built the
 engine at ``0b4b6fc`` and the top at ``c351021`` in one clone, whose
 engine inputs are the same at both commits (*Runs MS15 and MS16*,
-section 1). IS1 placed the top again from MS11's floorplan, with the
+section 1). MS16 ran in a copy of MS15's build folders at ``4063015``
+from the top's repair on, and its top figures are those of its kept
+repair round, which sign-off's ``slack`` passed. IS1 placed the top again from MS11's floorplan, with the
 engine of MS11 and its views written again (*Engine input transition
 limit*, section 3). RF1 ran ``signoff`` at 2 jobs in the checkout of the
 branch ``reset_fix``. CI12 ran ``make ci`` without ``.ci/run`` on a new

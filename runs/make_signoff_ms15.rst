@@ -223,7 +223,7 @@ in its order, with the same settings.
 9 Top sign-off of MS16
 ======================
 
-Every check that has ended passed::
+Every check passed but ``levels``, which reads the engine's own run::
 
    PASS  crossings    9 of 9 items passed, 420 s
    PASS  rtl          6 of 6 items passed, 533 s
@@ -232,6 +232,10 @@ Every check that has ended passed::
    PASS  clocks       25 of 25 items passed, 742 s
    PASS  lvs          11 of 11 items passed, 1411 s
    PASS  ir           2 of 2 items passed, 1442 s
+   PASS  mutants      2 of 2 items passed, 1788 s
+   PASS  drc          3 of 3 items passed, 2331 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN mspa_top (not signed off): 28 passed; open: levels
 
 ``make handoff-check`` on MS16's hand-off passed the LEF, the GDS and all
 six SDC files. Each SDC file, read alone on the hand-off netlist and SPEF,
@@ -241,4 +245,27 @@ hold fast; shift mode: +1.559 ns and +0.056 ns). The Liberty views failed
 against flat timing on the eight arcs of ``scan_in[0]`` and ``scan_in[1]``
 alone, up to 0.549 ns at the slow corner, the known difference of those
 two ports (README, open list).
+
+The own checks all passed::
+
+   PASS four_state: 7 of 7 items passed
+   PASS scan_flush: 24 of 24 items passed
+   PASS flat_timing: 14 of 14 items passed
+   PASS lane_timing: 16 of 16 items passed
+   PASS partitions: 9 of 9 items passed
+   PASS read_latency: 6 of 6 items passed
+   PASS filter_cones: 2 of 2 items passed
+
+Flat timing across both levels read +0.080 ns of setup at the slow corner
+and +0.018 ns of hold at the fast one, and a ``core_clk`` skew of 0.797 ns
+at the slow corner against 0.8 ns (insertion 3.008 to 3.805 ns).
+
+10 Not run
+==========
+
+The release runs of MS16 were started after the own checks and had not
+ended when this record was written. ``doc/integration_tables.rst`` was not
+generated again from MS16, so its text is still that of MS9. The stricter
+antenna deck was not run on MS15's or MS16's GDS. No run of the mended
+design was made from a clean checkout in one piece.
 

@@ -14,31 +14,37 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS15](runs/top_route_ms15.png)
+![Routed top level, run MS16](runs/top_route_ms16.png)
 
 ## Status
 
-The design is **not signed off**. The mends of the defects D1 to D5
-(queued beam samples through an engine stop or start, the check registers
-after a head-word write, register accesses across a core reset, the lane
-synchronizers after a short core reset, and the hand-off SDC) were laid out
-at both levels in run MS15 (`runs/make_signoff_ms15.rst`). MS15's engine
-failed sign-off `rtl` alone, which is now a `tool:` row, and its top failed
-`clocks` alone, on lane 1's port skew. Run MS16 at `4063015` repeats the
-top from its repair on the routed database with the lane trim that mends
-that skew, and the engine's sign-off with the full bench. The figures
-below come from MS15 at `c351021` (top) and `0b4b6fc` (engine, whose
-inputs are unchanged since), unless a row names another run.
+The design is **not signed off**, because sign-off's `rtl` check of the
+engine stays open as a `tool:` row, and the top's `levels` check with it.
+Every other check passes at both levels on the mended design. Run MS16
+(`runs/make_signoff_ms15.rst`, *Runs MS15 and MS16*) laid out the mends of
+the defects D1 to D5 (queued beam samples through an engine stop or start,
+the check registers after a head-word write, register accesses across a
+core reset, the lane synchronizers after a short core reset, and the
+hand-off SDC). Its figures come from `4063015`, with the engine built at
+`0b4b6fc`, whose engine inputs are the same, and the top's flow up to its
+routed database taken from MS15 at `c351021`, whose top inputs are the same
+up to the repair on the routed database.
 
-- `mspa_engine` (MS15, and MS16 with the full bench): SIGNOFF OPEN in
-  MS16, 27 passed, `rtl` open on 18 filter registers of the second antenna
-  path (open list below). Setup +0.350 ns and hold +0.016 ns at sign-off.
-- `mspa_top` (MS15): every check that finished passed but `clocks`, which
-  failed `port_skew` of `lane_clk1` at 0.654 ns against 0.6. Setup
-  +0.050 ns and hold +0.043 ns at sign-off. `crossings` passed 9 of 9 with
-  the mends of D3 and D4. Its `drc`, `lvs`, `mutants` and `levels`, its own
-  checks and its release run were stopped when the machine ran short of
-  memory.
+- `mspa_engine` (MS16): SIGNOFF OPEN, 27 passed, `rtl` open on 18 filter
+  registers of the second antenna path (open list below). Setup +0.350 ns
+  and hold +0.016 ns; DRC with no marker and LVS clean.
+- `mspa_top` (MS16): SIGNOFF OPEN, 28 passed, `levels` open because the
+  engine's run is OPEN. Setup +0.080 ns and hold +0.056 ns after the repair
+  on the routed database; `clocks`, `crossings`, `drc` and `lvs` pass.
+- Own checks (MS16): `four_state`, `scan_flush`, `flat_timing`,
+  `lane_timing`, `partitions`, `read_latency` and `filter_cones` all pass,
+  and the floorplan check passes. `make handoff-check` passes the LEF, the
+  GDS and the six SDC files, and fails the Liberty views on `scan_in[0]`
+  and `scan_in[1]` alone (open list).
+- MS16's `make` was stopped during the top's repair by a command meant for
+  MS15; the repair went on, and the rest of the `signoff` recipe was run by
+  hand in its order (record, section 8). The release runs of MS16 had not
+  ended when this README was written.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
@@ -56,13 +62,16 @@ What is closed:
   session set up as sign-off's reads, with the case analysis and the
   reference pins resolved (`scripts/handoff_sdc.tcl`), and `make
   handoff-check` reads each file alone and compares every endpoint's slack
-  with the writing session. Both were run on the synthesized top; the
-  writer also ran in MS15's `make handoff` on the routed top.
+  with the writing session. Both ran on MS16's routed top, where every
+  endpoint's slack matched at all three corners in both modes.
 - Every check of `signoff` at both levels in one clean-checkout run, in
   MS9 and again in MS11, before the mends: timing in both modes at every
   corner, port skew, clock slew, electrical limits, antennas, grid and IR
   drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
   coverage and mutants, crossings, and the levels check.
+- Lane 1's port skew: `top_lane_trim.tcl` resizes a late lane FIFO clock
+  branch in the top's repair, and MS16's `clocks` passes (MS15: 0.654 ns
+  against 0.6).
 - Mutants of the top at `1ac6fd7` (run B11, default draw): 29 of 30 and
   19 of 20 in control logic. The survivors 1 and 93 cannot change an
   output (*Cavansite-MSPA own checks*, section 10).
@@ -76,16 +85,11 @@ What is open:
   `tool:` row in `signoff/pending`, with the row of the top's `levels`
   check that follows from it, and the own check `filter_cones` stands in
   for it (*Runs MS15 and MS16*, section 3).
-- Lane 1's port skew in MS15 (0.654 ns against 0.6): its FIFO was placed
-  over 300 µm, and the FIFO side of its clock came 0.4 to 0.5 ns after the
-  other lanes'. `top_lane_trim.tcl` resizes the FIFO branch in the top's
-  repair (0.679 to 0.450 ns on MS15's final top, by its own measure). MS16
-  is the first run with it.
-- The top's `drc`, `lvs`, `mutants` and `levels`, the own checks and the
-  release runs have no result on the mended design yet. MS16's repair
-  rounds left -0.005, -0.008 and -0.134 ns of setup and one slew or
-  capacitance violation after rounds 1 to 3 (*Runs MS15 and MS16*,
-  section 8), since every round routes all signal nets again.
+- No clean-checkout `make signoff` of the mended design has ended in one
+  piece: MS16 reused MS15's builds and was finished by hand.
+- The repair on the routed database routes every signal net again in each
+  round, so its rounds wander: MS16 read -0.005, -0.008, -0.134 and
+  +0.080 ns after rounds 1 to 4 and kept the last.
 - Hand-off Liberty against flat timing (run MS9): `scan_in[0]` and
   `scan_in[1]` differ by up to 0.563 ns at the slow corner, because nothing
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
@@ -114,7 +118,7 @@ Known weaknesses:
   MS9*, section 6), six on MS12's and eight on MS13's, the engine groups
   over 220 (open list above, *Antenna ratios at the engine pins*).
 - The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11, 0.579 ns in
-  MS12) rests on how
+  MS12, 0.797 ns against 0.8 in MS16) rests on how
   the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
   the tree.
@@ -153,31 +157,30 @@ Known weaknesses:
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
 
-The targets are listed below. Each row names its run: MS15 and B11 for
-the mended design, MS11 and MS13 where the mended design has no result
-yet.
+The targets are listed below. Each row names its run: MS16, MS15 and B11
+for the mended design, MS11 where the mended design has no result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS11, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS15 (engine at `2198a82`) |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS15 engine at `2198a82`, B11 top at `1ac6fd7` |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS16, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS16 |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS16 |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
-| Engine setup and hold slack, sign-off | 0 ns | +0.350 ns, +0.016 ns | MS15 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | +0.050 ns, +0.043 ns | MS15 |
-| Top setup and hold slack, flat across both levels | 0 ns | +0.027 ns, +0.012 ns | MS13, `flat_timing` (MS11: -0.129 ns, -0.011 ns) |
+| Engine setup and hold slack, sign-off | 0 ns | +0.350 ns, +0.016 ns | MS16 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.080 ns, +0.056 ns | MS16 (repair's extraction; `slack` passes) |
+| Top setup and hold slack, flat across both levels | 0 ns | +0.080 ns, +0.018 ns | MS16, `flat_timing` |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
 | Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.652 ns, 0.559 ns | MS13, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.675 ns, 0.290 ns | MS13, `flat_timing` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.805 ns, 0.797 ns | MS16, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.792 ns, 0.437 ns | MS16, `flat_timing` |
 | Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | lane 1 0.654 ns (fails), other lanes within | MS15, `clocks` |
+| Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
 | Static IR drop, each level | 1.5% | engine 0.06% (MS11), top 0.14% (MS13) | `ir` |
-| DRC markers, LVS | 0, clean | engine 0 and clean (MS15); top 0 and clean (MS13) | `drc`, `lvs` |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine FAIL on `rtl`, top FAIL on `clocks` | MS15 |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS16 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top OPEN on `levels` | MS16 |
 
 ## Documents
 
