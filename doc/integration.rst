@@ -177,9 +177,9 @@ Metal1 grid (*Cavansite-MSPA physical design*, section 4).
 The specification allows a static drop of 3% on each rail, and the drops of
 the chip, the top and an engine add. The chip grid may therefore drop 3%
 less the block's measured drop up to the block's straps. With the top and
-engine drops of run MS9 in the table below, that leaves the chip 2.79% on
-VDD (3% less 0.138% and 0.071%) and 2.83% on VSS (3% less 0.115% and
-0.051%).
+engine drops of run MS16 in the table below, that leaves the chip 2.76% on
+VDD (3% less 0.167% and 0.073%) and 2.81% on VSS (3% less 0.132% and
+0.055%).
 
 .. include:: integration_tables.rst
    :start-after: .. begin drop

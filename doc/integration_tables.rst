@@ -2,34 +2,34 @@
 .. integration_tables.rst -- generated tables of the integration notes
 .. ===========================================================================
 ..
-.. Written by scripts/integration_tables.py from run MS9. Do not edit
+.. Written by scripts/integration_tables.py from run MS16. Do not edit
 .. by hand; run make integration-tables instead.
 
 .. begin outline
 
-The abstract ``mspa_top.lef`` of run MS9 describes the macro as listed below.
+The abstract ``mspa_top.lef`` of run MS16 describes the macro as listed below.
 
-.. table:: Macro abstract, run MS9
+.. table:: Macro abstract, run MS16
 
-   =========== ====================================================
+   =========== ===================================================
    Item        Value
-   =========== ====================================================
+   =========== ===================================================
    class       BLOCK
    size        2904.96 x 4498.20 µm
    origin      not given, so (0, 0)
    site        none
    symmetry    none
    obstruction Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1,
-               TopMetal2, x = 0 to 2904.96 µm, y = 0 to 4487.845 µm
-   =========== ====================================================
+               TopMetal2, x = 0 to 2904.96 µm, y = 0 to 4487.49 µm
+   =========== ===================================================
 
 .. end outline
 
 .. begin pins
 
-The 195 signal pins of run MS9 are counted by edge and layer below.
+The 195 signal pins of run MS16 are counted by edge and layer below.
 
-.. table:: Signal pins by edge and layer, run MS9
+.. table:: Signal pins by edge and layer, run MS16
 
    ===== ====== ====
    Edge  Layer  Pins
@@ -39,98 +39,98 @@ The 195 signal pins of run MS9 are counted by edge and layer below.
    south Metal2 101
    ===== ====== ====
 
-The north edge has no signal pin in run MS9.
+The north edge has no signal pin in run MS16.
 
-The ports of run MS9 are grouped as below, with the span of the pin centers
+The ports of run MS16 are grouped as below, with the span of the pin centers
 along their edge in µm.
 
-.. table:: Port groups and their edge, run MS9
+.. table:: Port groups and their edge, run MS16
 
    ==================================================================== ==== ===== ======================
    Ports                                                                Pins Edge  Position (µm)
    ==================================================================== ==== ===== ======================
-   ``lane_clk0``, ``lane_data0[3:0]``                                   5    west  y = 3687.60 to 3891.72
-   ``lane_clk1``, ``lane_data1[3:0]``                                   5    west  y = 2815.68 to 2913.96
-   ``lane_clk2``, ``lane_data2[3:0]``                                   5    west  y = 1530.48 to 1664.88
-   ``lane_clk3``, ``lane_data3[3:0]``                                   5    west  y = 595.56 to 691.32
+   ``lane_clk0``, ``lane_data0[3:0]``                                   5    west  y = 3687.60 to 3882.48
+   ``lane_clk1``, ``lane_data1[3:0]``                                   5    west  y = 2947.56 to 2976.96
+   ``lane_clk2``, ``lane_data2[3:0]``                                   5    west  y = 1532.16 to 1669.92
+   ``lane_clk3``, ``lane_data3[3:0]``                                   5    west  y = 569.52 to 635.88
    ``core_clk``                                                         1    west  y = 2250.36
-   ``lane_rst_n``                                                       1    west  y = 1098.72
-   ``beam0_i[7:0]``, ``beam0_q[7:0]``, ``beam0_ready``, ``beam0_valid`` 18   east  y = 3805.20 to 4331.88
-   ``beam1_i[7:0]``, ``beam1_q[7:0]``, ``beam1_ready``, ``beam1_valid`` 18   east  y = 2787.12 to 3297.84
-   ``beam2_i[7:0]``, ``beam2_q[7:0]``, ``beam2_ready``, ``beam2_valid`` 18   east  y = 1661.52 to 2175.60
-   ``beam3_i[7:0]``, ``beam3_q[7:0]``, ``beam3_ready``, ``beam3_valid`` 18   east  y = 583.80 to 1045.80
-   ``reg_ack``, ``reg_clk``, ``reg_req``, ``reg_we``                    4    south x = 1023.36 to 1060.80
-   ``reg_addr[11:0]``                                                   12   south x = 1032.96 to 1163.52
-   ``reg_rdata[31:0]``, ``reg_wdata[31:0]``                             64   south x = 1028.16 to 1166.40
-   ``core_rst_n``, ``epoch``, ``reg_rst_n``                             3    south x = 971.52 to 1024.32
+   ``lane_rst_n``                                                       1    west  y = 1968.96
+   ``beam0_i[7:0]``, ``beam0_q[7:0]``, ``beam0_ready``, ``beam0_valid`` 18   east  y = 3779.16 to 4285.68
+   ``beam1_i[7:0]``, ``beam1_q[7:0]``, ``beam1_ready``, ``beam1_valid`` 18   east  y = 2726.64 to 3244.08
+   ``beam2_i[7:0]``, ``beam2_q[7:0]``, ``beam2_ready``, ``beam2_valid`` 18   east  y = 1627.08 to 2161.32
+   ``beam3_i[7:0]``, ``beam3_q[7:0]``, ``beam3_ready``, ``beam3_valid`` 18   east  y = 522.48 to 1023.96
+   ``reg_ack``, ``reg_clk``, ``reg_req``, ``reg_we``                    4    south x = 1002.24 to 1025.28
+   ``reg_addr[11:0]``                                                   12   south x = 1005.12 to 1167.36
+   ``reg_rdata[31:0]``, ``reg_wdata[31:0]``                             64   south x = 1001.28 to 1165.44
+   ``core_rst_n``, ``epoch``, ``reg_rst_n``                             3    south x = 969.60 to 999.36
    ``scan_in[7:0]``, ``scan_out[7:0]``                                  16   south x = 1179.84 to 1194.24
-   ``scan_en``, ``test_mode``                                           2    south x = 1021.44 to 1178.88
+   ``scan_en``, ``test_mode``                                           2    south x = 1016.64 to 1178.88
    ==================================================================== ==== ===== ======================
 
 .. end pins
 
 .. begin clocks
 
-The clock arrival that the block presents in run MS9 is listed below. The tree
-arcs are the lowest and highest clock tree path of the pin in the Liberty view
-of its mode. The mean arrival and the skew are those of sign-off's ``clocks``
-check over the port registers of the clock's domain, as that check counts
-them.
+The clock arrival that the block presents in run MS16 is listed below. The
+tree arcs are the lowest and highest clock tree path of the pin in the Liberty
+view of its mode. The mean arrival and the skew are those of sign-off's
+``clocks`` check over the port registers of the clock's domain, as that check
+counts them.
 
-.. table:: Clock arrival presented, run MS9
+.. table:: Clock arrival presented, run MS16
 
    ============= =============== ====== ============== ================= ============== ============== ========== =======
    Clock         Level           Corner Tree arcs (ns) Mean arrival (ns) Port registers Port skew (ns) Limit (ns) Verdict
    ============= =============== ====== ============== ================= ============== ============== ========== =======
-   ``core_clk``  mspa_top        slow   1.076 to 3.547 3.217             573            0.195          0.5        PASS
-   ``core_clk``  mspa_top        typ    0.726 to 2.388 2.089             573            0.138          0.5        PASS
-   ``core_clk``  mspa_top        fast   0.529 to 1.690 1.463             573            0.119          0.5        PASS
-   ``lane_clk0`` mspa_top        slow   0.685 to 1.654 1.498             8              0.286          0.6        PASS
-   ``lane_clk0`` mspa_top        typ    0.426 to 1.043 0.931             8              0.183          0.6        PASS
-   ``lane_clk0`` mspa_top        fast   0.278 to 0.690 0.615             8              0.124          0.6        PASS
-   ``lane_clk1`` mspa_top        slow   0.794 to 1.770 1.707             8              0.342          0.6        PASS
-   ``lane_clk1`` mspa_top        typ    0.490 to 1.112 1.048             8              0.216          0.6        PASS
-   ``lane_clk1`` mspa_top        fast   0.316 to 0.733 0.676             8              0.139          0.6        PASS
-   ``lane_clk2`` mspa_top        slow   0.781 to 1.585 1.487             8              0.268          0.6        PASS
-   ``lane_clk2`` mspa_top        typ    0.481 to 0.989 0.917             8              0.164          0.6        PASS
-   ``lane_clk2`` mspa_top        fast   0.310 to 0.646 0.593             8              0.099          0.6        PASS
-   ``lane_clk3`` mspa_top        slow   0.723 to 1.724 1.577             8              0.328          0.6        PASS
-   ``lane_clk3`` mspa_top        typ    0.447 to 1.083 0.977             8              0.209          0.6        PASS
-   ``lane_clk3`` mspa_top        fast   0.290 to 0.714 0.641             8              0.139          0.6        PASS
-   ``reg_clk``   mspa_top        slow   0.688 to 0.783 0.835             79             0.014          1.2        PASS
-   ``reg_clk``   mspa_top        typ    0.444 to 0.511 0.527             79             0.008          1.2        PASS
-   ``reg_clk``   mspa_top        fast   0.308 to 0.349 0.352             79             0.005          1.2        PASS
-   ``core_clk``  mspa_top, shift slow   2.758 to 4.120 3.265             684            0.415          1.2        PASS
-   ``core_clk``  mspa_top, shift typ    1.773 to 2.706 2.117             684            0.305          1.2        PASS
-   ``core_clk``  mspa_top, shift fast   1.232 to 1.867 1.480             684            0.192          1.2        PASS
-   ``core_clk``  mspa_engine     slow   not handed off 2.162             441            0.075          0.5        PASS
-   ``core_clk``  mspa_engine     typ    not handed off 1.380             441            0.050          0.5        PASS
-   ``core_clk``  mspa_engine     fast   not handed off 0.946             441            0.034          0.5        PASS
+   ``core_clk``  mspa_top        slow   2.956 to 3.779 3.329             573            0.218          0.5        PASS
+   ``core_clk``  mspa_top        typ    1.906 to 2.528 2.136             573            0.135          0.5        PASS
+   ``core_clk``  mspa_top        fast   1.336 to 1.794 1.485             573            0.087          0.5        PASS
+   ``lane_clk0`` mspa_top        slow   0.686 to 1.687 1.529             8              0.310          0.6        PASS
+   ``lane_clk0`` mspa_top        typ    0.426 to 1.062 0.950             8              0.198          0.6        PASS
+   ``lane_clk0`` mspa_top        fast   0.278 to 0.702 0.627             8              0.133          0.6        PASS
+   ``lane_clk1`` mspa_top        slow   0.720 to 1.858 1.606             8              0.367          0.6        PASS
+   ``lane_clk1`` mspa_top        typ    0.447 to 1.205 1.009             8              0.245          0.6        PASS
+   ``lane_clk1`` mspa_top        fast   0.291 to 0.822 0.674             8              0.173          0.6        PASS
+   ``lane_clk2`` mspa_top        slow   0.859 to 1.625 1.546             8              0.302          0.6        PASS
+   ``lane_clk2`` mspa_top        typ    0.525 to 1.008 0.949             8              0.183          0.6        PASS
+   ``lane_clk2`` mspa_top        fast   0.336 to 0.658 0.611             8              0.111          0.6        PASS
+   ``lane_clk3`` mspa_top        slow   0.723 to 1.700 1.576             8              0.296          0.6        PASS
+   ``lane_clk3`` mspa_top        typ    0.447 to 1.071 0.976             8              0.190          0.6        PASS
+   ``lane_clk3`` mspa_top        fast   0.290 to 0.707 0.640             8              0.129          0.6        PASS
+   ``reg_clk``   mspa_top        slow   0.770 to 0.881 0.874             79             0.018          1.2        PASS
+   ``reg_clk``   mspa_top        typ    0.494 to 0.575 0.554             79             0.012          1.2        PASS
+   ``reg_clk``   mspa_top        fast   0.343 to 0.392 0.377             79             0.009          1.2        PASS
+   ``core_clk``  mspa_top, shift slow   2.923 to 4.185 3.377             684            0.292          1.2        PASS
+   ``core_clk``  mspa_top, shift typ    1.863 to 2.744 2.165             684            0.208          1.2        PASS
+   ``core_clk``  mspa_top, shift fast   1.287 to 1.904 1.502             684            0.120          1.2        PASS
+   ``core_clk``  mspa_engine     slow   not handed off 2.322             441            0.163          0.5        PASS
+   ``core_clk``  mspa_engine     typ    not handed off 1.461             441            0.111          0.5        PASS
+   ``core_clk``  mspa_engine     fast   not handed off 0.983             441            0.076          0.5        PASS
    ============= =============== ====== ============== ================= ============== ============== ========== =======
 
 The ``core_clk`` insertion from the pin to every register and SRAM of both
-levels was measured in run MS9 by the ``flat_timing`` check on both final
+levels was measured in run MS16 by the ``flat_timing`` check on both final
 netlists with their parasitics, with each sink taken midway between its early
 and late arrival.
 
-.. table:: core_clk insertion presented at the pin, run MS9
+.. table:: core_clk insertion presented at the pin, run MS16
 
    ====== ============= =========== ========= ============== ============== ==================== =======
    Corner Earliest (ns) Latest (ns) Skew (ns) Top (ns)       Engines (ns)   Top and engine sinks Verdict
    ====== ============= =========== ========= ============== ============== ==================== =======
-   slow   2.952         3.568       0.616     3.022 to 3.568 2.952 to 3.272 3,233 and 26,868     PASS
-   fast   1.333         1.685       0.352     1.333 to 1.685 1.370 to 1.511 3,233 and 26,868     PASS
+   slow   3.008         3.805       0.797     3.008 to 3.805 3.180 to 3.554 3,234 and 26,896     PASS
+   fast   1.354         1.792       0.437     1.354 to 1.792 1.409 to 1.589 3,234 and 26,896     PASS
    ====== ============= =========== ========= ============== ============== ==================== =======
 
 .. end clocks
 
 .. begin supplies
 
-The supply pins of run MS9 are listed below. A strap spans the full width of
+The supply pins of run MS16 are listed below. A strap spans the full width of
 the macro, and it is placed by the lower edge of its shape. An edge shape is a
 shorter pin shape at the end of a strap.
 
-.. table:: Supply pins, run MS9
+.. table:: Supply pins, run MS16
 
    === ====== ========= ====== ========== ========== ============= ============ ===========
    Net Use    Layer     Straps Width (µm) Pitch (µm) First (y, µm) Last (y, µm) Edge shapes
@@ -139,7 +139,7 @@ shorter pin shape at the end of a strap.
    VSS ground TopMetal2 75     4          60         19.34         4459.34      150
    === ====== ========= ====== ========== ========== ============= ============ ===========
 
-The supply pins of run MS9 also hold 3 shapes that reach neither edge: VDD on
+The supply pins of run MS16 also hold 3 shapes that reach neither edge: VDD on
 TopMetal2 at x = 1118.78 to 2859.78 µm, y = 3368 to 3372 µm; VDD on TopMetal2
 at x = 1118.78 to 2859.78 µm, y = 2252 to 2256 µm; VSS on TopMetal2 at x =
 1156.58 to 2894.88 µm, y = 1116 to 1120 µm.
@@ -149,171 +149,199 @@ at x = 1118.78 to 2859.78 µm, y = 2252 to 2256 µm; VSS on TopMetal2 at x =
 .. begin drop
 
 The static drop of each rail inside the block, with ideal supplies at its own
-pins, was measured by sign-off's ``ir`` check of run MS9 as below.
+pins, was measured by sign-off's ``ir`` check of run MS16 as below.
 
-.. table:: Static drop inside the block, run MS9
+.. table:: Static drop inside the block, run MS16
 
-   =============== === ======== ========= ========= ================================================== =======
-   Level           Net Drop (%) Drop (mV) Limit (%) Worst at (x, y µm)                                 Verdict
-   =============== === ======== ========= ========= ================================================== =======
-   ``mspa_top``    VDD 0.138    1.66      1.5       clock_tap_engine2 (1178.64, 1685.37)               PASS
-   ``mspa_top``    VSS 0.115    1.38      1.5       clkbuf_3_6_0_clock_tap_beam3_net (2888.88, 895.47) PASS
-   ``mspa_engine`` VDD 0.071    0.856     1.5       hold12139 (11.236, 680.084)                        PASS
-   ``mspa_engine`` VSS 0.051    0.614     1.5       fanout10388 (1031.01, 925.887)                     PASS
-   =============== === ======== ========= ========= ================================================== =======
+   =============== === ======== ========= ========= ==================================================== =======
+   Level           Net Drop (%) Drop (mV) Limit (%) Worst at (x, y µm)                                   Verdict
+   =============== === ======== ========= ========= ==================================================== =======
+   ``mspa_top``    VDD 0.167    2.01      1.5       clkbuf_3_4_0_clock_tap_beam1_net (2888.88, 3227.61)  PASS
+   ``mspa_top``    VSS 0.132    1.58      1.5       clkbuf_5_18_0_clock_tap_beam0_net (2888.88, 4184.07) PASS
+   ``mspa_engine`` VDD 0.073    0.874     1.5       input7206 (5.73, 733.152)                            PASS
+   ``mspa_engine`` VSS 0.055    0.661     1.5       clkbuf_leaf_63_core_clk_regs (447.317, 736.797)      PASS
+   =============== === ======== ========= ========= ==================================================== =======
 
 .. end drop
 
 .. begin scan
 
-The scan chains of run MS9 were traced in the final netlists ``mspa_top.v``
+The scan chains of run MS16 were traced in the final netlists ``mspa_top.v``
 and ``mspa_engine.v``, from each ``scan_out`` bit back through buffers,
 inverters, lockup latches and the ``SCD`` pin of each scan flop, and through
 the engine's own chains, to a ``scan_in`` bit. They are listed below.
 
-.. table:: Scan chains, run MS9
+.. table:: Scan chains, run MS16
 
    ===== =============================== ===================================== ============ ========= ============== ========= =====
    Chain Ports                           Path from scan_in                     Engine flops Top flops Lockup latches Inverters Flops
    ===== =============================== ===================================== ============ ========= ============== ========= =====
-   0     ``scan_in[0]``, ``scan_out[0]`` u_engine0 (``scan_in[0]``), top flops 3,358        460       2              0         3,818
-   1     ``scan_in[1]``, ``scan_out[1]`` u_engine0 (``scan_in[1]``), top flops 3,358        460       0              0         3,818
-   2     ``scan_in[2]``, ``scan_out[2]`` u_engine1 (``scan_in[0]``), top flops 3,358        460       2              0         3,818
-   3     ``scan_in[3]``, ``scan_out[3]`` u_engine1 (``scan_in[1]``), top flops 3,358        460       0              0         3,818
-   4     ``scan_in[4]``, ``scan_out[4]`` u_engine2 (``scan_in[0]``), top flops 3,358        460       2              0         3,818
-   5     ``scan_in[5]``, ``scan_out[5]`` u_engine2 (``scan_in[1]``), top flops 3,358        460       0              0         3,818
-   6     ``scan_in[6]``, ``scan_out[6]`` u_engine3 (``scan_in[0]``), top flops 3,358        460       2              0         3,818
-   7     ``scan_in[7]``, ``scan_out[7]`` u_engine3 (``scan_in[1]``), top flops 3,358        459       2              0         3,817
+   0     ``scan_in[0]``, ``scan_out[0]`` u_engine0 (``scan_in[0]``), top flops 3,362        461       2              0         3,823
+   1     ``scan_in[1]``, ``scan_out[1]`` u_engine0 (``scan_in[1]``), top flops 3,361        461       0              0         3,822
+   2     ``scan_in[2]``, ``scan_out[2]`` u_engine1 (``scan_in[0]``), top flops 3,362        462       2              0         3,824
+   3     ``scan_in[3]``, ``scan_out[3]`` u_engine1 (``scan_in[1]``), top flops 3,361        461       0              0         3,822
+   4     ``scan_in[4]``, ``scan_out[4]`` u_engine2 (``scan_in[0]``), top flops 3,362        461       2              0         3,823
+   5     ``scan_in[5]``, ``scan_out[5]`` u_engine2 (``scan_in[1]``), top flops 3,361        461       0              0         3,822
+   6     ``scan_in[6]``, ``scan_out[6]`` u_engine3 (``scan_in[0]``), top flops 3,362        461       2              0         3,823
+   7     ``scan_in[7]``, ``scan_out[7]`` u_engine3 (``scan_in[1]``), top flops 3,361        454       2              0         3,815
    ===== =============================== ===================================== ============ ========= ============== ========= =====
 
-In run MS9 the chains hold 3,679 of the 3,679 scan flops of the top and 6,716
-of the 6,716 of the engine netlist, and every engine copy is on two top
-chains. The longest chain holds 3,818 flops, so a pattern needs 3,818 shift
-cycles, 152.7 µs at the shift period of 40 ns in ``mspa_top.shift.sdc``.
+In run MS16 the chains hold 3,682 of the 3,682 scan flops of the top and 6,723
+of the 6,723 of the engine netlist, and every engine copy is on two top
+chains. The longest chain holds 3,824 flops, so a pattern needs 3,824 shift
+cycles, 153.0 µs at the shift period of 40 ns, which
+``mspa_top_<corner>.shift.sdc`` gives at every corner.
 
 .. end scan
 
 .. begin signoff
 
-The sign-off reports read for run MS9 are listed below with every check that
+The sign-off reports read for run MS16 are listed below with every check that
 did not pass.
 
-.. table:: Sign-off reports, run MS9
+.. table:: Sign-off reports, run MS16
 
-   =============== ======= ======= ====== ==========
+   =============== ======= ======= ====== =============
    Level           Run     Verdict Passed Not passed
-   =============== ======= ======= ====== ==========
-   ``mspa_top``    release PASS    30     none
-   ``mspa_engine`` regular PASS    28     none
-   =============== ======= ======= ====== ==========
+   =============== ======= ======= ====== =============
+   ``mspa_top``    regular OPEN    28     levels (open)
+   ``mspa_engine`` regular OPEN    27     rtl (open)
+   =============== ======= ======= ====== =============
 
 .. end signoff
 
 .. begin views
 
-``make handoff-check`` read the views of run MS9 as listed below.
+``make handoff-check`` read the views of run MS16 as listed below. Each SDC
+file was read alone on the top's netlist and SPEF and compared with the
+session that wrote it.
 
-.. table:: Views of run MS9 as read
+.. table:: Views of run MS16 as read
 
-   ============ ======== ======================================================== ================
-   View         Tool     Read                                                     Verdict
-   ============ ======== ======================================================== ================
-   LEF          OpenROAD ``mspa_top``, ``BLOCK``, 2904.96 x 4498.20 µm, origin    PASS
-                         0.0 0.0, site none, symmetry none, 197 pins (195 signal,
-                         2 supply), obstructions on 7 layers
-   Liberty slow OpenSTA  593 port arcs against flat timing at 0.001 pF, flat      FAIL, 8 problems
-                         parasitics with 1,643 unannotated and 0 partially
-                         unannotated drivers
-   Liberty typ  OpenSTA  593 port arcs against flat timing at 0.001 pF, flat      FAIL, 4 problems
-                         parasitics with 1,643 unannotated and 0 partially
-                         unannotated drivers
-   Liberty fast OpenSTA  593 port arcs against flat timing at 0.001 pF, flat      FAIL, 4 problems
-                         parasitics with 1,643 unannotated and 0 partially
-                         unannotated drivers
-   GDS          KLayout  top cell ``mspa_top``, 276 cells,                        PASS
-                         ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (1 placed),
-                         ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (8 placed),
-                         ``mspa_engine`` (4 placed), 38 layers, 2904.96 x 4498.20
-                         µm
-   ============ ======== ======================================================== ================
+   ============== ======== ======================================================== ================
+   View           Tool     Read                                                     Verdict
+   ============== ======== ======================================================== ================
+   LEF            OpenROAD ``mspa_top``, ``BLOCK``, 2904.96 x 4498.20 µm, origin    PASS
+                           0.0 0.0, site none, symmetry none, 197 pins (195 signal,
+                           2 supply), obstructions on 7 layers
+   Liberty slow   OpenSTA  594 port arcs against flat timing at 0.001 pF, flat      FAIL, 8 problems
+                           parasitics with 1,616 unannotated and 0 partially
+                           unannotated drivers
+   Liberty typ    OpenSTA  594 port arcs against flat timing at 0.001 pF, flat      FAIL, 8 problems
+                           parasitics with 1,616 unannotated and 0 partially
+                           unannotated drivers
+   Liberty fast   OpenSTA  594 port arcs against flat timing at 0.001 pF, flat      FAIL, 8 problems
+                           parasitics with 1,616 unannotated and 0 partially
+                           unannotated drivers
+   SDC func slow  OpenSTA  from ``constraints/mspa_top.func.sdc``, 6 clocks,        PASS
+                           ``test_mode`` 0, ``scan_en`` 0, 2 reference pins, 11,906
+                           endpoints with worst setup 0.080 and hold 0.130 ns read
+                           alone, 0.080 and 0.130 ns written
+   SDC func typ   OpenSTA  from ``constraints/mspa_top.func.sdc``, 6 clocks,        PASS
+                           ``test_mode`` 0, ``scan_en`` 0, 2 reference pins, 11,906
+                           endpoints with worst setup 1.475 and hold 0.110 ns read
+                           alone, 1.475 and 0.110 ns written
+   SDC func fast  OpenSTA  from ``constraints/mspa_top.func.sdc``, 6 clocks,        PASS
+                           ``test_mode`` 0, ``scan_en`` 0, 2 reference pins, 11,906
+                           endpoints with worst setup 1.668 and hold 0.056 ns read
+                           alone, 1.668 and 0.056 ns written
+   SDC shift slow OpenSTA  from ``constraints/mspa_top.shift.sdc``, 1 clock,        PASS
+                           ``test_mode`` 1, ``scan_en`` 1, 1 reference pin, 11,906
+                           endpoints with worst setup 1.559 and hold 0.130 ns read
+                           alone, 1.559 and 0.130 ns written
+   SDC shift typ  OpenSTA  from ``constraints/mspa_top.shift.sdc``, 1 clock,        PASS
+                           ``test_mode`` 1, ``scan_en`` 1, 1 reference pin, 11,906
+                           endpoints with worst setup 2.387 and hold 0.110 ns read
+                           alone, 2.387 and 0.110 ns written
+   SDC shift fast OpenSTA  from ``constraints/mspa_top.shift.sdc``, 1 clock,        PASS
+                           ``test_mode`` 1, ``scan_en`` 1, 1 reference pin, 11,906
+                           endpoints with worst setup 2.832 and hold 0.056 ns read
+                           alone, 2.832 and 0.056 ns written
+   GDS            KLayout  top cell ``mspa_top``, 276 cells,                        PASS
+                           ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (1 placed),
+                           ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (8 placed),
+                           ``mspa_engine`` (4 placed), 38 layers, 2904.96 x 4498.20
+                           µm
+   ============== ======== ======================================================== ================
 
-``make handoff-check`` does not open ``mspa_top.shift.sdc``,
-``mspa_top_fast_shift.lib``, ``mspa_top_slow_shift.lib`` and
-``mspa_top_typ_shift.lib``. These notes read the shift Liberty views only for
-their clock tree arcs, and the shift SDC only for its ``core_clk`` period.
+``make handoff-check`` does not open ``mspa_top_fast_shift.lib``,
+``mspa_top_slow_shift.lib`` and ``mspa_top_typ_shift.lib``. These notes read
+the shift Liberty views only for their clock tree arcs.
 
 .. end views
 
 .. begin liberty
 
-The worst difference of each port group at the slow corner of run MS9 is
+The worst difference of each port group at the slow corner of run MS16 is
 listed below (Liberty less flat).
 
-.. table:: Liberty against flat timing, slow corner, run MS9
+.. table:: Liberty against flat timing, slow corner, run MS16
 
    ================= ==== ================= ========= ================== ========== ============ ========= =========
    Group             Arcs Port              Clock     Arc                Transition Liberty (ns) Flat (ns) Diff (ns)
    ================= ==== ================= ========= ================== ========== ============ ========= =========
-   beam data out     128  ``beam1_q[1]``    core_clk  clock to output    rise       5.679        5.668     +0.012
-   beam ready in     16   ``beam0_ready``   core_clk  setup              fall       -1.129       -1.129    +0.000
-   beam valid out    8    ``beam0_valid``   core_clk  clock to output    rise       4.104        4.093     +0.011
-   epoch in          4    ``epoch``         core_clk  hold               fall       1.849        1.849     +0.000
-   lane data in      128  ``lane_data0[0]`` lane_clk0 hold, falling edge fall       -0.454       -0.454    +0.000
-   register port in  184  ``reg_addr[0]``   reg_clk   hold               fall       0.198        0.198     -0.000
-   register port out 66   ``reg_rdata[4]``  reg_clk   clock to output    rise       2.111        2.100     +0.011
-   resets            11   ``core_rst_n``    lane_clk0 setup              rise       1.134        1.133     +0.001
-   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.456        -0.106    +0.563
-   scan out          16   ``scan_out[6]``   core_clk  clock to output    rise       4.778        4.765     +0.013
+   beam data out     128  ``beam3_q[1]``    core_clk  clock to output    rise       6.062        6.051     +0.012
+   beam ready in     16   ``beam1_ready``   core_clk  setup              rise       -1.061       -1.061    -0.000
+   beam valid out    8    ``beam2_valid``   core_clk  clock to output    rise       4.261        4.250     +0.012
+   epoch in          4    ``epoch``         core_clk  hold               fall       2.579        2.579     +0.000
+   lane data in      128  ``lane_data3[0]`` lane_clk3 hold, falling edge rise       -0.429       -0.429    -0.000
+   register port in  184  ``reg_addr[9]``   reg_clk   hold               rise       0.096        0.096     -0.000
+   register port out 66   ``reg_rdata[7]``  reg_clk   clock to output    rise       2.093        2.082     +0.011
+   resets            12   ``core_rst_n``    reg_clk   setup              rise       0.905        0.904     +0.001
+   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.924        0.375     +0.549
+   scan out          16   ``scan_out[6]``   core_clk  clock to output    rise       4.468        4.456     +0.012
    ================= ==== ================= ========= ================== ========== ============ ========= =========
 
-At the slow corner of run MS9, 8 of the 593 arcs differ from flat timing by
+At the slow corner of run MS16, 8 of the 594 arcs differ from flat timing by
 more than the tolerance of 0.05 ns. They are arcs of ``scan_in[0]`` and
 ``scan_in[1]``.
 
-The worst difference of each port group at the typ corner of run MS9 is listed
-below (Liberty less flat).
-
-.. table:: Liberty against flat timing, typ corner, run MS9
-
-   ================= ==== ================= ========= ================== ========== ============ ========= =========
-   Group             Arcs Port              Clock     Arc                Transition Liberty (ns) Flat (ns) Diff (ns)
-   ================= ==== ================= ========= ================== ========== ============ ========= =========
-   beam data out     128  ``beam1_q[1]``    core_clk  clock to output    rise       3.532        3.524     +0.008
-   beam ready in     16   ``beam1_ready``   core_clk  setup              rise       -0.651       -0.651    +0.000
-   beam valid out    8    ``beam0_valid``   core_clk  clock to output    rise       2.640        2.633     +0.007
-   epoch in          4    ``epoch``         core_clk  hold               fall       1.242        1.242     +0.000
-   lane data in      128  ``lane_data0[0]`` lane_clk0 hold, falling edge fall       -0.288       -0.288    +0.000
-   register port in  184  ``reg_wdata[3]``  reg_clk   hold               rise       0.144        0.144     -0.000
-   register port out 66   ``reg_rdata[4]``  reg_clk   clock to output    rise       1.286        1.279     +0.007
-   resets            11   ``lane_rst_n``    lane_clk0 setup              rise       0.581        0.580     +0.001
-   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.199        -0.211    +0.410
-   scan out          16   ``scan_out[6]``   core_clk  clock to output    rise       2.995        2.987     +0.008
-   ================= ==== ================= ========= ================== ========== ============ ========= =========
-
-At the typ corner of run MS9, 4 of the 593 arcs differ from flat timing by
-more than the tolerance of 0.05 ns. They are arcs of ``scan_in[0]``.
-
-The worst difference of each port group at the fast corner of run MS9 is
+The worst difference of each port group at the typ corner of run MS16 is
 listed below (Liberty less flat).
 
-.. table:: Liberty against flat timing, fast corner, run MS9
+.. table:: Liberty against flat timing, typ corner, run MS16
 
    ================= ==== ================= ========= ================== ========== ============ ========= =========
    Group             Arcs Port              Clock     Arc                Transition Liberty (ns) Flat (ns) Diff (ns)
    ================= ==== ================= ========= ================== ========== ============ ========= =========
-   beam data out     128  ``beam1_q[1]``    core_clk  clock to output    rise       2.339        2.334     +0.005
-   beam ready in     16   ``beam0_ready``   core_clk  hold               fall       1.106        1.106     +0.000
-   beam valid out    8    ``beam0_valid``   core_clk  clock to output    rise       1.826        1.821     +0.005
-   epoch in          4    ``epoch``         core_clk  hold               fall       0.916        0.916     +0.000
-   lane data in      128  ``lane_data0[0]`` lane_clk0 hold, falling edge fall       -0.189       -0.189    +0.000
-   register port in  184  ``reg_wdata[10]`` reg_clk   hold               fall       0.085        0.085     +0.000
-   register port out 66   ``reg_rdata[4]``  reg_clk   clock to output    rise       0.827        0.822     +0.005
-   resets            11   ``core_rst_n``    lane_clk0 setup              rise       0.478        0.478     +0.001
-   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.077        -0.203    +0.280
-   scan out          16   ``scan_out[3]``   core_clk  clock to output    rise       2.345        2.339     +0.006
+   beam data out     128  ``beam0_i[3]``    core_clk  clock to output    rise       4.492        4.485     +0.008
+   beam ready in     16   ``beam0_ready``   core_clk  hold               fall       1.576        1.576     +0.000
+   beam valid out    8    ``beam2_valid``   core_clk  clock to output    rise       2.706        2.698     +0.008
+   epoch in          4    ``epoch``         core_clk  hold               fall       1.682        1.682     +0.000
+   lane data in      128  ``lane_data0[0]`` lane_clk0 hold, falling edge fall       -0.287       -0.287    +0.000
+   register port in  184  ``reg_wdata[11]`` reg_clk   hold               rise       0.196        0.196     -0.000
+   register port out 66   ``reg_rdata[7]``  reg_clk   clock to output    rise       1.280        1.273     +0.007
+   resets            12   ``core_rst_n``    reg_clk   setup              rise       0.476        0.475     +0.001
+   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.455        0.053     +0.402
+   scan out          16   ``scan_out[6]``   core_clk  clock to output    rise       2.808        2.801     +0.008
    ================= ==== ================= ========= ================== ========== ============ ========= =========
 
-At the fast corner of run MS9, 4 of the 593 arcs differ from flat timing by
-more than the tolerance of 0.05 ns. They are arcs of ``scan_in[0]``.
+At the typ corner of run MS16, 8 of the 594 arcs differ from flat timing by
+more than the tolerance of 0.05 ns. They are arcs of ``scan_in[0]`` and
+``scan_in[1]``.
+
+The worst difference of each port group at the fast corner of run MS16 is
+listed below (Liberty less flat).
+
+.. table:: Liberty against flat timing, fast corner, run MS16
+
+   ================= ==== ================= ========= ================== ========== ============ ========= =========
+   Group             Arcs Port              Clock     Arc                Transition Liberty (ns) Flat (ns) Diff (ns)
+   ================= ==== ================= ========= ================== ========== ============ ========= =========
+   beam data out     128  ``beam0_i[3]``    core_clk  clock to output    rise       2.955        2.949     +0.005
+   beam ready in     16   ``beam1_ready``   core_clk  setup              rise       -0.576       -0.576    +0.000
+   beam valid out    8    ``beam2_valid``   core_clk  clock to output    rise       1.860        1.855     +0.005
+   epoch in          4    ``epoch``         core_clk  hold               fall       1.200        1.200     +0.000
+   lane data in      128  ``lane_data0[0]`` lane_clk0 hold, falling edge fall       -0.189       -0.189    +0.000
+   register port in  184  ``reg_req``       reg_clk   hold               rise       0.067        0.067     +0.000
+   register port out 66   ``reg_rdata[7]``  reg_clk   clock to output    rise       0.831        0.826     +0.005
+   resets            12   ``core_rst_n``    reg_clk   setup              rise       0.198        0.197     +0.001
+   scan in           32   ``scan_in[0]``    core_clk  hold               fall       0.231        -0.044    +0.275
+   scan out          16   ``scan_out[0]``   core_clk  clock to output    rise       2.436        2.430     +0.005
+   ================= ==== ================= ========= ================== ========== ============ ========= =========
+
+At the fast corner of run MS16, 8 of the 594 arcs differ from flat timing by
+more than the tolerance of 0.05 ns. They are arcs of ``scan_in[0]`` and
+``scan_in[1]``.
 
 .. end liberty

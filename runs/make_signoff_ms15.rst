@@ -264,8 +264,9 @@ at the slow corner against 0.8 ns (insertion 3.008 to 3.805 ns).
 ==========
 
 The release runs of MS16 were started after the own checks and had not
-ended when this record was written. ``doc/integration_tables.rst`` was not
-generated again from MS16, so its text is still that of MS9. The stricter
+ended when this record was written. ``doc/integration_tables.rst`` was generated
+again from MS16 with ``make integration-tables RUN=MS16`` on the
+non-release report. The stricter
 antenna deck was not run on MS15's or MS16's GDS. No run of the mended
 design was made from a clean checkout in one piece.
 

@@ -48,7 +48,7 @@ up to the repair on the routed database.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
-`runs/signoff.csv` holds MS11's figures.
+`runs/signoff.csv` holds MS16's figures, written by its recording runs.
 
 What is closed:
 
@@ -178,7 +178,7 @@ for the mended design, MS11 where the mended design has no result.
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
 | Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.06% (MS11), top 0.14% (MS13) | `ir` |
+| Static IR drop, each level | 1.5% | engine 0.073%, top 0.167% | MS16, `ir` |
 | DRC markers, LVS | 0, clean | 0 and clean at both levels | MS16 |
 | Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top OPEN on `levels` | MS16 |
 
