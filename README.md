@@ -90,8 +90,9 @@ What is open:
 - The repair on the routed database routes every signal net again in each
   round, so its rounds wander: MS16 read -0.005, -0.008, -0.134 and
   +0.080 ns after rounds 1 to 4 and kept the last.
-- Hand-off Liberty against flat timing (run MS9): `scan_in[0]` and
-  `scan_in[1]` differ by up to 0.563 ns at the slow corner, because nothing
+- Hand-off Liberty against flat timing (MS16's `make handoff-check`):
+  `scan_in[0]` and `scan_in[1]` differ by up to 0.549 ns at the slow
+  corner (0.563 ns in MS9), and no other port, because nothing
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
   input transition limit*, not in the flow). The chip must time those two
   ports from the netlists and SPEF.
