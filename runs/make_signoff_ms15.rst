@@ -263,8 +263,10 @@ at the slow corner against 0.8 ns (insertion 3.008 to 3.805 ns).
 10 Not run
 ==========
 
-The release runs of MS16 were started after the own checks and had not
-ended when this record was written. ``doc/integration_tables.rst`` was generated
+The engine's release run of MS16 ended ``SIGNOFF FAIL mspa_engine (not
+signed off): 28 passed; failed: rtl``, since a release run reads no
+pending row. The top's release run was started after the own checks and
+had not ended when this record was written. ``doc/integration_tables.rst`` was generated
 again from MS16 with ``make integration-tables RUN=MS16`` on the
 non-release report. The stricter
 antenna deck was not run on MS15's or MS16's GDS. No run of the mended

@@ -43,8 +43,9 @@ up to the repair on the routed database.
   and `scan_in[1]` alone (open list).
 - MS16's `make` was stopped during the top's repair by a command meant for
   MS15; the repair went on, and the rest of the `signoff` recipe was run by
-  hand in its order (record, section 8). The release runs of MS16 had not
-  ended when this README was written.
+  hand in its order (record, section 8). The engine's release run failed
+  `rtl` alone (28 passed); the top's had not ended when this README was
+  written.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
