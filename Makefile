@@ -59,6 +59,7 @@ ENGINE_FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) flow/scripts/engine_macros.tcl \
                           flow/scripts/engine_pins.tcl flow/scripts/engine_pdn.tcl
 ENGINE_PLACE_INPUTS     = flow/engine/config.mk flow/scripts/place_repair.tcl \
                           flow/scripts/scan_stitch.tcl
+ENGINE_ROUTE_INPUTS     = flow/scripts/block_antennas.tcl flow/scripts/block_diodes.tcl
 
 TOP_SYNTH_INPUTS     = $(RTL_FILES) $(TOP_SDC) $(FLOW_SETTINGS) flow/top/config.mk \
                        flow/scripts/synth_blackboxes.tcl
@@ -68,6 +69,7 @@ TOP_PLACE_INPUTS     = flow/top/config.mk flow/scripts/top_fences.tcl \
                        flow/scripts/place_repair.tcl flow/scripts/top_scan.tcl \
                        flow/scripts/top_global_place.tcl flow/scripts/top_port_buffers.tcl
 TOP_CTS_INPUTS       = flow/scripts/sram_clocks.tcl flow/scripts/block_antennas.tcl \
+                       flow/scripts/block_diodes.tcl \
                        flow/scripts/top_clock_tree.tcl flow/scripts/top_clock_balance.tcl \
                        flow/scripts/top_post_cts.tcl flow/scripts/lane_trees.tcl \
                        flow/scripts/top_tree_fixes.tcl
@@ -76,7 +78,7 @@ TOP_ROUTE_INPUTS     = flow/scripts/top_global_route.tcl flow/scripts/fastroute.
                        flow/scripts/top_spines.tcl
 
 CTS_INPUTS    = flow/scripts/post_cts.tcl
-ECO_INPUTS    = flow/scripts/eco.tcl flow/scripts/extract.tcl flow/eco.mk
+ECO_INPUTS    = flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/block_diodes.tcl flow/eco.mk
 VIEW_INPUTS   = flow/scripts/block_views.tcl flow/scripts/extract.tcl
 REPORT_INPUTS = flow/scripts/timing_report.tcl flow/scripts/power_report.tcl \
                 flow/scripts/layout_image.tcl
@@ -95,6 +97,8 @@ $(ENGINE_STAMPS)/place.sha: FORCE
 	@$(call digest,$@,$(ENGINE_PLACE_INPUTS))
 $(ENGINE_STAMPS)/cts.sha: FORCE
 	@$(call digest,$@,$(CTS_INPUTS))
+$(ENGINE_STAMPS)/route.sha: FORCE
+	@$(call digest,$@,$(ENGINE_ROUTE_INPUTS))
 $(ENGINE_STAMPS)/report.sha: FORCE
 	@$(call digest,$@,$(REPORT_INPUTS))
 
@@ -169,7 +173,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_STAMPS)/cts.sha $(ENGINE_RESULTS)/3_place.
 	$(ORFS_ENGINE) do-cts
 
 # Global route, antenna repair, detailed route and fill cells
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.sha
 	$(ORFS_ENGINE) do-route
 
 # 6_final.odb, .def, .v and .spef

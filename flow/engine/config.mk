@@ -88,3 +88,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 400 \
                   -branching_point_buffers_distance 100 \
                   -macro_clustering_size 8 -macro_clustering_max_diameter 200
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# A diode beside each gate on a port net and at each SRAM input, ahead of
+# global routing (block_diodes.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/block_antennas.tcl

@@ -1,44 +1,11 @@
 # =============================================================================
-# block_antennas.tcl - diodes at the engine boundary
+# block_antennas.tcl - diodes at the block edges and the SRAM inputs
 # =============================================================================
 
-# The engine abstract carries no antenna values, so nets across its edge can
-# break the rule in the GDS while check_antennas passes. A diode is put beside
-# each engine input pin and beside each gate that an engine output drives.
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-
-proc add_diode {block diode net box index} {
-  set inst [odb::dbInst_create $block $diode block_diode_$index]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mspa_engine"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $block $diode $net [$iterm getBBox] $count
-      incr count
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-        add_diode $block $diode $net [[$load getInst] getBBox] $count
-        incr count
-      }
-    }
-  }
-}
-utl::info FLW 980 "Added $count diodes at the engine pins."
+# Sourced before global routing, at both levels. block_diodes.tcl says where
+# the diodes go and why.
+source [file join [file dirname [info script]] block_diodes.tcl]
+block_diodes::add_missing block_diode_
 
 global_connect
 detailed_placement

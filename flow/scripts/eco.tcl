@@ -16,6 +16,7 @@ file mkdir $eco_dir
 
 # Extraction at the slow and fast corners
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] block_diodes.tcl]
 proc read_corner_spefs {prefix} {
   write_corner_spefs $prefix
   read_spef -corner slow ${prefix}_slow.spef
@@ -206,6 +207,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $::env(MSPA_ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $::env(MSPA_ECO_HOLD_MARGIN) -verbose
+
+  # The repairs can put new gates on port, SRAM and engine nets, and each
+  # of those gets a diode beside it as before global routing.
+  block_diodes::add_missing eco${round}_diode_
 
   # Cells that kept their master are locked, so the legalizer moves only the
   # new and resized ones.
