@@ -27,12 +27,20 @@ namespace eval block_diodes {
 # Nets of the clock sources, which get no diode: the clock checks read every
 # load of a clock net, and each clock port drives one root buffer.
 proc block_diodes::clock_nets {} {
+  set block [ord::get_db_block]
   set names {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set net [get_nets -quiet -of_objects $source]
-      if {$net ne ""} {
-        lappend names [get_full_name $net]
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      } else {
+        set iterm [$block findITerm $name]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      }
+      if {$net ne "NULL"} {
+        lappend names [$net getName]
       }
     }
   }
