@@ -15,7 +15,7 @@ the project's own. They measure the block across its two levels, the lane
 clock trees and the read path through the crossbar. One of them stands in
 for sign-off on the registers of the engine's filters (section 12).
 
-``scripts/own_checks.sh`` runs the seven checks with their default inputs,
+``scripts/own_checks.sh`` runs the eight checks with their default inputs,
 prints one line for each and a count, and exits with 1 if any check fails.
 Each script prints a ``PASS`` or ``FAIL`` line for every item it judges and
 exits with 1 on any failure. A missing input file, a missing tool, a tool
@@ -26,17 +26,18 @@ The checks are listed below with their scripts and limits.
 
 .. table:: Own checks
 
-   ================ =============================== ============================================== ================================
-   Check            Script                          Measures                                       Limit
-   ================ =============================== ============================================== ================================
-   ``four_state``   ``scripts/four_state.py``       control outputs of the RTL after reset         no X or Z in 3000 core cycles
-   ``scan_flush``   ``scripts/scan_flush.py``       every chain of both levels, traced and shifted pattern after exactly the length
-   ``flat_timing``  ``scripts/flat_timing.py``      both levels as one netlist, slow and fast      section 4
-   ``lane_timing``  ``scripts/lane_timing.py``      lane clock insertion and its match to the data 1.5 ns and 0.6 ns
-   ``partitions``   ``scripts/check_partitions.py`` routed engine outline and channels at the top  section 6
-   ``read_latency`` ``scripts/read_latency.py``     register stages of the delay-buffer read       7 core cycles
-   ``filter_cones`` ``scripts/filter_cones.py``     F1 cones of the filters in both engine paths   section 12
-   ================ =============================== ============================================== ================================
+   ================== ================================ ============================================== ================================
+   Check              Script                           Measures                                       Limit
+   ================== ================================ ============================================== ================================
+   ``four_state``     ``scripts/four_state.py``        control outputs of the RTL after reset         no X or Z in 3000 core cycles
+   ``scan_flush``     ``scripts/scan_flush.py``        every chain of both levels, traced and shifted pattern after exactly the length
+   ``flat_timing``    ``scripts/flat_timing.py``       both levels as one netlist, slow and fast      section 4
+   ``lane_timing``    ``scripts/lane_timing.py``       lane clock insertion and its match to the data 1.5 ns and 0.6 ns
+   ``partitions``     ``scripts/check_partitions.py``  routed engine outline and channels at the top  section 6
+   ``read_latency``   ``scripts/read_latency.py``      register stages of the delay-buffer read       7 core cycles
+   ``filter_cones``   ``scripts/filter_cones.py``      F1 cones of the filters in both engine paths   section 12
+   ``strict_antenna`` ``scripts/strict_antenna.py``    gate antenna ratios in both GDS files          section 13
+   ================== ================================ ============================================== ================================
 
 The default inputs are the final results of both levels. Netlists and
 databases are taken from ``build/engine/results/ihp-sg13g2/mspa_engine/eco``
@@ -792,3 +793,36 @@ flip-flops hold. The table only decides which bits must be constant or
 shared. The ``x_q`` bits are known by their instance names, and the filter
 arithmetic is written into the script, so a change of ``mspa_fd_filter`` must
 be carried into it as well.
+
+13 Strict antenna ratios
+========================
+
+The kit's antenna deck passes a net as soon as any diode joins it, on
+whichever metal. A diode that the router reaches only through a higher layer
+than the long wire therefore hides the ratio of the lower layers. At the top
+such nets run into the engines, whose abstract has no antenna values, so
+sign-off's ``antenna`` check does not judge them either.
+
+``scripts/strict_antenna.py`` writes a copy of the kit's ``antenna.drc``
+under ``build/own/strict_antenna`` in which a diode counts at a layer only
+when the metal up to that layer joins it to the gate, and the relief for
+protected gates is dropped. It runs the copy with KLayout on the final GDS of
+each level (the engine's and the top's, side by side, 4 threads each) and
+reads the reports. Every gate over the cumulative metal rule (``Ant.b``, 200)
+is printed with the first layer over it and its worst ratio. A ratio up to
+220 may stand, because this measure counts more metal than the rule's, and
+such gates are printed as ``NOTE``. A gate over 220, or any marker of another
+rule, fails its layout. A deck that stops, runs over its time limit (2 h) or
+writes a report without the deck's last rules fails as well.
+
+The check was seen to fail on a bad input. ``scripts/antenna_sample.py``
+draws one gate of 0.13 µm² on 997 µm² of Metal1, and with ``--diode`` joins a
+diffusion of 1 µm² to the same wire::
+
+    FAIL antenna_sample: gate in antenna_sample at polygon: (0.435,0;0.435,1;0.565,1;0.565,0), Ant.b_Metal1 7669.23 against 200, worst 7669.23
+    antenna_sample: 1 gates over the cumulative metal rule, 0 other markers
+    strict_antenna: 0 of 1 items passed
+
+With the diode the same command printed ``strict_antenna: 1 of 1 items
+passed``, and with a GDS path that does not exist it failed before any deck
+ran.

@@ -17,6 +17,7 @@ checks=(
   "partitions   scripts/check_partitions.py"
   "read_latency scripts/read_latency.py"
   "filter_cones scripts/filter_cones.py"
+  "strict_antenna scripts/strict_antenna.py"
 )
 
 passed=0
