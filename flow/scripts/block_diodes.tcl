@@ -12,7 +12,8 @@
 # lowest metals:
 #   - each standard-cell input on a net of one of the block's own ports
 #     (clock ports excepted), since the integrator's wire joins it there;
-#   - each input pin of an SRAM, whose own wire takes up to 41% of the rule;
+#   - each input pin of an SRAM that a tie cell does not drive, since the
+#     SRAM's own wire takes up to 41% of the rule;
 #   - each input pin of an engine instance, and each gate that an engine
 #     output drives (the top).
 # A target that already has a diode of the same net within
@@ -82,6 +83,16 @@ proc block_diodes::add {block net x y prefix} {
   return 1
 }
 
+# Tie cells are placed beside the pin they drive, so their nets get none.
+proc block_diodes::is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc block_diodes::is_gate {iterm} {
   variable master_name
   set master [[$iterm getInst] getMaster]
@@ -121,7 +132,7 @@ proc block_diodes::add_missing {prefix} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getName] in $clocks
-            || [$net getSigType] ne "SIGNAL"} {
+            || [$net getSigType] ne "SIGNAL" || [is_tied $net]} {
           continue
         }
         set box [$iterm getBBox]
