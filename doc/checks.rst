@@ -623,6 +623,34 @@ that reached the estimator. At ``ANTENNA_PATHS = 4`` a sample would have a
 single Y2 cycle and the mutant would never set the tag, but the design
 fixes ``ANTENNA_PATHS`` at 2.
 
+A one-line fault outside the draw, made in a copy of the RTL, passed all
+twelve runs of the bench with the earlier cases. It is listed below with the
+test that now catches it.
+
+.. table:: One-line faults outside the draw
+
+   ========================== ============================================ ================================================
+   Place                      Fault                                        Answer
+   ========================== ============================================ ================================================
+   ``rtl/mspa_engine.sv:248`` middle carry term of the high half of a new  ``wrap``: a second ``COUNT_LOAD`` to 0xFFFF2B5D,
+                              origin taken from ``y_second_q[30:15]``      a start with antenna 3 disabled and its return
+                              instead of ``y_second_q[30:16]``             with bits 16 to 30 of every count set, while
+                                                                           bits 15 to 30 of each engine's ``O_0`` are not
+                                                                           all equal
+   ========================== ============================================ ================================================
+
+At a return the high half of the new origin adds ``EC_a``, ``~EC_v`` and
+``O_v`` in carry-save form. The fault changes the carry out of bit 16+i
+only where bit 16+i is set in both ``EC_a`` and ``EC_v`` and bits 15+i and
+16+i of ``O_v`` differ, for some i from 0 to 14. A start adds 0 in place of
+``O_v``, so only a return with high count bits can show it. The new
+phases of ``wrap`` set ``START_TIME`` of engines 0 to 3 to 0x55550000,
+0x00010000, 0xC0000000 and 0x12345678, and the generator stops with an
+error if any engine misses the condition. With the fault, ``ORIGIN_3`` of
+engine 0 reads 0xFFFE2BD6 instead of 0xAAAA2BD6, every engine's
+``ORIGIN_3`` is wrong, and beams 1 and 3 deliver wrong samples after the
+return. The RTL as it stands passes.
+
 11 Integration tables
 =====================
 

@@ -728,6 +728,24 @@ Each bank select drives a
 muxes, which drives one ``sg13g2_buf_4`` for each eight of them (*Top
 repair at global route*).
 
+5.3 Antenna diodes
+------------------
+
+A net that crosses a hardened edge carries metal on both sides, and neither
+level's ``check_antennas`` sees all of it. The engine abstract has no
+antenna values, and the outside of a level's own ports is routed later. The
+kit's antenna deck also passes a gate once any diode joins its net, even
+through a higher metal than the long wire. Before global routing each level
+therefore gets an ``sg13g2_antennanp`` beside every gate on the net of one
+of its own ports (clock ports excepted), beside every SRAM input that a tie
+cell does not drive, and at the top beside every engine input and every gate
+that an engine output drives (``block_diodes.tcl``). Placed beside the gate,
+the diode is joined on the lowest metals, whichever way the outside wire
+comes in. The repair rounds on the routed database add a diode wherever
+their new gates lack one within 50 µm. In the engine's global-route step of run
+MS17 the script added 382 diodes at port gates and 43 at the model table,
+whose other 110 inputs are tied.
+
 6 Flow settings
 ===============
 
@@ -768,6 +786,7 @@ below by stage.
    routing        hold repair on placement parasitics (top)    the resizer's reroute stopped on GRT-0183
    routing        ``reg_clk`` root split in two (top)          the tree builder hung 16 leaves on it
    routing        spines on the band's long buses (top)        section 5.2
+   routing        diodes beside port gates and SRAM inputs     outside metal can charge them unseen (section 5.3)
    routing        diodes at the engine pins (top)              the engine abstract has no antenna values
    all            ``CORNERS = slow fast``                      repair sees both corners
    all            ``HOLD_SLACK_MARGIN = 0.05``

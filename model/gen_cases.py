@@ -1600,8 +1600,60 @@ def wrap(trace=None):
     case.engine_read(0, ACTIVE)
     case.run_by(405)
     case.settle()
+
+    case.phase("second COUNT_LOAD, antenna 3 disabled")
+    load = 0xFFFF2B5D
+    case.write(COUNT_LOAD, load)
+    case.invalidate(range(ANTENNAS))
+    case.mode_all(MODE_FORBID)
+    case.write(ANTENNA_ENABLE, 0x7)
+    case.live[3] = False
+    case.read(ANTENNA_VALID, 0x0)
+    for antenna in range(ANTENNAS):
+        case.rebase(antenna, load & ~7, load & ~7)
+    starts = [0x55550000, 0x00010000, 0xC0000000, 0x12345678]
+    for engine in range(ENGINES):
+        case.engine_read(engine, ARM)
+        case.engine_write(engine, ARM_CLEAR, 0x10, note=f"engine {engine} disarm slot 0 of antenna 2")
+        case.engine_write(engine, START_TIME, starts[engine])
+    start_epoch(case, [120, 123, 118, 126], base=load & ~7)
+
+    # The start has unloaded slot 1, which still holds the segments of the
+    # first COUNT_LOAD, so only its start words are written again.
+    for engine in range(ENGINES):
+        for antenna in range(ANTENNAS):
+            case.engine_write(engine, slot_offset(antenna, 1), starts[engine] + 16)
+        case.arm(engine, range(ANTENNAS), 1)
+    case.run_by(201)
+    case.settle()
+
+    case.phase("antenna 3 returns with the high count bits set")
+    case.write(ANTENNA_ENABLE, 0xF)
+    case.live[3] = True
+    before = [list(model.valid) for model in case.models]
+    case.epoch()
+    for engine, model in enumerate(case.models):
+        reference = next(a for a in range(ANTENNAS) if before[engine][a] and model.valid[a])
+        if not model.loaded[3] or not high_carry_exposed(case.epoch_counts[3], case.epoch_counts[reference],
+                                                          model.origin[reference]):
+            raise ScenarioError(f"wrap: the return of antenna 3 to engine {engine} leaves the high carries "
+                                "of its origin unchecked")
+        case.engine_read(engine, ORIGIN_BASE + 3)
+        case.engine_read(engine, ADMIT_BASE + 3)
+    case.run_by(202)
+    case.settle()
     case.finish()
     return case
+
+
+# The high half of a returning antenna's origin is EC_a + ~EC_v + O_v plus
+# the low half's carries, added in carry-save form. Only where bit 16+i of
+# both counts is set does the carry out of that bit follow O_v alone, and
+# only a change of O_v between bits 15+i and 16+i shows a carry taken from
+# the wrong bit of O_v.
+def high_carry_exposed(count, reference_count, reference_origin):
+    return any(count >> bit & 1 and reference_count >> bit & 1
+               and (reference_origin >> bit & 1) != (reference_origin >> (bit - 1) & 1) for bit in range(16, 31))
 
 
 def lane_overflow(trace=None):
