@@ -347,10 +347,24 @@ The misses of run MS9 that concern integration are listed below.
                                       hold arcs up to 0.563 ns apart at the slow
                                       corner (section 7)
    antennas at the engine inputs      not judged by sign-off, whose engine          MS9
-                                      abstract has no antenna values; a diode
-                                      stands beside each engine input
+                                      abstract has no antenna values; since
+                                      MS17 a diode stands beside every gate on
+                                      a port net at both levels (section 9)
    ================================== ============================================= ===
 
 The misses of MS7 (lane 1 port skew, ``reg_rdata[15]`` output hold, the
 clock slew at one register, the top's DRC markers and LVS) and the antenna
 net of MS8 are met in MS9.
+
+9 Antenna diodes at the pins
+============================
+
+Every gate that a port of ``mspa_top`` reaches inside the block has an
+``sg13g2_antennanp`` beside it, joined on the lowest metals, and so has
+every gate on a net into or out of an engine and every SRAM input that no
+tie cell drives. The diodes are placed so that the chip's wire to a pin of
+the top, on whatever layer it arrives, reaches no gate without a diode. No
+check reads that wire, since it is the chip's. Clock ports are left
+out, because each drives one root buffer and the clock checks read every
+load of a clock net. The hand-off netlists keep the diodes.
+

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. make_signoff_ms17.rst -- run MS17 of both levels
+.. ===========================================================================
+
+Run MS17
+========
+
+1 Run
+=====
+
+MS17 lays out the diodes beside the gates that outside metal can charge
+(``block_diodes.tcl``, *Cavansite-MSPA physical design*, section 5.3) at both
+levels, from an empty build folder, at ``NUM_CORES=10`` and
+``SIGNOFF_JOBS=5``. It began with ``make gds-engine abstract-engine`` in a
+clone at ``9e62d43`` and was pulled to ``a56266b`` and ``daebe3b`` before the
+engine's global route, and to ``d8009be`` during its detailed route. The
+engine's flow therefore ran on the flow inputs of ``d8009be``, and so did
+the top's, which ``make signoff`` started at ``d8009be``.
+
+The engine's repair stamp had been written at the start of the first
+``make``, before the pull to ``daebe3b`` changed ``block_diodes.tcl``, which
+is an input of the repair. ``make signoff`` therefore started the engine's
+repair again, although the repair had already run on that file. It was
+stopped in its first round, before it wrote a file, and the engine's
+results from the repair on were touched in the order of their rules, so
+that ``make`` reran nothing (``make gds-engine abstract-engine`` then did
+nothing). ``make signoff`` was then started again and ran from the top's
+floorplan on.
+
+2 Engine
+========
+
+In the global-route step the diode script put 382 diodes beside gates on
+the engine's port nets and 43 at the model table's inputs. The table's
+other 110 inputs are driven by tie cells and its clock is a clock source
+net, so they got none::
+
+   [INFO FLW-0980] Diodes added: 382 at port gates, 43 at SRAM inputs, 0 at engine pins.
+
+The repair on the routed database ran one round. Its hold repair put new
+gates on 102 port nets, which got diodes in the same round::
+
+   ECO before repair
+   worst slack max 0.437
+   worst slack min -0.003
+   [INFO FLW-0980] Diodes added: 102 at port gates, 1 at SRAM inputs, 0 at engine pins.
+   ECO after round 1
+   worst slack max 0.355
+   worst slack min 0.049
+
+The engine's sign-off passed every check but ``rtl``, which stays a
+``tool:`` row (``signoff/pending``) with the same 18 registers of
+``g_path[1].u_filter`` as in MS15 and MS16::
+
+   OPEN  rtl          5 of 6 items passed, 1850 s
+         fail registers: 18 of 6779 registers' next states differ from the RTL: g_path[1].u_filter.fi_q[0], ...
+   PASS  mutants      2 of 2 items passed, 2101 s
+   PASS  drc          3 of 3 items passed, 4181 s
+   SIGNOFF OPEN mspa_engine (not signed off): 28 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.3238 hold_slack_ns=0.048789 ...
+
+The engine draw's survivors 20 and 107 are those of MS16.
+
+The strict antenna check (*Cavansite-MSPA own checks*, section 13) ran on
+the engine's GDS alone, at 2 threads, in 12.9 minutes. Two gates of one
+net lie at 200.12 on Metal4, which may stand::
+
+   NOTE mspa_engine: gate in mspa_engine at polygon: (1168.97,376.28;...), Ant.b_Metal4 200.12 against 200, worst 200.12
+   NOTE mspa_engine: gate in mspa_engine at polygon: (1169.23,374.81;...), Ant.b_Metal4 200.12 against 200, worst 200.12
+   mspa_engine: 2 gates over the cumulative metal rule, 0 other markers
+   strict_antenna: 1 of 1 items passed
+
+3 Top: diodes and repair on the routed database
+===============================================
+
+In the top's global-route step the script put 80 diodes beside gates on the
+top's own port nets, 608 at the inputs of the eight delay-buffer SRAMs and
+1,785 at the engine pins::
+
+   [INFO FLW-0980] Diodes added: 80 at port gates, 608 at SRAM inputs, 1785 at engine pins.
+
+The repair on the routed database ran four rounds and kept the fourth. Each
+round put diodes beside its new gates on engine nets (79, 41, 42 and 41,
+and 3 at SRAM inputs in round 1).
+
+.. table:: Top before repair and after each round of MS17 (repair's extraction)
+
+   ========================== =========== ========= ========= ========= =========
+   Figure                     before      round 1   round 2   round 3   round 4
+   ========================== =========== ========= ========= ========= =========
+   worst setup slack          -2.505 ns   -0.072 ns -0.071 ns +0.011 ns +0.102 ns
+   worst hold slack           -0.294 ns   -0.079 ns -0.296 ns +0.014 ns +0.051 ns
+   total negative setup slack -56.5 ns    -0.07 ns  -0.07 ns  0.00 ns   0.00 ns
+   slew violations            130         92        0         0         0
+   capacitance violations     63          22        0         1         0
+   nets over an antenna rule  0           0         0         0         0
+   ========================== =========== ========= ========= ========= =========

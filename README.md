@@ -20,36 +20,24 @@ times inside the top (`mspa_top`).
 
 The design is **not signed off**, because sign-off's `rtl` check of the
 engine stays open as a `tool:` row, and the top's `levels` check with it.
-Every other check passes at both levels on the mended design. Run MS16
-(`runs/make_signoff_ms15.rst`, *Runs MS15 and MS16*) laid out the mends of
-the defects D1 to D5 (queued beam samples through an engine stop or start,
-the check registers after a head-word write, register accesses across a
-core reset, the lane synchronizers after a short core reset, and the
-hand-off SDC). Its figures come from `4063015`, with the engine built at
-`0b4b6fc`, whose engine inputs are the same, and the top's flow up to its
-routed database taken from MS15 at `c351021`, whose top inputs are the same
-up to the repair on the routed database.
+Run MS17 (`runs/make_signoff_ms17.rst`, *Run MS17*) lays out the antenna
+diodes beside every gate that outside metal can charge, at both levels,
+from an empty build folder at `d8009be` (record, section 1). Its figures
+come from `d8009be`.
 
-- `mspa_engine` (MS16): SIGNOFF OPEN, 27 passed, `rtl` open on 18 filter
-  registers of the second antenna path (open list below). Setup +0.350 ns
-  and hold +0.016 ns; DRC with no marker and LVS clean.
-- `mspa_top` (MS16): SIGNOFF OPEN, 28 passed, `levels` open because the
-  engine's run is OPEN. Setup +0.080 ns and hold +0.056 ns after the repair
-  on the routed database; `clocks`, `crossings`, `drc` and `lvs` pass.
-- Own checks (MS16): `four_state`, `scan_flush`, `flat_timing`,
-  `lane_timing`, `partitions`, `read_latency` and `filter_cones` all pass,
-  and the floorplan check passes. `make handoff-check` passes the LEF, the
-  GDS and the six SDC files, and fails the Liberty views on `scan_in[0]`
-  and `scan_in[1]` alone (open list).
-- MS16's `make` was stopped during the top's repair by a command meant for
-  MS15; the repair went on, and the rest of the `signoff` recipe was run by
-  hand in its order (record, section 8). The engine's release run failed
-  `rtl` alone (28 passed); the top's had not ended when this README was
-  written.
+- `mspa_engine` (MS17): SIGNOFF OPEN, 28 passed, `rtl` open on 18 filter
+  registers of the second antenna path (open list below). Setup +0.324 ns
+  and hold +0.049 ns; DRC with no marker and LVS clean.
+- `mspa_top` (MS17): the repair on the routed database kept its fourth
+  round at +0.102 ns setup and +0.051 ns hold with no slew, capacitance or
+  antenna violation (repair's extraction). TOP_SIGNOFF_LINE
+- Own checks (MS17): OWN_CHECKS_LINE
+- Strict antenna deck (own check `strict_antenna`, MS17): STRICT_LINE
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
-`runs/signoff.csv` holds MS16's figures, written by its recording runs.
+`runs/signoff.csv` holds MS16's figures, written by its recording runs;
+MS17 made no recording run.
 
 What is closed:
 
@@ -73,6 +61,19 @@ What is closed:
 - Lane 1's port skew: `top_lane_trim.tcl` resizes a late lane FIFO clock
   branch in the top's repair, and MS16's `clocks` passes (MS15: 0.654 ns
   against 0.6).
+- Antenna diodes across the level edges: a diode stands beside every gate
+  on a port net of either level, at every SRAM input that no tie cell
+  drives and at every engine pin, placed before global routing and again
+  after each repair round (`flow/scripts/block_diodes.tcl`, *Cavansite-MSPA
+  physical design*, section 5.3). The own check `strict_antenna` runs a
+  copy of the kit's antenna deck that counts a diode only from the metal
+  that joins it (*Cavansite-MSPA own checks*, section 13).
+- The one-line carry fault in the high half of a returning antenna's
+  origin (`rtl/mspa_engine.sv`, line 248, `y_second_q[30:15]` for
+  `[30:16]`) passed every bench run. The `wrap` test now has a return with
+  bits 16 to 30 of every count set and mixed origin bits; the bench fails
+  `wrap` with the fault and passes 20 of 20 without it (own checks,
+  section 10). `make ci` passed at `d8009be` (run CI17).
 - Mutants of the top at `1ac6fd7` (run B11, default draw): 29 of 30 and
   19 of 20 in control logic. The survivors 1 and 93 cannot change an
   output (*Cavansite-MSPA own checks*, section 10).
@@ -86,22 +87,20 @@ What is open:
   `tool:` row in `signoff/pending`, with the row of the top's `levels`
   check that follows from it, and the own check `filter_cones` stands in
   for it (*Runs MS15 and MS16*, section 3).
-- No clean-checkout `make signoff` of the mended design has ended in one
-  piece: MS16 reused MS15's builds and was finished by hand.
+- No clean-checkout `make signoff` has ended in one piece on an unchanged
+  clone: MS17 started from an empty build folder, but its clone was pulled
+  during the engine's flow, and `make signoff` was started a second time
+  after the engine's repair outputs were touched (record, section 1).
 - The repair on the routed database routes every signal net again in each
-  round, so its rounds wander: MS16 read -0.005, -0.008, -0.134 and
-  +0.080 ns after rounds 1 to 4 and kept the last.
+  round, so its rounds wander: MS17 read -0.072, -0.071, +0.011 and
+  +0.102 ns after rounds 1 to 4 and kept the last.
 - Hand-off Liberty against flat timing (MS16's `make handoff-check`):
   `scan_in[0]` and `scan_in[1]` differ by up to 0.549 ns at the slow
   corner (0.563 ns in MS9), and no other port, because nothing
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
   input transition limit*, not in the flow). The chip must time those two
   ports from the netlists and SPEF.
-- Stricter antenna deck (MS12, MS13): six engine-pin gate groups at ratios
-  of 221 to 625 against 200 on MS13's GDS (*Antenna ratios at the engine
-  pins*). The engine abstract still carries no antenna values; the branch
-  that added them was not merged.
-
+STRICT_OPEN
 Known weaknesses:
 
 - Sign-off `rtl` has given the engine's filter and estimator registers
@@ -113,12 +112,9 @@ Known weaknesses:
   databases for the hand-off check, so a hand-off built at `e0fd878` has
   the diodes.
 - Sign-off's `antenna` check does not judge the nets into the engines,
-  whose abstract has no antenna values. The flow puts a diode beside each
-  engine input. A stricter copy of the kit's antenna deck, which does
-  not count a diode that only a higher metal joins, marked three gate
-  groups on MS9's GDS at ratios of 200.05 to 219.87 against 200 (*Run
-  MS9*, section 6), six on MS12's and eight on MS13's, the engine groups
-  over 220 (open list above, *Antenna ratios at the engine pins*).
+  whose abstract has no antenna values, nor the metal that an integrator
+  adds outside the top's pins. Only the own check `strict_antenna` reads
+  both sides of such nets, and only on the GDS as built.
 - The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11, 0.579 ns in
   MS12, 0.797 ns against 0.8 in MS16) rests on how
   the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
@@ -154,7 +150,8 @@ Known weaknesses:
 - After a short core reset the core side must see the lane reset through
   its synchronizer; by the RTL's timing about 3 ns of margin are left, which
   zero-delay simulation cannot judge.
-- The bench runs take 41 to 46 s together, over sign-off's 40 s mark,
+- The bench runs take 42 to 44 s together (engine sign-off of MS17, run
+  CI17), over sign-off's 40 s mark,
   which slows `gatesim` and `mutants`. The `core_reset` pulse that catches
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
