@@ -14,7 +14,7 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS16](runs/top_route_ms16.png)
+![Routed top level, run MS17](runs/top_route_ms17.png)
 
 ## Status
 
