@@ -95,3 +95,36 @@ and 3 at SRAM inputs in round 1).
    capacitance violations     63          22        0         1         0
    nets over an antenna rule  0           0         0         0         0
    ========================== =========== ========= ========= ========= =========
+
+4 Strict antenna deck
+=====================
+
+The own check ``strict_antenna`` ran on each final GDS in a run of its own
+(``python3 scripts/strict_antenna.py --gds TOP GDS``), the engine's at 2
+threads in 12.9 minutes and the top's at 4 threads in 55.4 minutes, both at
+the lowest priority beside the flow. The four engine-input nets that the
+strict deck marked on the GDS of ``67f1f5e`` (ratios of 312 to 1,964 on
+Metal3 and Metal4) and every other net into an engine are now under the
+rule. The only gates over 200 in either GDS are two gates of one net inside
+the engine::
+
+   NOTE mspa_top: gate in mspa_engine at polygon: (1169.23,374.81;...), Ant.b_Metal4 200.12 against 200, worst 200.12
+   NOTE mspa_top: gate in mspa_engine at polygon: (1168.97,376.28;...), Ant.b_Metal4 200.12 against 200, worst 200.12
+   mspa_top: 2 gates over the cumulative metal rule, 0 other markers
+   strict_antenna: 1 of 1 items passed
+
+The report gives each marker once, in the engine cell's own coordinates,
+for all four placements. That net was not traced to its cells and stays
+under the 220 that may stand.
+
+.. table:: Strict antenna deck, gates over the rule
+
+   =================== ============================ ===========================
+   GDS                 Before (``67f1f5e``)         MS17 (``d8009be``)
+   =================== ============================ ===========================
+   top, engine inputs  4 nets, 312 to 1,964         none
+   engine, inside      not read                     2 gates of one net, 200.12
+   =================== ============================ ===========================
+
+The figures before come from the deck's report on the GDS of ``67f1f5e``,
+which this project did not run.

@@ -32,9 +32,11 @@ come from `d8009be`.
   round at +0.102 ns setup and +0.051 ns hold with no slew, capacitance or
   antenna violation (repair's extraction). Its sign-off had not ended when this README was written.
 - Own checks (MS17): not yet run on MS17.
-- Strict antenna deck (own check `strict_antenna`, MS17): the engine's GDS has two gates of one net at 200.12 against 200 on
-  Metal4, which may stand (up to 220), and passes; the top's run had not
-  ended.
+- Strict antenna deck (own check `strict_antenna`, MS17, each GDS in a
+  run of its own): no engine-input net is over the rule any longer. Both
+  GDS files show only one net inside the engine, two gates at 200.12
+  against 200 on Metal4, which may stand (up to 220), so both pass
+  (record, section 4).
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
@@ -102,9 +104,10 @@ What is open:
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
   input transition limit*, not in the flow). The chip must time those two
   ports from the netlists and SPEF.
-- Strict antenna deck on the top's GDS of MS17: not yet read (the
-  customer's copy of the deck marked four engine-input nets at ratios of 312
-  to 1964 on the GDS of `67f1f5e`).
+- The net inside the engine at an antenna ratio of 200.12 against 200
+  (MS17, strict deck) stands under the 220 that may stand and was not
+  repaired.
+
 Known weaknesses:
 
 - Sign-off `rtl` has given the engine's filter and estimator registers
