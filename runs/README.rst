@@ -210,8 +210,10 @@ MS17  engine   d8009be  empty build, diodes,     +0.32             0.00       +0
                         on rtl
 CI17  both     d8009be  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
                         passed, empty HOME
-MS17  top      d8009be  empty build, diodes,     (+0.10)           (0.00)     (+0.051) 0         n/r    --          *Run MS17*
-                        repair kept round 4
+MS17  top      d8009be  empty build, diodes,     +0.07             0.00       +0.051   0         0      --          *Run MS17*
+                        repair kept round 4,
+                        FAIL on record, OPEN
+                        on levels
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -222,7 +224,7 @@ of MS12's, with the top's synthesis stamp written anew by hand so that
 MS11's routed top was kept. RF2 ran a merge of the
 branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
 threads, and its figures are those of its routed input before repair.
-CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. CI17 ran ``.ci/run`` with ``NUM_CORES=4`` at low priority beside MS17's top repair. MS17's top figures are those of its kept repair round until its sign-off ends (*Run MS17*). AN1 ran
+CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. CI17 ran ``.ci/run`` with ``NUM_CORES=4`` at low priority beside MS17's top repair. AN1 ran
 the branch ``engine_antenna`` at 4 threads beside MS14, and its figures are
 those of its routed input before repair. MS14's top figures are those of
 its kept fourth repair round on the repair's extraction. MS15 built the

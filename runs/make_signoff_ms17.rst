@@ -128,3 +128,34 @@ under the 220 that may stand.
 
 The figures before come from the deck's report on the GDS of ``67f1f5e``,
 which this project did not run.
+
+5 Top sign-off
+==============
+
+The top's sign-off passed every check but ``record`` and ``levels``::
+
+   PASS  slack        36 of 36 items passed, 893 s
+   PASS  clocks       25 of 25 items passed, 948 s
+   PASS  lvs          11 of 11 items passed, 1748 s
+   PASS  mutants      2 of 2 items passed, 2023 s
+   PASS  drc          3 of 3 items passed, 3282 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   FAIL  record       15 of 16 items passed, 0 s
+         fail excepted_endpoints: 408, recorded as 396 (within 0.02)
+   SIGNOFF FAIL mspa_top (not signed off): 28 passed; failed: record; open: levels; not applicable: lock, frozen, rebuilt, faults
+   figures: ... setup_slack_ns=0.06989 hold_slack_ns=0.050626 timed_endpoints=19236 exceptions=16 excepted_endpoints=408 ...
+
+``levels`` follows the engine's ``rtl`` row. ``record`` compares with
+``runs/signoff.csv``, which MS16's recording run wrote, and MS17 has 12
+more endpoints under the top's timing exceptions. Which endpoints they are
+was not traced, and no recording run of MS17 was made. The line of the
+``levels`` row names MS15 and MS16, because the clone's pending list was
+that of ``d8009be``.
+
+6 Not run
+=========
+
+``make signoff`` runs the own checks after the top's sign-off, and they
+had not ended when this record was last written, so their results of MS17
+are not given here. The hand-off check, the integration tables and the
+release runs were not run on MS17.

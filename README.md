@@ -19,7 +19,8 @@ times inside the top (`mspa_top`).
 ## Status
 
 The design is **not signed off**, because sign-off's `rtl` check of the
-engine stays open as a `tool:` row, and the top's `levels` check with it.
+engine stays open as a `tool:` row, and the top's `levels` check with it,
+and because the top's `record` check of run MS17 fails (below).
 Run MS17 (`runs/make_signoff_ms17.rst`, *Run MS17*) lays out the antenna
 diodes beside every gate that outside metal can charge, at both levels,
 from an empty build folder at `d8009be` (record, section 1). Its figures
@@ -30,7 +31,12 @@ come from `d8009be`.
   and hold +0.049 ns; DRC with no marker and LVS clean.
 - `mspa_top` (MS17): the repair on the routed database kept its fourth
   round at +0.102 ns setup and +0.051 ns hold with no slew, capacitance or
-  antenna violation (repair's extraction). Its sign-off had not ended when this README was written.
+  antenna violation (repair's extraction). SIGNOFF FAIL, 28 passed: `levels` open because the
+  engine's run is OPEN, and `record` failed because 408 endpoints are
+  under timing exceptions against the 396 that MS16's recording run wrote
+  into `runs/signoff.csv` (band 2%). MS17 made no recording run, and the
+  12 new endpoints were not traced. Setup +0.070 ns and hold +0.051 ns;
+  `clocks`, `slack`, `antenna`, `drc` and `lvs` pass.
 - Own checks (MS17): not yet run on MS17.
 - Strict antenna deck (own check `strict_antenna`, MS17, each GDS in a
   run of its own): no engine-input net is over the rule any longer. Both
@@ -83,6 +89,11 @@ What is closed:
   output (*Cavansite-MSPA own checks*, section 10).
 
 What is open:
+
+- The top's `record` check of MS17 (above): the count of endpoints under
+  timing exceptions rose from 396 to 408 with the diodes and MS17's
+  repair, and a recording run is needed before a release run can compare
+  with it.
 
 - No run signs off both levels. The engine's `rtl` check reads the
   `fi_q` and `fq_q` registers of `g_path[1].u_filter` as different from
@@ -163,8 +174,8 @@ Known weaknesses:
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
 
-The targets are listed below. Each row names its run: MS16, MS15 and B11
-for the mended design, MS11 where the mended design has no result.
+The targets are listed below. Each row names its run: MS17, MS16, MS15 and
+B11 for the mended design, MS11 where the mended design has no result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -172,8 +183,8 @@ for the mended design, MS11 where the mended design has no result.
 | Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS16 |
 | Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS16 |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
-| Engine setup and hold slack, sign-off | 0 ns | +0.350 ns, +0.016 ns | MS16 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | +0.080 ns, +0.056 ns | MS16 (repair's extraction; `slack` passes) |
+| Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS17 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.070 ns, +0.051 ns | MS17 |
 | Top setup and hold slack, flat across both levels | 0 ns | +0.080 ns, +0.018 ns | MS16, `flat_timing` |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
@@ -185,8 +196,9 @@ for the mended design, MS11 where the mended design has no result.
 | Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
 | Static IR drop, each level | 1.5% | engine 0.073%, top 0.167% | MS16, `ir` |
-| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS16 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top OPEN on `levels` | MS16 |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS17 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top FAIL on `record` and OPEN on `levels` | MS17 |
+| Strict antenna deck, gates over 200 (220 may stand) | none over 220 | 2 gates of one engine net at 200.12 | MS17, `strict_antenna` |
 
 ## Documents
 
