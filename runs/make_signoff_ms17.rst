@@ -152,10 +152,30 @@ was not traced, and no recording run of MS17 was made. The line of the
 ``levels`` row names MS15 and MS16, because the clone's pending list was
 that of ``d8009be``.
 
-6 Not run
+6 Own checks
+============
+
+``make signoff`` runs the own checks after the top's sign-off. When this
+record was last written they had run as far as ``flat_timing``::
+
+   PASS four_state: 7 of 7 items passed
+   PASS scan_flush: 24 of 24 items passed
+   FAIL flat_timing: 13 of 14 items passed (log build/own/logs/flat_timing.log)
+
+``flat_timing`` fails on the slow corner's ``core_clk`` skew alone::
+
+   FAIL flat_timing slow skew: 0.883 ns from 3.004 to 3.887 ns (limit 0.8 ns); top 3.004 to 3.887 ns, engines 3.199 to 3.633 ns
+   PASS flat_timing slow setup: worst 0.102 ns, total 0.000 ns
+   PASS flat_timing slow hold: worst 0.148 ns
+   PASS flat_timing fast hold: worst 0.050 ns
+
+The latest sink is ``u_delay_buffer3.bank_enable[1]`` at 3.887 ns, against
+3.805 ns for the latest sink of MS16, whose skew was 0.797 ns. The
+repair's fourth round routed every net again, the clock nets included, and
+the tree was not traced further in this run.
+
+7 Not run
 =========
 
-``make signoff`` runs the own checks after the top's sign-off, and they
-had not ended when this record was last written, so their results of MS17
-are not given here. The hand-off check, the integration tables and the
-release runs were not run on MS17.
+The own checks after ``flat_timing`` had not ended. The hand-off check,
+the integration tables and the release runs were not run on MS17.

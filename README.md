@@ -31,13 +31,18 @@ come from `d8009be`.
   and hold +0.049 ns; DRC with no marker and LVS clean.
 - `mspa_top` (MS17): the repair on the routed database kept its fourth
   round at +0.102 ns setup and +0.051 ns hold with no slew, capacitance or
-  antenna violation (repair's extraction). SIGNOFF FAIL, 28 passed: `levels` open because the
-  engine's run is OPEN, and `record` failed because 408 endpoints are
+  antenna violation (repair's extraction). SIGNOFF FAIL, 28 passed:
+  `levels` open because the engine's run is OPEN, and `record` failed because 408 endpoints are
   under timing exceptions against the 396 that MS16's recording run wrote
   into `runs/signoff.csv` (band 2%). MS17 made no recording run, and the
-  12 new endpoints were not traced. Setup +0.070 ns and hold +0.051 ns;
+  12 further endpoints were not traced. Setup +0.070 ns and hold +0.051 ns;
   `clocks`, `slack`, `antenna`, `drc` and `lvs` pass.
-- Own checks (MS17): not yet run on MS17.
+- Own checks (MS17), as far as they had run when this README was
+  written: `four_state` and `scan_flush` pass; `flat_timing` fails on the
+  `core_clk` skew at the slow corner alone, 0.883 ns against 0.8 (top
+  sinks 3.004 to 3.887 ns, latest at `u_delay_buffer3.bank_enable[1]`),
+  with setup +0.102 ns and hold +0.148 ns slow, +0.050 ns fast. The
+  checks after it had not ended.
 - Strict antenna deck (own check `strict_antenna`, MS17, each GDS in a
   run of its own): no engine-input net is over the rule any longer. Both
   GDS files show only one net inside the engine, two gates at 200.12
@@ -90,6 +95,10 @@ What is closed:
 
 What is open:
 
+- Flat `core_clk` skew at the slow corner, MS17: 0.883 ns against 0.8
+  (`flat_timing`, above). The top's latest sinks are the delay buffers'
+  bank enables; MS16 read 0.797 ns.
+
 - The top's `record` check of MS17 (above): the count of endpoints under
   timing exceptions rose from 396 to 408 with the diodes and MS17's
   repair, and a recording run is needed before a release run can compare
@@ -134,7 +143,7 @@ Known weaknesses:
   adds outside the top's pins. Only the own check `strict_antenna` reads
   both sides of such nets, and only on the GDS as built.
 - The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11, 0.579 ns in
-  MS12, 0.797 ns against 0.8 in MS16) rests on how
+  MS12, 0.797 ns against 0.8 in MS16, 0.883 ns in MS17) rests on how
   the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
   trunk at global route*) moved it by up to 0.7 ns with small changes to
   the tree.
@@ -185,12 +194,12 @@ B11 for the mended design, MS11 where the mended design has no result.
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
 | Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS17 |
 | Top setup and hold slack, sign-off, both modes | 0 ns | +0.070 ns, +0.051 ns | MS17 |
-| Top setup and hold slack, flat across both levels | 0 ns | +0.080 ns, +0.018 ns | MS16, `flat_timing` |
+| Top setup and hold slack, flat across both levels | 0 ns | +0.102 ns, +0.050 ns | MS17, `flat_timing` |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
 | Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.805 ns, 0.797 ns | MS16, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.792 ns, 0.437 ns | MS16, `flat_timing` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.887 ns, **0.883 ns (miss)** | MS17, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.845 ns, 0.503 ns | MS17, `flat_timing` |
 | Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
 | Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
