@@ -156,11 +156,16 @@ that of ``d8009be``.
 ============
 
 ``make signoff`` runs the own checks after the top's sign-off. When this
-record was last written they had run as far as ``flat_timing``::
+record was last written every check but the last, ``strict_antenna``,
+had ended::
 
    PASS four_state: 7 of 7 items passed
    PASS scan_flush: 24 of 24 items passed
    FAIL flat_timing: 13 of 14 items passed (log build/own/logs/flat_timing.log)
+   PASS lane_timing: 16 of 16 items passed
+   PASS partitions: 9 of 9 items passed
+   PASS read_latency: 6 of 6 items passed
+   PASS filter_cones: 2 of 2 items passed
 
 ``flat_timing`` fails on the slow corner's ``core_clk`` skew alone::
 
@@ -177,5 +182,7 @@ the tree was not traced further in this run.
 7 Not run
 =========
 
-The own checks after ``flat_timing`` had not ended. The hand-off check,
+``strict_antenna`` inside ``make signoff`` had not ended, so ``make
+signoff``'s own exit status is not known. Its standalone runs on the same
+GDS files are those of section 4. The hand-off check,
 the integration tables and the release runs were not run on MS17.

@@ -37,12 +37,14 @@ come from `d8009be`.
   into `runs/signoff.csv` (band 2%). MS17 made no recording run, and the
   12 further endpoints were not traced. Setup +0.070 ns and hold +0.051 ns;
   `clocks`, `slack`, `antenna`, `drc` and `lvs` pass.
-- Own checks (MS17), as far as they had run when this README was
-  written: `four_state` and `scan_flush` pass; `flat_timing` fails on the
-  `core_clk` skew at the slow corner alone, 0.883 ns against 0.8 (top
-  sinks 3.004 to 3.887 ns, latest at `u_delay_buffer3.bank_enable[1]`),
-  with setup +0.102 ns and hold +0.148 ns slow, +0.050 ns fast. The
-  checks after it had not ended.
+- Own checks (MS17): `four_state`, `scan_flush`, `lane_timing`,
+  `partitions`, `read_latency` and `filter_cones` pass; `flat_timing`
+  fails on the `core_clk` skew at the slow corner alone, 0.883 ns against
+  0.8 (top sinks 3.004 to 3.887 ns, latest at
+  `u_delay_buffer3.bank_enable[1]`), with setup +0.102 ns and hold
+  +0.148 ns slow, +0.050 ns fast. `strict_antenna` inside `make signoff`
+  had not ended when this README was written; its standalone runs on the
+  same two GDS files are given in the next item.
 - Strict antenna deck (own check `strict_antenna`, MS17, each GDS in a
   run of its own): no engine-input net is over the rule any longer. Both
   GDS files show only one net inside the engine, two gates at 200.12
