@@ -123,7 +123,7 @@ $(TOP_STAMPS)/report.sha: FORCE
 
 $(TOP_STAMPS)/eco.sha: FORCE
 	@$(call digest,$@,$(ECO_INPUTS) flow/scripts/top_eco_release.tcl flow/scripts/top_engine_trim.tcl \
-	  flow/scripts/top_lane_trim.tcl)
+	  flow/scripts/top_lane_trim.tcl flow/scripts/top_skew_trim.tcl)
 
 $(TOP_STAMPS)/views.sha: FORCE
 	@$(call digest,$@,$(VIEW_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC))
@@ -439,11 +439,13 @@ SIGNOFF_JOBS ?= 4
 # With RELEASE=1 each level's sign-off writes runs/signoff.csv (--record),
 # and a second run applies the release bars in a folder of its own. Sign-off
 # refuses both in one run, because the release compares with the record.
+# RECORD=1 writes the record without the release runs.
 RELEASE ?=
+RECORD  ?=
 RELEASE_OUT = build/signoff_release
 
 signoff-engine: gds-engine abstract-engine
-	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--record) \
+	signoff run signoff/mspa_engine.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE)$(RECORD),--record) \
 	  > build/engine/signoff.log 2>&1; \
 	echo $$? > build/engine/signoff.status; tail -n 60 build/engine/signoff.log
 	@if [ -n "$(RELEASE)" ]; then \
@@ -458,7 +460,7 @@ signoff:
 	@status=$$(cat build/engine/signoff.status); \
 	$(PYTHON) scripts/check_floorplan.py --legalized --engine $(ENGINE_RESULTS)/3_place.odb \
 	  --top $(TOP_RESULTS)/3_place.odb || status=1; \
-	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--record) || status=1; \
+	signoff run signoff/mspa_top.toml -j $(SIGNOFF_JOBS) $(if $(RELEASE)$(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
 	  signoff run signoff/mspa_top.toml --release -j $(SIGNOFF_JOBS) \

@@ -152,7 +152,10 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 # Lane FIFO pointers, the ready, lane reset and overflow levels, and the FIFO
 # words, which are read only after the write pointer has passed its
 # synchronizer. Every path between a lane clock and core_clk is bounded by the
-# core period, the shorter of the two, and its hold check is cut.
+# core period, the shorter of the two, and its hold check is cut. The bound
+# also covers each scan data pin (SCD) where a scan chain passes between a
+# lane's flops and core_clk's: with scan_en held low in this mode such a path
+# carries no data, and mspa_top.shift.sdc times it on core_clk alone.
 foreach lane $lanes {
     set clock [get_clocks lane_clk$lane]
     set_max_delay 8.51 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
@@ -163,7 +166,9 @@ foreach lane $lanes {
 
 # Register port request, busy and acknowledge levels, and the address, data
 # and read data that the four-phase handshake holds stable. Bounded by the
-# core period, with the hold check cut.
+# core period, with the hold check cut. As at the lanes, the bound also
+# covers each scan data pin where a scan chain passes between the register
+# port's flops and core_clk's, which carries no data while scan_en is low.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
@@ -185,7 +190,10 @@ if {!$functional_only} {
 
 # The reset pins are asynchronous and reach only the clear pins of the reset
 # synchronizers. Release is bounded by the core period, the shortest of the
-# clocks that they meet, and removal is cut.
+# clocks that they meet, and removal is cut. Both end at those clear pins:
+# the antenna diode on each reset net is a load with no timing check, and a
+# path delay from the port alone would make it an endpoint of the bound.
 set reset_pins [get_ports {core_rst_n lane_rst_n reg_rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+set reset_clears [all_registers -async_pins]
+set_max_delay 8.51 -ignore_clock_latency -from $reset_pins -to $reset_clears
+set_false_path -hold -from $reset_pins -to $reset_clears

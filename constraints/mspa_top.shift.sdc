@@ -69,7 +69,8 @@ set_output_delay {*}$core_arrival -min 0.0  $data_outputs
 
 # The reset pins are asynchronous and reach only the clear pins of the reset
 # synchronizers. Release keeps the bound of the functional mode, and removal
-# is cut.
+# is cut, both ending at those clear pins as in the functional mode.
 set reset_pins [get_ports {core_rst_n lane_rst_n reg_rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+set reset_clears [all_registers -async_pins]
+set_max_delay 8.51 -ignore_clock_latency -from $reset_pins -to $reset_clears
+set_false_path -hold -from $reset_pins -to $reset_clears

@@ -213,16 +213,20 @@ comment above it in the file. No multicycle path and no clock group is used.
         ``scan_en``                                        selected, clock gates open
    3    max delay 8.51 ns between ``lane_clkK`` top func   Gray pointers, ready, lane reset and overflow
         and ``core_clk``, latency ignored                  levels and FIFO words, bounded by the shorter
-                                                           period
+                                                           period; also the scan data pins where a chain
+                                                           passes between the domains, which carry no
+                                                           data with ``scan_en`` low
    4    false path for hold on the pairs of 3   top func   asynchronous clocks
    5    max delay 8.51 ns between ``reg_clk``   top func   request, busy and acknowledge levels, and the
         and ``core_clk``, latency ignored                  address, data and read data that the handshake
-                                                           holds
+                                                           holds; also the scan data pins where a chain
+                                                           passes between the domains
    6    false path for hold on the pairs of 5   top func   asynchronous clocks
    7    max delay 8.51 ns from ``core_rst_n``,  top, both  asynchronous reset pins into the reset
-        ``lane_rst_n`` and ``reg_rst_n``                   synchronizers, release bounded by the core
-                                                           period
-   8    false path for hold from the reset pins top, both  removal of an asynchronous reset pin
+        ``lane_rst_n`` and ``reg_rst_n`` to                synchronizers, release bounded by the core
+        the registers' asynchronous pins                   period; the antenna diodes on the reset nets
+                                                           are no endpoints of it
+   8    false path for hold on the pairs of 7   top, both  removal of an asynchronous reset pin
    9    false path from ``lane_data*`` and the  top func,  port paths that reach the muxed trees on
         register port inputs to ``core_clk``,   flow only  ``core_clk``, which exist only in ``shift``
         and from ``core_clk`` to ``reg_ack``               (section 3)

@@ -648,6 +648,51 @@ slow and 1.443 to 1.453 ns fast, and MS11's flat session, on the layout
 after that run's repair, found the engines' registers at 3.178 ns slow and
 1.417 ns fast on average; the two were not read on the same database.
 
+5.6 Skew trim on the routed database
+------------------------------------
+
+The tap groups of section 5.3 are balanced on placement estimates, but
+their trees are routed afterwards, and the routed trees do not keep the
+estimate's spread. In the flat session of run MS17 the antenna 1 and
+antenna 2 trees reached their far leaves 0.4 to 0.5 ns later than the
+estimate had put them: one level-5 buffer of the antenna 2 tree drives
+1.8 mm of mostly Metal5 wire to four leaf buffers, and the leaf behind it
+took 0.43 ns. The beam trees came out earlier than their estimate. The
+skew read 0.883 ns at the slow corner, from 3.004 ns at
+``u_regport.cfg_wdata[28]`` (antenna 3 tap, on an inner net of its tree) to
+3.887 ns at ``u_delay_buffer3.bank_enable[1]`` (antenna 2 tap, behind a
+far-sink buffer).
+
+The repair on the routed database therefore trims the skew of both levels
+at the tap chains (``flow/scripts/top_skew_trim.tcl``, sourced by
+``top_engine_trim.tcl``). On the extraction, every top ``core_clk`` sink is
+traced up its tree to its tap buffer, and each of the eleven tap groups is
+read from its earliest to its latest sink; the engines are counted at the
+top's mean with the spread of their view's clock tree path, since the
+engine trim of section 5.5 brings them there in the same round. While the
+slow-corner skew stays above its target of 0.65 ns, one step is taken at a
+time: the delay cell next to the tap comes out of the chain of the group
+that holds the latest sink, or one more ``sg13g2_buf_2`` goes in next to
+the tap of the group that holds the earliest, whichever leaves the smaller
+skew by the delay of that cell. A cell comes out only while another delay
+cell drives it, so only the chain's last net, between cells that stand side
+by side, is cut or joined, and the extracted wires of the trees stay as
+they were timed.
+
+Each round of the repair routes every signal net again, the clock nets
+included, so the skew is read again on each round's extraction at the slow
+and the fast corner. A skew over 0.75 ns (the limit of 0.8 ns less a
+margin of 0.05 ns) counts as a violation: the next round trims again, and
+a round with less excess skew wins over one with more, after antenna, slew
+and capacitance violations and before the worst negative slack.
+
+On the routed input of run MS17's repair, in a trial session that applied
+the skew trim and the engine trim and routed nothing, the skew went from
+0.904 to 0.630 ns at the slow corner and from 0.514 to 0.441 ns at the
+fast corner, with one cell taken out of the antenna 1 and antenna 2 chains
+each and two put into the antenna 3 chain. What is left is the spread
+inside the antenna 2 tree.
+
 5.2 Lane trees
 --------------
 

@@ -41,11 +41,14 @@ report_figures "before repair"
 # although the routed input had no violation. A violation count of slew and
 # capacitance comes first, then the worst negative slack.
 # The antenna violation count of the routed wires comes before both.
+# At the top, the core_clk skew over its limit less the margin of
+# top_skew_trim.tcl comes next.
 proc round_score {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   list $::antenna_count \
     [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    [expr {$::skew_trim ? [skew_trim::excess] : 0.0}] \
     [expr {-min(0.0, $setup, $hold)}]
 }
 
@@ -63,7 +66,6 @@ proc better {score best} {
 
 set ::antenna_count [check_antennas]
 set best_file  $::env(RESULTS_DIR)/eco_input
-set best_score [round_score]
 
 # Each round repairs on the last extraction, routes every signal net again
 # and extracts. Nets that a round changes are timed on placement estimates,
@@ -83,7 +85,8 @@ proc violations {} {
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   return [expr {$setup < 0 || $hold < 0 || $::antenna_count > 0
                 || [sta::max_slew_violation_count] > 0
-                || [sta::max_capacitance_violation_count] > 0}]
+                || [sta::max_capacitance_violation_count] > 0
+                || ($::skew_trim && [skew_trim::over])}]
 }
 
 # The smallest buffer is kept out, because the new nets are timed on
@@ -173,13 +176,24 @@ proc split_far_loads {round} {
 
 # The top's engine clock pins are brought to the mean arrival of its own
 # registers in the first round (top_engine_trim.tcl), ahead of its repair.
+# The core_clk skew of both levels is trimmed at the tap chains
+# (top_skew_trim.tcl) in the first round where it is over its target, and
+# in a later round where the last one's routes left it over its limit less
+# the margin.
 set engine_trim 0
+set ::skew_trim 0
+set skew_due 0
 if {[info exists ::env(MSPA_ECO_ENGINE_TRIM)] && $::env(MSPA_ECO_ENGINE_TRIM)} {
   source [file join [file dirname [info script]] top_engine_trim.tcl]
   set engine_trim [engine_trim::measure]
+  set ::skew_trim 1
+  skew_trim::collect
+  skew_trim::report "Before repair"
+  set skew_due [expr {[lindex [skew_trim::skew slow] 0] > $skew_trim::target}]
 }
+set best_score [round_score]
 
-set rounds [expr {[violations] || $engine_trim ? $::env(MSPA_ECO_ROUNDS) : 0}]
+set rounds [expr {[violations] || $engine_trim || $skew_due ? $::env(MSPA_ECO_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds} {incr round} {
   # Pins of every net before repair
   # A net whose pins, cells or places change afterwards gets new guides.
@@ -197,6 +211,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
 
+  if {$::skew_trim && ($round == 1 ? $skew_due : [skew_trim::over])} {
+    skew_trim::apply $round
+  }
   if {$round == 1 && $engine_trim} {
     engine_trim::apply
   }
@@ -292,6 +309,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   read_corner_spefs $eco_dir/round$round
   report_figures "after round $round"
+  if {$::skew_trim} {
+    skew_trim::report "After round $round"
+  }
   set score [round_score]
   if {[better $score $best_score]} {
     set best_file  $round_file
@@ -303,6 +323,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 utl::info FLW 985 "[file tail $best_file] is kept: $best_score antenna, slew and\
-  capacitance violations and worst negative slack in ns."
+  capacitance violations, skew over its limit less the margin and worst negative slack in ns."
 file copy -force $best_file.odb $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $best_file.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

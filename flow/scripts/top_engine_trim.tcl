@@ -25,9 +25,11 @@
 #
 # eco.tcl sources this file when MSPA_ECO_ENGINE_TRIM is 1 (the top only).
 # The lane clocks' FIFO branches are trimmed in the same step
-# (top_lane_trim.tcl).
+# (top_lane_trim.tcl), after the core_clk skew trim of the taps
+# (top_skew_trim.tcl), which eco.tcl calls first.
 
 source [file join [file dirname [info script]] top_lane_trim.tcl]
+source [file join [file dirname [info script]] top_skew_trim.tcl]
 
 namespace eval engine_trim {
   variable corner    slow
@@ -248,6 +250,9 @@ proc engine_trim::apply {} {
   variable kinds
   variable before
   variable driver
+  # The skew trim ahead of this one can move the top's mean.
+  sta::find_timing_cmd 1
+  set target [lindex [top_mean] 0]
   set inserted 0
   foreach k {0 1 2 3} {
     set mean  [dict get $before $k]
