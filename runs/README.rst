@@ -214,6 +214,11 @@ MS17  top      d8009be  empty build, diodes,     +0.07             0.00       +0
                         repair kept round 4,
                         FAIL on record, OPEN
                         on levels
+MS18  engine   7d52068  empty build, one         +0.32             0.00       +0.049   0         0      953,013     *Run MS18*
+                        command, ECO kept round
+                        1, OPEN on rtl
+CI18  both     7d52068  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
+                        passed, empty HOME
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they
@@ -224,7 +229,7 @@ of MS12's, with the top's synthesis stamp written anew by hand so that
 MS11's routed top was kept. RF2 ran a merge of the
 branch ``reset_fix`` onto ``c81308b`` that was not committed, at 6
 threads, and its figures are those of its routed input before repair.
-CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. CI17 ran ``.ci/run`` with ``NUM_CORES=4`` at low priority beside MS17's top repair. AN1 ran
+CI14 ran ``.ci/run`` with ``NUM_CORES=4`` beside MS13's repair. CI17 ran ``.ci/run`` with ``NUM_CORES=4`` at low priority beside MS17's top repair, and CI18 beside MS18's. AN1 ran
 the branch ``engine_antenna`` at 4 threads beside MS14, and its figures are
 those of its routed input before repair. MS14's top figures are those of
 its kept fourth repair round on the repair's extraction. MS15 built the

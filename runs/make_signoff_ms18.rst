@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. make_signoff_ms18.rst -- run MS18 of both levels
+.. ===========================================================================
+
+Run MS18
+========
+
+1 Run
+=====
+
+MS18 lays out both levels from an empty build folder in a clone of
+``7d52068``, which nothing changed while it ran, with one command::
+
+   make NUM_CORES=10 SIGNOFF_JOBS=5 RECORD=1 signoff
+
+``RECORD=1`` makes each level's sign-off write its figures into the
+clone's ``runs/signoff.csv`` (``--record``). ``7d52068`` adds two things to
+the layout of MS17 (``d8009be``):
+
+- the top's repair on the routed database trims the ``core_clk`` skew of
+  both levels at the tap chains on each round's extraction
+  (``flow/scripts/top_skew_trim.tcl``, *Cavansite-MSPA physical design*,
+  section 5.6), and counts a skew over 0.75 ns at either corner as a
+  violation;
+- the reset pins' max delay and hold cut end at the registers'
+  asynchronous pins (*Cavansite-MSPA constraints*, section 5, rows 7 and
+  8).
+
+2 Engine
+========
+
+The engine's inputs are those of MS17, and its flow gave the same figures
+at every step that was compared: 382 diodes at port gates and 43 at SRAM
+inputs before global routing, the repair's input at +0.437 ns setup and
+-0.003 ns hold, and one round to +0.355 and +0.049 ns with 102 diodes at
+port gates and one at an SRAM input.
+
+The engine's sign-off passed every check but ``rtl``, which stays a
+``tool:`` row (``signoff/pending``) with the same 18 registers of
+``g_path[1].u_filter`` as in MS15 to MS17::
+
+   OPEN  rtl          5 of 6 items passed, 2650 s
+         fail registers: 18 of 6779 registers' next states differ from the RTL: g_path[1].u_filter.fi_q[0], ...
+   PASS  mutants      2 of 2 items passed, 2884 s
+   PASS  drc          3 of 3 items passed, 6412 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mspa_engine (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=9.0352e+05 ... setup_slack_ns=0.3238 hold_slack_ns=0.048789 timed_endpoints=27283 exceptions=4 excepted_endpoints=0
+
+The mutant survivors are 20 and 107, as in MS16 and MS17. ``drc`` took
+6,412 s beside the top's repair, against 4,181 s in MS17.
+
+3 Top: repair on the routed database
+====================================
+
+The top's flow up to the routed database gave the same clock tree figures
+as MS17 (137 delay cells ahead of the taps, seven far sinks) and the same
+diodes before global routing (80 at port gates, 608 at SRAM inputs, 1,785
+at engine pins). The repair's input differed from MS17's in setup
+(-3.977 against -2.505 ns) and came with the same ``core_clk`` skew::
+
+   [INFO FLW-0953] Before repair, slow: core_clk skew 0.902 ns, from 2.990 ns (engine2, u_engine2) to 3.891 ns (clock_tap_antenna2, u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK).
+   [INFO FLW-0953] Before repair, fast: core_clk skew 0.515 ns, from 1.322 ns (engine2, u_engine2) to 1.837 ns (clock_tap_antenna2, u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK).
+
+In round 1 the skew trim moved three delay cells, and the engine trim then
+put two ``sg13g2_buf_16`` ahead of each engine pin and resized the tap
+buffers of engines 0 and 1::
+
+   [INFO FLW-0954] Round 1: inserted a delay cell at clock_tap_antenna3; skew 0.851 ns (u_regport.cfg_wdata[28]$_DFFE_PP_/CLK to u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK), 0.738 ns expected.
+   [INFO FLW-0954] Round 1: removed a delay cell at clock_tap_antenna2; skew 0.768 ns (u_regport.cfg_wdata[28]$_DFFE_PP_/CLK to u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK), 0.703 ns expected.
+   [INFO FLW-0954] Round 1: removed a delay cell at clock_tap_antenna1; skew 0.703 ns (u_regport.cfg_wdata[28]$_DFFE_PP_/CLK to u_delay_buffer1.sram_word[0]$_DFF_P_/CLK), 0.661 ns expected.
+   [INFO FLW-0955] Round 1: 3 delay cells moved; slow skew 0.661 ns with the engines at the top's mean 3.336 ns.
+
+Round 2 routed every net
+again and took the antenna 2 group's latest sink from 3.795 to 3.951 ns,
+so its skew of 0.838 ns counted as a violation and round 3 took one more
+cell out of the antenna 2 chain. Round 3 was clean and was kept::
+
+   [INFO FLW-0953] After round 3, slow: core_clk skew 0.655 ns, from 3.075 ns (clock_tap_antenna2, u_epoch.epoch_count[114]$_SDFFE_PN0P_/CLK) to 3.730 ns (clock_tap_antenna2, u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK).
+   [INFO FLW-0953] After round 3, fast: core_clk skew 0.434 ns, from 1.345 ns (clock_tap_gap2, u_epoch.idle[1][9]$_DFFE_PP_/CLK) to 1.779 ns (clock_tap_antenna2, u_delay_buffer3.bank_enable[1]$_SDFF_PN0_/CLK).
+   [INFO FLW-0985] eco_round3 is kept: 0 0 0.0 -0.0 antenna, slew and capacitance violations, skew over its limit less the margin and worst negative slack in ns.
+
+.. table:: Top before repair and after each round of MS18 (repair's extraction)
+
+   ========================== =========== ========= ========= =========
+   Figure                     before      round 1   round 2   round 3
+   ========================== =========== ========= ========= =========
+   worst setup slack          -3.977 ns   -0.007 ns +0.006 ns +0.099 ns
+   worst hold slack           -0.293 ns   -0.131 ns -0.039 ns +0.014 ns
+   total negative setup slack -57.8 ns    -0.01 ns  0.00 ns   0.00 ns
+   slew violations            134         7         0         0
+   capacitance violations     69          5         1         0
+   nets over an antenna rule  0           0         0         0
+   ``core_clk`` skew, slow    0.902 ns    0.715 ns  0.838 ns  0.655 ns
+   ``core_clk`` skew, fast    0.515 ns    0.470 ns  0.511 ns  0.434 ns
+   delay cells moved          --          3         0         1
+   diodes at engine pins      --          79        41        41
+   ========================== =========== ========= ========= =========
+
+Round 1 also put two diodes at SRAM inputs. The skew in this table is the
+repair's reading: the top's sinks and each engine's pin arrival plus its
+view's clock tree paths.

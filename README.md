@@ -51,6 +51,13 @@ come from `d8009be`.
   against 200 on Metal4, which may stand (up to 220), so both pass
   (record, section 4).
 
+Run MS18 (`runs/make_signoff_ms18.rst`, *Run MS18*), one `make signoff`
+from an empty build folder at `7d52068`, had reached the top's sign-off
+when this line was written: its engine is SIGNOFF OPEN on `rtl` alone
+(+0.324 ns setup, +0.049 ns hold), and the top's repair kept its third
+round with a `core_clk` skew of 0.655 ns slow and 0.434 ns fast on the
+repair's extraction. The items above and below still describe MS17.
+
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
 `runs/signoff.csv` holds MS16's figures, written by its recording runs;
