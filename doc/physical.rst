@@ -653,15 +653,14 @@ after that run's repair, found the engines' registers at 3.178 ns slow and
 
 The tap groups of section 5.3 are balanced on placement estimates, but
 their trees are routed afterwards, and the routed trees do not keep the
-estimate's spread. In the flat session of run MS17 the antenna 1 and
-antenna 2 trees reached their far leaves 0.4 to 0.5 ns later than the
-estimate had put them: one level-5 buffer of the antenna 2 tree drives
-1.8 mm of mostly Metal5 wire to four leaf buffers, and the leaf behind it
-took 0.43 ns. The beam trees came out earlier than their estimate. The
-skew read 0.883 ns at the slow corner, from 3.004 ns at
-``u_regport.cfg_wdata[28]`` (antenna 3 tap, on an inner net of its tree) to
-3.887 ns at ``u_delay_buffer3.bank_enable[1]`` (antenna 2 tap, behind a
-far-sink buffer).
+estimate's spread. The antenna 1 and antenna 2 trees reach their far
+leaves 0.4 to 0.5 ns later than the estimate puts them, where one level-5
+buffer of the antenna 2 tree drives 1.8 mm of mostly Metal5 wire to four
+leaf buffers, while the beam trees come out earlier than their estimate.
+Before repair, the routed top of run MS18 read a skew of 0.902 ns at the
+slow corner, from the engines' earliest registers to
+``u_delay_buffer3.bank_enable[1]`` (antenna 2 tap, behind a far-sink
+buffer).
 
 The repair on the routed database therefore trims the skew of both levels
 at the tap chains (``flow/scripts/top_skew_trim.tcl``, sourced by
@@ -669,7 +668,7 @@ at the tap chains (``flow/scripts/top_skew_trim.tcl``, sourced by
 traced up its tree to its tap buffer, and each of the eleven tap groups is
 read from its earliest to its latest sink; the engines are counted at the
 top's mean with the spread of their view's clock tree path, since the
-engine trim of section 5.5 brings them there in the same round. While the
+engine trim of section 5.5 brings them there in the first round. While the
 slow-corner skew stays above its target of 0.65 ns, one step is taken at a
 time: the delay cell next to the tap comes out of the chain of the group
 that holds the latest sink, or one more ``sg13g2_buf_2`` goes in next to
@@ -684,14 +683,12 @@ included, so the skew is read again on each round's extraction at the slow
 and the fast corner. A skew over 0.75 ns (the limit of 0.8 ns less a
 margin of 0.05 ns) counts as a violation: the next round trims again, and
 a round with less excess skew wins over one with more, after antenna, slew
-and capacitance violations and before the worst negative slack.
-
-On the routed input of run MS17's repair, in a trial session that applied
-the skew trim and the engine trim and routed nothing, the skew went from
-0.904 to 0.630 ns at the slow corner and from 0.514 to 0.441 ns at the
-fast corner, with one cell taken out of the antenna 1 and antenna 2 chains
-each and two put into the antenna 3 chain. What is left is the spread
-inside the antenna 2 tree.
+and capacitance violations and before the worst negative slack. In run
+MS18 round 1 moved three cells (0.715 ns after its routes), round 2's
+routes took the antenna 2 group to 0.838 ns, and round 3 took one more
+cell out of its chain and was kept at 0.655 ns slow and 0.434 ns fast
+(*Run MS18*, section 3). What is left is the spread inside the antenna 2
+tree.
 
 5.2 Lane trees
 --------------

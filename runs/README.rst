@@ -219,6 +219,11 @@ MS18  engine   7d52068  empty build, one         +0.32             0.00       +0
                         1, OPEN on rtl
 CI18  both     7d52068  ``.ci/run``, 8 of 8      --                --         --       n/r       n/r    --
                         passed, empty HOME
+MS18  top      7d52068  empty build, one         +0.10             0.00       +0.014   0         0      --          *Run MS18*
+                        command, skew trim,
+                        repair kept round 3,
+                        OPEN on levels,
+                        recorded
 ===== ======== ======== ======================== ================= ========== ======== ========= ====== =========== ===========================================
 
 MS10's top results were lost when its machine was replaced before they

@@ -100,3 +100,53 @@ cell out of the antenna 2 chain. Round 3 was clean and was kept::
 Round 1 also put two diodes at SRAM inputs. The skew in this table is the
 repair's reading: the top's sinks and each engine's pin arrival plus its
 view's clock tree paths.
+
+4 Top sign-off
+==============
+
+The top's sign-off, with ``--record``, passed every check but ``levels``,
+which follows the engine's ``rtl`` row, and wrote its figures into
+``runs/signoff.csv`` in place of MS16's::
+
+   PASS  slack        36 of 36 items passed, 729 s
+   PASS  clocks       25 of 25 items passed, 790 s
+   PASS  exceptions   3 of 3 items passed, 791 s
+   PASS  lvs          11 of 11 items passed, 1524 s
+   PASS  mutants      2 of 2 items passed, 1939 s
+   PASS  drc          3 of 3 items passed, 2632 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mspa_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=5.057e+05 ... setup_slack_ns=0.09922 hold_slack_ns=0.014467 timed_endpoints=19230 exceptions=16 excepted_endpoints=396 max_delays_ns=8.51
+
+The endpoints under the top's exceptions are 396, against MS17's 408. On
+MS17's netlist the 408 were traced exception by exception (one session of
+``sta`` at the slow corner, ``find_timing_paths`` between each pair of
+clocks and from the reset pins): each of the reset pins' two lines covered
+its 16 synchronizer clear pins and the input pins of the antenna diodes
+``block_diode_4``, ``block_diode_22`` and ``block_diode_36`` on the three
+reset nets, in both modes, which makes the 12. Each lane crossing line also
+covered one scan data pin in each direction, and each register port line
+one, where a chain passes between the domains; their reason now names
+them. With the reset lines ending at the asynchronous pins, the same
+session on MS17's netlist counted 16 endpoints for each reset line, as
+sign-off does here.
+
+The bench took 51 s in all, over the 40 s that sign-off notes for
+``gatesim`` and ``mutants``. The mutant survivors are 1 and 93, as in CI17
+and CI18.
+
+5 Hand-off check
+================
+
+``make handoff-check`` ran in the clone beside the top's sign-off, on the
+views that ``make signoff`` had built, and passed 8 of 11 items. The LEF,
+the GDS and the SDC of both modes at all three corners pass (every one of
+12,656 endpoints read alone has the slack of the session that wrote the
+file). The three Liberty views fail at ``scan_in[0]`` and ``scan_in[1]``
+alone, as in MS9 and MS16::
+
+   FAIL handoff slow lib: mspa_top with 197 pins read by sta, 594 arcs against flat timing at 0.001 pF, worst -0.518 ns at scan_in[0] setup_rising (tolerance 0.05 ns); 8 problems, ...
+   FAIL handoff typ lib: ... worst +0.381 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 8 problems, ...
+   FAIL handoff fast lib: ... worst +0.259 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 8 problems, ...
+   handoff: 8 of 11 items passed

@@ -14,54 +14,43 @@ The block is implemented in IHP SG13G2 with OpenROAD-flow-scripts at
 117.5 MHz. The engine (`mspa_engine`) is hardened once and placed four
 times inside the top (`mspa_top`).
 
-![Routed top level, run MS17](runs/top_route_ms17.png)
+![Routed top level, run MS18](runs/top_route_ms18.png)
 
 ## Status
 
 The design is **not signed off**, because sign-off's `rtl` check of the
-engine stays open as a `tool:` row, and the top's `levels` check with it,
-and because the top's `record` check of run MS17 fails (below).
-Run MS17 (`runs/make_signoff_ms17.rst`, *Run MS17*) lays out the antenna
-diodes beside every gate that outside metal can charge, at both levels,
-from an empty build folder at `d8009be` (record, section 1). Its figures
-come from `d8009be`.
+engine stays open as a `tool:` row, and the top's `levels` check with it.
+Run MS18 (`runs/make_signoff_ms18.rst`, *Run MS18*) is one `make
+NUM_CORES=10 SIGNOFF_JOBS=5 RECORD=1 signoff` from an empty build folder
+in a clone of `7d52068`, which nothing changed while it ran. Its figures
+come from `7d52068`. When this README was last written its own checks had
+not ended; the items below that name MS17 are not yet read on MS18.
 
-- `mspa_engine` (MS17): SIGNOFF OPEN, 28 passed, `rtl` open on 18 filter
-  registers of the second antenna path (open list below). Setup +0.324 ns
-  and hold +0.049 ns; DRC with no marker and LVS clean.
-- `mspa_top` (MS17): the repair on the routed database kept its fourth
-  round at +0.102 ns setup and +0.051 ns hold with no slew, capacitance or
-  antenna violation (repair's extraction). SIGNOFF FAIL, 28 passed:
-  `levels` open because the engine's run is OPEN, and `record` failed because 408 endpoints are
-  under timing exceptions against the 396 that MS16's recording run wrote
-  into `runs/signoff.csv` (band 2%). MS17 made no recording run, and the
-  12 further endpoints were not traced. Setup +0.070 ns and hold +0.051 ns;
-  `clocks`, `slack`, `antenna`, `drc` and `lvs` pass.
-- Own checks (MS17): `four_state`, `scan_flush`, `lane_timing`,
-  `partitions`, `read_latency` and `filter_cones` pass; `flat_timing`
-  fails on the `core_clk` skew at the slow corner alone, 0.883 ns against
-  0.8 (top sinks 3.004 to 3.887 ns, latest at
-  `u_delay_buffer3.bank_enable[1]`), with setup +0.102 ns and hold
-  +0.148 ns slow, +0.050 ns fast. `strict_antenna` inside `make signoff`
-  had not ended when this README was written; its standalone runs on the
-  same two GDS files are given in the next item.
-- Strict antenna deck (own check `strict_antenna`, MS17, each GDS in a
-  run of its own): no engine-input net is over the rule any longer. Both
-  GDS files show only one net inside the engine, two gates at 200.12
-  against 200 on Metal4, which may stand (up to 220), so both pass
-  (record, section 4).
-
-Run MS18 (`runs/make_signoff_ms18.rst`, *Run MS18*), one `make signoff`
-from an empty build folder at `7d52068`, had reached the top's sign-off
-when this line was written: its engine is SIGNOFF OPEN on `rtl` alone
-(+0.324 ns setup, +0.049 ns hold), and the top's repair kept its third
-round with a `core_clk` skew of 0.655 ns slow and 0.434 ns fast on the
-repair's extraction. The items above and below still describe MS17.
+- `mspa_engine` (MS18): SIGNOFF OPEN, 27 passed, `rtl` open on the same 18
+  filter registers of the second antenna path as in MS15 to MS17 (open
+  list below). Setup +0.324 ns and hold +0.049 ns; DRC with no marker and
+  LVS clean. Its figures are recorded in `runs/signoff.csv`.
+- `mspa_top` (MS18): the repair on the routed database trimmed the
+  `core_clk` skew at the tap chains and kept its third round at +0.099 ns
+  setup and +0.014 ns hold, with no slew, capacitance or antenna violation
+  and a skew of 0.655 ns slow and 0.434 ns fast (repair's extraction).
+  SIGNOFF OPEN, 28 passed, `levels` open because the engine's run is OPEN.
+  Setup +0.099 ns and hold +0.014 ns; `clocks`, `slack`, `exceptions`,
+  `antenna`, `drc` and `lvs` pass. The run wrote its figures into
+  `runs/signoff.csv` (`record` not compared in a recording run), with 396
+  endpoints under timing exceptions against MS17's 408: the reset pins'
+  exceptions now end at the synchronizers' clear pins, so the antenna
+  diodes on the reset nets are no longer endpoints of them (record,
+  section 4).
+- Hand-off check (MS18): 8 of 11 items pass; the slow, typical and fast
+  Liberty views differ from flat timing at `scan_in[0]` and `scan_in[1]`
+  alone, up to 0.518 ns (record, section 5).
+- Own checks (MS17, not yet ended on MS18): `flat_timing` failed on the
+  slow `core_clk` skew, 0.883 ns against 0.8, before the skew trim.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
-`runs/signoff.csv` holds MS16's figures, written by its recording runs;
-MS17 made no recording run.
+`runs/signoff.csv` holds MS18's figures, written by its recording runs.
 
 What is closed:
 
@@ -108,11 +97,6 @@ What is open:
   (`flat_timing`, above). The top's latest sinks are the delay buffers'
   bank enables; MS16 read 0.797 ns.
 
-- The top's `record` check of MS17 (above): the count of endpoints under
-  timing exceptions rose from 396 to 408 with the diodes and MS17's
-  repair, and a recording run is needed before a release run can compare
-  with it.
-
 - No run signs off both levels. The engine's `rtl` check reads the
   `fi_q` and `fq_q` registers of `g_path[1].u_filter` as different from
   the RTL and passes the identical cone of `g_path[0]`; synthesis keeps 26
@@ -120,16 +104,15 @@ What is open:
   `tool:` row in `signoff/pending`, with the row of the top's `levels`
   check that follows from it, and the own check `filter_cones` stands in
   for it (*Runs MS15 and MS16*, section 3).
-- No clean-checkout `make signoff` has ended in one piece on an unchanged
-  clone: MS17 started from an empty build folder, but its clone was pulled
-  during the engine's flow, and `make signoff` was started a second time
-  after the engine's repair outputs were touched (record, section 1).
+- `make signoff` of MS18 runs in one piece from an empty build folder;
+  its own checks had not ended when this README was last written.
 - The repair on the routed database routes every signal net again in each
-  round, so its rounds wander: MS17 read -0.072, -0.071, +0.011 and
-  +0.102 ns after rounds 1 to 4 and kept the last.
-- Hand-off Liberty against flat timing (MS16's `make handoff-check`):
-  `scan_in[0]` and `scan_in[1]` differ by up to 0.549 ns at the slow
-  corner (0.563 ns in MS9), and no other port, because nothing
+  round, so its rounds wander: MS18 read -0.007, +0.006 and +0.099 ns
+  setup and a `core_clk` skew of 0.715, 0.838 and 0.655 ns after rounds 1
+  to 3 and kept the last.
+- Hand-off Liberty against flat timing (MS18's `make handoff-check`):
+  `scan_in[0]` and `scan_in[1]` differ by up to 0.518 ns at the slow
+  corner (0.549 ns in MS16), and no other port, because nothing
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
   input transition limit*, not in the flow). The chip must time those two
   ports from the netlists and SPEF.
@@ -192,8 +175,9 @@ Known weaknesses:
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
 
-The targets are listed below. Each row names its run: MS17, MS16, MS15 and
-B11 for the mended design, MS11 where the mended design has no result.
+The targets are listed below. Each row names its run: MS18, MS17, MS16,
+MS15 and B11 for the mended design, MS11 where the mended design has no
+result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -201,8 +185,8 @@ B11 for the mended design, MS11 where the mended design has no result.
 | Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS16 |
 | Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS16 |
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
-| Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS17 |
-| Top setup and hold slack, sign-off, both modes | 0 ns | +0.070 ns, +0.051 ns | MS17 |
+| Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS18 |
+| Top setup and hold slack, sign-off, both modes | 0 ns | +0.099 ns, +0.014 ns | MS18 |
 | Top setup and hold slack, flat across both levels | 0 ns | +0.102 ns, +0.050 ns | MS17, `flat_timing` |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
@@ -214,8 +198,8 @@ B11 for the mended design, MS11 where the mended design has no result.
 | Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
 | Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
 | Static IR drop, each level | 1.5% | engine 0.073%, top 0.167% | MS16, `ir` |
-| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS17 |
-| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top FAIL on `record` and OPEN on `levels` | MS17 |
+| DRC markers, LVS | 0, clean | 0 and clean at both levels | MS18 |
+| Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top OPEN on `levels` | MS18 |
 | Strict antenna deck, gates over 200 (220 may stand) | none over 220 | 2 gates of one engine net at 200.12 | MS17, `strict_antenna` |
 
 ## Documents
