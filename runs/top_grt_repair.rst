@@ -27,7 +27,7 @@ clocks propagated.
          new placement and tree, spines
    GR3   GR1 with the ``reg_clk`` root split and spines for the register   routed
          port and the read data
-   GR4   GR3 with spines into the response registers and bank          GRT-0183 in hold repair
+   GR4   GR3 with spines into the response registers and bank              GRT-0183 in hold repair
          select trees
    GR5   GR4 with taps along the hop from a driver to its spine            routed
    GR6   GR5 with the clock tree's cells fixed during repair               GRT-0183 in hold repair
