@@ -150,3 +150,51 @@ alone, as in MS9 and MS16::
    FAIL handoff typ lib: ... worst +0.381 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 8 problems, ...
    FAIL handoff fast lib: ... worst +0.259 ns at scan_in[0] hold_rising (tolerance 0.05 ns); 8 problems, ...
    handoff: 8 of 11 items passed
+
+6 Own checks
+============
+
+``make signoff`` runs the own checks after the top's sign-off::
+
+   PASS four_state: 7 of 7 items passed
+   PASS scan_flush: 24 of 24 items passed
+   FAIL flat_timing: 13 of 14 items passed (log build/own/logs/flat_timing.log)
+   PASS lane_timing: 16 of 16 items passed
+   PASS partitions: 9 of 9 items passed
+   PASS read_latency: 6 of 6 items passed
+   PASS filter_cones: 2 of 2 items passed
+
+``flat_timing`` passes the ``core_clk`` skew at both corners, with the
+figures that the repair read on its own extraction, and fails on setup at
+the slow corner alone::
+
+   PASS flat_timing slow skew: 0.655 ns from 3.075 to 3.730 ns (limit 0.8 ns); top 3.075 to 3.730 ns, engines 3.169 to 3.547 ns
+   PASS flat_timing fast skew: 0.434 ns from 1.345 to 1.779 ns (limit 0.8 ns); top 1.345 to 1.779 ns, engines 1.415 to 1.593 ns
+   FAIL flat_timing slow setup: worst -0.134 ns, total -0.134 ns (paths in .../build/own/flat_timing/setup_slow.rpt)
+   PASS flat_timing slow hold: worst 0.158 ns
+   PASS flat_timing fast setup: worst 1.677 ns, total 0.000 ns
+   PASS flat_timing fast hold: worst 0.014 ns
+
+The one failing endpoint is the scan data pin of
+``u_engine0/u_reader.wc_q[0][15]``, from ``scan_in[1]``, which the
+functional mode times against ``core_clk`` with a budget of 4.0 ns::
+
+   3.547    3.547   clock network delay (propagated)
+   4.000    7.547 ^ input external delay
+   0.362    7.909 ^ scan_in[1] (in)
+   0.357    8.266 ^ wire9026/X (sg13g2_buf_8)
+   1.980   10.246 ^ input5403/X (sg13g2_buf_1)
+   0.817   11.062 ^ u_engine0/scan_in1_buffer/X (sg13g2_buf_1)
+   0.016   11.078 ^ u_engine0/u_reader.wc_q[0][15]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+   ...
+  -0.134   slack (VIOLATED)
+
+A ``sg13g2_buf_1`` drives the net to engine 0's pin in 1.98 ns, and the
+engine's own input buffer then takes 0.82 ns on that edge. This is the
+port whose Liberty view differs from flat timing by up to 0.52 ns
+(section 5): sign-off and the repair time the engine from its views,
+which take the pin's edge as the view's table gives it, so neither reads a
+violation there, and only flat timing sees the slow edge. In MS17
+the path was not among the five worst of its group (worst +0.102 ns). The
+cause is the one listed as open since MS9, that nothing limits the edge at
+an engine pin; it was not mended in this run.

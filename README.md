@@ -24,7 +24,8 @@ Run MS18 (`runs/make_signoff_ms18.rst`, *Run MS18*) is one `make
 NUM_CORES=10 SIGNOFF_JOBS=5 RECORD=1 signoff` from an empty build folder
 in a clone of `7d52068`, which nothing changed while it ran. Its figures
 come from `7d52068`. When this README was last written its own checks had
-not ended; the items below that name MS17 are not yet read on MS18.
+not ended; the items below that name an earlier run are not read on
+MS18.
 
 - `mspa_engine` (MS18): SIGNOFF OPEN, 27 passed, `rtl` open on the same 18
   filter registers of the second antenna path as in MS15 to MS17 (open
@@ -45,8 +46,13 @@ not ended; the items below that name MS17 are not yet read on MS18.
 - Hand-off check (MS18): 8 of 11 items pass; the slow, typical and fast
   Liberty views differ from flat timing at `scan_in[0]` and `scan_in[1]`
   alone, up to 0.518 ns (record, section 5).
-- Own checks (MS17, not yet ended on MS18): `flat_timing` failed on the
-  slow `core_clk` skew, 0.883 ns against 0.8, before the skew trim.
+- Own checks (MS18): `four_state`, `scan_flush`, `lane_timing`,
+  `partitions`, `read_latency` and `filter_cones` pass. `flat_timing`
+  passes the `core_clk` skew, 0.655 ns slow and 0.434 ns fast (MS17: 0.883
+  ns slow), and fails on slow setup at one endpoint, -0.134 ns from
+  `scan_in[1]` to a scan data pin in engine 0 (open list below; record,
+  section 6). `strict_antenna` had not ended when this README was last
+  written.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
@@ -93,9 +99,13 @@ What is closed:
 
 What is open:
 
-- Flat `core_clk` skew at the slow corner, MS17: 0.883 ns against 0.8
-  (`flat_timing`, above). The top's latest sinks are the delay buffers'
-  bank enables; MS16 read 0.797 ns.
+- Flat setup at the slow corner, MS18: -0.134 ns from `scan_in[1]`
+  through a `sg13g2_buf_1` that drives the net to engine 0's pin in
+  1.98 ns, into the scan data pin of `u_engine0/u_reader.wc_q[0][15]`,
+  which the functional mode times against `core_clk` (`flat_timing`).
+  Sign-off and the repair read the engine from its views, which do not see
+  the slow edge at the pin (the hand-off item below), so neither repairs
+  it. Not mended in MS18.
 
 - No run signs off both levels. The engine's `rtl` check reads the
   `fi_q` and `fq_q` registers of `g_path[1].u_filter` as different from
@@ -134,11 +144,13 @@ Known weaknesses:
   whose abstract has no antenna values, nor the metal that an integrator
   adds outside the top's pins. Only the own check `strict_antenna` reads
   both sides of such nets, and only on the GDS as built.
-- The top's flat skew (0.616 ns in MS9, 0.713 ns in MS11, 0.579 ns in
-  MS12, 0.797 ns against 0.8 in MS16, 0.883 ns in MS17) rests on how
-  the router takes the `core_clk` trunk past the crossbar band. Runs TR1 and TR2 (*Top core_clk
-  trunk at global route*) moved it by up to 0.7 ns with small changes to
-  the tree.
+- The routed tap trees do not keep the spread that the balancing after the
+  tree reads on placement estimates, and each repair round's new routes
+  move it again: in MS18 the antenna 2 group's latest sink moved by
+  0.16 ns between rounds 1 and 2. The repair's skew trim
+  (`top_skew_trim.tcl`) reads the skew on every round's extraction, but
+  what is left after it is the spread inside the antenna 2 tree (0.655 ns
+  of the 0.8 ns limit in MS18).
 - Every round of repair on the routed database routes all signal nets,
   clock nets included, again. Keeping the clock wires stopped the router
   on its own jogs at the SRAM pins (run EK1, *Repair rounds that keep the
@@ -169,8 +181,8 @@ Known weaknesses:
 - After a short core reset the core side must see the lane reset through
   its synchronizer; by the RTL's timing about 3 ns of margin are left, which
   zero-delay simulation cannot judge.
-- The bench runs take 42 to 44 s together (engine sign-off of MS17, run
-  CI17), over sign-off's 40 s mark,
+- The bench runs take 51 s together in the top's sign-off of MS18, over
+  sign-off's 40 s mark,
   which slows `gatesim` and `mutants`. The `core_reset` pulse that catches
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
@@ -187,12 +199,12 @@ result.
 | Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
 | Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS18 |
 | Top setup and hold slack, sign-off, both modes | 0 ns | +0.099 ns, +0.014 ns | MS18 |
-| Top setup and hold slack, flat across both levels | 0 ns | +0.102 ns, +0.050 ns | MS17, `flat_timing` |
+| Top setup and hold slack, flat across both levels | 0 ns | **-0.134 ns (miss)**, +0.014 ns | MS18, `flat_timing` |
 | Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
 | Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
 | Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
-| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.887 ns, **0.883 ns (miss)** | MS17, `flat_timing` |
-| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.845 ns, 0.503 ns | MS17, `flat_timing` |
+| `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.730 ns, 0.655 ns | MS18, `flat_timing` |
+| `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.779 ns, 0.434 ns | MS18, `flat_timing` |
 | Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
 | Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
 | Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
