@@ -177,8 +177,8 @@ Metal1 grid (*Cavansite-MSPA physical design*, section 4).
 The specification allows a static drop of 3% on each rail, and the drops of
 the chip, the top and an engine add. The chip grid may therefore drop 3%
 less the block's measured drop up to the block's straps. With the top and
-engine drops of run MS16 in the table below, that leaves the chip 2.76% on
-VDD (3% less 0.167% and 0.073%) and 2.81% on VSS (3% less 0.132% and
+engine drops of run MS18 in the table below, that leaves the chip 2.76% on
+VDD (3% less 0.166% and 0.073%) and 2.81% on VSS (3% less 0.131% and
 0.055%).
 
 .. include:: integration_tables.rst
@@ -343,9 +343,13 @@ The misses of run MS9 that concern integration are listed below.
    ================================== ============================================= ===
    Item                               Figure                                        Run
    ================================== ============================================= ===
-   Liberty against flat timing        ``scan_in[0]`` and ``scan_in[1]`` setup and   MS9
-                                      hold arcs up to 0.563 ns apart at the slow
+   Liberty against flat timing        ``scan_in[0]`` and ``scan_in[1]`` setup and   MS18
+                                      hold arcs up to 0.518 ns apart at the slow
                                       corner (section 7)
+   flat setup into engine 0           -0.134 ns at the slow corner from             MS18
+                                      ``scan_in[1]`` to the scan data pin of
+                                      ``u_engine0/u_reader.wc_q[0][15]``, which
+                                      the views do not show (section 7)
    antennas at the engine inputs      not judged by sign-off, whose engine          MS9
                                       abstract has no antenna values; since
                                       MS17 a diode stands beside every gate on
