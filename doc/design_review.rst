@@ -155,7 +155,7 @@ seen in MS3, the fix, and the run or check that shows it.
      - high
      - The top's ``core_clk`` tree was a stock tree from a pin anywhere under the crossbar band. Flat insertion was 5.330 ns and skew 1.412 ns at the slow corner, and port skew 0.594 ns because the east-strip beam FIFOs were late.
      - The clock pin is placed at mid-height of the west edge. An own trunk (``top_clock_tree.tcl``) runs from it to the middle of the crossbar band and north and south to the outer channels, with fixed taps for each SRAM pair, each channel height, each engine pin and the east strip, and the tree builder runs below the taps only. Each tap is delayed by buffers until its registers meet the engines' registers, taken as the engine pin's arrival plus the insertion in the engine's views (``top_clock_balance.tcl``). At global route (run TC1) flat insertion was 3.409 ns and skew 0.529 ns at the slow corner.
-     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner. Run MS9: 3.568 ns and 0.616 ns slow, 1.685 ns and 0.352 ns fast, and sign-off ``clocks`` passes with a ``core_clk`` port skew of 0.195 ns. Run MS11, on the engine tree of ``417a4cc``: 3.661 ns and 0.713 ns slow, 1.686 ns and 0.372 ns fast, port skew 0.215 ns, and ``flat_timing`` missed setup at ``beam0_q[1]`` by 0.129 ns and hold at ``u_epoch.epoch_sample`` by 0.011 ns, because the engines' registers arrived 0.15 ns before the top's and set the flat reference. Run MS12 (``c81308b``), with each engine pin brought to the top's mean on the routed extraction (``top_engine_trim.tcl``): 3.682 ns and 0.579 ns slow, 1.702 ns and 0.310 ns fast, port skew 0.233 ns, and ``flat_timing`` passes 14 of 14 (+0.027 ns setup, +0.012 ns hold); its top sign-off missed ``beam0_q[1]`` by 0.009 ns, because the flow's SDC took a lane FIFO register as the port reference. Run MS13 (``f348225``, the reference picked with the test controls held low): top SIGNOFF PASS (+0.087 ns at ``beam0_q[1]``), every own check passes, flat 3.652 ns and 0.559 ns slow, 1.675 ns and 0.290 ns fast (*Runs MS12 and MS13*). Not yet shown in a clean-checkout run.
+     - ``flat_timing``, sign-off ``clocks``, ``scripts/clock_tree_figures.tcl`` (run TC1). Run MS4: 2.723 ns and 0.702 ns at the slow corner, 1.276 ns and 0.419 ns at the fast corner. Run MS9: 3.568 ns and 0.616 ns slow, 1.685 ns and 0.352 ns fast, and sign-off ``clocks`` passes with a ``core_clk`` port skew of 0.195 ns. Run MS11, on the engine tree of ``417a4cc``: 3.661 ns and 0.713 ns slow, 1.686 ns and 0.372 ns fast, port skew 0.215 ns, and ``flat_timing`` missed setup at ``beam0_q[1]`` by 0.129 ns and hold at ``u_epoch.epoch_sample`` by 0.011 ns, because the engines' registers arrived 0.15 ns before the top's and set the flat reference. Run MS12 (``c81308b``), with each engine pin brought to the top's mean on the routed extraction (``top_engine_trim.tcl``): 3.682 ns and 0.579 ns slow, 1.702 ns and 0.310 ns fast, port skew 0.233 ns, and ``flat_timing`` passes 14 of 14 (+0.027 ns setup, +0.012 ns hold); its top sign-off missed ``beam0_q[1]`` by 0.009 ns, because the flow's SDC took a lane FIFO register as the port reference. Run MS13 (``f348225``, the reference picked with the test controls held low): top SIGNOFF PASS (+0.087 ns at ``beam0_q[1]``), every own check passes, flat 3.652 ns and 0.559 ns slow, 1.675 ns and 0.290 ns fast (*Runs MS12 and MS13*). Run MS18 (``7d52068``, one ``make signoff`` from an empty build folder, with the skew trim of ``top_skew_trim.tcl`` on the routed database): flat 3.730 ns and 0.655 ns slow, 1.779 ns and 0.434 ns fast, sign-off ``clocks`` passes; ``flat_timing`` fails on slow setup at ``scan_in[1]`` alone (-0.134 ns, *Run MS18*, section 6).
    * - C2
      - medium
      - The engine tree had 2,368 buffers (106,313 µm²) for 6,754 flops and 2.24 ns of insertion against the planned 1.2 ns, from a clock pin at the engine's north-west corner.
