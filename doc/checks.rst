@@ -855,8 +855,8 @@ With the diode the same command printed ``strict_antenna: 1 of 1 items
 passed``, and with a GDS path that does not exist it failed before any deck
 ran.
 
-On run MS17 each GDS was checked in a run of its own. Both pass, and the
-only gates over the rule are two gates of one net inside the engine at
-200.12 on Metal4, printed as ``NOTE``. The deck took 12.9 minutes on the
-engine at 2 threads and 55.4 minutes on the top at 4 threads (*Run MS17*,
-section 4).
+In run MS18 the check ran inside ``make signoff`` on both GDS files side
+by side and passed. The gates over the rule, printed as ``NOTE``, are two
+gates of one net inside the engine at 200.12 and, in the top's GDS, two
+gates each of two top nets at 202.94 and 200.37, all on Metal4. The deck
+took 57.6 minutes on the top at 4 threads (*Run MS18*, section 6).

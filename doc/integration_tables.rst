@@ -204,7 +204,7 @@ did not pass.
    =============== ======= ======= ====== =============
    Level           Run     Verdict Passed Not passed
    =============== ======= ======= ====== =============
-   ``mspa_top``    regular OPEN    28     levels (open)
+   ``mspa_top``    release FAIL    29     levels (fail)
    ``mspa_engine`` regular OPEN    27     rtl (open)
    =============== ======= ======= ====== =============
 

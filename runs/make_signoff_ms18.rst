@@ -198,3 +198,42 @@ violation there, and only flat timing sees the slow edge. In MS17
 the path was not among the five worst of its group (worst +0.102 ns). The
 cause is the one listed as open since MS9, that nothing limits the edge at
 an engine pin; it was not mended in this run.
+
+``strict_antenna`` ran last, on both GDS files side by side (the engine's
+at 2 threads, the top's at 4 threads in 57.6 minutes), and passed. Besides
+the net inside the engine at 200.12 that MS17 showed, the top's GDS has
+two nets of its own a little over the rule on Metal4, which may stand (up
+to 220)::
+
+   NOTE mspa_top: gate in mspa_top at polygon: (1254.38,1790.71;...), Ant.b_Metal4 202.94 against 200, worst 202.94
+   NOTE mspa_top: gate in mspa_top at polygon: (1254.38,1788.745;...), Ant.b_Metal4 202.94 against 200, worst 202.94
+   NOTE mspa_top: gate in mspa_top at polygon: (815.66,1720.49;...), Ant.b_Metal4 200.37 against 200, worst 200.37
+   NOTE mspa_top: gate in mspa_top at polygon: (815.66,1722.455;...), Ant.b_Metal4 200.37 against 200, worst 200.37
+   mspa_top: 6 gates over the cumulative metal rule, 0 other markers
+   strict_antenna: 2 of 2 items passed
+
+Those two nets were not traced to their cells.
+
+7 End of the run and the release run
+====================================
+
+``make signoff`` ran to its end 6 hours 13 minutes after it
+started, and exited with status 2 (make's own, for the target's status 1),
+because ``flat_timing`` failed; both sign-off runs ended OPEN, which exits
+0.
+
+The top's release run (``signoff run signoff/mspa_top.toml --release -j 4
+--out build/signoff_release/mspa_top``) was started by hand in the clone
+once the recording run had written ``runs/signoff.csv``, beside the own
+checks. It compares with the record, and ``record`` passed; it fails on
+``levels``, because the release bars take no pending row::
+
+   PASS  drc          3 of 3 items passed, 2728 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mspa_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+No release run of the engine was made. ``make integration-tables RUN=MS18``
+then wrote ``doc/integration_tables.rst`` in the clone from the views, the
+hand-off check's reports, the top's release report and the engine's
+report.

@@ -19,13 +19,12 @@ times inside the top (`mspa_top`).
 ## Status
 
 The design is **not signed off**, because sign-off's `rtl` check of the
-engine stays open as a `tool:` row, and the top's `levels` check with it.
+engine stays open as a `tool:` row, and the top's `levels` check with it,
+and because the own check `flat_timing` fails on one setup path.
 Run MS18 (`runs/make_signoff_ms18.rst`, *Run MS18*) is one `make
 NUM_CORES=10 SIGNOFF_JOBS=5 RECORD=1 signoff` from an empty build folder
-in a clone of `7d52068`, which nothing changed while it ran. Its figures
-come from `7d52068`. When this README was last written its own checks had
-not ended; the items below that name an earlier run are not read on
-MS18.
+in a clone of `7d52068`, which nothing changed while it ran; it ran to its
+end and exited 2 on `flat_timing` alone. Its figures come from `7d52068`.
 
 - `mspa_engine` (MS18): SIGNOFF OPEN, 27 passed, `rtl` open on the same 18
   filter registers of the second antenna path as in MS15 to MS17 (open
@@ -38,21 +37,23 @@ MS18.
   SIGNOFF OPEN, 28 passed, `levels` open because the engine's run is OPEN.
   Setup +0.099 ns and hold +0.014 ns; `clocks`, `slack`, `exceptions`,
   `antenna`, `drc` and `lvs` pass. The run wrote its figures into
-  `runs/signoff.csv` (`record` not compared in a recording run), with 396
-  endpoints under timing exceptions against MS17's 408: the reset pins'
-  exceptions now end at the synchronizers' clear pins, so the antenna
-  diodes on the reset nets are no longer endpoints of them (record,
-  section 4).
+  `runs/signoff.csv`, with 396 endpoints under timing exceptions against
+  MS17's 408: the reset pins' exceptions now end at the synchronizers'
+  clear pins, so the antenna diodes on the reset nets are no longer
+  endpoints of them (record, section 4). The top's release run, which
+  compares with that record, passes `record` and fails `levels` alone
+  (record, section 7).
 - Hand-off check (MS18): 8 of 11 items pass; the slow, typical and fast
   Liberty views differ from flat timing at `scan_in[0]` and `scan_in[1]`
-  alone, up to 0.518 ns (record, section 5).
+  alone, up to 0.518 ns (record, section 5). The integration tables are
+  generated from MS18.
 - Own checks (MS18): `four_state`, `scan_flush`, `lane_timing`,
-  `partitions`, `read_latency` and `filter_cones` pass. `flat_timing`
-  passes the `core_clk` skew, 0.655 ns slow and 0.434 ns fast (MS17: 0.883
-  ns slow), and fails on slow setup at one endpoint, -0.134 ns from
-  `scan_in[1]` to a scan data pin in engine 0 (open list below; record,
-  section 6). `strict_antenna` had not ended when this README was last
-  written.
+  `partitions`, `read_latency`, `filter_cones` and `strict_antenna` pass.
+  `flat_timing` passes the `core_clk` skew, 0.655 ns slow and 0.434 ns
+  fast (MS17: 0.883 ns slow), and fails on slow setup at one endpoint,
+  -0.134 ns from `scan_in[1]` to a scan data pin in engine 0 (open list
+  below; record, section 6). The strict antenna deck finds no gate over
+  220; the worst are two gates of a top net at 202.94 on Metal4.
 
 Release 1.0 stays declared at commit `e0fd878`, backed by run MS9, whose
 own checks failed only `partitions`. No later run is declared.
@@ -70,7 +71,7 @@ What is closed:
   session set up as sign-off's reads, with the case analysis and the
   reference pins resolved (`scripts/handoff_sdc.tcl`), and `make
   handoff-check` reads each file alone and compares every endpoint's slack
-  with the writing session. Both ran on MS16's routed top, where every
+  with the writing session. Both ran on MS18's routed top, where every
   endpoint's slack matched at all three corners in both modes.
 - Every check of `signoff` at both levels in one clean-checkout run, in
   MS9 and again in MS11, before the mends: timing in both modes at every
@@ -78,8 +79,21 @@ What is closed:
   drop, DRC with no marker, LVS, `rtl`, `equiv`, `bench`, `gatesim`,
   coverage and mutants, crossings, and the levels check.
 - Lane 1's port skew: `top_lane_trim.tcl` resizes a late lane FIFO clock
-  branch in the top's repair, and MS16's `clocks` passes (MS15: 0.654 ns
+  branch in the top's repair, and MS18's `clocks` passes (MS15: 0.654 ns
   against 0.6).
+- `core_clk` skew of both levels: the top's repair trims it at the tap
+  chains on every round's extraction (`flow/scripts/top_skew_trim.tcl`,
+  *Cavansite-MSPA physical design*, section 5.6), and MS18's `flat_timing`
+  reads 0.655 ns slow and 0.434 ns fast against 0.8 (MS17: 0.883 ns slow).
+- Timing exceptions: the endpoints under each were traced (record *Run
+  MS18*, section 4); the reset pins' exceptions end at the synchronizers'
+  clear pins, and the crossing exceptions' reasons name the scan data pins
+  that they also cover. MS18 recorded 396 endpoints, and its top release
+  run passes `record`.
+- One `make signoff` from an empty build folder ran to its end on an
+  unchanged clone (MS18), with both levels' sign-off, every own check,
+  `strict_antenna` included; `make handoff-check` and `make
+  integration-tables` ran on its results.
 - Antenna diodes across the level edges: a diode stands beside every gate
   on a port net of either level, at every SRAM input that no tie cell
   drives and at every engine pin, placed before global routing and again
@@ -92,7 +106,7 @@ What is closed:
   `[30:16]`) passed every bench run. The `wrap` test now has a return with
   bits 16 to 30 of every count set and mixed origin bits; the bench fails
   `wrap` with the fault and passes 20 of 20 without it (own checks,
-  section 10). `make ci` passed at `d8009be` (run CI17).
+  section 10). `make ci` passed at `7d52068` (run CI18).
 - Mutants of the top at `1ac6fd7` (run B11, default draw): 29 of 30 and
   19 of 20 in control logic. The survivors 1 and 93 cannot change an
   output (*Cavansite-MSPA own checks*, section 10).
@@ -106,7 +120,6 @@ What is open:
   Sign-off and the repair read the engine from its views, which do not see
   the slow edge at the pin (the hand-off item below), so neither repairs
   it. Not mended in MS18.
-
 - No run signs off both levels. The engine's `rtl` check reads the
   `fi_q` and `fq_q` registers of `g_path[1].u_filter` as different from
   the RTL and passes the identical cone of `g_path[0]`; synthesis keeps 26
@@ -114,8 +127,6 @@ What is open:
   `tool:` row in `signoff/pending`, with the row of the top's `levels`
   check that follows from it, and the own check `filter_cones` stands in
   for it (*Runs MS15 and MS16*, section 3).
-- `make signoff` of MS18 runs in one piece from an empty build folder;
-  its own checks had not ended when this README was last written.
 - The repair on the routed database routes every signal net again in each
   round, so its rounds wander: MS18 read -0.007, +0.006 and +0.099 ns
   setup and a `core_clk` skew of 0.715, 0.838 and 0.655 ns after rounds 1
@@ -126,9 +137,9 @@ What is open:
   limits the edge at an engine pin (branch `input_slew`, run IS1, *Engine
   input transition limit*, not in the flow). The chip must time those two
   ports from the netlists and SPEF.
-- The net inside the engine at an antenna ratio of 200.12 against 200
-  (MS17, strict deck) stands under the 220 that may stand and was not
-  repaired.
+- The nets at antenna ratios of 202.94 and 200.37 in the top and 200.12
+  inside the engine, against 200 (MS18, strict deck), stand under the 220
+  that may stand and were not repaired.
 
 Known weaknesses:
 
@@ -150,7 +161,11 @@ Known weaknesses:
   0.16 ns between rounds 1 and 2. The repair's skew trim
   (`top_skew_trim.tcl`) reads the skew on every round's extraction, but
   what is left after it is the spread inside the antenna 2 tree (0.655 ns
-  of the 0.8 ns limit in MS18).
+  of the 0.8 ns limit in MS18). In a round after the first, the trim still
+  counts the engines at the top's mean, although the engine trim runs only
+  in the first round, so it can misjudge a step that the engines' own
+  arrivals decide; the round's reading afterwards, with the engines at
+  their pins, is the one that is judged.
 - Every round of repair on the routed database routes all signal nets,
   clock nets included, again. Keeping the clock wires stopped the router
   on its own jogs at the SRAM pins (run EK1, *Repair rounds that keep the
@@ -187,32 +202,30 @@ Known weaknesses:
   survivor 8 has a window of one `core_clk` cycle (4,269 to 4,277 ns), and
   the estimator tag of D1 is seen only through the trims read back.
 
-The targets are listed below. Each row names its run: MS18, MS17, MS16,
-MS15 and B11 for the mended design, MS11 where the mended design has no
-result.
+The targets are listed below. Each row names its run, MS18 in every row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS16, `bench` |
-| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS16 |
-| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS16 |
-| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS11 |
+| Beam rate, every engine backlogged | at least 50 MS/s | 58.75 MS/s | MS18, `bench` |
+| Testbench items through `signoff` | all pass | engine 14 of 14, top 20 of 20 | MS18 |
+| Mutants caught (default draw) | 85% overall, 70% control | engine 96.7%, 95%; top 96.7%, 95% | MS18 |
+| Line and branch coverage | 90% | engine 99.2%, 98.7%; top 99.4%, 99.0% | MS18 |
 | Engine setup and hold slack, sign-off | 0 ns | +0.324 ns, +0.049 ns | MS18 |
 | Top setup and hold slack, sign-off, both modes | 0 ns | +0.099 ns, +0.014 ns | MS18 |
 | Top setup and hold slack, flat across both levels | 0 ns | **-0.134 ns (miss)**, +0.014 ns | MS18, `flat_timing` |
-| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS11, `partitions` |
-| Engine utilization | 52% routed (band 50% to 54%) | 53.5% | MS11, `partitions` |
-| Channels between engines | at most 40 µm | 30.24 µm | MS11, `partitions` |
+| Engine aspect | 1.5 : 1 | 1.496 : 1 | MS18, `partitions` |
+| Engine utilization | 52% routed (band 50% to 54%) | 53.7% | MS18, `partitions` |
+| Channels between engines | at most 40 µm | 30.24 µm | MS18, `partitions` |
 | `core_clk` insertion, skew, both levels, slow | 5.1 ns, 0.8 ns | 3.730 ns, 0.655 ns | MS18, `flat_timing` |
 | `core_clk` insertion, skew, both levels, fast | 5.1 ns, 0.8 ns | 1.779 ns, 0.434 ns | MS18, `flat_timing` |
-| Lane insertion, slow and fast | 1.5 ns | 1.216 to 1.320 ns, 0.492 to 0.531 ns | MS11, `lane_timing` |
-| Lane clock to data, slow and fast | 0.6 ns | up to 0.326 ns, up to 0.125 ns | MS11, `lane_timing` |
-| Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS16, `clocks` |
-| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS11, `read_latency` |
-| Static IR drop, each level | 1.5% | engine 0.073%, top 0.167% | MS16, `ir` |
+| Lane insertion, slow and fast | 1.5 ns | 1.225 to 1.319 ns, 0.494 to 0.531 ns | MS18, `lane_timing` |
+| Lane clock to data, slow and fast | 0.6 ns | up to 0.286 ns, up to 0.114 ns | MS18, `lane_timing` |
+| Lane port skew, slow | 0.6 ns | within for every lane (MS15: lane 1 0.654 ns) | MS18, `clocks` |
+| Read latency, request to window | 7 core cycles | 6 cycles, every engine | MS18, `read_latency` |
+| Static IR drop, each level | 1.5% | engine 0.073%, top 0.166% | MS18, `ir` |
 | DRC markers, LVS | 0, clean | 0 and clean at both levels | MS18 |
 | Sign-off, both levels and modes | SIGNOFF PASS | engine OPEN on `rtl`, top OPEN on `levels` | MS18 |
-| Strict antenna deck, gates over 200 (220 may stand) | none over 220 | 2 gates of one engine net at 200.12 | MS17, `strict_antenna` |
+| Strict antenna deck, gates over 200 (220 may stand) | none over 220 | 6 gates of three nets, worst 202.94 | MS18, `strict_antenna` |
 
 ## Documents
 
